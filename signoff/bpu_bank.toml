@@ -1,0 +1,58 @@
+include = "signoff/bpu_bank.limits.toml"
+design = "designs/bpu_bank.json"
+
+[files]
+synth = "build/bpu_bank/synth.v"
+odb = "build/bpu_bank/final.odb"
+gds = "build/bpu_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpu_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# The named budgets come first, because the first entry that matches binds.
+[[timing.port]]
+name = ["lookup_enable", "lookup_pc*", "lookup_dir_index*", "lookup_dir_tag*"]
+modes = ["func"]
+input_ns = [0.06, 0.886]
+
+[[timing.port]]
+name = ["lookup_free", "lookup_redirect"]
+modes = ["func"]
+input_ns = [0.06, 0.300]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+output_ns = [0.0, 0.949]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5555]
+output_ns = [0.0, 0.5555]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
