@@ -1,0 +1,214 @@
+Muskingum-BPU design review
+===========================
+
+Before design work the plan was reviewed against the requirements alone. The
+reviewers worked concrete cases through it and recomputed its budgets, and
+each finding below comes with the case that fails. The plan was then changed
+as the fix column states. Sections marked "interface" are those of
+"Muskingum-BPU interface and behaviour", and "plan" refers to "Muskingum-BPU
+plan".
+
+Testbench runs are named by their plusarg (``test=NAME``, with
+``test=random`` at seeds 1 to 3). None of them has been run yet. Flow runs are
+named by what they measure, and a run marked planned does not exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In a steady loop P to A to P, the jump X in A is predicted only as
+       branch 2 of P's entry, and its record names a way of P's set. X never
+       gets an entry in A's set, or gets a new one on each iteration until
+       the set is full. A cold one-block loop allocates one branch two or
+       three times before the first write drains.
+     - serious
+     - Records carry slot and hit. Each retired taken branch trains its own
+       entry, and an allocation first probes the set's tags in a free slot
+       and searches the merge buffer for a pending allocation.
+     - ``test=training``, a cold start whose working set fills exactly one
+       set's four ways
+   * - R2
+     - A conditional predicted taken leads to a return that pops the stack.
+       When the conditional resolves not taken, a redirect that restores the
+       history alone leaves the stack pointer one entry low, and each later
+       return of the chain mispredicts.
+     - serious
+     - The checkpoint holds the return-stack pointer beside the history, and
+       a redirect restores both.
+     - ``test=stack``
+   * - R3
+     - Counting the clocked stages gives five cycles of redirect latency, not
+       four. With S0 allowed only in the previous lookup's S2 cycle, a
+       redirect registered during S1 waits one more cycle, six in all.
+     - serious
+     - A registered redirect starts S0 in the next cycle in either phase. It
+       kills the lookup in S1 and the updates of the S2 it replaces. The
+       latency is five cycles, the limit (plan, "Redirect latency").
+     - ``test=redirect``, redirects in both loop phases
+   * - R4
+     - A masked branch-2 write to a stale way lands on an entry that has since
+       been given to another block, and leaves a mix of both.
+     - minor
+     - BTB writes are whole entries, and direction writes carry their tag.
+     - ``test=update``, ``test=random``
+   * - R5
+     - A direct branch whose target lies outside its 256 KiB region cannot be
+       encoded in a BTB entry.
+     - minor
+     - It is trained as the indirect branch of its kind and takes its target
+       from the indirect table.
+     - ``test=training``
+   * - R6
+     - With ``pred_ready`` low, the held prediction of the old path is
+       delivered first after a redirect.
+     - serious
+     - A redirect empties S3 and the output register.
+     - ``test=backpressure``, a redirect while ``pred_ready`` is low
+   * - R7
+     - S2 shifts both branches into the history and pushes branch 2's call,
+       and then S3 trims the prediction to block 1. Later lookups index with
+       a wrong history and returns are off by one.
+     - serious
+     - S3 keeps the history and stack pointer from before S2. A trim restores
+       them and applies only the branch that is kept.
+     - ``test=stack``, a trim whose branch 2 is a call, then returns and
+       indexed lookups
+   * - R8
+     - Holding off a write to the row being looked up needs the lookup row,
+       which arrives unregistered at about 820 ps. The write enable would take
+       most of the loop margin.
+     - serious
+     - A read and a write of one row in one cycle are allowed, and the read
+       returns the old row. The SRAM wrapper and its model define this.
+     - ``test=conflict``
+   * - R9
+     - ``retire_ready`` and ``apb_pready`` are still high in the cycle in
+       which a synchronous reset is asserted, and the transfer is lost.
+     - serious
+     - Each reset input is registered at the pin, the domain is in reset while
+       that register is low, and its readies are forced low in the same
+       cycle.
+     - ``test=reset`` and ``test=apb``, a transfer in the first cycle of each
+       reset and in the first cycle after it
+   * - R10
+     - One taken branch waiting for its successor, followed by seven
+       not-taken records, fills the four queue entries. The next taken branch
+       can never enter, and the queue deadlocks.
+     - serious
+     - The waiting taken branch is held in a register outside the queue.
+     - ``test=update``, a long run of not-taken records between two taken
+       branches
+   * - R11
+     - A redirect during the SRAM clear waited up to 128 cycles.
+     - minor
+     - Lookups run during the clear. A row not yet cleared reads as a miss or
+       as a weakly taken base counter.
+     - ``test=reset``, a redirect in the first cycle after reset
+   * - R12
+     - A synchronous reset on a gated register group keeps synthesis from
+       inferring the clock gate.
+     - minor
+     - A gated group writes its enable as the enable OR the reset.
+     - ``test=reset`` on the RTL and the netlist
+   * - R13
+     - Holding ``scan_en`` high by case analysis during the flow hides the
+       shift paths from hold repair.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off
+       modes hold it.
+     - shift-mode hold timing at sign-off (planned)
+   * - R14
+     - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
+       100 ps skew between one partition's result flops and another's SRAM
+       clocks leaves -19 ps in the S2 loop.
+     - serious
+     - The loop gets its own skew budget of 30 ps. S1 forms full targets,
+       fall-through addresses and history terms in the partition, and the
+       top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
+       "Timing budgets").
+     - flat timing of the loop after clock tree synthesis, with the loop skew
+       (planned)
+   * - R15
+     - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
+       logic, and the drop through the mesh and bumps leaves the top above
+       2.0%. A partition fed from its M5 straps needs far less, and the first
+       split gave the top too little.
+     - serious
+     - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
+       bump modelled as points across its pad.
+     - IR analysis of the top with the bump map (planned)
+   * - R16
+     - Sizing the partition before scan insertion misses the swap of about
+       3,000 flops to scan flops, about three points of utilization.
+     - minor
+     - The partition is sized from the scan-swapped netlist at the chosen
+       ``MERGE_ENTRIES``, and the top from the partition heights.
+     - sizing from the scan-swapped netlist by the floorplan script (planned)
+   * - R17
+     - The ``lookup_`` inputs had no minimum input delay, and hold into the
+       SRAMs was left unchecked at the partition.
+     - minor
+     - The minimum input delay stands for the top's real minimum and is
+       replaced by the measured figure, and hold into the SRAMs is repaired
+       in the top.
+     - flat timing after clock tree synthesis, hold at the fast corner
+       (planned)
+
+Later reading
+-------------
+
+These cases were found in a later reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A prediction of the old path could be accepted in the cycle after the
+       redirect was at the pin.
+     - serious
+     - ``pred_valid`` is low while the redirect register is valid. A
+       prediction accepted in the cycle in which the redirect is at the pin
+       belongs to the old path and is discarded by the core (interface,
+       "Redirect").
+     - ``test=redirect``, ``test=backpressure``
+   * - C2
+     - One checkpoint per prediction cannot restore the history and stack
+       pointer after a mispredicted branch, because the two blocks of a
+       prediction need different restart points.
+     - serious
+     - Each block carries its own checkpoint, taken before its ending branch,
+       and the core applies the stated update function with the resolved
+       branch (interface, "Redirect").
+     - ``test=stack``, ``test=redirect``
+   * - C3
+     - A redirect lookup can start in the cycle of a tag probe and collide
+       with it on the read port of the way SRAMs.
+     - serious
+     - The redirect register's valid bit goes to the partitions as
+       ``lookup_redirect``. The lookup wins, and the probe waits for the next
+       free slot (interface, "Probe slots").
+     - ``test=conflict``
+   * - C4
+     - One branch could be allocated in two ways of a set, and hits with equal
+       offsets had no winner.
+     - serious
+     - The probe compare searches the merge buffer, including the entry that
+       drains in that cycle, and an insertion searches pending and
+       non-pending entries for the same branch. Among equal offsets the
+       lowest way wins (interface, "Partition update path").
+     - ``test=training``, ``test=random``
