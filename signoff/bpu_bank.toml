@@ -37,6 +37,11 @@ modes = ["func"]
 input_ns = [0.06, 0.300]
 
 [[timing.port]]
+name = ["update_valid", "update_btb_*", "update_dir_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.06, 0.5555]
+
+[[timing.port]]
 name = ["result_*"]
 modes = ["func"]
 output_ns = [0.0, 0.949]
