@@ -1,0 +1,43 @@
+set corner $::env(VIEW_CORNER)
+set views [file dirname $::env(BANK_LEF)]
+file mkdir $views
+
+# LIBRARIES OF ONE CORNER
+# A session holds one corner, because with several loaded every view gets
+# the slow clock-to-output and hides hold at the top.
+if {$corner eq "slow"} {
+    set cell_libs $::env(SLOW_LIBS)
+} else {
+    set cell_libs $::env(FAST_LIBS)
+}
+foreach lib $cell_libs {
+    read_liberty $lib
+}
+read_liberty $::env(SRAM_LIB)
+
+read_db $::env(BANK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+# The model must not carry a driving cell on clk, because write_timing_model
+# adds that cell's delay to every arc and the top would read hold about
+# 25 ps too well. The partition's constraints are read with clk left out of
+# set_driving_cell.
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ne "clk"} {
+            lappend ports $port
+        }
+    }
+    set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+}
+source constraints/bpu_bank.flow.sdc
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name bpu_bank_$corner -cell_name bpu_bank $views/bpu_bank_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/bpu_bank.lef
+}

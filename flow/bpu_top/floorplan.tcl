@@ -1,0 +1,191 @@
+source flow/bpu_top/open.tcl
+set block [ord::get_db_block]
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# Round a coordinate down to the placement grid (site width or row height).
+proc snap {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# OUTLINE
+# The die is two partition heights and one channel tall and twice as wide.
+# Core and die coincide, because the partitions sit in the die's corners.
+# The north partitions start on a 2.16 um step, where rows (0.27 um) and
+# the partitions' M4 pin tracks (0.048 um) meet, so the channel is the
+# narrowest such gap of at least 10.8 um.
+set site_width 0.054
+set row_height 0.27
+set bank_master [[ord::get_db] findMaster bpu_bank]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set north_y [expr {ceil(($bank_height + 10.8) / 2.16 - 1e-6) * 2.16}]
+set channel [expr {$north_y - $bank_height}]
+if {$channel > 12.0} {
+    error "channel of $channel um is over 12 um"
+}
+set die_height [expr {$north_y + $bank_height}]
+set die_width [snap [expr {2 * $die_height}] $site_width]
+set outline [list 0 0 $die_width $die_height]
+initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Each partition sits in one corner, mirrored so that its east pin edge
+# faces the center column.
+set column_left $bank_width
+set column_right [expr {$die_width - $bank_width}]
+set corners [dict create \
+    u_bank0 [list 0 $north_y R0] \
+    u_bank1 [list 0 0 MX] \
+    u_bank2 [list $column_right $north_y MY] \
+    u_bank3 [list $column_right 0 R180]]
+foreach inst [instances_of bpu_bank] {
+    lassign [dict get $corners [$inst getName]] x y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [microns [$box xMax]] > $die_width || [microns [$box yMax]] > $die_height} {
+        error "[$inst getName] lies outside the die"
+    }
+}
+
+# TOP SRAMS
+# The four SRAMs stand in mirrored pairs either side of the die's center
+# line, pins facing the logic between them. The indirect tables are read
+# with the lookup address, so they sit north, nearer the partitions' clock
+# and lookup pins. The base tables are read in S2 and sit south.
+set center_x [expr {$die_width / 2.0}]
+set center_y [expr {$die_height / 2.0}]
+set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set logic_half_width 30.0
+set sram_west [snap [expr {$center_x - $logic_half_width - $sram_width}] $site_width]
+set sram_east [snap [expr {$center_x + $logic_half_width}] $site_width]
+set sram_north [snap [expr {$center_y + 10.0}] $row_height]
+set sram_south [snap [expr {$center_y - 10.0 - $sram_height}] $row_height]
+set sram_places [dict create \
+    u_ind0 [list $sram_west $sram_north MY] \
+    u_ind1 [list $sram_east $sram_north R0] \
+    u_base0 [list $sram_west $sram_south MY] \
+    u_base1 [list $sram_east $sram_south R0]]
+foreach inst [instances_of fakeregfile_128x64] {
+    set wrapper [lindex [split [$inst getName] /] 0]
+    lassign [dict get $sram_places $wrapper] x y orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# ROWS AND TAPS
+# Rows are cut 2 um around every macro, which keeps cells off the pin edges.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# CHANNELS
+# The channels between partitions take repair buffers only, so the global
+# placer is kept out of them by soft blockages.
+foreach x [list 0 $column_right] {
+    set blockage [odb::dbBlockage_create $block [dbu $x] [dbu $bank_height] \
+        [dbu [expr {$x + $bank_width}]] [dbu $north_y]]
+    $blockage setSoft
+}
+
+# FETCH BUS STATIONS
+# Station 1 takes a fence at the west side of the center column and station
+# 2 one at its east side, each found by its register name.
+set fence_width 3.24
+set fence_margin 10.8
+set halo 2.16
+set fences [dict create \
+    station1_q [list [expr {$column_left + $halo}] [expr {$column_left + $halo + $fence_width}]] \
+    station2_q [list [expr {$column_right - $halo - $fence_width}] [expr {$column_right - $halo}]]]
+dict for {register span} $fences {
+    lassign $span x1 x2
+    set region [odb::dbRegion_create $block $register]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu [snap $x1 $site_width]] [dbu $fence_margin] \
+        [dbu [snap $x2 $site_width]] [dbu [expr {$die_height - $fence_margin}]]
+    set group [odb::dbGroup_create $region $register]
+    set count 0
+    foreach cell [all_registers -cells] {
+        set name [get_full_name $cell]
+        if {[string first "$register\[" $name] >= 0} {
+            $group addInst [sta::sta_to_db_inst $cell]
+            incr count
+        }
+    }
+    puts "fence $register: $count registers"
+    if {$count == 0} {
+        error "no register named $register"
+    }
+}
+
+# PINS
+# clk enters at the middle of the north edge. The other pins are grouped by
+# interface on their edges: vertical pins on M5 over the center column, and
+# horizontal pins on M6, where they run over the partitions.
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
+}
+
+# The pin placer keeps pins off every edge that a macro touches, whatever
+# its layers, so the pins over the partitions are placed one by one.
+proc spread_pins {names x y_low y_high} {
+    set step [expr {($y_high - $y_low) / [llength $names]}]
+    set y [expr {$y_low + $step / 2.0}]
+    foreach name $names {
+        place_pin -pin_name $name -layer M6 -location [list $x $y] \
+            -pin_size {0.5 0.032} -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
+
+place_pin -pin_name clk -layer M5 -location [list [snap $center_x 0.048] $die_height] \
+    -pin_size {0.024 0.5} -force_to_die_boundary
+
+set fetch_in [port_names fetch_in*]
+set west [concat [lrange $fetch_in 0 263] [port_names pred_*] [lrange $fetch_in 264 end]]
+spread_pins $west 0 0 $die_height
+spread_pins [port_names fetch_out*] $die_width 0 $die_height
+
+set column "[expr {$column_left + 1}]-[expr {$column_right - 1}]"
+set_io_pin_constraint -region top:$column -pin_names [port_names {pclk rst_n presetn apb_*}]
+set_io_pin_constraint -region bottom:$column -pin_names [port_names {redirect_* retire_* scan_*}]
+place_pins -hor_layers M6 -ver_layers M5
+
+# UPPER LAYERS
+# M6 and M7 carry signals over the partitions only, so they are blocked
+# over the center column. A strip beside each partition stays open, where
+# the fetch bus and the partition nets drop from M6 to the stations and the
+# pins below.
+set landing 6.48
+foreach layer {M6 M7} {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        [dbu [expr {$column_left + $landing}]] 0 \
+        [dbu [expr {$column_right - $landing}]] [dbu $die_height]
+}
+
+# REPORTS
+report_design_area
+write_db $top_dir/floorplan.odb

@@ -1,0 +1,27 @@
+# LIBRARIES AT THE SLOW CORNER
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_liberty $::env(SRAM_LIB)
+read_liberty $::env(BANK_SLOW)
+
+# DATABASE
+set top_dir $::env(TOP_DIR)
+if {[info exists previous]} {
+    read_db $top_dir/$previous.odb
+} else {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEF) $::env(BANK_LEF)] {
+        read_lef $lef
+    }
+    read_verilog $top_dir/synth.v
+    link_design bpu_top
+}
+
+# CONSTRAINTS AND PARASITICS
+read_sdc constraints/bpu_top.flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
