@@ -119,8 +119,8 @@ module bpu_top (
         .clk                  (clk),
         .rst_n                (rst_q),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[3:0]),
-        .scan_out             (scan_out[3:0]),
+        .scan_in              (scan_in[7:4]),
+        .scan_out             (scan_out[7:4]),
         .lookup_enable        (lookup_enable[0]),
         .lookup_pc            (lookup_pc),
         .lookup_dir_index     (lookup_dir_index),
@@ -161,8 +161,8 @@ module bpu_top (
         .clk                  (clk),
         .rst_n                (rst_q),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[7:4]),
-        .scan_out             (scan_out[7:4]),
+        .scan_in              (scan_in[11:8]),
+        .scan_out             (scan_out[11:8]),
         .lookup_enable        (lookup_enable[1]),
         .lookup_pc            (lookup_pc),
         .lookup_dir_index     (lookup_dir_index),
@@ -203,8 +203,8 @@ module bpu_top (
         .clk                  (clk),
         .rst_n                (rst_q),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[11:8]),
-        .scan_out             (scan_out[11:8]),
+        .scan_in              (scan_in[15:12]),
+        .scan_out             (scan_out[15:12]),
         .lookup_enable        (lookup_enable[2]),
         .lookup_pc            (lookup_pc),
         .lookup_dir_index     (lookup_dir_index),
@@ -245,8 +245,8 @@ module bpu_top (
         .clk                  (clk),
         .rst_n                (rst_q),
         .scan_en              (scan_en),
-        .scan_in              (scan_in[15:12]),
-        .scan_out             (scan_out[15:12]),
+        .scan_in              (scan_in[19:16]),
+        .scan_out             (scan_out[19:16]),
         .lookup_enable        (lookup_enable[3]),
         .lookup_pc            (lookup_pc),
         .lookup_dir_index     (lookup_dir_index),
@@ -628,6 +628,6 @@ module bpu_top (
 
     // SCAN
     // The top's own four chains are stitched after floorplan.
-    assign scan_out[19:16] = 4'd0;
+    assign scan_out[3:0] = 4'd0;
 
 endmodule
