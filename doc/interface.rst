@@ -693,8 +693,16 @@ write data held in the APB domain and the read data held in the core domain:
 The core-ready flag is a core register that is set at the end of every cycle
 in which the clear is done, and cleared by reset. It is the source of the
 synchronized core-ready bit. A core reset clears CTRL, the counters, the
-flag and the acknowledge. An APB reset
-clears the request and the APB-side state only.
+flag and the acknowledge. An APB reset clears the request, the APB-side state
+and the APB side's synchronizers, so STATUS reads 0 and a core access fails
+with ``apb_pslverr`` until the core-ready bit has passed the two flops again.
+
+A core read returns the register as it was at the start of the cycle in which
+the core domain acts; an event in that cycle is still counted. When the
+synchronized acknowledge is high in a waiting cycle, the access completes with
+its data even if the synchronized core-ready bit is low in the same cycle.
+``apb_prdata`` is zero when a write completes and when an access completes
+with ``apb_pslverr``.
 
 Fetch data bus
 --------------
