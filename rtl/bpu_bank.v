@@ -49,4 +49,243 @@ module bpu_bank #(
     input  [15:0] update_dir_mask
 );
 
+    assign scan_out = 4'd0;
+
+    // CLEAR
+    wire [7:0]   clear_count;
+    wire         clear_done;
+    wire [4:0]   drain_enable;
+    wire [34:0]  drain_row;
+    wire [319:0] drain_data;
+    wire [63:0]  drain_dir_mask;
+    wire [4:0]   write_enable;
+    wire [34:0]  write_row;
+    wire [319:0] write_data;
+    wire [319:0] write_mask;
+
+    bank_init u_init (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clear_count    (clear_count),
+        .clear_done     (clear_done),
+        .drain_enable   (drain_enable),
+        .drain_row      (drain_row),
+        .drain_data     (drain_data),
+        .drain_dir_mask (drain_dir_mask),
+        .write_enable   (write_enable),
+        .write_row      (write_row),
+        .write_data     (write_data),
+        .write_mask     (write_mask)
+    );
+
+    // SRAM READ PORTS
+    // From lookup_pc to the way addresses there is one mux, selected from
+    // registers only, because lookup_pc closes the S2 loop.
+    wire         probe_read;
+    wire [6:0]   pending_row;
+    wire         way_read_enable  = lookup_enable || probe_read;
+    wire [6:0]   way_read_address = probe_read ? pending_row : lookup_pc[14:8];
+    wire [255:0] way_data;
+    wire [63:0]  dir_data;
+
+    // TABLE MACROS
+    bpu_sram_128x64 u_way0 (
+        .clk           (clk),
+        .read_enable   (way_read_enable),
+        .read_address  (way_read_address),
+        .read_data     (way_data[63:0]),
+        .write_enable  (write_enable[0]),
+        .write_address (write_row[6:0]),
+        .write_data    (write_data[63:0]),
+        .write_mask    (write_mask[63:0])
+    );
+
+    bpu_sram_128x64 u_way1 (
+        .clk           (clk),
+        .read_enable   (way_read_enable),
+        .read_address  (way_read_address),
+        .read_data     (way_data[127:64]),
+        .write_enable  (write_enable[1]),
+        .write_address (write_row[13:7]),
+        .write_data    (write_data[127:64]),
+        .write_mask    (write_mask[127:64])
+    );
+
+    bpu_sram_128x64 u_way2 (
+        .clk           (clk),
+        .read_enable   (way_read_enable),
+        .read_address  (way_read_address),
+        .read_data     (way_data[191:128]),
+        .write_enable  (write_enable[2]),
+        .write_address (write_row[20:14]),
+        .write_data    (write_data[191:128]),
+        .write_mask    (write_mask[191:128])
+    );
+
+    bpu_sram_128x64 u_way3 (
+        .clk           (clk),
+        .read_enable   (way_read_enable),
+        .read_address  (way_read_address),
+        .read_data     (way_data[255:192]),
+        .write_enable  (write_enable[3]),
+        .write_address (write_row[27:21]),
+        .write_data    (write_data[255:192]),
+        .write_mask    (write_mask[255:192])
+    );
+
+    bpu_sram_128x64 u_dir (
+        .clk           (clk),
+        .read_enable   (lookup_enable),
+        .read_address  (lookup_dir_index),
+        .read_data     (dir_data),
+        .write_enable  (write_enable[4]),
+        .write_address (write_row[34:28]),
+        .write_data    (write_data[319:256]),
+        .write_mask    (write_mask[319:256])
+    );
+
+    // LOOKUP
+    wire       lookup_touch;
+    wire [6:0] lookup_set;
+    wire [1:0] lookup_way;
+
+    bank_lookup u_lookup (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .lookup_enable    (lookup_enable),
+        .lookup_pc        (lookup_pc),
+        .lookup_dir_index (lookup_dir_index),
+        .lookup_dir_tag   (lookup_dir_tag),
+        .clear_count      (clear_count),
+        .way_data         (way_data),
+        .dir_data         (dir_data),
+        .touch            (lookup_touch),
+        .touch_set        (lookup_set),
+        .touch_way        (lookup_way),
+        .result_hit       (result_hit),
+        .result_way       (result_way),
+        .result_type1     (result_type1),
+        .result_end1      (result_end1),
+        .result_target1   (result_target1),
+        .result_next1     (result_next1),
+        .result_term1     (result_term1),
+        .result_valid2    (result_valid2),
+        .result_type2     (result_type2),
+        .result_end2      (result_end2),
+        .result_target2   (result_target2),
+        .result_next2     (result_next2),
+        .result_term2     (result_term2),
+        .result_dir_hit   (result_dir_hit),
+        .result_dir_ctr1  (result_dir_ctr1),
+        .result_dir_ctr2  (result_dir_ctr2)
+    );
+
+    // PSEUDO-LRU
+    wire       victim_touch;
+    wire [6:0] probe_row;
+    wire [1:0] victim_way;
+
+    bank_plru u_plru (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .lookup_touch (lookup_touch),
+        .lookup_set   (lookup_set),
+        .lookup_way   (lookup_way),
+        .victim_touch (victim_touch),
+        .victim_set   (probe_row),
+        .victim_way   (victim_way)
+    );
+
+    // UPDATE DECODE AND PROBE
+    wire        free_two;
+    wire        free_four;
+    wire        pending_any;
+    wire [15:0] probe_key;
+    wire        buffer_match;
+    wire [1:0]  buffer_way;
+    wire        probe_compare;
+    wire [1:0]  probe_way;
+    wire        insert_btb;
+    wire        insert_btb_find;
+    wire [1:0]  insert_btb_way;
+    wire [6:0]  insert_btb_row;
+    wire [63:0] insert_btb_data;
+    wire        insert_dir;
+    wire [6:0]  insert_dir_row;
+    wire [63:0] insert_dir_data;
+    wire [63:0] insert_dir_mask;
+
+    bank_update u_update (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .update_valid         (update_valid),
+        .update_ready         (update_ready),
+        .update_btb_valid     (update_btb_valid),
+        .update_btb_set       (update_btb_set),
+        .update_btb_entry     (update_btb_entry),
+        .update_btb_way_known (update_btb_way_known),
+        .update_btb_way       (update_btb_way),
+        .update_dir_valid     (update_dir_valid),
+        .update_dir_row       (update_dir_row),
+        .update_dir_way       (update_dir_way),
+        .update_dir_data      (update_dir_data),
+        .update_dir_mask      (update_dir_mask),
+        .clear_done           (clear_done),
+        .lookup_free          (lookup_free),
+        .lookup_redirect      (lookup_redirect),
+        .free_two             (free_two),
+        .free_four            (free_four),
+        .pending_any          (pending_any),
+        .probe_data           ({way_data[210:192], way_data[146:128], way_data[82:64], way_data[18:0]}),
+        .probe_key            (probe_key),
+        .buffer_match         (buffer_match),
+        .buffer_way           (buffer_way),
+        .victim_way           (victim_way),
+        .probe_read           (probe_read),
+        .probe_compare        (probe_compare),
+        .probe_way            (probe_way),
+        .victim_touch         (victim_touch),
+        .insert_btb           (insert_btb),
+        .insert_btb_find      (insert_btb_find),
+        .insert_btb_way       (insert_btb_way),
+        .insert_btb_row       (insert_btb_row),
+        .insert_btb_data      (insert_btb_data),
+        .insert_dir           (insert_dir),
+        .insert_dir_row       (insert_dir_row),
+        .insert_dir_data      (insert_dir_data),
+        .insert_dir_mask      (insert_dir_mask)
+    );
+
+    // MERGE BUFFER
+    bank_merge #(
+        .MERGE_ENTRIES (MERGE_ENTRIES)
+    ) u_merge (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .insert_btb      (insert_btb),
+        .insert_btb_find (insert_btb_find),
+        .insert_btb_way  (insert_btb_way),
+        .insert_btb_row  (insert_btb_row),
+        .insert_btb_data (insert_btb_data),
+        .insert_dir      (insert_dir),
+        .insert_dir_row  (insert_dir_row),
+        .insert_dir_data (insert_dir_data),
+        .insert_dir_mask (insert_dir_mask),
+        .probe_read      (probe_read),
+        .probe_compare   (probe_compare),
+        .probe_way       (probe_way),
+        .pending_any     (pending_any),
+        .pending_row     (pending_row),
+        .probe_row       (probe_row),
+        .probe_key       (probe_key),
+        .buffer_match    (buffer_match),
+        .buffer_way      (buffer_way),
+        .free_two        (free_two),
+        .free_four       (free_four),
+        .drain_enable    (drain_enable),
+        .drain_row       (drain_row),
+        .drain_data      (drain_data),
+        .drain_dir_mask  (drain_dir_mask)
+    );
+
 endmodule
