@@ -1,0 +1,82 @@
+# Sign-off modes set case analysis on scan_en, and shift sets clock_period,
+# before sourcing this file. The flow leaves scan_en free so that shift
+# paths get hold repair.
+
+if {![info exists clock_period]} {
+    set clock_period 1111
+}
+set half_period [expr {$clock_period / 2.0}]
+
+# CLOCK
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so its delays and setup take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# BUDGETS
+# The S2 loop runs from a result flop through the top's select into the
+# SRAMs of every partition in one cycle, and is shared as follows.
+#
+#   loop share                               loop   lookup in   result out
+#   result flop to pin                        100                  100
+#   top, pin to pin                           560
+#   pin to SRAM address, setup derated 10%    150      150
+#   data OCV, 5% of 810                        40        8            5
+#   clock OCV and loop skew, flat check only   63
+#   setup uncertainty                          27       27           27
+#   margin                                    171       40           30
+#   budget inside the partition                        225          162
+#   port delay (1111 less the budget)                  886          949
+#
+# The lookup minimum of 60 ps stands for one top flop and a short wire. It
+# is replaced by the top's measured minimum once the top is placed, so that
+# hold into the SRAMs is repaired in the top.
+#
+#   other ports                    max       min   reason
+#   update_ in, update_ready out   half      60/0  registered on both sides
+#   lookup_free, lookup_redirect   300       60    top register, 60 clock to Q and 200 of wire
+#   rst_n, scan_en, scan_in        half      60    top register or chain flop
+#   scan_out                       half      0     next chain flop in the top
+
+# LOOKUP FROM THE TOP
+set lookup [get_ports {lookup_enable lookup_pc[*] lookup_dir_index[*] lookup_dir_tag[*]}]
+set_input_delay {*}$outside -max 886 $lookup
+set_input_delay {*}$outside -min 60 $lookup
+set lookup_control [get_ports {lookup_free lookup_redirect}]
+set_input_delay {*}$outside -max 300 $lookup_control
+set_input_delay {*}$outside -min 60 $lookup_control
+
+# RESULT TO THE TOP
+set result [get_ports result_*]
+set_output_delay {*}$outside -max 949 $result
+set_output_delay {*}$outside -min 0 $result
+
+# UPDATE FROM THE TOP
+set update [get_ports {update_valid update_btb_* update_dir_*}]
+set_input_delay {*}$outside -max $half_period $update
+set_input_delay {*}$outside -min 60 $update
+set_output_delay {*}$outside -max $half_period [get_ports update_ready]
+set_output_delay {*}$outside -min 0 [get_ports update_ready]
+
+# RESET AND SCAN
+set control [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $half_period $control
+set_input_delay {*}$outside -min 60 $control
+set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

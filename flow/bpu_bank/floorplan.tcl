@@ -1,0 +1,137 @@
+source [file join [file dirname [info script]] .. load.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# CORE SIZE
+# Every flop is counted as its scan twin, and the standard cells are grown
+# by the clock tree and the repair buffers still to come, so that the final
+# layout lands at the planned utilization.
+set utilization 0.52
+set growth 0.12
+set aspect 1.0
+set scan_twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match DFFHQNx1_* [$master getName]]} {
+        set master $scan_twin
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height / 2) * 2 * $row_height}]
+puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+# DIE AND ROWS
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMS
+# A row along the north edge near the east side, west to east. Mirrored
+# pairs face their pins across a shared channel, which leaves room for the
+# hold buffers on each input; u_dir faces the compare logic to the east.
+set macro_order {u_way0 MY u_way1 R0 u_way2 MY u_way3 R0 u_dir MY}
+set pin_channel 10.8
+set back_gap 1.08
+set east_strip 17.28
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
+set row_width [expr {5 * $macro_width + 2 * $pin_channel + 2 * $back_gap}]
+set x [expr {$margin + $core_width - $east_strip - $row_width}]
+set y [expr {$margin + floor(($core_height - $macro_height) / $row_height) * $row_height}]
+set placed 0
+foreach {name orient} $macro_order {
+    set match [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] "(^|/)$name\[./\]"]
+    if {[llength $match] != 1} {
+        error "expected one SRAM under $name, found [llength $match]: $match"
+    }
+    place_macro -macro_name [lindex $match 0] -location [list $x $y] -orientation $orient
+    incr placed
+    set gap [expr {$orient eq "MY" ? $pin_channel : $back_gap}]
+    set x [expr {$x + $macro_width + $gap}]
+}
+if {$placed != [llength $macros]} {
+    error "placed $placed of [llength $macros] SRAMs"
+}
+
+# KEEP-OUTS AND TAPS
+# Each SRAM gets a halo of 1.08 um, a placement blockage over it and no
+# rows inside it. Every row segment, however short, starts and ends on a
+# tap.
+set halo 1.08
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Every signal pin is on the east edge on M4, south to north by interface:
+# clock and reset at the south-east corner, which faces the top's centre
+# for u_bank0, then scan, update, result and lookup, which ends beside the
+# SRAMs.
+set interfaces {{clk rst_n} {scan_en scan_in* scan_out*} {update_*} {result_*} {lookup_*}}
+set names [lmap term [$block getBTerms] {$term getName}]
+set ordered {}
+set breaks {}
+foreach patterns $interfaces {
+    foreach pattern $patterns {
+        lappend ordered {*}[lsort -dictionary [lsearch -all -inline -glob $names $pattern]]
+    }
+    lappend breaks [llength $ordered]
+}
+set signal_pins [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+if {[llength $ordered] != [llength $signal_pins]} {
+    error "[expr {[llength $signal_pins] - [llength $ordered]}] ports belong to no interface"
+}
+set track 0.048
+set track_offset 0.012
+set interface_gap 8
+set first_track [expr {int(ceil(($margin + 1.0 - $track_offset) / $track))}]
+set last_track [expr {int(floor(($die_height - $margin - 1.0 - $track_offset) / $track))}]
+set free_tracks [expr {$last_track - $first_track - $interface_gap * ([llength $interfaces] - 1)}]
+set pitch [expr {$free_tracks / [llength $ordered]}]
+set pin_track $first_track
+set index 0
+foreach name $ordered {
+    if {$index > 0 && $index in $breaks} {
+        incr pin_track $interface_gap
+    }
+    place_pin -pin_name $name -layer M4 -pin_size {0.24 0.024} \
+        -location [list $die_width [expr {$track_offset + $pin_track * $track}]] \
+        -force_to_die_boundary
+    incr pin_track $pitch
+    incr index
+}
+puts "Pins: [llength $ordered] on the east edge, every $pitch M4 tracks"
+
+write_db $::env(OUTPUT_DB)

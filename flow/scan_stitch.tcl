@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set block [ord::get_db_block]
+set chain_count 4
+
+# CHAIN ORDER
+# Flops are taken in horizontal bands, one band per chain, each walked as a
+# serpentine so that neighbours in the chain sit close together.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+if {[llength $flops] < $chain_count} {
+    error "found [llength $flops] scan flops for $chain_count chains"
+}
+set flops [lsort -integer -index 2 $flops]
+set chain_length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+set row_pitch [expr {round(2.7 * [$block getDbUnitsPerMicron])}]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+    set rows {}
+    foreach flop $band {
+        dict lappend rows [expr {[lindex $flop 2] / $row_pitch}] $flop
+    }
+    set order {}
+    set eastward 0
+    foreach row [lsort -integer [dict keys $rows]] {
+        set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+        foreach flop [lsort -integer $direction -index 1 [dict get $rows $row]] {
+            lappend order [lindex $flop 0]
+        }
+        set eastward [expr {!$eastward}]
+    }
+
+    # STITCH
+    # SDFH gives QN, so the chain inverts at every flop; the shift test
+    # expects that.
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    foreach flop $order {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName]_scan"]
+            [$flop findITerm QN] connect $net
+        }
+    }
+
+    # The RTL ties each scan output low until insertion.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    $scan_out disconnect
+    $scan_out connect $net
+    puts "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $order] flops"
+}
+
+# UNUSED TIE CELLS
+foreach inst [$block getInsts] {
+    set tie [[$inst getMaster] getName]
+    if {![regexp {^TIE(HI|LO)} $tie -> level]} {
+        continue
+    }
+    set output [$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+write_db $::env(OUTPUT_DB)
