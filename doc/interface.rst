@@ -592,8 +592,9 @@ Each cycle, in this order:
    ``off1`` that does not drain; else takes a new pending entry. New entries
    take the lowest-numbered free entries, the BTB write first.
 4. Probe read: when the slot is free, no probe compare is in this cycle, and
-   an entry is pending, the lowest-numbered pending entry's set is read from
-   the four way SRAMs.
+   an entry was pending at the start of the cycle, the lowest-numbered such
+   entry's set is read from the four way SRAMs. An entry inserted in this
+   cycle can be probed from the next cycle on.
 
 A merge keeps the old data where the new mask is clear and takes the new
 data where it is set, and ORs the masks, so the later write wins on common
