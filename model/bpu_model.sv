@@ -518,6 +518,7 @@ module bpu_model #(
         logic        update_ready [4];
         logic        slot_free;
         logic        drain [MERGE_ENTRIES];
+        logic        pending_at_start [MERGE_ENTRIES];
         logic        drain_found [5];
         logic        drain_write [4][5];
         logic [6:0]  drain_row [4][5];
@@ -819,6 +820,7 @@ module bpu_model #(
                 end
                 for (int e = 0; e < MERGE_ENTRIES; e++) begin
                     drain[e] = 1'b0;
+                    pending_at_start[e] = merge_buffer[b][e].valid && merge_buffer[b][e].pending;
                     if (merge_buffer[b][e].valid && !merge_buffer[b][e].pending
                             && !drain_found[merge_buffer[b][e].macro]) begin
                         drain[e] = 1'b1;
@@ -925,11 +927,11 @@ module bpu_model #(
                 end
 
                 // Probe read
-                // The probe sees an entry inserted earlier in the same cycle, following the step order.
+                // The probe picks from the entries that were pending at the start of the cycle.
                 found = 1'b0;
                 if (slot_free && !probe_valid[b]) begin
                     for (int e = 0; e < MERGE_ENTRIES; e++) begin
-                        if (!found && merge_buffer[b][e].valid && merge_buffer[b][e].pending) begin
+                        if (!found && pending_at_start[e]) begin
                             found = 1'b1;
                             probe_entry[b] = ENTRY_BITS'(e);
                             for (int w = 0; w < 4; w++)
