@@ -9,15 +9,19 @@ module bank_init (
 
     // DRAIN WRITES, ONE PER MACRO
     input  [4:0]   drain_enable,
-    input  [34:0]  drain_row,
-    input  [319:0] drain_data,
+    input  [6:0]   drain_way_row,
+    input  [63:0]  drain_way_data,
+    input  [6:0]   drain_dir_row,
+    input  [63:0]  drain_dir_data,
     input  [63:0]  drain_dir_mask,
 
     // SRAM WRITE PORTS
     output [4:0]   write_enable,
-    output [34:0]  write_row,
-    output [319:0] write_data,
-    output [319:0] write_mask
+    output [6:0]   way_write_row,
+    output [63:0]  way_write_data,
+    output [6:0]   dir_write_row,
+    output [63:0]  dir_write_data,
+    output [63:0]  dir_write_mask
 );
 
     // CLEAR COUNTER
@@ -32,13 +36,15 @@ module bank_init (
     assign clear_done  = count[7];
 
     // WRITE PORTS
-    // The buffer is empty while the clear runs, because no update is accepted
-    // before it ends, so the clear needs no arbitration against the drain.
+    // The clear takes the write ports outright. The merge buffer is empty
+    // while it runs, because no update is accepted before it ends.
     wire clear = !count[7];
 
-    assign write_enable = drain_enable | {5{clear}};
-    assign write_row    = clear ? {5{count[6:0]}} : drain_row;
-    assign write_data   = clear ? 320'd0 : drain_data;
-    assign write_mask   = {clear ? 64'hFFFF_FFFF_FFFF_FFFF : drain_dir_mask, {256{1'b1}}};
+    assign write_enable   = drain_enable | {5{clear}};
+    assign way_write_row  = clear ? count[6:0] : drain_way_row;
+    assign way_write_data = clear ? 64'd0 : drain_way_data;
+    assign dir_write_row  = clear ? count[6:0] : drain_dir_row;
+    assign dir_write_data = clear ? 64'd0 : drain_dir_data;
+    assign dir_write_mask = clear ? 64'hFFFF_FFFF_FFFF_FFFF : drain_dir_mask;
 
 endmodule

@@ -44,8 +44,9 @@ module bank_update (
     output [63:0] insert_btb_data,
     output        insert_dir,
     output [6:0]  insert_dir_row,
-    output [63:0] insert_dir_data,
-    output [63:0] insert_dir_mask
+    output [1:0]  insert_dir_way,
+    output [15:0] insert_dir_data,
+    output [15:0] insert_dir_mask
 );
 
     // INPUT REGISTER
@@ -98,8 +99,9 @@ module bank_update (
 
     assign insert_dir      = insert && dir_valid;
     assign insert_dir_row  = dir_row;
-    assign insert_dir_data = {48'd0, dir_data} << {dir_way, 4'd0};
-    assign insert_dir_mask = {48'd0, dir_mask} << {dir_way, 4'd0};
+    assign insert_dir_way  = dir_way;
+    assign insert_dir_data = dir_data;
+    assign insert_dir_mask = dir_mask;
 
     // PROBE SCHEDULE
     assign probe_read = lookup_free && !lookup_redirect && !probe_compare && pending_any;

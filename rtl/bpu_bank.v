@@ -52,16 +52,20 @@ module bpu_bank #(
     assign scan_out = 4'd0;
 
     // CLEAR
-    wire [7:0]   clear_count;
-    wire         clear_done;
-    wire [4:0]   drain_enable;
-    wire [34:0]  drain_row;
-    wire [319:0] drain_data;
-    wire [63:0]  drain_dir_mask;
-    wire [4:0]   write_enable;
-    wire [34:0]  write_row;
-    wire [319:0] write_data;
-    wire [319:0] write_mask;
+    wire [7:0]  clear_count;
+    wire        clear_done;
+    wire [4:0]  drain_enable;
+    wire [6:0]  drain_way_row;
+    wire [63:0] drain_way_data;
+    wire [6:0]  drain_dir_row;
+    wire [63:0] drain_dir_data;
+    wire [63:0] drain_dir_mask;
+    wire [4:0]  write_enable;
+    wire [6:0]  way_write_row;
+    wire [63:0] way_write_data;
+    wire [6:0]  dir_write_row;
+    wire [63:0] dir_write_data;
+    wire [63:0] dir_write_mask;
 
     bank_init u_init (
         .clk            (clk),
@@ -69,13 +73,17 @@ module bpu_bank #(
         .clear_count    (clear_count),
         .clear_done     (clear_done),
         .drain_enable   (drain_enable),
-        .drain_row      (drain_row),
-        .drain_data     (drain_data),
+        .drain_way_row  (drain_way_row),
+        .drain_way_data (drain_way_data),
+        .drain_dir_row  (drain_dir_row),
+        .drain_dir_data (drain_dir_data),
         .drain_dir_mask (drain_dir_mask),
         .write_enable   (write_enable),
-        .write_row      (write_row),
-        .write_data     (write_data),
-        .write_mask     (write_mask)
+        .way_write_row  (way_write_row),
+        .way_write_data (way_write_data),
+        .dir_write_row  (dir_write_row),
+        .dir_write_data (dir_write_data),
+        .dir_write_mask (dir_write_mask)
     );
 
     // SRAM READ PORTS
@@ -95,9 +103,9 @@ module bpu_bank #(
         .read_address  (way_read_address),
         .read_data     (way_data[63:0]),
         .write_enable  (write_enable[0]),
-        .write_address (write_row[6:0]),
-        .write_data    (write_data[63:0]),
-        .write_mask    (write_mask[63:0])
+        .write_address (way_write_row),
+        .write_data    (way_write_data),
+        .write_mask    (64'hFFFF_FFFF_FFFF_FFFF)
     );
 
     bpu_sram_128x64 u_way1 (
@@ -106,9 +114,9 @@ module bpu_bank #(
         .read_address  (way_read_address),
         .read_data     (way_data[127:64]),
         .write_enable  (write_enable[1]),
-        .write_address (write_row[13:7]),
-        .write_data    (write_data[127:64]),
-        .write_mask    (write_mask[127:64])
+        .write_address (way_write_row),
+        .write_data    (way_write_data),
+        .write_mask    (64'hFFFF_FFFF_FFFF_FFFF)
     );
 
     bpu_sram_128x64 u_way2 (
@@ -117,9 +125,9 @@ module bpu_bank #(
         .read_address  (way_read_address),
         .read_data     (way_data[191:128]),
         .write_enable  (write_enable[2]),
-        .write_address (write_row[20:14]),
-        .write_data    (write_data[191:128]),
-        .write_mask    (write_mask[191:128])
+        .write_address (way_write_row),
+        .write_data    (way_write_data),
+        .write_mask    (64'hFFFF_FFFF_FFFF_FFFF)
     );
 
     bpu_sram_128x64 u_way3 (
@@ -128,9 +136,9 @@ module bpu_bank #(
         .read_address  (way_read_address),
         .read_data     (way_data[255:192]),
         .write_enable  (write_enable[3]),
-        .write_address (write_row[27:21]),
-        .write_data    (write_data[255:192]),
-        .write_mask    (write_mask[255:192])
+        .write_address (way_write_row),
+        .write_data    (way_write_data),
+        .write_mask    (64'hFFFF_FFFF_FFFF_FFFF)
     );
 
     bpu_sram_128x64 u_dir (
@@ -139,9 +147,9 @@ module bpu_bank #(
         .read_address  (lookup_dir_index),
         .read_data     (dir_data),
         .write_enable  (write_enable[4]),
-        .write_address (write_row[34:28]),
-        .write_data    (write_data[319:256]),
-        .write_mask    (write_mask[319:256])
+        .write_address (dir_write_row),
+        .write_data    (dir_write_data),
+        .write_mask    (dir_write_mask)
     );
 
     // LOOKUP
@@ -212,8 +220,9 @@ module bpu_bank #(
     wire [63:0] insert_btb_data;
     wire        insert_dir;
     wire [6:0]  insert_dir_row;
-    wire [63:0] insert_dir_data;
-    wire [63:0] insert_dir_mask;
+    wire [1:0]  insert_dir_way;
+    wire [15:0] insert_dir_data;
+    wire [15:0] insert_dir_mask;
 
     bank_update u_update (
         .clk                  (clk),
@@ -252,6 +261,7 @@ module bpu_bank #(
         .insert_btb_data      (insert_btb_data),
         .insert_dir           (insert_dir),
         .insert_dir_row       (insert_dir_row),
+        .insert_dir_way       (insert_dir_way),
         .insert_dir_data      (insert_dir_data),
         .insert_dir_mask      (insert_dir_mask)
     );
@@ -269,6 +279,7 @@ module bpu_bank #(
         .insert_btb_data (insert_btb_data),
         .insert_dir      (insert_dir),
         .insert_dir_row  (insert_dir_row),
+        .insert_dir_way  (insert_dir_way),
         .insert_dir_data (insert_dir_data),
         .insert_dir_mask (insert_dir_mask),
         .probe_read      (probe_read),
@@ -283,8 +294,10 @@ module bpu_bank #(
         .free_two        (free_two),
         .free_four       (free_four),
         .drain_enable    (drain_enable),
-        .drain_row       (drain_row),
-        .drain_data      (drain_data),
+        .drain_way_row   (drain_way_row),
+        .drain_way_data  (drain_way_data),
+        .drain_dir_row   (drain_dir_row),
+        .drain_dir_data  (drain_dir_data),
         .drain_dir_mask  (drain_dir_mask)
     );
 
