@@ -46,6 +46,15 @@ set outline [list 0 0 $die_width $die_height]
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# The outer rails of the first and last rows would lie on the die edge and
+# lose their vias, so those two rows are removed.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == [ord::microns_to_dbu $die_height]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # PARTITIONS
 # Each partition sits in one corner, mirrored so that its east pin edge
 # faces the center column.
@@ -139,8 +148,9 @@ dict for {register span} $fences {
 
 # PINS
 # clk enters at the middle of the north edge. The other pins are grouped by
-# interface on their edges: vertical pins on M5 over the center column, and
-# horizontal pins on M6, where they run over the partitions.
+# interface on their edges: north and south pins on M3, below the M5 supply
+# straps that reach the die edge there, and west and east pins on M6, where
+# they run over the partitions.
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {
@@ -161,8 +171,8 @@ proc spread_pins {names x y_low y_high} {
     }
 }
 
-place_pin -pin_name clk -layer M5 -location [list [snap $center_x 0.048] $die_height] \
-    -pin_size {0.024 0.5} -force_to_die_boundary
+place_pin -pin_name clk -layer M3 -location [list [snap $center_x 0.036] $die_height] \
+    -pin_size {0.018 0.5} -force_to_die_boundary
 
 set fetch_in [port_names fetch_in*]
 set west [concat [lrange $fetch_in 0 263] [port_names pred_*] [lrange $fetch_in 264 end]]
@@ -172,19 +182,7 @@ spread_pins [port_names fetch_out*] $die_width 0 $die_height
 set column "[expr {$column_left + 1}]-[expr {$column_right - 1}]"
 set_io_pin_constraint -region top:$column -pin_names [port_names {pclk rst_n presetn apb_*}]
 set_io_pin_constraint -region bottom:$column -pin_names [port_names {redirect_* retire_* scan_*}]
-place_pins -hor_layers M6 -ver_layers M5
-
-# UPPER LAYERS
-# M6 and M7 carry signals over the partitions only, so they are blocked
-# over the center column. A strip beside each partition stays open, where
-# the fetch bus and the partition nets drop from M6 to the stations and the
-# pins below.
-set landing 6.48
-foreach layer {M6 M7} {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
-        [dbu [expr {$column_left + $landing}]] 0 \
-        [dbu [expr {$column_right - $landing}]] [dbu $die_height]
-}
+place_pins -hor_layers M6 -ver_layers M3
 
 # REPORTS
 report_design_area

@@ -18,6 +18,10 @@ if {[info exists previous]} {
     link_design bpu_top
 }
 
+# CELLS KEPT OUT OF REPAIR
+# The same list as synthesis. DFFHQx4 has no scan twin.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
 # CONSTRAINTS AND PARASITICS
 read_sdc constraints/bpu_top.flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,122 @@
+set previous floorplan
+source flow/bpu_top/open.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails in the rows of the center column and channels, M5 straps
+# to lift them, and the M8 and M9 mesh over the whole die. M8 runs at half
+# the M9 pitch, with one VDD and VSS pair centred on the channels between
+# partitions, because the rails there reach no other strap. Above M6 the
+# default via arrays break the kit's cut spacing, hence the cut pitches.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set mesh_width 1.6
+set mesh_pitch 25.0
+set mesh_offset 5.0
+set m8_pitch [expr {$mesh_pitch / 2}]
+set m8_offset [expr {fmod($die_height / 2 - $m8_pitch / 4 - $mesh_width / 2, $m8_pitch)}]
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $m8_pitch \
+    -spacing [expr {$m8_pitch / 2 - $mesh_width}] -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset $mesh_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The partitions bring their supply on M5 straps, which the M8 mesh meets
+# directly above them.
+define_pdn_grid -name partitions -macro -cells bpu_bank -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+
+# SRAMS
+# The core straps need not cross an SRAM, so each takes M5 straps of its
+# own across its M4 supply pins, lifted to the M8 mesh.
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+
+pdngen -dont_add_pins
+
+# BUMPS
+# Each rail is fed at bumps 50 um apart, VSS set half a mesh pitch east and
+# 25 um north of VDD, so every bump sits on an M9 strap of its own net. A
+# bump is a pin over the 16 um of strap under its pad, which the grid
+# analysis takes as the source.
+set bump_pitch 50.0
+set pad_size 16.0
+set bump_file [open $top_dir/bumps.txt w]
+set first_bump [dict create \
+    VDD [list [expr {$mesh_offset + $mesh_width / 2}] [expr {$bump_pitch / 2}]] \
+    VSS [list [expr {$mesh_offset + $mesh_pitch / 2 + $mesh_width / 2}] $bump_pitch]]
+set m9 [$tech findLayer M9]
+dict for {net_name start} $first_bump {
+    set net [$block findNet $net_name]
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        set port [odb::dbBTerm_create $net $net_name]
+    }
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    lassign $start x0 y0
+    set count 0
+    for {set x $x0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $y0} {$y + $pad_size / 2 < $die_height} {set y [expr {$y + $bump_pitch}]} {
+            set pin [odb::dbBPin_create $port]
+            odb::dbBox_create $pin $m9 \
+                [ord::microns_to_dbu [expr {$x - $mesh_width / 2}]] \
+                [ord::microns_to_dbu [expr {$y - $pad_size / 2}]] \
+                [ord::microns_to_dbu [expr {$x + $mesh_width / 2}]] \
+                [ord::microns_to_dbu [expr {$y + $pad_size / 2}]]
+            $pin setPlacementStatus FIRM
+            for {set point [expr {$y - $pad_size / 2 + $mesh_width / 2}]} \
+                {$point <= $y + $pad_size / 2 - $mesh_width / 2} \
+                {set point [expr {$point + $mesh_width}]} {
+                puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $point]
+            }
+            incr count
+        }
+    }
+    puts "$net_name: $count bumps"
+}
+close $bump_file
+
+# UPPER LAYERS
+# M6 and M7 carry signals over the partitions only, so they are blocked
+# over the center column. A strip beside each partition stays open, where
+# the fetch bus and the partition nets drop from M6 to the stations and the
+# pins below. The blockages come after the grid, because pdngen would take
+# them as blockages of its own vias from M5 to M8.
+set bank_master [[ord::get_db] findMaster bpu_bank]
+set column_left [ord::dbu_to_microns [$bank_master getWidth]]
+set column_right [expr {$die_width - $column_left}]
+set landing 6.48
+foreach layer {M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [ord::microns_to_dbu [expr {$column_left + $landing}]] 0 \
+        [ord::microns_to_dbu [expr {$column_right - $landing}]] [$die yMax]
+}
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $top_dir/pdn.odb

@@ -1,0 +1,29 @@
+set previous global
+source flow/bpu_top/open.tcl
+set_routing_layers -signal M2-M7
+estimate_parasitics -placement
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
+# TIMING REPAIR AT THE SLOW CORNER
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+write_db $top_dir/place.odb
