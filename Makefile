@@ -24,7 +24,7 @@ ORFS_BANK = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 ORFS_BANK_RESULTS = $(BANK)/orfs/results/asap7/bpu_bank/base
 
-SYNTH_INPUTS = $(sort $(wildcard $(BANK_RTL)/*.v)) flow/bpu_bank/config.mk flow/synth.tcl constraints/bpu_bank.flow.sdc
+SYNTH_INPUTS = $(sort $(wildcard $(BANK_RTL)/*.v)) flow/bpu_bank/config.mk flow/synth.tcl
 
 $(BANK)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(ORFS_BANK))

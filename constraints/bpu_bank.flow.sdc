@@ -1,14 +1,8 @@
-# Sign-off modes set case analysis on scan_en, and shift sets clock_period,
-# before sourcing this file. The flow leaves scan_en free so that shift
-# paths get hold repair.
-
-if {![info exists clock_period]} {
-    set clock_period 1111
-}
-set half_period [expr {$clock_period / 2.0}]
+# The flow leaves scan_en free so that shift paths get hold repair. The
+# functional mode sets its case analysis and then sources this file.
 
 # CLOCK
-create_clock -name clk -period $clock_period [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -28,6 +22,7 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set half_period 555.5
 
 # BUDGETS
 # The S2 loop runs from a result flop through the top's select into the

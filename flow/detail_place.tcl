@@ -11,4 +11,6 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 puts [format "Slow corner after placement: WNS %.1f ps, TNS %.1f ps" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 
+source [file join [file dirname [info script]] flow_checks.tcl]
+
 write_db $::env(OUTPUT_DB)

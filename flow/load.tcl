@@ -36,7 +36,15 @@ if {[info exists ::env(INPUT_DB)]} {
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN)
 }
+
+# CONSTRAINTS
+# A constraint that matches nothing stops the flow.
+utl::teeStringBegin
 read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA.*} $sdc_messages warning]} {
+    error "constraints: $warning"
+}
 
 # PARASITIC ESTIMATES
 source $platform/setRC.tcl

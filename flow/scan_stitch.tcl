@@ -79,4 +79,6 @@ foreach inst [$block getInsts] {
     }
 }
 
+source [file join [file dirname [info script]] flow_checks.tcl]
+
 write_db $::env(OUTPUT_DB)
