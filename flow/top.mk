@@ -16,7 +16,7 @@ export PLATFORM_DIR SLOW_LIBS FAST_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 # PARTITION VIEWS
 # The abstract and timing model come from the partition's placed database.
 # Each corner is written in a session of its own.
-BANK_ODB   ?= $(BANK)/place.odb
+BANK_ODB   ?= $(BANK)/detail_place.odb
 BANK_VIEWS ?= $(BANK)/views
 BANK_LEF    = $(BANK_VIEWS)/bpu_bank.lef
 BANK_SLOW   = $(BANK_VIEWS)/bpu_bank_slow.lib
@@ -24,7 +24,7 @@ BANK_FAST   = $(BANK_VIEWS)/bpu_bank_fast.lib
 
 export BANK_LEF BANK_SLOW BANK_FAST
 
-$(BANK_VIEWS)/views.hash: FORCE
+$(BANK_VIEWS)/views.hash: $(BANK_ODB) FORCE
 	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
 
 $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) &: $(BANK_VIEWS)/views.hash

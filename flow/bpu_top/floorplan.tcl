@@ -116,36 +116,6 @@ foreach x [list 0 $column_right] {
     $blockage setSoft
 }
 
-# FETCH BUS STATIONS
-# Station 1 takes a fence at the west side of the center column and station
-# 2 one at its east side, each found by its register name.
-set fence_width 3.24
-set fence_margin 10.8
-set halo 2.16
-set fences [dict create \
-    station1_q [list [expr {$column_left + $halo}] [expr {$column_left + $halo + $fence_width}]] \
-    station2_q [list [expr {$column_right - $halo - $fence_width}] [expr {$column_right - $halo}]]]
-dict for {register span} $fences {
-    lassign $span x1 x2
-    set region [odb::dbRegion_create $block $register]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [dbu [snap $x1 $site_width]] [dbu $fence_margin] \
-        [dbu [snap $x2 $site_width]] [dbu [expr {$die_height - $fence_margin}]]
-    set group [odb::dbGroup_create $region $register]
-    set count 0
-    foreach cell [all_registers -cells] {
-        set name [get_full_name $cell]
-        if {[string first "$register\[" $name] >= 0} {
-            $group addInst [sta::sta_to_db_inst $cell]
-            incr count
-        }
-    }
-    puts "fence $register: $count registers"
-    if {$count == 0} {
-        error "no register named $register"
-    }
-}
-
 # PINS
 # clk enters at the middle of the north edge. The other pins are grouped by
 # interface on their edges: north and south pins on M3, below the M5 supply

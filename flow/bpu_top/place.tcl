@@ -26,4 +26,18 @@ report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+
+# SUPPLY DROP
+# An estimate at the slow corner from the bumps alone. Every SRAM counts
+# 2.5 mW and the top's cells their default activity. The partitions carry
+# no power in their timing model, so their own drop is left to their runs.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        psm::set_inst_power $inst [sta::cmd_scene] 2.5e-3
+    }
+}
+analyze_power_grid -net VDD -voltage_file $top_dir/place_VDD.csv
+analyze_power_grid -net VSS -voltage_file $top_dir/place_VSS.csv
+
 write_db $top_dir/place.odb
