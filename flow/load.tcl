@@ -50,4 +50,5 @@ if {[regexp -line {^\[WARNING STA.*} $sdc_messages warning]} {
 source $platform/setRC.tcl
 
 # FLOW LIMITS
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# Scan flops and clock gates may be resized here, unlike in synthesis.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}

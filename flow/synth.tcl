@@ -4,10 +4,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE, KEEPING LARGE MODULES
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine {*}$extra_map
-convert_liberty_areas
-keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$extra_map
+if {$::env(SYNTH_HIERARCHICAL)} {
+    synth -run :fine {*}$extra_map
+    convert_liberty_areas
+    keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+    synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS) {*}$extra_map
+} else {
+    synth -flatten -run :fine {*}$::env(SYNTH_ARGS) {*}$extra_map
+}
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) {*}$extra_map
 
 chformal -remove

@@ -18,7 +18,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # LVT comes first because it gives the flops and the clock buffers.
 export ASAP7_USE_VT    = LVT SLVT
 export SYNTH_SCRIPT    = $(FLOW_ROOT)/flow/synth.tcl
-export SYNTH_HIERARCHICAL = 1
+# Flat synthesis keeps the RTL's register names (u_merge.data and so on).
+# Kept modules gave 3,063 flops where the RTL has about 2,070.
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS      = -noabc
 # The stock adder map (FAx1, HAxp5) is slow at the SS corner.
 export ADDER_MAP_FILE  =

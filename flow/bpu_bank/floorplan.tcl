@@ -59,7 +59,9 @@ foreach inst [$block getInsts] {
 set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
 set row_width [expr {5 * $macro_width + 2 * $pin_channel + 2 * $back_gap}]
-set x [expr {$margin + $core_width - $east_strip - $row_width}]
+# On a narrow core the row starts at the west edge and the compare logic
+# takes what is left.
+set x [expr {$margin + max(0.0, $core_width - $east_strip - $row_width)}]
 set y [expr {$margin + floor(($core_height - $macro_height) / $row_height) * $row_height}]
 set placed 0
 foreach {name orient} $macro_order {
