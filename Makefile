@@ -4,7 +4,7 @@ BANK      := build/bpu_bank
 NUM_CORES := 4
 OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check ci FORCE
+.PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check bank-early ci FORCE
 all: bank-place
 
 # HASH STAMPS
