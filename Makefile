@@ -42,7 +42,7 @@ bank-synth: $(BANK)/synth.v
 MAX_ROUTING_LAYER := M5
 STAGE_ENV = DESIGN=bpu_bank NETLIST=$(BANK)/synth.v SDC=constraints/bpu_bank.flow.sdc \
 	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
-COMMON_INPUTS = flow/load.tcl constraints/bpu_bank.flow.sdc
+COMMON_INPUTS = flow/load.tcl flow/flow_checks.tcl constraints/bpu_bank.flow.sdc
 
 define layout_stage
 $(BANK)/$(1).hash: $(2) FORCE

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] load.tcl]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # SLOW CORNER SLACK
 estimate_parasitics -placement

@@ -16,6 +16,11 @@ if {$unconnected} {
     error "supplies: $unconnected supply pins unconnected"
 }
 
+# The grid itself must be whole. Cells join it only once legalized, so
+# detailed placement checks them.
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 # SRAMS
 # Every SRAM is fixed inside the core and overlaps no other.
 set core [$block getCoreArea]

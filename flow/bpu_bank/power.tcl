@@ -17,11 +17,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM GRID
-# The SRAM supply pins are M4 stripes across the macro. M5 straps over
-# each macro tie them in.
+# The SRAM supply pins are M4 stripes across the macro. The block's M5
+# straps run on over each macro and tie them in.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
