@@ -95,3 +95,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clock_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The read data held in the core domain drives apb_prdata directly, and is
+# stable from before the synchronized acknowledge raises apb_pready. Bound
+# it like any pclk path, to one APB period less the port budget.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_ports apb_prdata*] 10000

@@ -7,11 +7,12 @@ TOP_RTL ?= $(FLOW_ROOT)/rtl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 SLOW_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 FAST_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))
+TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEF  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-export PLATFORM_DIR SLOW_LIBS FAST_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
 # The abstract and timing model come from the partition's placed database.
@@ -21,17 +22,19 @@ BANK_VIEWS ?= $(BANK)/views
 BANK_LEF    = $(BANK_VIEWS)/bpu_bank.lef
 BANK_SLOW   = $(BANK_VIEWS)/bpu_bank_slow.lib
 BANK_FAST   = $(BANK_VIEWS)/bpu_bank_fast.lib
+BANK_TYPICAL = $(BANK_VIEWS)/bpu_bank_typical.lib
 
 export BANK_LEF BANK_SLOW BANK_FAST
 
 $(BANK_VIEWS)/views.hash: $(BANK_ODB) FORCE
 	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
 
-$(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) &: $(BANK_VIEWS)/views.hash
+$(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL) &: $(BANK_VIEWS)/views.hash
 	BANK_ODB=$(BANK_ODB) VIEW_CORNER=slow $(OPENROAD) -log $(BANK_VIEWS)/slow.log flow/bpu_top/bank_views.tcl
 	BANK_ODB=$(BANK_ODB) VIEW_CORNER=fast $(OPENROAD) -log $(BANK_VIEWS)/fast.log flow/bpu_top/bank_views.tcl
+	BANK_ODB=$(BANK_ODB) VIEW_CORNER=typical $(OPENROAD) -log $(BANK_VIEWS)/typical.log flow/bpu_top/bank_views.tcl
 
-top-views: $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST)
+top-views: $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL)
 
 # SYNTHESIS
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -63,7 +66,7 @@ TOP_RUN    = TOP_DIR=$(TOP) $(OPENROAD)
 $(TOP)/floorplan.hash: FORCE
 	$(call stamp,flow/bpu_top/floorplan.tcl $(TOP_COMMON),floorplan)
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.hash $(TOP)/synth.v
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash $(TOP)/synth.v $(BANK_LEF) $(BANK_SLOW)
 	$(TOP_RUN) -log $(TOP)/floorplan.log flow/bpu_top/floorplan.tcl
 
 $(TOP)/pdn.hash: FORCE

@@ -5,12 +5,8 @@ file mkdir $views
 # LIBRARIES OF ONE CORNER
 # A session holds one corner, because with several loaded every view gets
 # the slow clock-to-output and hides hold at the top.
-if {$corner eq "slow"} {
-    set cell_libs $::env(SLOW_LIBS)
-} else {
-    set cell_libs $::env(FAST_LIBS)
-}
-foreach lib $cell_libs {
+set cell_libs [dict create slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS]
+foreach lib $::env([dict get $cell_libs $corner]) {
     read_liberty $lib
 }
 read_liberty $::env(SRAM_LIB)

@@ -69,7 +69,7 @@ foreach inst [instances_of bpu_bank] {
     lassign [dict get $corners [$inst getName]] x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set box [$inst getBBox]
-    if {[$box xMin] < 0 || [$box yMin] < 0 || [microns [$box xMax]] > $die_width || [microns [$box yMax]] > $die_height} {
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $die_width] || [$box yMax] > [dbu $die_height]} {
         error "[$inst getName] lies outside the die"
     }
 }
@@ -95,17 +95,20 @@ set sram_places [dict create \
     u_base0 [list $sram_west $sram_south MY] \
     u_base1 [list $sram_east $sram_south R0]]
 foreach inst [instances_of fakeregfile_128x64] {
-    set wrapper [lindex [split [$inst getName] /] 0]
+    if {![regexp {u_(base|ind)[01]} [$inst getName] wrapper]} {
+        error "no place for SRAM [$inst getName]"
+    }
     lassign [dict get $sram_places $wrapper] x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 # ROWS AND TAPS
-# Rows are cut 2 um around every macro, which keeps cells off the pin edges.
+# Rows are cut 2.16 um (40 sites) around every macro, which keeps cells off
+# the pin edges and leaves the cut rows on the die's site grid.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 2 -halo_width_y 2
+    -halo_width_x 2.16 -halo_width_y 2.16
 
 # CHANNELS
 # The channels between partitions take repair buffers only, so the global

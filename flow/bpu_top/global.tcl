@@ -12,8 +12,9 @@ global_placement -timing_driven -density 0.6
 # Station 1 takes a fence at the west side of the center column and station
 # 2 one at its east side, each found by its register name. The fences are
 # made after global placement, because the placer miscounts the free area of
-# a region (GPL-0302, a negative density), and every register is moved into
-# its fence at its placed height for the legalizer.
+# a region (GPL-0302, a negative density). The registers are then set in
+# their fence in bit order, as their bus pins are spread along the edge,
+# three to a row, for the legalizer.
 set bank_master [[ord::get_db] findMaster bpu_bank]
 set column_left [ord::dbu_to_microns [$bank_master getWidth]]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -22,33 +23,40 @@ set column_right [expr {$die_width - $column_left}]
 set fence_width 6.48
 set fence_margin 10.8
 set halo 2.16
+set row_height 0.27
 set fences [dict create \
     station1_q [expr {$column_left + $halo}] \
     station2_q [expr {$column_right - $halo - $fence_width}]]
 dict for {register left} $fences {
-    set x1 [ord::microns_to_dbu [expr {floor($left / 0.054) * 0.054}]]
-    set x2 [expr {$x1 + [ord::microns_to_dbu $fence_width]}]
-    set y1 [ord::microns_to_dbu $fence_margin]
-    set y2 [ord::microns_to_dbu [expr {$die_height - $fence_margin}]]
+    set x1 [expr {floor($left / 0.054 + 1e-6) * 0.054}]
+    set y1 $fence_margin
+    set y2 [expr {$die_height - $fence_margin}]
     set region [odb::dbRegion_create $block $register]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu [expr {$x1 + $fence_width}]] [ord::microns_to_dbu $y2]
     set group [odb::dbGroup_create $region $register]
-    set count 0
+    set registers {}
+    set pattern [string cat $register {\[(\d+)\]}]
     foreach cell [all_registers -cells] {
-        if {[string first "$register\[" [get_full_name $cell]] < 0} {
-            continue
+        if {[regexp $pattern [get_full_name $cell] -> bit]} {
+            lappend registers [list $bit [sta::sta_to_db_inst $cell]]
         }
-        set inst [sta::sta_to_db_inst $cell]
-        $group addInst $inst
-        set height [[$inst getMaster] getHeight]
-        set y [expr {min(max([lindex [$inst getLocation] 1], $y1), $y2 - $height)}]
-        $inst setLocation $x1 $y
-        incr count
     }
+    set count [llength $registers]
     puts "fence $register: $count registers"
     if {$count == 0} {
         error "no register named $register"
+    }
+    set rows [expr {int(($y2 - $y1) / $row_height) - 1}]
+    set index 0
+    foreach entry [lsort -integer -index 0 $registers] {
+        set inst [lindex $entry 1]
+        $group addInst $inst
+        set x [expr {$x1 + ($index % 3) * $fence_width / 3}]
+        set y [expr {$y1 + int($rows * $index / $count) * $row_height}]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        incr index
     }
 }
 

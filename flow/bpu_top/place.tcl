@@ -14,7 +14,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
 # LEGALIZATION
-detailed_placement
+# Repair puts port and wire buffers over the partitions, where there are no
+# rows, so the legalizer may move a cell by a partition's width.
+detailed_placement -max_displacement {2500 500}
 check_placement -verbose
 optimize_mirroring
 
