@@ -48,7 +48,6 @@ foreach inst [$block getInsts] {
     $test_enable connect $scan_enable
     incr gates
 }
-
 puts "Scan swap: $swapped flops, $gates clock gates on scan_en"
 
 write_db $::env(OUTPUT_DB)

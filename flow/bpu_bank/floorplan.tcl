@@ -12,13 +12,12 @@ set row_height 0.27
 set utilization 0.52
 set growth 0.12
 set aspect 1.0
-set scan_twin [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match DFFHQNx1_* [$master getName]]} {
-        set master $scan_twin
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
@@ -70,6 +69,7 @@ foreach {name orient} $macro_order {
         error "expected one SRAM under $name, found [llength $match]: $match"
     }
     place_macro -macro_name [lindex $match 0] -location [list $x $y] -orientation $orient
+    [$block findInst [lindex $match 0]] setPlacementStatus FIRM
     incr placed
     set gap [expr {$orient eq "MY" ? $pin_channel : $back_gap}]
     set x [expr {$x + $macro_width + $gap}]
