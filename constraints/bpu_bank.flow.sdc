@@ -44,9 +44,11 @@ set half_period 555.5
 # hold into the SRAMs is repaired in the top.
 #
 #   other ports                    max       min   reason
-#   update_ in, update_ready out   half      60/0  registered on both sides
+#   update_ready out               784       0     from flops and rst_n, 300 inside the partition
+#   update_ in                     650       60    the top waits for every bank's ready, 350 after it
 #   lookup_free, lookup_redirect   300       60    top register, 60 clock to Q and 200 of wire
-#   rst_n, scan_en, scan_in        half      60    top register or chain flop
+#   rst_n                          200       60    top reset register and its buffered net
+#   scan_en, scan_in               half      60    top port or chain flop
 #   scan_out                       half      0     next chain flop in the top
 
 # LOOKUP FROM THE TOP
@@ -64,13 +66,15 @@ set_output_delay {*}$outside -min 0 $result
 
 # UPDATE FROM THE TOP
 set update [get_ports {update_valid update_btb_* update_dir_*}]
-set_input_delay {*}$outside -max $half_period $update
+set_input_delay {*}$outside -max 650 $update
 set_input_delay {*}$outside -min 60 $update
-set_output_delay {*}$outside -max $half_period [get_ports update_ready]
+set_output_delay {*}$outside -max 784 [get_ports update_ready]
 set_output_delay {*}$outside -min 0 [get_ports update_ready]
 
 # RESET AND SCAN
-set control [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 60 [get_ports rst_n]
+set control [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $half_period $control
 set_input_delay {*}$outside -min 60 $control
 set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]

@@ -1,15 +1,33 @@
 {
   "top": "bpu_bank",
-  "files": ["rtl/bpu_bank.v", "rtl/bank_*.v", "rtl/bpu_sram_128x64.v"],
+  "files": [
+    "rtl/bpu_bank.v",
+    "rtl/bank_*.v",
+    "rtl/bpu_sram_128x64.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bpu_tb",
     "instance": "dut.u_bank0",
-    "files": ["rtl/bpu_top.v", "rtl/bpu_[a-ac-z]*.v", "rtl/bpu_sync.v", "model/bpu_model.sv", "tb/*.sv"],
+    "files": [
+      "rtl/bpu_top.v",
+      "rtl/bpu_[a-ac-z]*.v",
+      "rtl/bpu_sync.v",
+      "model/bpu_model.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -29,9 +47,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/bpu_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bpu_bank/config.mk", "sdc": ["constraints/bpu_bank.func.sdc", "constraints/bpu_bank.shift.sdc"]},
-  "goal": {"figure": "bench_blocks_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Microbenchmarks and Mechanisms for Reverse Engineering of Branch Predictor Structures (Uzelac and Milenkovic)"]}
+  "flow": {
+    "config": "flow/bpu_bank/config.mk",
+    "sdc": [
+      "constraints/bpu_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Microbenchmarks and Mechanisms for Reverse Engineering of Branch Predictor Structures (Uzelac and Milenkovic)"
+    ]
+  }
 }

@@ -37,7 +37,22 @@ modes = ["func"]
 input_ns = [0.06, 0.300]
 
 [[timing.port]]
-name = ["update_valid", "update_btb_*", "update_dir_*", "rst_n", "scan_en", "scan_in*"]
+name = ["update_valid", "update_btb_*", "update_dir_*"]
+modes = ["func"]
+input_ns = [0.06, 0.650]
+
+[[timing.port]]
+name = ["update_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.784]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.06, 0.200]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.06, 0.5555]
 
