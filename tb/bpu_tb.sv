@@ -578,6 +578,10 @@ module bpu_tb;
             if (completing && apb_paddr == A_CTRL && !apb_pwrite && !d_apb_pslverr && d_apb_prdata[31:1] != 31'h0)
                 fail($sformatf("CTRL reads %0h", d_apb_prdata));
         end
+        if (trace && (apb_psel || d_apb_pready || !presetn_q_seen))
+            $display("TRACE apb %0t psel %b penable %b pwrite %b paddr %0h pready %b prdata %0h pslverr %b presetn_q %b",
+                     $realtime, apb_psel, apb_penable, apb_pwrite, apb_paddr, d_apb_pready, d_apb_prdata,
+                     d_apb_pslverr, presetn_q_seen);
         apb_prev_setup <= apb_psel && !apb_penable;
         presetn_q_seen <= presetn;
     end
@@ -675,7 +679,8 @@ module bpu_tb;
                         // Reset falls in the first access cycle of a held access and rises with it still held.
                         fork
                             begin
-                                apb_tick();
+                                repeat (command.data[3:0] + 1)
+                                    apb_tick();
                                 presetn = 1'b0;
                                 repeat (command.gap)
                                     apb_tick();
@@ -697,7 +702,7 @@ module bpu_tb;
     end
 
     // PROGRAM UNDER EXECUTION
-    localparam integer MAX_BRANCHES = 256;
+    localparam integer MAX_BRANCHES = 2048;
     integer      branch_count = 0;
     reg  [47:0]  branch_pc [0:MAX_BRANCHES-1];
     reg  [2:0]   branch_kind [0:MAX_BRANCHES-1];
@@ -1219,6 +1224,47 @@ module bpu_tb;
         missed = mispredicts - earlier;
     endtask
 
+    // Four jumps in every set of every bank, chained, walked twice: the first pass allocates through
+    // the pseudo-LRU of each set, and the second pass shows the ways it chose.
+    task automatic sweep_sets(input [47:0] region, input integer sets);
+        reg [47:0] here;
+        reg [47:0] next;
+        integer    set;
+        integer    bank;
+        integer    tag;
+        integer    first;
+        integer    id;
+        integer    limit;
+        clear_program();
+        for (set = 0; set < sets; set = set + 1)
+            for (bank = 0; bank < 4; bank = bank + 1)
+                for (tag = 0; tag < 4; tag = tag + 1) begin
+                    here = line_at(tag, set, bank) - REGION + region;
+                    if (tag < 3)
+                        next = line_at(tag + 1, set, bank) - REGION + region;
+                    else if (bank < 3)
+                        next = line_at(0, set, bank + 1) - REGION + region;
+                    else
+                        next = line_at(0, (set + 1) % sets, 0) - REGION + region;
+                    id = add_branch(here + 48'h20 + 48'(tag * 4), 3'd2, next + 48'(tag), ALWAYS, 0);
+                end
+        first = 0;
+        emulate = 1'b1;
+        strict = 1'b1;
+        ready_mode = 0;
+        emu_delay_max = 0;
+        redirect_to(region + 48'(0), 36'h0);
+        limit = 0;
+        while (branch_runs[first] < 3 && limit < sets * 200) begin
+            step();
+            limit = limit + 1;
+        end
+        if (branch_runs[first] < 3)
+            fail("set sweep did not complete two passes");
+        emulate = 1'b0;
+        wait_cycles(10);
+    endtask
+
     // TESTS
     task automatic test_workload();
         real    figure;
@@ -1311,6 +1357,15 @@ module bpu_tb;
         expect_block("branch seen only as branch 2", probe_result[0].b0, b_line + 48'h04, 6'h28, 3'd1, -1);
         probe(c_line, 36'h0, 1);
         expect_block("last branch of the set", probe_result[0].b0, c_line, 6'h18, 3'd2, 1);
+
+        // Every set of every bank, then again after a core reset, which clears the pseudo-LRU
+        sweep_sets(REGION + 4 * REGION_SIZE, 128);
+        $display("STAT training sweep mispredicts=%0d blocks=%0d", mispredicts, executed_blocks);
+        rst_pin = 1'b0;
+        wait_cycles(8);
+        rst_pin = 1'b1;
+        wait_clear();
+        sweep_sets(REGION + 5 * REGION_SIZE, 24);
     endtask
 
     task automatic test_redirect();
@@ -1575,19 +1630,20 @@ module bpu_tb;
 
         // Queue full: records held back, then offered every cycle
         retire_hold = 1'b1;
-        for (i = 0; i < 40; i = i + 1)
-            emit(make_record(1'b1, 3'd2, line_at(i % 4, 7'h08 + (i / 4), 0) + 48'h20,
-                             line_at((i + 1) % 4, 7'h08 + ((i + 1) / 4), 0), 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+        for (i = 0; i < 160; i = i + 1)
+            emit(make_record(1'b1, 3'd2, line_at((i / 4) % 4, 7'h08 + (i / 16), i % 4) + 48'h20,
+                             line_at(((i + 1) / 4) % 4, 7'h08 + ((i + 1) / 16), (i + 1) % 4), 1'b0, 1'b0,
+                             2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
         wait_cycles(5);
         retire_hold = 1'b0;
         start = transfers;
         ready_low_cycles = 0;
         offered = 0;
-        while (retire_queue.size() > 0 && offered < 400) begin
-            // Redirects every other cycle keep the probes waiting, so the banks fill up.
-            if (offered % 2 == 0 && offered < 120)
+        while (retire_queue.size() > 0 && offered < 1200) begin
+            // A redirect in every cycle keeps the probes waiting, so the merge buffers fill up.
+            if (offered < 150 || (offered < 260 && offered % 3 == 0))
                 redirect_request = 1'b1;
-            request_pc = line_at(offered % 8, 7'h08, 0);
+            request_pc = line_at(offered % 8, 7'h08, offered % 4);
             request_ckpt = 36'h0;
             step();
             offered = offered + 1;
@@ -1600,9 +1656,9 @@ module bpu_tb;
         $display("STAT backpressure ready_low_cycles=%0d transfers=%0d", ready_low_cycles, transfers - start);
         if (ready_low_cycles == 0)
             fail("retire_ready never fell under back-pressure");
-        for (i = 1; i < 40; i = i + 3) begin
-            probe(line_at(i % 4, 7'h08 + (i / 4), 0), 36'h0, 1);
-            expect_block("back-pressured allocation", probe_result[0].b0, line_at(i % 4, 7'h08 + (i / 4), 0),
+        for (i = 1; i < 159; i = i + 11) begin
+            probe(line_at((i / 4) % 4, 7'h08 + (i / 16), i % 4), 36'h0, 1);
+            expect_block("back-pressured allocation", probe_result[0].b0, line_at((i / 4) % 4, 7'h08 + (i / 16), i % 4),
                          6'h20, 3'd2, 1);
         end
 
@@ -1701,6 +1757,16 @@ module bpu_tb;
         if (figure < 0.9)
             fail("core traffic slowed by the APB reset");
         expect_read(A_OVERRIDES, 32'h0000_4321, 1'b0);
+
+        // APB reset at each point of a crossing to a core register
+        for (i = 0; i < 8; i = i + 1) begin
+            apb_commands.push_back({OP_RESET, (i % 2 == 0) ? A_CTRL : A_LOOKUPS, 32'(i % 4), 8'd2 + 8'(i % 3)});
+            apb_wait(result);
+            apb_wait(result);
+            if (result.err || result.rdata != ID_VALUE)
+                fail("ID access after an APB reset during a crossing");
+            expect_read(A_OVERRIDES, 32'h0000_4321, 1'b0);
+        end
         apb_background = 1'b1;
         wait_cycles(200);
         apb_background = 1'b0;
@@ -1926,7 +1992,7 @@ module bpu_tb;
         retire_percent = 80;
         emu_delay_max = 2;
         redirect_to(entry, 36'h0);
-        for (i = 0; i < 30; i = i + 1) begin
+        for (i = 0; i < 60; i = i + 1) begin
             wait_cycles(100);
             ready_percent = 40 + below(61);
             // Context switch to a random main line, so that no seed stays in one branch-free loop
