@@ -2,7 +2,7 @@
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off UNUSEDSIGNAL */
 module bpu_model #(
-    parameter MERGE_ENTRIES = 16
+    parameter MERGE_ENTRIES = 20
 ) (
     // CLOCKS AND RESETS
     input          clk,

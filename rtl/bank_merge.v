@@ -1,6 +1,6 @@
 // Write-merge buffer of one bank: drain, probe search, insertion and the pending BTB writes.
 module bank_merge #(
-    parameter MERGE_ENTRIES = 16
+    parameter MERGE_ENTRIES = 20
 ) (
     input          clk,
     input          rst_n,

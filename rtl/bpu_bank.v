@@ -1,6 +1,6 @@
 // One BTB bank: four way SRAMs, the direction table, pseudo-LRU and the write-merge buffer.
 module bpu_bank #(
-    parameter MERGE_ENTRIES = 16
+    parameter MERGE_ENTRIES = 20
 ) (
     input         clk,
     input         rst_n,

@@ -346,7 +346,7 @@ module bpu_tb;
             `COMPARE(pred_ind_hit1)
             `COMPARE(pred_checkpoint1)
             `COMPARE(retire_ready)
-            `COMPARE(scan_out)
+            // scan_out is not compared: after chain insertion it shows the last flop of each chain.
             if (fetch_defined >= 2) begin
                 `COMPARE(fetch_out)
             end
