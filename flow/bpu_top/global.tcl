@@ -60,6 +60,9 @@ dict for {register left} $fences {
     }
 }
 
+# CHECKS
+source flow/flow_checks.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -10,8 +10,11 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 # TIMING REPAIR AT THE SLOW CORNER
+# Timing repair can leave slew misses on the nets it rebuilt, so electrical
+# repair runs once more after it.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+repair_design
 
 # LEGALIZATION
 # Repair puts port and wire buffers over the partitions, where there are no
@@ -19,6 +22,7 @@ repair_timing -setup -skip_pin_swap
 detailed_placement -max_displacement {2500 500}
 check_placement -verbose
 optimize_mirroring
+source flow/flow_checks.tcl
 
 # REPORTS
 estimate_parasitics -placement
