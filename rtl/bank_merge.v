@@ -181,8 +181,12 @@ module bank_merge #(
 
     // SPACE
     // Free entries are counted in a balanced tree of saturating thermometer
-    // codes, bit t meaning at least t + 1 free.
+    // codes, bit t meaning at least t + 1 free. The count is taken from the
+    // next state and registered, because update_ready leaves the partition
+    // early in the cycle.
     localparam LEAVES = 32;
+
+    wire [N-1:0] valid_next = {N{rst_n}} & (new_btb | new_dir | (valid & ~drains));
 
     wire [8*LEAVES-1:8] count_tree;
 
@@ -190,7 +194,7 @@ module bank_merge #(
     generate
         for (n = 0; n < LEAVES; n = n + 1) begin : leaf
             if (n < N) begin : used
-                assign count_tree[4*(LEAVES + n) +: 4] = {3'd0, free[n]};
+                assign count_tree[4*(LEAVES + n) +: 4] = {3'd0, !valid_next[n]};
             end else begin : unused
                 assign count_tree[4*(LEAVES + n) +: 4] = 4'd0;
             end
@@ -210,8 +214,19 @@ module bank_merge #(
     wire [3:0] lower_half = count_tree[11:8];
     wire [3:0] upper_half = count_tree[15:12];
 
-    assign free_two  = lower_half[1] || upper_half[1] || (lower_half[0] && upper_half[0]);
-    assign free_four = lower_half[3] || upper_half[3] || (lower_half[2] && upper_half[0]) || (lower_half[1] && upper_half[1]) || (lower_half[0] && upper_half[2]);
+    wire free_two_next  = lower_half[1] || upper_half[1] || (lower_half[0] && upper_half[0]);
+    wire free_four_next = lower_half[3] || upper_half[3] || (lower_half[2] && upper_half[0]) || (lower_half[1] && upper_half[1]) || (lower_half[0] && upper_half[2]);
+
+    reg free_two_q;
+    reg free_four_q;
+
+    always @(posedge clk) begin
+        free_two_q  <= free_two_next;
+        free_four_q <= free_four_next;
+    end
+
+    assign free_two  = free_two_q;
+    assign free_four = free_four_q;
 
     // ENTRY UPDATE
     generate
