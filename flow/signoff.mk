@@ -1,0 +1,37 @@
+# FUNCTION
+# The testbench, its runs against the reference model, coverage and mutants,
+# at both levels. The partition is tested where it stands, in the top's bench.
+SIGNOFF_CORES := 8
+BENCH_OBJ     := build/bench/obj
+BENCH_RUNS    := "+test=workload" "+test=conflict" "+test=training" "+test=redirect" \
+	"+test=stack" "+test=update" "+test=backpressure" "+test=reset" "+test=apb" \
+	"+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3"
+
+$(BENCH_OBJ)/bpu_bench: $(sort $(wildcard rtl/*.v)) macros/fakeregfile_128x64.v model/bpu_model.sv $(wildcard tb/*.sv)
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal --top-module bpu_tb -Mdir $(BENCH_OBJ) -o bpu_bench \
+		$(sort $(wildcard rtl/*.v)) macros/fakeregfile_128x64.v model/bpu_model.sv $(wildcard tb/*.sv) > build/bench.log 2>&1
+
+bench: $(BENCH_OBJ)/bpu_bench
+	@for run in $(BENCH_RUNS); do \
+		$(BENCH_OBJ)/bpu_bench $$run +period_ns=1.111 > build/bench_run.log 2>&1; \
+		last=$$(tail -1 build/bench_run.log); \
+		echo "$$run: $$last"; \
+		test "$$last" = "BENCH PASS" || exit 1; \
+	done
+
+function-top:
+	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bpu_top --only lock,design,bench,coverage,mutants
+
+function-bank:
+	signoff run signoff/bpu_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bpu_bank --only lock,design,bench,coverage,mutants
+
+# EARLY SIGN-OFF OF THE TOP
+top-early: $(TOP)/synth.v
+	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bpu_top-early --early $(TOP)/synth.v
+
+# CI
+# Function at both levels, the partition through global placement with its
+# floorplan check, and the constraints of both levels before routing.
+ci: function-top function-bank bank-check bank-early top-early
+
+.PHONY: bench function-top function-bank top-early ci
