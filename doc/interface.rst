@@ -570,7 +570,9 @@ mask shifted to its way.
 
 ``update_ready`` is high when the clear is done and the free entries, less
 two for a request in the input register, are at least two, and the input
-register is empty or will be emptied in this cycle.
+register is empty or will be emptied in this cycle. It comes from registers
+only, so it can be high in the first cycle of a reset; the top offers no
+update in a cycle in which ``rst_q`` is low.
 
 Each cycle, in this order:
 

@@ -13,10 +13,11 @@ $(BENCH_OBJ)/bpu_bench: $(sort $(wildcard rtl/*.v)) macros/fakeregfile_128x64.v 
 
 bench: $(BENCH_OBJ)/bpu_bench
 	@for run in $(BENCH_RUNS); do \
-		$(BENCH_OBJ)/bpu_bench $$run +period_ns=1.111 > build/bench_run.log 2>&1; \
-		last=$$(tail -1 build/bench_run.log); \
-		echo "$$run: $$last"; \
-		test "$$last" = "BENCH PASS" || exit 1; \
+		$(BENCH_OBJ)/bpu_bench +verilator+quiet $$run +period_ns=1.111 > build/bench_run.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/bench_run.log | tail -1); \
+		echo "$$run: $$verdict"; \
+		test "$$verdict" = "BENCH PASS" || exit 1; \
+		! grep -q 'BENCH FAIL' build/bench_run.log || exit 1; \
 	done
 
 function-top:

@@ -66,7 +66,10 @@ module bank_update (
 
     // The buffer keeps two entries free for the request in the input
     // register and two for the next one, so an insertion never waits for space.
-    assign update_ready = rst_n && clear_done && (held ? (free_four && !probe_compare) : free_two);
+    // update_ready comes from registers alone, because the reset net's buffer
+    // tree is too slow for its budget. It can be high in the first cycle of a
+    // reset, in which the top offers no update.
+    assign update_ready = clear_done && (held ? (free_four && !probe_compare) : free_two);
 
     wire accept = update_valid && update_ready;
 
