@@ -1,0 +1,74 @@
+CHECKS         := build/checks
+CHECK_OPENROAD := openroad -no_init -exit -threads 1
+TOP            ?= build/bpu_top
+
+.PHONY: check-scan check-four-state check-cells check-ir check-bad-inputs
+
+# SCAN SHIFT
+# The top is simulated from its stitched database, with the partition's
+# stitched netlist in each instance. Until that database exists its chains
+# fail.
+BANK_SCAN_DB ?= $(BANK)/scan_stitch.odb
+TOP_SCAN_DB  ?= $(TOP)/scan_stitch.odb
+TOP_SCAN_LOG ?= $(TOP)/scan_stitch.log
+BANK_SCAN    = --bank-db $(BANK_SCAN_DB) --bank-log $(BANK)/scan_stitch.log
+
+check-scan: bank-global $(wildcard $(TOP_SCAN_DB))
+	status=0; \
+	python3 checks/scan_shift.py --level bpu_bank --db $(BANK_SCAN_DB) --log $(BANK)/scan_stitch.log \
+		--chains 4 --work $(CHECKS)/scan_bank || status=1; \
+	python3 checks/scan_shift.py --level bpu_top --db $(TOP_SCAN_DB) --log $(TOP_SCAN_LOG) \
+		--chains 20 $(BANK_SCAN) --work $(CHECKS)/scan_top || status=1; \
+	exit $$status
+
+# FOUR-STATE SIMULATION
+check-four-state: $(wildcard rtl/*.v) macros/fakeregfile_128x64.v checks/four_state_tb.v
+	python3 checks/four_state.py --work $(CHECKS)/four_state
+
+# CELLS AND OUTLINES
+# Each level is read from its final database once there is one, else from
+# its placed one.
+BANK_CELLS_DB = $(firstword $(wildcard $(BANK)/final.odb) $(BANK)/detail_place.odb)
+TOP_CELLS_DB  = $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/place.odb)
+
+check-cells: bank-place $(TOP_CELLS_DB)
+	@mkdir -p $(CHECKS)
+	status=0; \
+	CHECK_DB=$(BANK_CELLS_DB) $(CHECK_OPENROAD) -log $(CHECKS)/cells_bank.log checks/cells.tcl || status=1; \
+	CHECK_DB=$(TOP_CELLS_DB) $(CHECK_OPENROAD) -log $(CHECKS)/cells_top.log checks/cells.tcl || status=1; \
+	exit $$status
+
+# IR-DROP SHARES
+check-ir:
+	python3 checks/ir_split.py build/signoff/bpu_bank/report.json build/signoff/bpu_top/report.json
+
+# BAD INPUTS
+# Each check must fail on an input that breaks it.
+check-bad-inputs: bank-global bank-place $(TOP_CELLS_DB)
+	@mkdir -p $(CHECKS)/bad
+	INPUT_DB=$(BANK)/scan_stitch.odb OUTPUT_DB=$(CHECKS)/bad/scan_skip.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/scan_skip.log tests/cases/scan_skip.tcl
+	! python3 checks/scan_shift.py --level bpu_bank --db $(CHECKS)/bad/scan_skip.odb \
+		--log $(BANK)/scan_stitch.log --chains 4 --work $(CHECKS)/bad/scan > $(CHECKS)/bad/scan.out
+	grep '^FAIL scan_bpu_bank_chain1 .* stitch reports' $(CHECKS)/bad/scan.out
+
+	python3 tests/cases/unreset_output.py rtl $(CHECKS)/bad/rtl
+	! python3 checks/four_state.py --rtl $(CHECKS)/bad/rtl --work $(CHECKS)/bad/four_state > $(CHECKS)/bad/four_state.out
+	grep '^FAIL four_state_pred_valid ' $(CHECKS)/bad/four_state.out
+
+	INPUT_DB=$(BANK_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_bank.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank_case.log tests/cases/bad_cells.tcl
+	! CHECK_DB=$(CHECKS)/bad/cells_bank.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank.log checks/cells.tcl
+	for item in slvt_share hold_area utilization aspect; do grep "^FAIL $$item " $(CHECKS)/bad/cells_bank.log || exit 1; done
+	INPUT_DB=$(TOP_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_top.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top_case.log tests/cases/bad_cells.tcl
+	! CHECK_DB=$(CHECKS)/bad/cells_top.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top.log checks/cells.tcl
+	for item in top_aspect channel_u_bank0_u_bank1 channel_u_bank2_u_bank3; do \
+		grep "^FAIL $$item " $(CHECKS)/bad/cells_top.log || exit 1; done
+
+	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/top_report.json \
+		> $(CHECKS)/bad/ir_over.out
+	grep '^FAIL ir_drop_sum 3.090% ' $(CHECKS)/bad/ir_over.out
+	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/no_figure_report.json \
+		> $(CHECKS)/bad/ir_missing.out
+	grep '^FAIL ir_drop_sum none ' $(CHECKS)/bad/ir_missing.out
