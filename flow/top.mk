@@ -15,26 +15,28 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
-# The abstract and timing model come from the partition's placed database.
-# Each corner is written in a session of its own.
-BANK_ODB   ?= $(BANK)/detail_place.odb
-BANK_VIEWS ?= $(BANK)/views
-BANK_LEF    = $(BANK_VIEWS)/bpu_bank.lef
-BANK_SLOW   = $(BANK_VIEWS)/bpu_bank_slow.lib
-BANK_FAST   = $(BANK_VIEWS)/bpu_bank_fast.lib
-BANK_TYPICAL = $(BANK_VIEWS)/bpu_bank_typical.lib
+# The top is placed against an abstract and timing model of the placed
+# partition, each corner written in a session of its own. They stand apart
+# from the routed partition's hand-off views in $(BANK)/views, which
+# BANK_VIEWS=$(BANK)/views selects once the partition is routed.
+BANK_ODB    ?= $(BANK)/detail_place.odb
+PLACED_VIEWS = $(BANK)/views/placed
+BANK_VIEWS  ?= $(PLACED_VIEWS)
+BANK_LEF     = $(BANK_VIEWS)/bpu_bank.lef
+BANK_SLOW    = $(BANK_VIEWS)/bpu_bank_slow.lib
 
-export BANK_LEF BANK_SLOW BANK_FAST
+export BANK_LEF BANK_SLOW
 
-$(BANK_VIEWS)/views.hash: $(BANK_ODB) FORCE
+$(PLACED_VIEWS)/views.hash: $(BANK_ODB) FORCE
 	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
 
-$(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL) &: $(BANK_VIEWS)/views.hash
-	BANK_ODB=$(BANK_ODB) VIEW_CORNER=slow $(OPENROAD) -log $(BANK_VIEWS)/slow.log flow/bpu_top/bank_views.tcl
-	BANK_ODB=$(BANK_ODB) VIEW_CORNER=fast $(OPENROAD) -log $(BANK_VIEWS)/fast.log flow/bpu_top/bank_views.tcl
-	BANK_ODB=$(BANK_ODB) VIEW_CORNER=typical $(OPENROAD) -log $(BANK_VIEWS)/typical.log flow/bpu_top/bank_views.tcl
+PLACED_VIEW_FILES = $(PLACED_VIEWS)/bpu_bank.lef $(foreach corner,slow fast typical,$(PLACED_VIEWS)/bpu_bank_$(corner).lib)
 
-top-views: $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) $(BANK_TYPICAL)
+$(PLACED_VIEW_FILES) &: $(PLACED_VIEWS)/views.hash
+	$(foreach corner,slow fast typical,BANK_ODB=$(BANK_ODB) VIEWS=$(PLACED_VIEWS) VIEW_CORNER=$(corner) \
+		$(OPENROAD) -log $(PLACED_VIEWS)/$(corner).log flow/bpu_top/bank_views.tcl </dev/null &&) true
+
+top-views: $(PLACED_VIEW_FILES)
 
 # SYNTHESIS
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile \

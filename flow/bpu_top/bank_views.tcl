@@ -1,5 +1,5 @@
 set corner $::env(VIEW_CORNER)
-set views [file dirname $::env(BANK_LEF)]
+set views $::env(VIEWS)
 file mkdir $views
 
 # LIBRARIES OF ONE CORNER

@@ -44,10 +44,12 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 
 # SRAMS
 # The core straps need not cross an SRAM, so each takes M5 straps of its
-# own across its M4 supply pins, lifted to the M8 mesh.
+# own across its M4 supply pins, lifted to the M8 mesh. The SRAMs' 2.5 mW
+# sets the top's worst drop, which falls from 2.95% to 2.0% as the strap
+# pitch goes from 2.7 to 0.675 um, so the straps stand that close.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {2 2 2 2}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
 
