@@ -147,6 +147,8 @@ proc spread_pins {names x y_low y_high} {
 place_pin -pin_name clk -layer M3 -location [list [snap $center_x 0.036] $die_height] \
     -pin_size {0.018 0.5} -force_to_die_boundary
 
+# The prediction pins take the middle of the west edge, between the two
+# halves of the fetch bus.
 set fetch_in [port_names fetch_in*]
 set west [concat [lrange $fetch_in 0 263] [port_names pred_*] [lrange $fetch_in 264 end]]
 spread_pins $west 0 0 $die_height
