@@ -1,7 +1,9 @@
 set failures 0
+set level cells
 
 proc verdict {item figure ok {reason ""}} {
-    global failures
+    global failures level
+    set item ${level}_$item
     if {$ok} {
         puts "PASS $item $figure"
     } else {
@@ -21,11 +23,11 @@ proc area {master} {
 
 # DATABASE
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
-    verdict cells none 0 "no readable database in CHECK_DB"
+    verdict database none 0 "no readable database in CHECK_DB"
     finish
 }
 if {[catch {read_db $::env(CHECK_DB)} message]} {
-    verdict cells none 0 "$::env(CHECK_DB) unreadable: $message"
+    verdict database none 0 "$::env(CHECK_DB) unreadable: $message"
     finish
 }
 set block [ord::get_db_block]
@@ -102,7 +104,7 @@ if {$level eq "bpu_bank"} {
 # than the 0.5% allowed.
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict top_aspect [format %.4f $aspect] [expr {abs($aspect - 2.0) <= 0.01}] "width/height not 2:1 within 0.5%"
+verdict aspect [format %.4f $aspect] [expr {abs($aspect - 2.0) <= 0.01}] "width/height not 2:1 within 0.5%"
 
 # CHANNELS
 # A channel is the gap between two partitions that face each other with no

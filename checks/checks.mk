@@ -59,12 +59,12 @@ check-bad-inputs: bank-global bank-place $(TOP_CELLS_DB)
 	INPUT_DB=$(BANK_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_bank.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank_case.log tests/cases/bad_cells.tcl
 	! CHECK_DB=$(CHECKS)/bad/cells_bank.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank.log checks/cells.tcl
-	for item in slvt_share hold_area utilization aspect; do grep "^FAIL $$item " $(CHECKS)/bad/cells_bank.log || exit 1; done
+	for item in slvt_share hold_area utilization aspect; do grep "^FAIL bpu_bank_$$item " $(CHECKS)/bad/cells_bank.log || exit 1; done
 	INPUT_DB=$(TOP_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_top.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top_case.log tests/cases/bad_cells.tcl
 	! CHECK_DB=$(CHECKS)/bad/cells_top.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top.log checks/cells.tcl
-	for item in top_aspect channel_u_bank0_u_bank1 channel_u_bank2_u_bank3; do \
-		grep "^FAIL $$item " $(CHECKS)/bad/cells_top.log || exit 1; done
+	for item in aspect channel_u_bank0_u_bank1 channel_u_bank2_u_bank3; do \
+		grep "^FAIL bpu_top_$$item " $(CHECKS)/bad/cells_top.log || exit 1; done
 
 	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/top_report.json \
 		> $(CHECKS)/bad/ir_over.out
