@@ -673,25 +673,36 @@ increment in the same cycle. A write to ID or STATUS is ignored and completes
 without error. Any other address, including one with ``paddr[1:0] != 0``,
 completes with ``apb_pslverr`` in its first access cycle.
 
-An access to ID or STATUS completes in its first access cycle. An access to a
-core register crosses to ``clk`` through a four-phase request and
-acknowledge, each synchronized by two flops, with the address, direction and
-write data held in the APB domain and the read data held in the core domain:
+The slave decodes an access in the first cycle in which ``apb_psel`` is high
+and no access is in progress. That is its setup phase, or, for an access
+whose setup phase fell in an APB reset, its first access cycle after the
+reset, in which case it completes one cycle later than stated below.
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers only,
+because the APB ports have 5 ns on each side of the 10 ns period. An access to ID or STATUS,
+or to any other address that is not a core register, completes in its first
+access cycle with what was decided in the decoding cycle (STATUS gives the
+synchronized core-ready bit of that cycle). An access to a core register
+crosses to ``clk`` through a four-phase request and acknowledge, each
+synchronized by two flops, with the address, direction and write data held in
+the APB domain and the read data held in the core domain:
 
-* In an access cycle with no request outstanding, if the synchronized
-  core-ready bit is low, the access completes with ``apb_pslverr``. Else, if
-  the synchronized acknowledge is still high from the previous access, the
-  access waits. Else the request is raised at the end of the cycle.
+* If the synchronized core-ready bit is low in the decoding cycle, the access
+  completes with ``apb_pslverr`` in the next cycle.
+* Else the address, direction and write data are held at the end of the
+  decoding cycle, and the request is raised at the end of the first cycle,
+  from the decoding cycle on, in which the synchronized acknowledge is low (it is
+  still high for a short while after the previous core access).
 * The core domain acts in the first cycle in which its synchronized request
   is high, its acknowledge is low, ``rst_q`` is high and its core-ready flag
-  is set: it
-  reads or writes the register in that cycle and raises the acknowledge at
-  the end of it. It lowers the acknowledge once its synchronized request is
-  low.
-* The access completes in the first cycle in which the synchronized
-  acknowledge is high, with the read data, and the request falls at the end
-  of that cycle. While waiting, if the synchronized core-ready bit falls,
-  the access completes with ``apb_pslverr`` and the request falls.
+  is set: it reads or writes the register in that cycle and raises the
+  acknowledge at the end of it. It lowers the acknowledge once its
+  synchronized request is low.
+* The access completes in the first cycle in which the request is up and the
+  synchronized acknowledge is high, with the read data, and the request falls
+  at the end of that cycle.
+* While the access waits, with the request up or not yet raised, a cycle in
+  which the synchronized core-ready bit is low completes it with
+  ``apb_pslverr``, and the request falls or is not raised.
 
 The core-ready flag is a core register that is set at the end of every cycle
 in which the clear is done, and cleared by reset. It is the source of the

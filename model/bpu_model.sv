@@ -384,6 +384,10 @@ module bpu_model #(
     // APB STATE
     logic        presetn_q;
     logic        apb_req;
+    logic        apb_pending;
+    logic        response_valid;
+    logic        response_error;
+    logic [31:0] response_data;
     logic [11:0] apb_addr_q;
     logic        apb_write_q;
     logic [31:0] apb_wdata_q;
@@ -1190,18 +1194,26 @@ module bpu_model #(
     end
 
     // APB DOMAIN
-    wire apb_access = presetn_q && apb_psel && apb_penable;
+    // Every access is decoded in its setup phase, and the outputs come from registers.
+    // An access whose setup phase fell in an APB reset is decoded in its first access cycle.
+    logic apb_started;
+    wire apb_setup  = presetn_q && apb_psel && !apb_started;
     wire addr_local = apb_paddr == ADDR_ID || apb_paddr == ADDR_STATUS;
     wire addr_core  = apb_paddr == ADDR_CTRL || apb_paddr == ADDR_LOOKUPS || apb_paddr == ADDR_BTB_HITS
                    || apb_paddr == ADDR_TWO_BLOCK || apb_paddr == ADDR_OVERRIDES || apb_paddr == ADDR_CONFLICTS;
     // With the acknowledge and a falling core-ready bit seen together, the acknowledge completes the access.
-    wire core_done  = apb_req ? (ack_sync || !ready_sync) : !ready_sync;
-    wire core_error = apb_req ? (!ack_sync && !ready_sync) : !ready_sync;
+    wire core_done  = apb_req && ack_sync;
+    wire core_error = (apb_req || apb_pending) && !ready_sync && !core_done;
 
     always @(posedge pclk) begin
         presetn_q <= presetn;
         if (!presetn_q) begin
+            apb_started <= 1'b0;
             apb_req <= 1'b0;
+            apb_pending <= 1'b0;
+            response_valid <= 1'b0;
+            response_error <= 1'b0;
+            response_data <= '0;
             apb_addr_q <= '0;
             apb_write_q <= 1'b0;
             apb_wdata_q <= '0;
@@ -1214,30 +1226,47 @@ module bpu_model #(
             ready_sync <= ready_meta;
             ack_meta <= ack_q;
             ack_sync <= ack_meta;
-            if (apb_access && addr_core) begin
-                if (!apb_req) begin
-                    if (ready_sync && !ack_sync) begin
+            response_valid <= 1'b0;
+            if (apb_pready)
+                apb_started <= 1'b0;
+            else if (apb_setup)
+                apb_started <= 1'b1;
+            if (apb_setup) begin
+                if (addr_core && ready_sync) begin
+                    apb_addr_q <= apb_paddr;
+                    apb_write_q <= apb_pwrite;
+                    apb_wdata_q <= apb_pwdata;
+                    if (ack_sync)
+                        apb_pending <= 1'b1;
+                    else
                         apb_req <= 1'b1;
-                        apb_addr_q <= apb_paddr;
-                        apb_write_q <= apb_pwrite;
-                        apb_wdata_q <= apb_pwdata;
-                    end
-                end else if (ack_sync || !ready_sync) begin
-                    apb_req <= 1'b0;
+                end else begin
+                    // Write completions and error completions return zero read data.
+                    response_valid <= 1'b1;
+                    response_error <= !addr_local;
+                    response_data <= (apb_pwrite || !addr_local) ? 32'h0
+                                   : apb_paddr == ADDR_ID ? ID_VALUE : {31'h0, ready_sync};
                 end
             end
+            if (apb_pending) begin
+                if (!ready_sync) begin
+                    apb_pending <= 1'b0;
+                end else if (!ack_sync) begin
+                    apb_pending <= 1'b0;
+                    apb_req <= 1'b1;
+                end
+            end
+            if (apb_req && (ack_sync || !ready_sync))
+                apb_req <= 1'b0;
         end
     end
 
     // OUTPUTS
-    assign apb_pready  = apb_access && (addr_local || !addr_core || core_done);
-    assign apb_pslverr = apb_access && (!addr_local && (!addr_core || core_error));
-    // Write completions and error completions return zero read data.
-    assign apb_prdata  = (apb_access && !apb_pwrite)
-                       ? (apb_paddr == ADDR_ID     ? ID_VALUE
-                       :  apb_paddr == ADDR_STATUS ? {31'h0, ready_sync}
-                       :  (addr_core && apb_req && ack_sync) ? rdata_q
-                       :  32'h0)
+    assign apb_pready  = presetn_q && (response_valid || core_done || core_error);
+    assign apb_pslverr = presetn_q && (response_valid && response_error || core_error);
+    assign apb_prdata  = !presetn_q ? 32'h0
+                       : response_valid ? response_data
+                       : (core_done && !apb_write_q) ? rdata_q
                        : 32'h0;
 
     assign retire_ready     = retire_ready_q;

@@ -35,7 +35,13 @@ module bpu_apb (
     end
 
     // ADDRESS DECODE
-    wire access        = presetn_q & apb_psel & apb_penable;
+    // Each access is decoded in its setup phase, and the response comes from
+    // registers, because the APB ports have 5 ns on each side of the 10 ns period.
+    // An access is decoded in the first cycle in which psel is high and no
+    // access is in progress: its setup phase, or its first access cycle out of
+    // an APB reset that fell on its setup phase.
+    reg  started_q;
+    wire setup         = presetn_q & apb_psel & !started_q;
     wire select_id     = apb_paddr == 12'h000;
     wire select_status = apb_paddr == 12'h008;
     wire select_core   = apb_paddr == 12'h004
@@ -47,6 +53,7 @@ module bpu_apb (
 
     // APB SIDE OF THE CROSSING
     reg        request_q;
+    reg        pending_q;               // decoded, waiting for the acknowledge to fall
     reg [3:0]  held_address_q;          // paddr[5:2]
     reg        held_write_q;
     reg [31:0] held_wdata_q;
@@ -72,9 +79,10 @@ module bpu_apb (
 
     // A request that is up is never raised again, so the held fields stay
     // stable until the core has acknowledged and seen the request fall.
+    wire core_setup = setup & select_core & ready_sync;
     wire core_done  = request_q & acknowledge_sync;
-    wire core_error = !ready_sync & !core_done;
-    wire raise      = access & select_core & !request_q & ready_sync & !acknowledge_sync;
+    wire core_error = (request_q | pending_q) & !ready_sync & !core_done;
+    wire raise      = (core_setup | pending_q) & ready_sync & !acknowledge_sync;
 
     always @(posedge pclk) begin
         if (!presetn_q || raise || core_done || core_error) begin
@@ -83,21 +91,51 @@ module bpu_apb (
     end
 
     always @(posedge pclk) begin
-        if (raise) begin
+        if (!presetn_q || core_setup || raise || core_error) begin
+            pending_q <= presetn_q & core_setup & acknowledge_sync;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (core_setup) begin
             held_address_q <= apb_paddr[5:2];
             held_write_q   <= apb_pwrite;
             held_wdata_q   <= apb_pwdata;
         end
     end
 
-    // COMPLETION
-    wire read = access & !apb_pwrite;
+    // LOCAL RESPONSE
+    // ID, STATUS, unmapped addresses and a core access while the core is not
+    // ready complete in the first access cycle.
+    reg        response_q;
+    reg        response_error_q;
+    reg [31:0] response_data_q;
 
-    assign apb_pready  = access & (!select_core | core_done | core_error);
-    assign apb_pslverr = access & (select_core ? core_error : !select_id & !select_status);
-    assign apb_prdata  = {32{read & select_id}} & 32'h4D42_5055
-                       | {32{read & select_status}} & {31'd0, ready_sync}
-                       | {32{read & select_core & core_done}} & read_data_q;
+    wire local_response = setup & !core_setup;
+    wire local_read     = !apb_pwrite;
+
+    always @(posedge pclk) begin
+        response_q <= local_response;
+    end
+
+    always @(posedge pclk) begin
+        if (local_response) begin
+            response_error_q <= !select_id & !select_status;
+            response_data_q  <= {32{local_read & select_id}} & 32'h4D42_5055
+                              | {32{local_read & select_status}} & {31'd0, ready_sync};
+        end
+    end
+
+    // COMPLETION
+    always @(posedge pclk) begin
+        if (!presetn_q || setup || apb_pready)
+            started_q <= presetn_q & !apb_pready;
+    end
+
+    assign apb_pready  = presetn_q & (response_q | core_done | core_error);
+    assign apb_pslverr = presetn_q & (response_q & response_error_q | core_error);
+    assign apb_prdata  = {32{presetn_q & response_q}} & response_data_q
+                       | {32{presetn_q & core_done & !held_write_q}} & read_data_q;
 
     // CORE SIDE OF THE CROSSING
     wire request_sync;
