@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty; before clock tree
+synthesis the clocks are ideal. Hold is at the fast corner where it was
+measured. Area is standard-cell area without the SRAMs. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bank-p1
+     - bpu_bank
+     - detailed placement
+     - -132
+     - -67,000
+     - -
+     - -
+     - -
+     - -
+     - `Partition placement <bank_placement.rst>`_
+   * - bank-p2
+     - bpu_bank
+     - detailed placement
+     - -120.8
+     - -120.8
+     - +10
+     - -
+     - -
+     - 1,563 (synthesis)
+     - `Partition placement <bank_placement.rst>`_
+   * - bank-p3
+     - bpu_bank
+     - detailed placement
+     - -110.5
+     - -125.3
+     - -
+     - -
+     - -
+     - 1,995 (scan-swapped)
+     - `Partition placement <bank_placement.rst>`_
+   * - bank-p4
+     - bpu_bank
+     - detailed placement
+     - -93.4
+     - -95.4
+     - -
+     - -
+     - -
+     - 1,995 (scan-swapped)
+     - `Partition placement <bank_placement.rst>`_
+   * - top-p1
+     - bpu_top
+     - detailed placement
+     - -309.8
+     - -10,551
+     - +5.4
+     - -
+     - -
+     - 2,856
+     - `Top placement <top_placement.rst>`_
