@@ -85,7 +85,8 @@ set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 verdict hold_area [format %.2f%% $hold_pct] [expr {$hold_pct < 10.0}] "not under 10% of standard-cell area"
 
 # PARTITION FLOORPLAN
-# The core is sized at floorplan from the netlist and an estimate of 12% cell
+# Utilization counts every cell but fill, and the SRAMs, over the core. The
+# core is sized at floorplan from the netlist and an estimate of 12% cell
 # growth for the clock tree and repair, about four points of utilization. We
 # accept half of that estimate going astray, so 50 to 54%.
 if {$level eq "bpu_bank"} {
