@@ -43,8 +43,12 @@ check-ir:
 	python3 checks/ir_split.py build/signoff/bpu_bank/report.json build/signoff/bpu_top/report.json
 
 # BAD INPUTS
-# Each check must fail on an input that breaks it.
-check-bad-inputs: bank-global bank-place $(TOP_CELLS_DB)
+# Each check must fail on an input that breaks it. The cases are separate
+# targets, so that make -k runs them all.
+.PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
+check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
+
+check-bad-scan: bank-global
 	@mkdir -p $(CHECKS)/bad
 	INPUT_DB=$(BANK)/scan_stitch.odb OUTPUT_DB=$(CHECKS)/bad/scan_skip.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/scan_skip.log tests/cases/scan_skip.tcl
@@ -52,20 +56,27 @@ check-bad-inputs: bank-global bank-place $(TOP_CELLS_DB)
 		--log $(BANK)/scan_stitch.log --chains 4 --work $(CHECKS)/bad/scan > $(CHECKS)/bad/scan.out
 	grep '^FAIL scan_bpu_bank_chain1 .* stitch reports' $(CHECKS)/bad/scan.out
 
+check-bad-four-state: $(wildcard rtl/*.v) checks/four_state_tb.v
+	@mkdir -p $(CHECKS)/bad
 	python3 tests/cases/unreset_output.py rtl $(CHECKS)/bad/rtl
 	! python3 checks/four_state.py --rtl $(CHECKS)/bad/rtl --work $(CHECKS)/bad/four_state > $(CHECKS)/bad/four_state.out
 	grep '^FAIL four_state_pred_valid ' $(CHECKS)/bad/four_state.out
 
+check-bad-cells: bank-place $(TOP_CELLS_DB)
+	@mkdir -p $(CHECKS)/bad
 	INPUT_DB=$(BANK_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_bank.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank_case.log tests/cases/bad_cells.tcl
 	! CHECK_DB=$(CHECKS)/bad/cells_bank.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank.log checks/cells.tcl
-	for item in slvt_share hold_area utilization aspect; do grep "^FAIL bpu_bank_$$item " $(CHECKS)/bad/cells_bank.log || exit 1; done
+	for item in slvt_share hold_area utilization aspect; do \
+		grep "^FAIL bpu_bank_$$item " $(CHECKS)/bad/cells_bank.log || exit 1; done
 	INPUT_DB=$(TOP_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_top.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top_case.log tests/cases/bad_cells.tcl
 	! CHECK_DB=$(CHECKS)/bad/cells_top.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top.log checks/cells.tcl
 	for item in aspect channel_u_bank0_u_bank1 channel_u_bank2_u_bank3; do \
 		grep "^FAIL bpu_top_$$item " $(CHECKS)/bad/cells_top.log || exit 1; done
 
+check-bad-ir:
+	@mkdir -p $(CHECKS)/bad
 	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/top_report.json \
 		> $(CHECKS)/bad/ir_over.out
 	grep '^FAIL ir_drop_sum 3.090% ' $(CHECKS)/bad/ir_over.out
