@@ -6,14 +6,13 @@ TOP            ?= build/bpu_top
 
 # SCAN SHIFT
 # The top is simulated from its stitched database, with the partition's
-# stitched netlist in each instance. Until that database exists its chains
-# fail.
+# stitched netlist in each instance.
 BANK_SCAN_DB ?= $(BANK)/scan_stitch.odb
 TOP_SCAN_DB  ?= $(TOP)/scan_stitch.odb
 TOP_SCAN_LOG ?= $(TOP)/scan_stitch.log
 BANK_SCAN    = --bank-db $(BANK_SCAN_DB) --bank-log $(BANK)/scan_stitch.log
 
-check-scan: bank-global $(wildcard $(TOP_SCAN_DB))
+check-scan: $(BANK_SCAN_DB) $(TOP_SCAN_DB)
 	status=0; \
 	python3 checks/scan_shift.py --level bpu_bank --db $(BANK_SCAN_DB) --log $(BANK)/scan_stitch.log \
 		--chains 4 --work $(CHECKS)/scan_bank || status=1; \
@@ -31,7 +30,7 @@ check-four-state: $(wildcard rtl/*.v) macros/fakeregfile_128x64.v checks/four_st
 BANK_CELLS_DB = $(firstword $(wildcard $(BANK)/final.odb) $(BANK)/detail_place.odb)
 TOP_CELLS_DB  = $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/place.odb)
 
-check-cells: bank-place $(TOP_CELLS_DB)
+check-cells: $(BANK_CELLS_DB) $(TOP_CELLS_DB)
 	@mkdir -p $(CHECKS)
 	status=0; \
 	CHECK_DB=$(BANK_CELLS_DB) $(CHECK_OPENROAD) -log $(CHECKS)/cells_bank.log checks/cells.tcl || status=1; \
@@ -48,7 +47,7 @@ check-ir:
 .PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
 check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
 
-check-bad-scan: bank-global
+check-bad-scan: $(BANK)/scan_stitch.odb
 	@mkdir -p $(CHECKS)/bad
 	INPUT_DB=$(BANK)/scan_stitch.odb OUTPUT_DB=$(CHECKS)/bad/scan_skip.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/scan_skip.log tests/cases/scan_skip.tcl
@@ -62,7 +61,7 @@ check-bad-four-state: $(wildcard rtl/*.v) checks/four_state_tb.v
 	! python3 checks/four_state.py --rtl $(CHECKS)/bad/rtl --work $(CHECKS)/bad/four_state > $(CHECKS)/bad/four_state.out
 	grep '^FAIL four_state_pred_valid ' $(CHECKS)/bad/four_state.out
 
-check-bad-cells: bank-place $(TOP_CELLS_DB)
+check-bad-cells: $(BANK_CELLS_DB) $(TOP_CELLS_DB)
 	@mkdir -p $(CHECKS)/bad
 	INPUT_DB=$(BANK_CELLS_DB) OUTPUT_DB=$(CHECKS)/bad/cells_bank.odb \
 		$(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_bank_case.log tests/cases/bad_cells.tcl

@@ -9,7 +9,7 @@ import sys
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(CHECKS)
-CHAIN_LINE = re.compile(r"^Chain (\d+): scan_in\[(\d+)\] to scan_out\[(\d+)\], (\d+) flops$")
+CHAIN_LINE = re.compile(r"^Chain (\d+): scan_in\[(\d+)\] to scan_out\[(\d+)\], (\d+) flops(,.*)?$")
 
 
 class CheckError(Exception):
@@ -29,7 +29,7 @@ def stitched_lengths(log):
         for line in handle:
             match = CHAIN_LINE.match(line.strip())
             if match:
-                chain, scan_in, scan_out, length = map(int, match.groups())
+                chain, scan_in, scan_out, length = map(int, match.groups()[:4])
                 if chain != scan_in or chain != scan_out:
                     raise CheckError(f"{log}: chain {chain} joins scan_in[{scan_in}] to scan_out[{scan_out}]")
                 lengths[chain] = length
