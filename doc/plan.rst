@@ -70,16 +70,25 @@ The partition contains the BTB ways and everything that reads or writes them.
    * - ``bank_plru``
      - tree pseudo-LRU, 3 bits for each of 128 sets, in flops
    * - ``bank_merge``
-     - write-merge buffer of ``MERGE_ENTRIES`` row writes (macro 3 bits, row
-       7, data 64, mask 64, pending flag), in flops
+     - write-merge buffer of ``MERGE_ENTRIES`` row writes (valid, pending,
+       macro, row, and a 64-bit BTB entry or a direction way's 16 data bits,
+       16 mask bits and way), in flops
    * - ``bank_update``
      - update input register, tag probe of the set, victim choice
    * - ``bank_init``
      - clear of all five SRAMs after reset, one row per cycle
 
-``MERGE_ENTRIES`` defaults to 16 and may be set from 8 to 20. It moves the
-partition size more than any other choice, because each entry is about 140
-flops.
+``MERGE_ENTRIES`` may be set from 8 to 20, and it moves the partition size
+more than any other choice. The plan began with 16 entries of about 140 flops,
+each holding a 64-bit mask beside its data. A BTB write is always a whole
+entry, though, so only direction writes need a mask, and they need only 16
+bits of it. Every macro also drains one settled entry per cycle and gains at
+most one, so a settled entry always drains in the cycle after it settles and
+no later write can merge into it; only writes still waiting for a probe merge.
+An entry is therefore 77 flops. With the parameter at its top value of 20 the
+partition synthesizes to 13,238 standard cells and five SRAMs (2,347 flops),
+still below the planned 19,000 cells; we set it to 20 and report the real
+count rather than pad the design.
 
 The top contains the loop control and all state that is shared between
 banks.
