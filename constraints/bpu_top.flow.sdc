@@ -1,6 +1,6 @@
-# Sign-off modes set case analysis on scan_en before sourcing this file, and
-# shift also sets clock_period and shift_delay. The flow leaves scan_en free
-# so that shift paths get hold repair.
+# Sign-off modes set case analysis on scan_en and scan_mode before sourcing
+# this file, and shift also sets clock_period and shift_delay. The flow
+# leaves scan_en free so that shift paths get hold repair.
 
 if {![info exists clock_period]} {
     set clock_period 1111
@@ -84,6 +84,15 @@ set_input_delay {*}$core -max [budget 555] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [budget 555] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# In the flow scan_en is free, and each partition takes half a core period
+# for its own enable tree, which leaves the top's wire nothing. scan_en
+# only changes between shift cycles at 100 MHz, and both sign-off modes
+# hold it constant, so the flow gives its paths the shift period (nine core
+# periods) and no hold check.
+if {![info exists scan_mode]} {
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold 8 -from [get_ports scan_en]
+}
 
 # CLOCK CROSSINGS
 # The APB request and its held address and data cross to clk, and the

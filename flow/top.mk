@@ -15,28 +15,35 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
-# The top is placed against an abstract and timing model of the placed
-# partition, each corner written in a session of its own. They stand apart
-# from the routed partition's hand-off views in $(BANK)/views, which
-# BANK_VIEWS=$(BANK)/views selects once the partition is routed.
-BANK_ODB    ?= $(BANK)/detail_place.odb
+# Until the partition is routed, the top is built against an abstract and
+# timing model of its clock tree database, each corner written in a session
+# of its own with its insertion delay. They stand apart from the routed
+# partition's hand-off views in $(BANK)/views, which BANK_VIEWS=$(BANK)/views
+# selects.
+BANK_ODB    ?= $(BANK)/clock_tree.odb
 PLACED_VIEWS = $(BANK)/views/placed
 BANK_VIEWS  ?= $(PLACED_VIEWS)
 BANK_LEF     = $(BANK_VIEWS)/bpu_bank.lef
 BANK_SLOW    = $(BANK_VIEWS)/bpu_bank_slow.lib
+BANK_FAST    = $(BANK_VIEWS)/bpu_bank_fast.lib
 
-export BANK_LEF BANK_SLOW
+export BANK_VIEWS BANK_LEF BANK_SLOW BANK_FAST
 
-$(PLACED_VIEWS)/views.hash: $(BANK_ODB) FORCE
-	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
+$(PLACED_VIEWS)/views.hash: FORCE
+	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl flow/bpu_top/clock_report.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
 
-PLACED_VIEW_FILES = $(PLACED_VIEWS)/bpu_bank.lef $(foreach corner,slow fast typical,$(PLACED_VIEWS)/bpu_bank_$(corner).lib)
+PLACED_VIEW_FILES = $(PLACED_VIEWS)/bpu_bank.lef $(PLACED_VIEWS)/clock_latency.txt $(foreach corner,slow fast typical,$(PLACED_VIEWS)/bpu_bank_$(corner).lib)
 
 $(PLACED_VIEW_FILES) &: $(PLACED_VIEWS)/views.hash
 	$(foreach corner,slow fast typical,BANK_ODB=$(BANK_ODB) VIEWS=$(PLACED_VIEWS) VIEW_CORNER=$(corner) \
 		$(OPENROAD) -log $(PLACED_VIEWS)/$(corner).log flow/bpu_top/bank_views.tcl </dev/null &&) true
+	cat $(foreach corner,slow fast typical,$(PLACED_VIEWS)/clock_latency_$(corner).txt) > $(PLACED_VIEWS)/clock_latency.txt
 
 top-views: $(PLACED_VIEW_FILES)
+
+# The partition's files are read, never made, from here: its own make
+# targets belong to its flow. Only the placed views are built by the top.
+BANK_VIEW_FILES = $(if $(filter $(PLACED_VIEWS),$(BANK_VIEWS)),$(PLACED_VIEW_FILES))
 
 # SYNTHESIS
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -62,34 +69,74 @@ top-synth: $(TOP)/synth.v
 # OWN STAGES
 # Every stage reads the one before it and saves its own database. A stage
 # reruns when the hash of its script, constraints or views changes.
-TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc $(BANK_LEF) $(BANK_SLOW)
+TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST)
 TOP_RUN    = TOP_DIR=$(TOP) $(OPENROAD)
 
-$(TOP)/floorplan.hash: FORCE
-	$(call stamp,flow/bpu_top/floorplan.tcl $(TOP_COMMON),floorplan)
+define top_stage
+$(TOP)/$(1).hash: FORCE
+	$$(call stamp,flow/bpu_top/$(1).tcl $(TOP_COMMON) $(3),$(1))
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.hash $(TOP)/synth.v $(BANK_LEF) $(BANK_SLOW)
-	$(TOP_RUN) -log $(TOP)/floorplan.log flow/bpu_top/floorplan.tcl
+$(TOP)/$(1).odb: $(TOP)/$(1).hash $(2)
+	$(TOP_RUN) -log $(TOP)/$(1).log flow/bpu_top/$(1).tcl </dev/null
+endef
 
-$(TOP)/pdn.hash: FORCE
-	$(call stamp,flow/bpu_top/pdn.tcl $(TOP_COMMON),pdn)
+$(eval $(call top_stage,floorplan,$(TOP)/synth.v $(BANK_VIEW_FILES)))
 
-$(TOP)/pdn.odb: $(TOP)/pdn.hash $(TOP)/floorplan.odb
-	$(TOP_RUN) -log $(TOP)/pdn.log flow/bpu_top/pdn.tcl
+# The shared flop swap serves the top as it is.
+$(TOP)/scan_swap.hash: FORCE
+	$(call stamp,flow/scan_swap.tcl flow/load.tcl constraints/bpu_top.flow.sdc,scan_swap)
 
-$(TOP)/global.hash: FORCE
-	$(call stamp,flow/bpu_top/global.tcl $(TOP_COMMON),global)
+$(TOP)/scan_swap.odb: $(TOP)/scan_swap.hash $(TOP)/floorplan.odb
+	INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$@ SDC=constraints/bpu_top.flow.sdc MAX_ROUTING_LAYER=M7 \
+		$(OPENROAD) -log $(TOP)/scan_swap.log flow/scan_swap.tcl </dev/null
 
-$(TOP)/global.odb: $(TOP)/global.hash $(TOP)/pdn.odb
-	$(TOP_RUN) -log $(TOP)/global.log flow/bpu_top/global.tcl
-
-$(TOP)/place.hash: FORCE
-	$(call stamp,flow/bpu_top/place.tcl $(TOP_COMMON),place)
-
-$(TOP)/place.odb: $(TOP)/place.hash $(TOP)/global.odb
-	$(TOP_RUN) -log $(TOP)/place.log flow/bpu_top/place.tcl
+$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb))
+$(eval $(call top_stage,global,$(TOP)/pdn.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP)/global.odb,flow/flow_checks.tcl))
+$(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
+$(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,global_route,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,detail_route,$(TOP)/global_route.odb))
+$(eval $(call top_stage,final,$(TOP)/detail_route.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
-top-global: $(TOP)/global.odb
+top-global: $(TOP)/scan_stitch.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/clock_tree.odb
+top-route: $(TOP)/detail_route.odb
+
+# GDS
+# The partition's own GDS is merged in as its cell. The SRAMs have no
+# layout and stay empty instances.
+$(TOP)/final.gds: $(TOP)/final.odb flow/bpu_top/stream_gds.py
+	test -f $(BANK)/final.gds
+	klayout -zz -rd def_file=$(TOP)/final.def -rd gds_file=$@ -rd bank_lef=$(BANK)/views/bpu_bank.lef \
+		-rd bank_gds=$(BANK)/final.gds -r flow/bpu_top/stream_gds.py > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+
+top-final: $(TOP)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner of the top is written in a session of its own. The
+# partition's views are copied beside them.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast typical
+TOP_SDC := constraints/bpu_top.flow.sdc constraints/bpu_top.func.sdc constraints/bpu_top.shift.sdc
+BANK_HANDOFF := $(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank.v $(BANK)/views/clock_latency.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/bpu_bank_$(corner).lib $(BANK)/views/bpu_bank_$(corner).spef) \
+	$(wildcard $(BANK)/views/bpu_bank.*.sdc)
+
+$(HANDOFF)/views.hash: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl $(TOP_SDC),$(HANDOFF_CORNERS))
+
+$(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) &: $(HANDOFF)/views.hash
+	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) HANDOFF=$(HANDOFF) TOP_DIR=$(TOP) \
+		$(OPENROAD) -log $(HANDOFF)/$(corner).log flow/bpu_top/views.tcl </dev/null &&) true
+
+top-views-handoff: $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) $(TOP)/final.gds
+	cp $(TOP)/final.gds $(HANDOFF)/bpu_top.gds
+	cp $(TOP_SDC) $(BANK_HANDOFF) $(HANDOFF)/
+
+handoff: top-views-handoff
+
+.PHONY: top-cts top-route top-final top-views-handoff handoff

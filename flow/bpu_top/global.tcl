@@ -60,9 +60,8 @@ dict for {register left} $fences {
     }
 }
 
-# CHECKS
-source flow/flow_checks.tcl
-
+# The flow's checks wait for the scan chains, because the scan inputs are
+# open until they are stitched.
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,9 +1,16 @@
-# LIBRARIES AT THE SLOW CORNER
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+# LIBRARIES BY CORNER
+# Setup is repaired at the slow corner and hold at the fast one. The SRAM
+# has one typical view, which serves both under the SDC's macro derate.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} cells [list $::env(SLOW_LIBS) $::env(FAST_LIBS)] \
+    bank [list $::env(BANK_SLOW) $::env(BANK_FAST)] {
+    foreach lib $cells {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::env(SRAM_LIB)
+    read_liberty -corner $corner $bank
 }
-read_liberty $::env(SRAM_LIB)
-read_liberty $::env(BANK_SLOW)
 
 # DATABASE
 set top_dir $::env(TOP_DIR)

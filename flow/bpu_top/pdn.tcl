@@ -1,4 +1,4 @@
-set previous floorplan
+set previous scan_swap
 source flow/bpu_top/open.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

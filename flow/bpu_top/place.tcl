@@ -1,4 +1,4 @@
-set previous global
+set previous scan_stitch
 source flow/bpu_top/open.tcl
 set_routing_layers -signal M2-M7
 estimate_parasitics -placement
