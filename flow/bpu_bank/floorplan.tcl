@@ -45,9 +45,15 @@ source $platform/openRoad/make_tracks.tcl
 # A row along the north edge near the east side, west to east. Mirrored
 # pairs face their pins across a shared channel, which leaves room for the
 # hold buffers on each input; u_dir faces the compare logic to the east.
-set macro_order {u_way0 MY u_way1 R0 u_way2 MY u_way3 R0 u_dir MY}
-set pin_channel 10.8
-set back_gap 1.08
+# The u_way2/u_way3 channel is 3.24 um wider than the other, because the
+# read data of every way passes its mouth on the way to the compare logic.
+set macro_order {
+    u_way0 MY 10.8
+    u_way1 R0 1.08
+    u_way2 MY 14.04
+    u_way3 R0 1.08
+    u_dir  MY 0.0
+}
 set east_strip 17.28
 set macros {}
 foreach inst [$block getInsts] {
@@ -57,21 +63,21 @@ foreach inst [$block getInsts] {
 }
 set macro_width [expr {double([[[lindex $macros 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $macros 0] getMaster] getHeight]) / $dbu}]
-set row_width [expr {5 * $macro_width + 2 * $pin_channel + 2 * $back_gap}]
+set row_width [expr {5 * $macro_width + [tcl::mathop::+ {*}[lmap {name orient gap} $macro_order {set gap}]]}]
 # On a narrow core the row starts at the west edge and the compare logic
 # takes what is left.
 set x [expr {$margin + max(0.0, $core_width - $east_strip - $row_width)}]
 set y [expr {$margin + floor(($core_height - $macro_height) / $row_height) * $row_height}]
 set placed 0
-foreach {name orient} $macro_order {
+foreach {name orient gap} $macro_order {
     set match [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] "(^|/)$name\[./\]"]
     if {[llength $match] != 1} {
         error "expected one SRAM under $name, found [llength $match]: $match"
     }
     place_macro -macro_name [lindex $match 0] -location [list $x $y] -orientation $orient
     [$block findInst [lindex $match 0]] setPlacementStatus FIRM
+    dict set sram_insts $name [$block findInst [lindex $match 0]]
     incr placed
-    set gap [expr {$orient eq "MY" ? $pin_channel : $back_gap}]
     set x [expr {$x + $macro_width + $gap}]
 }
 if {$placed != [llength $macros]} {
@@ -91,6 +97,39 @@ foreach inst $macros {
         [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
         [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
+
+# CHANNEL KEEP-OUT
+# The compare logic reads all five SRAMs, and the placer packs it into the
+# u_way2/u_way3 channel, whose mouth then carries the read data of u_way0
+# and u_way1 as well. The channel gets a placement blockage and loses its
+# rows, so that its mouth carries only the wires of its own SRAM pins.
+set west_box [[dict get $sram_insts u_way2] getBBox]
+set east_box [[dict get $sram_insts u_way3] getBBox]
+set channel_west [expr {[$west_box xMax] + $halo_dbu}]
+set channel_east [expr {[$east_box xMin] - $halo_dbu}]
+set channel_south [expr {[$west_box yMin] - $halo_dbu}]
+odb::dbBlockage_create $block $channel_west $channel_south $channel_east [[$block getCoreArea] yMax]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $channel_south || [$box xMax] <= $channel_west || [$box xMin] >= $channel_east} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($channel_west - [$box xMin]) / $site_width}]
+    set east_start [expr {[$box xMin] + (($channel_east - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
+    }
+}
+
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
