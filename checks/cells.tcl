@@ -92,7 +92,7 @@ verdict hold_area [format %.2f%% $hold_pct] [expr {$hold_pct < 10.0}] "not under
 if {$level eq "bpu_bank"} {
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]
-    verdict utilization [format %.1f%% $utilization] [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
+    verdict utilization [format %.2f%% $utilization] [expr {$utilization >= 50.0 && $utilization <= 54.0}] \
         "outside 52% +/- 2 points"
     set die [$block getDieArea]
     set aspect [expr {double([$die dy]) / [$die dx]}]
