@@ -50,6 +50,7 @@ module bpu_tb;
     localparam [3:0] OP_READ = 4'd0;
     localparam [3:0] OP_WRITE = 4'd1;
     localparam [3:0] OP_RESET = 4'd2;
+    localparam [3:0] OP_PULSE = 4'd3;
 
     localparam [11:0] A_ID = 12'h000;
     localparam [11:0] A_CTRL = 12'h004;
@@ -674,6 +675,23 @@ module bpu_tb;
                     OP_WRITE: begin
                         apb_transfer(command.op == OP_WRITE, command.addr, command.data, result);
                         apb_results.push_back(result);
+                    end
+                    OP_PULSE: begin
+                        // A reset of gap cycles falls data cycles into three back-to-back core reads.
+                        fork
+                            begin
+                                repeat (command.data[4:0])
+                                    apb_tick();
+                                presetn = 1'b0;
+                                repeat (command.gap)
+                                    apb_tick();
+                                presetn = 1'b1;
+                            end
+                        join_none
+                        repeat (3) begin
+                            apb_transfer(1'b0, command.addr, 32'h0, result);
+                            apb_results.push_back(result);
+                        end
                     end
                     default: begin
                         // Reset falls in the first access cycle of a held access and rises with it still held.
@@ -1617,6 +1635,171 @@ module bpu_tb;
         end
     endtask
 
+    // FILLED MERGE BUFFERS
+    // Every branch has a set of its own, so that no allocation evicts another. Indices below
+    // FILL_JUMPS are jumps, those up to FILL_BRANCHES conditionals, and the rest fill the buffer first.
+    localparam integer FILL_JUMPS = 30;
+    localparam integer FILL_BRANCHES = 40;
+    localparam integer FILL_SETS = 60;
+
+    reg fill_used [0:FILL_SETS-1];
+
+    function automatic [47:0] fill_line(input integer bank, input integer tag, input integer index);
+        fill_line = line_at(tag, 7'h40 + index, bank) + 6 * REGION_SIZE;
+    endfunction
+
+    function automatic [47:0] fill_branch(input integer bank, input integer index);
+        fill_branch = fill_line(bank, 0, index) + 48'(8 + (index % 12) * 4);
+    endfunction
+
+    // A taken jump that missed, which writes the jump before it with its way to be found
+    task automatic emit_miss(input integer bank, input integer index);
+        fill_used[index] = 1'b1;
+        emit(make_record(1'b1, 3'd2, fill_branch(bank, index), fill_line(bank, 1, index) + 48'h10, 1'b0, 1'b0,
+                         2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+    endtask
+
+    // The last branch is written when a taken record of another bank follows it
+    task automatic emit_flush(input integer bank);
+        emit(make_record(1'b1, 3'd2, line_at(3, 7'h30, (bank + 1) % 4) + 48'h3C, line_at(3, 7'h31, bank), 1'b0,
+                         1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+    endtask
+
+    // A redirect in the next cycle leaves no probe slot
+    task automatic block_probes(input integer bank);
+        redirect_request = 1'b1;
+        request_pc = fill_line(bank, 0, below(FILL_SETS));
+        request_ckpt = {4'(rnd()), rnd()};
+    endtask
+
+    // Misses, way-known writes and direction writes to one bank, in windows that block the probes,
+    // pause the records or leave a share of the probe slots
+    task automatic mix_bank(input integer bank, input integer records);
+        integer index;
+        integer kind;
+        integer offered;
+        integer percent;
+        integer window;
+        integer i;
+        reg [47:0] target;
+        for (i = 0; i < FILL_SETS; i = i + 1)
+            fill_used[i] = 1'b0;
+        retire_hold = 1'b1;
+        for (i = 0; i < records; i = i + 1) begin
+            index = (i < 40) ? below(FILL_JUMPS) : below(FILL_BRANCHES);
+            kind = (i < 40) ? 0 : (index < FILL_JUMPS) ? below(5) : 5 + below(3);
+            target = fill_line(bank, 1, below(FILL_BRANCHES)) + 48'(below(4));
+            case (kind)
+                0, 1, 2, 3: emit_miss(bank, index);
+                4: emit(make_record(1'b1, 3'd2, fill_branch(bank, index), target, 1'b0, 1'b1, 2'(below(4)), 1'b0,
+                                    2'd0, 2'd0, 1'b0, 1'b0));
+                5, 6: emit(make_record(1'b1, 3'd1, fill_branch(bank, index), target, 1'b0, 1'b1, 2'(below(4)), 1'b0,
+                                       2'd0, 2'd1, 1'b0, 1'b1));
+                default: emit(make_record(1'b0, 3'd1, fill_branch(bank, index), target, 1'b0, 1'b1, 2'(below(4)),
+                                          1'b1, 2'(below(4)), 2'd2, 1'b0, 1'b0));
+            endcase
+            if (kind < 7)
+                fill_used[index] = 1'b1;
+        end
+        emit_flush(bank);
+        wait_cycles(3);
+        retire_hold = 1'b0;
+        offered = 0;
+        window = 60;
+        percent = 100;
+        while (retire_queue.size() > 0 && offered < 4000) begin
+            if (window == 0) begin
+                window = 4 + below(30);
+                percent = 10 * below(11);
+                retire_hold = chance(30);
+            end
+            window = window - 1;
+            if (chance(percent))
+                block_probes(bank);
+            step();
+            offered = offered + 1;
+        end
+        retire_hold = 1'b0;
+        wait_retired(60);
+    endtask
+
+    // The buffer is filled with no probe slot. Then, for each depth, exactly that many slots free the
+    // lowest entries, and misses refill them with an empty record after each, so that the threshold
+    // is met with the input register empty. A second pass refills all but two, frees the lowest entry
+    // with one more slot and sends three misses back to back, to meet it with the register full.
+    task automatic sweep_bank(input integer bank);
+        integer depth;
+        integer next;
+        integer i;
+        wait_cycles(60);
+        for (i = 0; i < 20; i = i + 1)
+            emit_miss(bank, FILL_BRANCHES + i);
+        refill(bank);
+        next = 0;
+        for (depth = 2; depth < 20; depth = depth + 1) begin
+            open_slots(bank, depth);
+            for (i = 0; i < depth; i = i + 1) begin
+                emit_miss(bank, next);
+                next = (next + 1) % FILL_JUMPS;
+                emit(112'h0);
+            end
+            refill(bank);
+
+            open_slots(bank, depth);
+            for (i = 0; i < depth - 2; i = i + 1) begin
+                emit_miss(bank, next);
+                next = (next + 1) % FILL_JUMPS;
+                emit(112'h0);
+            end
+            refill(bank);
+            open_slots(bank, 1);
+            for (i = 0; i < 3; i = i + 1) begin
+                emit_miss(bank, next);
+                next = (next + 1) % FILL_JUMPS;
+            end
+            refill(bank);
+        end
+        emit_flush(bank);
+        wait_retired(60);
+    endtask
+
+    // Each slot is followed by two cycles without one, in which its probe completes
+    task automatic open_slots(input integer bank, input integer slots);
+        integer i;
+        for (i = 0; i < 3 * slots; i = i + 1) begin
+            if (i % 3 != 0)
+                block_probes(bank);
+            step();
+        end
+    endtask
+
+    // Records queued so far are processed with no probe slot, followed by empty records that keep the
+    // retire queue full, so that a late update shows in retire_ready
+    task automatic refill(input integer bank);
+        repeat (10)
+            emit(112'h0);
+        while (retire_queue.size() > 0 || retire_offered != 0) begin
+            block_probes(bank);
+            step();
+        end
+        repeat (12) begin
+            block_probes(bank);
+            step();
+        end
+    endtask
+
+    // Every branch written to the bank is found
+    task automatic check_bank(input integer bank);
+        integer i;
+        for (i = 0; i < FILL_SETS; i = i + 1) begin
+            if (fill_used[i]) begin
+                probe(fill_line(bank, 0, i), 36'h0, 1);
+                expect_block("branch of a filled merge buffer", probe_result[0].b0, fill_line(bank, 0, i),
+                             6'(8 + (i % 12) * 4), (i < FILL_JUMPS || i >= FILL_BRANCHES) ? 3'd2 : 3'd1, -1);
+            end
+        end
+    endtask
+
     task automatic test_backpressure();
         reg [47:0] t1_line;
         reg [47:0] t2_line;
@@ -1655,10 +1838,17 @@ module bpu_tb;
         $display("STAT backpressure ready_low_cycles=%0d transfers=%0d", ready_low_cycles, transfers - start);
         if (ready_low_cycles == 0)
             fail("retire_ready never fell under back-pressure");
-        for (i = 1; i < 159; i = i + 11) begin
+        for (i = 0; i < 159; i = i + 1) begin
             probe(line_at((i / 4) % 4, 7'h08 + (i / 16), i % 4), 36'h0, 1);
             expect_block("back-pressured allocation", probe_result[0].b0, line_at((i / 4) % 4, 7'h08 + (i / 16), i % 4),
                          6'h20, 3'd2, 1);
+        end
+
+        // Each merge buffer filled in turn
+        for (i = 0; i < 4; i = i + 1) begin
+            mix_bank(i, 300);
+            sweep_bank(i);
+            check_bank(i);
         end
 
         // Many not-taken records between two taken branches
@@ -1763,6 +1953,18 @@ module bpu_tb;
                 fail("ID access after an APB reset during a crossing");
             expect_read(A_OVERRIDES, 32'h0000_4321, 1'b0);
         end
+
+        // Resets of one and two cycles at every cycle of three back-to-back crossings. A reset that
+        // falls while an acknowledge is on its way must leave no trace of it in the next access.
+        for (i = 0; i < 32; i = i + 1) begin
+            apb_commands.push_back({OP_PULSE, A_OVERRIDES, 32'(i / 2), 8'd1 + 8'(i % 2)});
+            repeat (3) begin
+                apb_wait(result);
+                if (!result.err && result.rdata != 32'h0000_4321)
+                    fail($sformatf("OVERRIDES reads %0h around a short APB reset", result.rdata));
+            end
+        end
+        expect_read(A_OVERRIDES, 32'h0000_4321, 1'b0);
         apb_background = 1'b1;
         wait_cycles(200);
         apb_background = 1'b0;
