@@ -39,11 +39,11 @@ $(PLACED_VIEW_FILES) &: $(PLACED_VIEWS)/views.hash
 		$(OPENROAD) -log $(PLACED_VIEWS)/$(corner).log flow/bpu_top/bank_views.tcl </dev/null &&) true
 	cat $(foreach corner,slow fast typical,$(PLACED_VIEWS)/clock_latency_$(corner).txt) > $(PLACED_VIEWS)/clock_latency.txt
 
+# The views follow the partition's database only through this target, so
+# that the top is not rebuilt on every partition run. The stages' hashes
+# hold the views' content, and a stage reruns once they change. The
+# partition's own files are read, never made, from here.
 top-views: $(PLACED_VIEW_FILES)
-
-# The partition's files are read, never made, from here: its own make
-# targets belong to its flow. Only the placed views are built by the top.
-BANK_VIEW_FILES = $(if $(filter $(PLACED_VIEWS),$(BANK_VIEWS)),$(PLACED_VIEW_FILES))
 
 # SYNTHESIS
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -80,7 +80,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).hash $(2)
 	$(TOP_RUN) -log $(TOP)/$(1).log flow/bpu_top/$(1).tcl </dev/null
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP)/synth.v $(BANK_VIEW_FILES)))
+$(eval $(call top_stage,floorplan,$(TOP)/synth.v))
 
 # The shared flop swap serves the top as it is.
 $(TOP)/scan_swap.hash: FORCE
@@ -95,7 +95,8 @@ $(eval $(call top_stage,global,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,$(TOP)/global.odb,flow/flow_checks.tcl))
 $(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
 $(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
-$(eval $(call top_stage,global_route,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb))
 $(eval $(call top_stage,final,$(TOP)/detail_route.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 
@@ -103,7 +104,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-global: $(TOP)/scan_stitch.odb
 top-place: $(TOP)/place.odb
-top-cts: $(TOP)/clock_tree.odb
+top-cts: $(TOP)/cts_repair.odb
 top-route: $(TOP)/detail_route.odb
 
 # GDS

@@ -2,6 +2,7 @@
 # The arrival of a rising clock edge at a pin is the mean of its early and
 # late arrival at the given corner, in ps.
 proc clock_arrival {pin corner {clock clk}} {
+    sta::worst_slack -max
     set vertex [lindex [$pin vertices] 0]
     set times {}
     foreach side {min max} {
@@ -22,6 +23,7 @@ proc clock_arrival {pin corner {clock clk}} {
 
 # Arrivals at a list of pins as {count min mean max}.
 proc arrival_spread {pins corner {clock clk}} {
+    sta::worst_slack -max
     set times {}
     foreach pin $pins {
         set time [clock_arrival $pin $corner $clock]
@@ -54,7 +56,6 @@ proc sram_clock_pins {} {
 # Insertion to the flops and SRAM clock pins of one level, as rows of
 # {group count min mean max}. The partition's views publish these rows.
 proc insertion_delay {corner} {
-    sta::worst_slack -max
     set rows {}
     foreach group {flops srams} pins [list [scan_flop_clock_pins] [sram_clock_pins]] {
         set spread [arrival_spread $pins $corner]

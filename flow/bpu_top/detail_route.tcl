@@ -1,0 +1,32 @@
+set previous global_route
+source flow/bpu_top/open.tcl
+set_routing_layers -signal M2-M7 -clock M4-M5
+
+# FILL
+# Decap and filler go in ahead of the router, which then routes around the
+# decaps' M1 shapes. Rows exist only in the center column and channels, so
+# the spare area there takes the decap.
+filler_placement -prefix FILL_ {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -output_drc $top_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    error "detailed route: unrouted nets remain"
+}
+set markers 0
+if {[file exists $top_dir/route_drc.rpt]} {
+    set report [open $top_dir/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "Detailed route: $markers violations"
+report_design_area
+if {$markers} {
+    write_db $top_dir/detail_route_markers.odb
+    error "detailed route: $markers violations remain, see $top_dir/route_drc.rpt"
+}
+write_db $top_dir/detail_route.odb

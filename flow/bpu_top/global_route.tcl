@@ -1,0 +1,49 @@
+set previous cts_repair
+source flow/bpu_top/open.tcl
+source flow/bpu_top/clock_report.tcl
+
+# CONSTRAINTS AFTER THE TREE
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source constraints/bpu_top.flow.sdc
+
+# GLOBAL ROUTE
+# Signals use M2 to M7, with M6 and M7 open only over the partitions and
+# the landing strips beside them. The clock stays on M4 and M5.
+set_routing_layers -signal M2-M7 -clock M4-M5
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $top_dir/congestion.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_timing.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_flat_clock {slow fast} [published_latency $::env(BANK_VIEWS)/clock_latency.txt]
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout}
+    puts [format "Corner %s after global route: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+source flow/flow_checks.tcl
+write_db $top_dir/global_route.odb
