@@ -23,7 +23,16 @@
     "instance": "dut.u_bank0",
     "files": [
       "rtl/bpu_top.v",
-      "rtl/bpu_[a-ac-z]*.v",
+      "rtl/bpu_next.v",
+      "rtl/bpu_history.v",
+      "rtl/bpu_base.v",
+      "rtl/bpu_indirect.v",
+      "rtl/bpu_ras.v",
+      "rtl/bpu_output.v",
+      "rtl/bpu_clear.v",
+      "rtl/bpu_retire.v",
+      "rtl/bpu_apb.v",
+      "rtl/bpu_fetch_bus.v",
       "rtl/bpu_sync.v",
       "model/bpu_model.sv",
       "tb/*.sv"
