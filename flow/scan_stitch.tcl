@@ -3,6 +3,38 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 set chain_count 4
 
+# A net that feeds nothing loses its drivers, and their inputs in turn.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
 # CHAIN ORDER
 # Flops are taken in horizontal bands, one band per chain, each walked as a
 # serpentine so that neighbours in the chain sit close together.
@@ -56,10 +88,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # The RTL ties each scan output low until insertion.
+    # The RTL ties each scan output low until insertion. The buffers that
+    # drove the old net are removed with it, or the netlist would drive the
+    # port twice.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    remove_unloaded $tie_net
     puts "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $order] flops"
 }
 
