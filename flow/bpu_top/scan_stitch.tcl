@@ -1,6 +1,39 @@
 set previous global
 source flow/bpu_top/open.tcl
 set block [ord::get_db_block]
+
+# A net that feeds nothing loses its drivers, and their inputs in turn.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
 set row_pitch [ord::microns_to_dbu 2.7]
 
 proc scan_flops {clock} {
@@ -85,8 +118,10 @@ foreach order $chains {
 
     # The RTL ties each scan output low until insertion.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    remove_unloaded $tie_net
     puts "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $order] flops, last [[lindex $order end] getName]"
     incr chain
 }
