@@ -4,7 +4,8 @@ BANK      := build/bpu_bank
 NUM_CORES := 4
 OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check bank-early ci FORCE
+.PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check bank-early ci FORCE \
+	bank-cts bank-route bank-final bank-views bank-signoff
 all: bank-place
 
 # HASH STAMPS
@@ -46,7 +47,7 @@ COMMON_INPUTS = flow/load.tcl flow/flow_checks.tcl constraints/bpu_bank.flow.sdc
 
 define layout_stage
 $(BANK)/$(1).hash: $(2) FORCE
-	$$(call stamp,$(2) $(3) $(COMMON_INPUTS),$(STAGE_ENV))
+	$$(call stamp,$(2) $(3) $(4) $(COMMON_INPUTS),$(STAGE_ENV))
 
 $(BANK)/$(1).odb: $(BANK)/$(1).hash
 	$(STAGE_ENV) $(if $(filter %.odb,$(2)),INPUT_DB=$(2)) OUTPUT_DB=$$@ \
@@ -61,9 +62,49 @@ $(eval $(call layout_stage,scan_stitch,$(BANK)/global_place.odb,flow/scan_stitch
 $(eval $(call layout_stage,place_repair,$(BANK)/scan_stitch.odb,flow/place_repair.tcl))
 $(eval $(call layout_stage,detail_place,$(BANK)/place_repair.odb,flow/detail_place.tcl))
 
+$(eval $(call layout_stage,clock_tree,$(BANK)/detail_place.odb,flow/clock_tree.tcl,flow/clock_report.tcl))
+$(eval $(call layout_stage,global_route,$(BANK)/clock_tree.odb,flow/global_route.tcl,flow/clock_report.tcl))
+$(eval $(call layout_stage,detail_route,$(BANK)/global_route.odb,flow/detail_route.tcl))
+$(eval $(call layout_stage,final,$(BANK)/detail_route.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
+
 bank-floorplan: $(BANK)/floorplan.odb
 bank-global: $(BANK)/scan_stitch.odb
 bank-place: $(BANK)/detail_place.odb
+bank-cts: $(BANK)/clock_tree.odb
+bank-route: $(BANK)/detail_route.odb
+
+# GDS
+# The cells' layouts are merged into the streamed DEF. The SRAMs have no
+# layout and stay empty instances.
+$(BANK)/final.gds: $(BANK)/final.odb flow/stream_gds.py
+	klayout -zz -rd def_file=$(BANK)/final.def -rd gds_file=$@ -rd design=bpu_bank \
+		-r flow/stream_gds.py > $(BANK)/gds.log 2>&1 || { tail $(BANK)/gds.log; exit 1; }
+
+bank-final: $(BANK)/final.gds
+
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own from the final database
+# and its extracted parasitics.
+VIEWS := $(BANK)/views
+VIEW_CORNERS := slow fast typical
+VIEW_SDC := constraints/bpu_bank.flow.sdc constraints/bpu_bank.func.sdc constraints/bpu_bank.shift.sdc
+
+$(VIEWS)/views.hash: $(BANK)/final.odb FORCE
+	$(call stamp,$(BANK)/final.odb flow/views.tcl flow/clock_report.tcl $(VIEW_SDC),$(VIEW_CORNERS))
+
+$(VIEWS)/bpu_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_bank_$(corner).lib) &: $(VIEWS)/views.hash
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEWS=$(VIEWS) INPUT_DB=$(BANK)/final.odb \
+		SDC=constraints/bpu_bank.flow.sdc $(OPENROAD) -log $(VIEWS)/$(corner).log flow/views.tcl </dev/null &&) true
+	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_latency_$(corner).txt) > $(VIEWS)/clock_latency.txt
+	cp $(VIEW_SDC) $(VIEWS)/
+
+bank-views: $(VIEWS)/bpu_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_bank_$(corner).lib)
+
+# SIGN-OFF
+# The whole run takes about an hour, and its verdict is kept in its log.
+bank-signoff: $(BANK)/final.gds
+	signoff run signoff/bpu_bank.toml -j $(NUM_CORES) --record > $(BANK)/signoff.log 2>&1; \
+		status=$$?; tail -3 $(BANK)/signoff.log; exit $$status
 
 # FLOORPLAN CHECK
 # CI holds the globally placed partition to the floorplan and scan targets,

@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set reports [file dirname $::env(OUTPUT_DB)]
+
+# CONSTRAINTS AFTER THE TREE
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(SDC)
+# scan_en is held low by case analysis in the functional mode and has a
+# 10 ns period in shift mode. Its paths into the clock gates' test enables
+# are not repaired at 900 MHz.
+set_false_path -setup -from [get_ports scan_en]
+
+# GLOBAL ROUTE
+# Signals and clock stay at or below M5, the partition's top layer. The
+# lookup address runs from the east pins to SRAMs up to 80 um away, and
+# on M2 and M3 its wire alone took 108 ps of a 143 ps budget. Critical
+# nets are therefore routed resistance aware, which puts them on M4 and
+# M5 (38 ps).
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose -resistance_aware \
+    -congestion_report_file $reports/congestion.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+# Setup reads 20 to 45 ps worse here than after detailed route, and each
+# move reroutes, so only the worst tenth of the failing endpoints is
+# repaired.
+repair_timing -setup -repair_tns 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_report.tcl]
+report_insertion {slow fast}
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -corner $corner -format full_clock_expanded -fields {slew cap fanout}
+    puts [format "Corner %s after global route: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+source [file join [file dirname [info script]] flow_checks.tcl]
+
+write_db $::env(OUTPUT_DB)
