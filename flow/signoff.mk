@@ -30,9 +30,26 @@ function-bank:
 top-early: $(TOP)/synth.v
 	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bpu_top-early --early $(TOP)/synth.v
 
+# FULL SIGN-OFF
+# Every level from the committed sources to GDS, the sign-off command at both
+# levels, then the project's own checks. Every step runs, and the target
+# fails if any of them failed; build/signoff_*.log keep the verdicts.
+top-signoff: bank-signoff top-final handoff
+	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) > build/signoff_bpu_top.log 2>&1; status=$$?; tail -3 build/signoff_bpu_top.log; exit $$status
+
+SIGNOFF_STEPS := bank-signoff top-signoff flat-timing clock-report flat-bad-inputs \
+	check-scan check-four-state check-cells check-ir check-bad-inputs
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; status=1; }; \
+	done; \
+	exit $$status
+
 # CI
 # Function at both levels, the partition through global placement with its
 # floorplan check, and the constraints of both levels before routing.
 ci: function-top function-bank bank-check bank-early top-early
 
-.PHONY: bench function-top function-bank top-early ci
+.PHONY: bench function-top function-bank top-early top-signoff signoff ci
