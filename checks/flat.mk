@@ -8,11 +8,12 @@ FLAT_LATENCY ?= build/bpu_bank/views/clock_latency.txt
 # INPUTS
 # Each level comes from its sign-off run once one has finished. Before that
 # the partition comes from its extracted views, and either level otherwise
-# from a netlist and parasitics written from its latest database, estimated
-# from placement where it is not yet routed.
-flat_first = $(firstword $(wildcard $(1)))
-FLAT_BANK_DB ?= $(call flat_first,$(foreach stage,final detail_route global_route clock_tree detail_place,build/bpu_bank/$(stage).odb))
-FLAT_TOP_DB  ?= $(call flat_first,$(foreach stage,final detail_route global_route clock_tree place,build/bpu_top/$(stage).odb))
+# from a netlist and parasitics written from its newest placed database,
+# estimated from placement where it is not yet routed. The newest is taken
+# by date, because a stage that is run again leaves the later ones stale.
+flat_newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null))
+FLAT_BANK_DB ?= $(call flat_newest,$(foreach stage,detail_place clock_tree global_route detail_route final,build/bpu_bank/$(stage).odb))
+FLAT_TOP_DB  ?= $(call flat_newest,$(foreach stage,place clock_tree cts_repair global_route detail_route final,build/bpu_top/$(stage).odb))
 
 ifneq ($(wildcard build/signoff/bpu_bank/layout/final.v),)
 FLAT_BANK_NETLIST := build/signoff/bpu_bank/layout/final.v
