@@ -1242,8 +1242,8 @@ module bpu_tb;
         missed = mispredicts - earlier;
     endtask
 
-    // Four jumps in every set of every bank, chained, walked twice: the first pass allocates through
-    // the pseudo-LRU of each set, and the second pass shows the ways it chose.
+    // Four jumps in every set of every bank, chained and walked: the first pass allocates through the
+    // pseudo-LRU of each set, and the next two show the ways it chose.
     task automatic sweep_sets(input [47:0] region, input integer sets);
         reg [47:0] here;
         reg [47:0] next;
@@ -1253,6 +1253,7 @@ module bpu_tb;
         integer    first;
         integer    id;
         integer    limit;
+        integer    runs;
         clear_program();
         for (set = 0; set < sets; set = set + 1)
             for (bank = 0; bank < 4; bank = bank + 1)
@@ -1279,6 +1280,18 @@ module bpu_tb;
         end
         if (branch_runs[first] < 3)
             fail("set sweep did not complete two passes");
+
+        // The second pass looks up the jumps of tags 0 and 2, with those of tags 1 and 3 as their
+        // branch 2. A pass from the tag 1 line of the first set looks up the others in their ways.
+        runs = branch_runs[1];
+        redirect_to(region + 48'h8000, 36'h0);
+        limit = 0;
+        while (branch_runs[1] < runs + 2 && limit < sets * 100) begin
+            step();
+            limit = limit + 1;
+        end
+        if (branch_runs[1] < runs + 2)
+            fail("set sweep did not complete the pass through tags 1 and 3");
         emulate = 1'b0;
         wait_cycles(10);
     endtask
@@ -1548,11 +1561,103 @@ module bpu_tb;
             fail($sformatf("%0d returns mispredicted after the stack repairs", return_mispredicts - earlier));
     endtask
 
+    // ALLOCATION IN BANK 0
+    // Targets lie at tag 7, above every branch allocated here, so that the predictor's walk after a
+    // lookup never passes back through their sets and touches the pseudo-LRU.
+    function automatic [47:0] far_target(input [47:0] branch);
+        far_target = {branch[47:18], 3'd7, 7'h7C, 2'd1, 6'd0};
+    endfunction
+
+    // A taken jump that missed, written with its way to be found when the next taken record arrives
+    task automatic emit_jump(input [47:0] branch, input [47:0] target);
+        emit(make_record(1'b1, 3'd2, branch, target, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+    endtask
+
+    task automatic emit_flush_jump();
+        emit_jump(line_at(7, 7'h70, 3) + 48'h3C, line_at(7, 7'h71, 3));
+    endtask
+
+    task automatic allocate(input [47:0] branch);
+        emit_jump(branch, far_target(branch));
+        emit_flush_jump();
+        wait_retired(30);
+    endtask
+
+    // A lookup from the jump itself, which hits it and touches its way
+    task automatic expect_way(input string what, input [47:0] branch, input [1:0] way);
+        probe(branch, 36'h0, 1);
+        expect_block(what, probe_result[0].b0, branch, branch[5:0], 3'd2, 1);
+        if (probe_result[0].b0.kind != 3'd0 && probe_result[0].b0.way != way)
+            fail($sformatf("%s: way %0d, expected %0d", what, probe_result[0].b0.way, way));
+    endtask
+
+    task automatic core_reset();
+        rst_pin = 1'b0;
+        wait_cycles(8);
+        rst_pin = 1'b1;
+        wait_clear();
+    endtask
+
+    // Jumps of every set of bank 0, one line for each tag
+    function automatic [47:0] lru_line(input integer tag, input integer set);
+        lru_line = line_at(tag, set, 0) + 2 * REGION_SIZE;
+    endfunction
+
+    function automatic [47:0] lru_jump(input integer tag, input integer set);
+        lru_jump = lru_line(tag, set) + 48'(8 + 4 * tag);
+    endfunction
+
+    // A redirect every other cycle: each lookup hits and touches its way, and dies in S2
+    task automatic touch(input [47:0] line);
+        redirect_to(line, 36'h0);
+        step();
+    endtask
+
+    // Follow the chain that alternates between two tags of each set, from set 0 up, and check the
+    // way of every jump. The expected ways are given as {first, second} for even and odd sets.
+    task automatic walk_sets(input integer first_tag, input integer second_tag, input [3:0] even_ways,
+                             input [3:0] odd_ways);
+        capture_t   entry;
+        reg  [47:0] line;
+        reg  [3:0]  ways;
+        reg  [1:0]  way;
+        integer     pin;
+        integer     hits;
+        integer     limit;
+        redirect_to(lru_line(first_tag, 0), 36'h0);
+        pin = last_redirect_pin;
+        hits = 0;
+        limit = 0;
+        while (hits < 256 && limit < 2000) begin
+            step();
+            limit = limit + 1;
+            if (captured.size() > 0)
+                entry = captured[captured.size() - 1];
+            if (captured.size() > 0 && integer'(entry.when) == cycle - 1 && integer'(entry.when) > pin) begin
+                line = lru_line((hits % 2 == 0) ? first_tag : second_tag, hits / 2);
+                ways = ((hits / 2) % 2 == 0) ? even_ways : odd_ways;
+                way = (hits % 2 == 0) ? ways[3:2] : ways[1:0];
+                if (entry.b0.start != line || entry.b0.kind != 3'd2 || entry.b0.way != way) begin
+                    fail($sformatf("set walk: block %0h type %0d way %0d, expected a jump at %0h in way %0d",
+                                   entry.b0.start, entry.b0.kind, entry.b0.way, line, way));
+                    hits = 256;
+                end
+                hits = hits + 1;
+            end
+        end
+        if (limit >= 2000)
+            fail("set walk did not complete");
+    endtask
+
     task automatic test_update();
         reg [47:0] sink;
         reg [47:0] lines [0:3];
         reg [1:0]  ways [0:3];
         reg [1:0]  low;
+        reg [47:0] zero_jump;
+        reg [47:0] pair_line;
+        integer    tag;
+        integer    set;
         integer    i;
         integer    j;
         start_up();
@@ -1633,6 +1738,75 @@ module bpu_tb;
             if (i != 1 && probe_result[0].b0.kind == 3'd0)
                 fail($sformatf("branch %0d lost after the updates", i));
         end
+
+        // Empty ways match no probe. A jump of tag 0 at offset 0 has the key of a cleared way, and
+        // goes to the victim, way 2, and not to way 1.
+        allocate(line_at(1, 7'h5A, 0) + 48'h10);
+        zero_jump = {REGION[47:25], 10'd0, 7'h5A, 2'd0, 6'd0};
+        allocate(zero_jump);
+        expect_way("jump with the key of an empty way", zero_jump, 2'd2);
+        expect_way("jump allocated before it", line_at(1, 7'h5A, 0) + 48'h10, 2'd0);
+
+        // Two jumps of one line, at offsets that differ in bit 0, arrive with no probe slot, so the
+        // first is still pending when the second reaches the buffer. The jump in entry 0 keeps the
+        // first in entry 1.
+        pair_line = line_at(3, 7'h5C, 0);
+        emit_jump(line_at(2, 7'h5D, 0) + 48'h08, far_target(pair_line));
+        emit_jump(pair_line + 48'h11, far_target(pair_line));
+        emit_jump(pair_line + 48'h10, far_target(pair_line));
+        emit_flush_jump();
+        refill(0);
+        wait_cycles(40);
+        expect_way("pending jump at offset 11", pair_line + 48'h11, 2'd0);
+        expect_way("pending jump at offset 10", pair_line + 48'h10, 2'd2);
+
+        // Pseudo-LRU bit b2 in every set of bank 0, from a core reset. The sets fill as ways 0, 2, 1
+        // and 3. Then hits in ways 2 and 3, in one order for even sets and the other for odd ones,
+        // name the victim of tag 5, and the same again names the victim of tag 6, so that
+        // neighbouring sets always evict different ways.
+        core_reset();
+        for (tag = 1; tag <= 4; tag = tag + 1)
+            for (set = 0; set < 128; set = set + 1)
+                emit_jump(lru_jump(tag, set), far_target(lru_jump(tag, set)));
+        emit_flush_jump();
+        wait_retired(60);
+        for (set = 0; set < 128; set = set + 1) begin
+            touch(lru_line((set % 2 == 0) ? 2 : 4, set));
+            touch(lru_line((set % 2 == 0) ? 4 : 2, set));
+            touch(lru_line(1, set));
+        end
+        for (set = 0; set < 128; set = set + 1)
+            emit_jump(lru_jump(5, set), (set < 127) ? lru_line(6, set + 1) : far_target(lru_jump(5, set)));
+        emit_flush_jump();
+        wait_retired(60);
+        // Ways 0 to 3 hold tags 1, 3, 5 and 4 in even sets, and tags 1, 3, 2 and 5 in odd ones
+        for (set = 0; set < 128; set = set + 1) begin
+            touch(lru_line((set % 2 == 0) ? 4 : 2, set));
+            touch(lru_line(5, set));
+            touch(lru_line(3, set));
+        end
+        for (set = 0; set < 128; set = set + 1)
+            emit_jump(lru_jump(6, set), lru_line(5, set));
+        emit_flush_jump();
+        wait_retired(60);
+        walk_sets(6, 5, {2'd3, 2'd2}, {2'd2, 2'd3});
+
+        // The walk ended on way 2 of even sets, and a hit in way 2 of odd sets sets b2 everywhere
+        // before a core reset. After it the second jump of each set takes way 2. The predictor stays
+        // idle until the walk, and the jumps come eight cycles apart, so that each probe has the
+        // partition to itself.
+        for (set = 1; set < 128; set = set + 2)
+            touch(lru_line(6, set));
+        core_reset();
+        for (tag = 1; tag <= 2; tag = tag + 1)
+            for (set = 0; set < 128; set = set + 1) begin
+                emit_jump(lru_jump(tag, set), (tag == 1) ? lru_line(2, set) :
+                          (set < 127) ? lru_line(1, set + 1) : far_target(lru_jump(tag, set)));
+                wait_cycles(8);
+            end
+        emit_flush_jump();
+        wait_retired(60);
+        walk_sets(1, 2, {2'd0, 2'd2}, {2'd0, 2'd2});
     endtask
 
     // FILLED MERGE BUFFERS
