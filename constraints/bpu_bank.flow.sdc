@@ -39,9 +39,10 @@ set half_period 555.5
 #   budget inside the partition                        225          162
 #   port delay (1111 less the budget)                  886          949
 #
-# The lookup minimum of 60 ps stands for one top flop and a short wire. It
-# is replaced by the top's measured minimum once the top is placed, so that
-# hold into the SRAMs is repaired in the top.
+# The lookup minimum is the top's measured minimum, 108 ps at the fast
+# corner in flat timing of the placed top after its clock tree, less 8 ps.
+# Hold into the SRAMs is then repaired in the top, and the partition keeps
+# no hold buffers on the loop.
 #
 #   other ports                    max       min   reason
 #   update_ready out               784       0     from flops and rst_n, 300 inside the partition
@@ -54,7 +55,7 @@ set half_period 555.5
 # LOOKUP FROM THE TOP
 set lookup [get_ports {lookup_enable lookup_pc[*] lookup_dir_index[*] lookup_dir_tag[*]}]
 set_input_delay {*}$outside -max 886 $lookup
-set_input_delay {*}$outside -min 60 $lookup
+set_input_delay {*}$outside -min 100 $lookup
 set lookup_control [get_ports {lookup_free lookup_redirect}]
 set_input_delay {*}$outside -max 300 $lookup_control
 set_input_delay {*}$outside -min 60 $lookup_control

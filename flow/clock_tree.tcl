@@ -94,7 +94,7 @@ foreach {term net} $sram_pins {
         }
     }
     set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
-    set branch_net [odb::dbNet_create $block $name]
+    set branch_net [odb::dbNet_create $block ${name}_net]
     $branch_net setSigType CLOCK
     [$branch findITerm A] connect [[$nearest findITerm A] getNet]
     [$branch findITerm Y] connect $branch_net
