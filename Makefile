@@ -121,4 +121,7 @@ bank-check: $(BANK)/scan_stitch.odb
 bank-early: $(BANK)/scan_stitch.odb
 	signoff run signoff/bpu_bank.toml --early $<
 
-ci: bank-check bank-early
+include flow/top.mk
+include checks/checks.mk
+include checks/flat.mk
+include flow/signoff.mk
