@@ -60,6 +60,36 @@ stage did not produce the figure.
      - -
      - 1,995 (scan-swapped)
      - `Partition placement <bank_placement.rst>`_
+   * - bank-r1
+     - bpu_bank
+     - global route, trial
+     - -
+     - -
+     - -
+     - 583
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r2
+     - bpu_bank
+     - global route, trial
+     - -
+     - -
+     - -
+     - 1,103
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r3
+     - bpu_bank
+     - global route
+     - -43.5
+     - -675.5
+     - +10.0
+     - 0
+     - -
+     - 2,294
+     - `Partition back end <bank_back_end.rst>`_
    * - top-p1
      - bpu_top
      - detailed placement

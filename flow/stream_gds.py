@@ -1,0 +1,60 @@
+import os
+import re
+import sys
+
+import pya
+
+# Variables from the command line (klayout -rd): def_file, gds_file, design.
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lefs = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeregfile_128x64.lef")]
+cell_gds = [os.path.join(platform, "gds", name) for name in (
+    "asap7sc7p5t_28_L_220121a.gds",
+    "asap7sc7p5t_28_SL_220121a.gds")]
+# The SRAM ships no layout and stays an empty instance.
+no_layout = re.compile(r"fakeregfile_.*")
+
+# LAYER MAP AND LEFS
+# The platform's .lyt names its LEFs relative to the DEF's folder, and a
+# LEF that is not found costs the vias with a warning only, so the paths
+# are given in full here.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+for lef in lefs:
+    if not os.path.exists(lef):
+        sys.exit("missing LEF " + lef)
+
+# DEF AND CELL LAYOUTS
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in cell_gds:
+    layout.read(gds)
+
+final = pya.Layout()
+final.dbu = layout.dbu
+final_top = final.create_cell(design)
+final_top.copy_tree(top)
+
+errors = 0
+for cell in final.each_cell():
+    if cell.is_empty() and not no_layout.match(cell.name):
+        print("ERROR: cell %s has no layout" % cell.name)
+        errors += 1
+    if cell.name != design and cell.parent_cells() == 0:
+        print("ERROR: orphan cell %s" % cell.name)
+        errors += 1
+if errors:
+    sys.exit(1)
+
+final.write(gds_file)
+print("GDS: %s, %d cells" % (gds_file, final.cells()))

@@ -1,0 +1,78 @@
+Partition back end
+==================
+
+These runs took ``bpu_bank`` (``MERGE_ENTRIES`` = 20) from detailed
+placement through the clock tree, global and detailed route, fill and GDS,
+with 4 threads. Slack is at the slow corner unless stated, and every figure
+through an SRAM rests on its typical-only view with the 10% derate, so it
+is an estimate.
+
+bank-r1 and bank-r2: the channel mouth
+--------------------------------------
+
+A trial global route after the first clock tree overflowed by 583 in five
+congestion rounds, nearly all of it vertical at the mouth of the channel
+between ``u_way2`` and ``u_way3`` (y from 50 to 54 um). The nets at those
+spots were mostly the read data of the two western ways::
+
+    458 net:u_way1.read_data[*]
+    450 net:u_way0.read_data[*]
+    221 net:u_lookup.chosen[*]
+    122 net:u_way3.read_data[*]
+
+The compare logic reads all five SRAMs, and the placer had put much of it
+inside that channel, at the centroid of the SRAM row. The read data of
+``u_way0`` and ``u_way1`` then climbed into the channel through the same
+mouth as the channel's own 420 SRAM pins. Widening the channel from 10.8 to
+14.04 um alone made it worse (1,103), because more logic moved in. We then
+kept the channel free of cells, with a placement blockage and no rows as
+over the SRAM halos, and kept the wider channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Cells in it
+     - Overflow, 5 rounds
+     - Overflow, 50 rounds
+   * - 10.8 um
+     - yes
+     - 583
+     - not converging after 6 extra rounds, stopped
+   * - 14.04 um
+     - 1,260 (39%)
+     - 1,103
+     - not run
+   * - 14.04 um, kept free
+     - none
+     - 21
+     - 0
+
+bank-r3: clock tree and global route
+------------------------------------
+
+The tree builder puts the SRAM clock pins on a macro tree of their own,
+ahead of the registers. We take them off before the tree and give each SRAM
+a BUFx16f on the register tree. At leaf depth the SRAMs were clocked about
+32 ps after the flops' mean, so the script moves each branch one level up,
+which leaves them within 5 ps of it. Hung at leaf depth with a BUFx8 they
+had been 45 to 56 ps late, and hold repair into the SRAMs took 1,298
+buffers.
+
+The ``lookup_`` address runs from the east pins to SRAMs up to 80 um away,
+against 143 ps for the whole path inside the partition. At global route its
+wire took 108 ps on M2 and M3::
+
+    4   45.79   19.64   34.92 1244.31 v place926/Y (BUFx24_ASAP7_75t_SL)
+                245.19  108.62 1352.92 v u_way0.u_macro/raddr_in[5] (fakeregfile_128x64)
+
+Resistance-aware global routing puts these nets on M4 and M5 (38 ps), and
+WNS at global route before repair went from -114 ps to -51 ps. Setup repair
+at global route reroutes each move and took over 20 minutes for 406
+endpoints without finishing, so only the worst tenth is repaired there.
+
+Two tool faults were met. ``global_route -end_incremental`` crashed with
+signal 11 in the detailed router's pin access (``FlexPA::genPatternsGC``)
+after ``pin_access`` had been run ahead of global route, so the stage no
+longer runs ``pin_access``. Fill needs each flavour's own filler
+(DPL-0050, no fillers for SLVTN).
