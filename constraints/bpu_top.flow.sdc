@@ -79,19 +79,31 @@ set_output_delay {*}$apb -max [budget 5000] $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # SCAN
+# Chain 0 holds the APB domain and shifts on pclk, so its ports are timed
+# against pclk.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports scan_out*]
+set scan_inputs [lsearch -all -inline -not -exact $scan_inputs [get_ports scan_in[0]]]
+set scan_outputs [lsearch -all -inline -not -exact $scan_outputs [get_ports scan_out[0]]]
 set_input_delay {*}$core -max [budget 555] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max [budget 555] [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max [budget 555] $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$apb -max [budget 555] [get_ports scan_in[0]]
+set_input_delay {*}$apb -min 0 [get_ports scan_in[0]]
+set_output_delay {*}$apb -max [budget 555] [get_ports scan_out[0]]
+set_output_delay {*}$apb -min 0 [get_ports scan_out[0]]
 # In the flow scan_en is free, and each partition takes half a core period
 # for its own enable tree, which leaves the top's wire nothing. scan_en
 # only changes between shift cycles at 100 MHz, and both sign-off modes
 # hold it constant, so the flow gives its paths the shift period (nine core
-# periods) and no hold check.
+# periods) and no hold check. Its paths into the APB flops would otherwise
+# take the one-period bound of the clock crossing below, which a more
+# specific bound replaces.
 if {![info exists scan_mode]} {
     set_multicycle_path -setup 9 -from [get_ports scan_en]
     set_multicycle_path -hold 8 -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency 9999 -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # CLOCK CROSSINGS

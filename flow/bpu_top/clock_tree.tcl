@@ -65,10 +65,13 @@ proc insert_driver {net terms master name x y} {
     return $buffer
 }
 
-# SRAM BRANCHES
-# Each SRAM gets a leaf buffer of its own, driven from the same net as the
-# nearest ungated leaf buffer of the register tree, so that its two clock
-# pins see the depth of the flops around it.
+# GATED BRANCHES
+# The tree builder puts the clock gates on a tree of their own, and their
+# flops came about 90 ps ahead of the ungated ones at the slow corner. That
+# pulls the mean, which the port budgets count from, away from the port
+# registers, and every input port then needs hold buffers. Buffers are set
+# ahead of the gates' tree at the clk pin until the two groups agree within
+# 10 ps.
 proc gated {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -84,6 +87,63 @@ proc gated {net} {
     return 0
 }
 
+# The buffer on the clk pin's net that leads to the given net.
+proc root_buffer {net} {
+    while {$net ne $::clock_net} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $driver
+}
+
+set gated_pins {}
+set free_pins {}
+set gate_root {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $gate_root eq ""} {
+        set net [[$inst findITerm CLK] getNet]
+        if {![string match *pclk* [$net getName]]} {
+            set gate_root [root_buffer $net]
+        }
+    }
+    if {![string match SDF* $master]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[string match *pclk* [$net getName]]} {
+        continue
+    }
+    if {[gated $net]} {
+        lappend gated_pins [get_pins [$inst getName]/CLK]
+    } else {
+        lappend free_pins [get_pins [$inst getName]/CLK]
+    }
+}
+if {$gate_root eq ""} {
+    error "gated branches: no clock gate on clk"
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set gated_mean [lindex [arrival_spread $gated_pins slow] 2]
+    set free_mean [lindex [arrival_spread $free_pins slow] 2]
+    puts [format "Gated flops %.1f ps, ungated flops %.1f ps, root %s" $gated_mean $free_mean [$gate_root getName]]
+    if {$free_mean - $gated_mean <= 10} {
+        break
+    }
+    lassign [$gate_root getLocation] x y
+    set gate_root [insert_driver $clock_net [list [$gate_root findITerm A]] BUFx4_ASAP7_75t_L \
+        gate_delay_$pass [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# SRAM BRANCHES
+# Each SRAM gets a leaf buffer of its own, driven from the same net as the
+# nearest ungated leaf buffer of the register tree, so that its two clock
+# pins see the depth of the flops around it.
 set leaf_buffers {}
 foreach net [$block getNets] {
     if {([$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]) || [string match *pclk* [$net getName]]} {
@@ -232,7 +292,7 @@ for {set pass 0} {$pass < 16} {incr pass} {
         insert_driver $clock_net $loads BUFx4_ASAP7_75t_L partition_delay_$pass $center_x [expr {$center_y + 3.0}]
     }
 }
-detailed_placement
+detailed_placement -max_displacement {2500 500}
 check_placement -verbose
 
 # REPORT BEFORE REPAIR

@@ -17,7 +17,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # hold repair, as do the scan chains. The buffer budget is raised to let
 # repair finish, and the hold buffer area is reported below.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-detailed_placement
+detailed_placement -max_displacement {2500 500}
 optimize_mirroring
 check_placement -verbose
 

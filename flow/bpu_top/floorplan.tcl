@@ -133,14 +133,37 @@ proc port_names {patterns} {
 }
 
 # The pin placer keeps pins off every edge that a macro touches, whatever
-# its layers, so the pins over the partitions are placed one by one.
+# its layers, so the pins over the partitions are placed one by one. The
+# power grid's M8 straps (1.6 um, a pair every 12.5 um, as the grid stage
+# sets them) are joined to the partitions' M5 straps by via stacks through
+# M6 and M7, which leave no M6 track free under them. Pins are kept 0.6 um
+# clear of those bands, or their first gcell has no capacity.
+set strap_pitch 6.25
+set strap_width 1.6
+set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width / 2, 2 * $strap_pitch)}]
+set strap_margin 0.6
+proc free_of_straps {y} {
+    set phase [expr {fmod($y - $::strap_offset + 10 * $::strap_pitch, $::strap_pitch)}]
+    return [expr {$phase > $::strap_width + $::strap_margin && $phase < $::strap_pitch - $::strap_margin}]
+}
+
 proc spread_pins {names x y_low y_high} {
-    set step [expr {($y_high - $y_low) / [llength $names]}]
-    set y [expr {$y_low + $step / 2.0}]
+    set slots {}
+    for {set y [expr {$y_low + 0.5}]} {$y < $y_high - 0.5} {set y [expr {$y + 0.064}]} {
+        if {[free_of_straps $y]} {
+            lappend slots $y
+        }
+    }
+    set step [expr {double([llength $slots]) / [llength $names]}]
+    if {$step < 1} {
+        error "[llength $names] pins do not fit in [llength $slots] free M6 tracks"
+    }
+    set index [expr {$step / 2}]
     foreach name $names {
+        set y [lindex $slots [expr {int($index)}]]
         place_pin -pin_name $name -layer M6 -location [list $x $y] \
             -pin_size {0.5 0.032} -force_to_die_boundary
-        set y [expr {$y + $step}]
+        set index [expr {$index + $step}]
     }
 }
 

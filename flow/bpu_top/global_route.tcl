@@ -13,22 +13,21 @@ source constraints/bpu_top.flow.sdc
 # the landing strips beside them. The clock stays on M4 and M5.
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $top_dir/congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_timing.rpt
 check_placement -verbose
 

@@ -5,6 +5,41 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs
+
+# The west and east pins sit over the partitions, where there are no rows,
+# and the legalizer packed their buffers into the channel mouths, which
+# then overflowed in global routing. Each of those buffers is set at the
+# column edge on its pin's row instead, beside the station fences.
+set block [ord::get_db_block]
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster bpu_bank] getWidth]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set moved 0
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+    set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+    if {$pin_x < 1.0} {
+        set x [expr {$bank_width + 9.72}]
+    } elseif {$pin_x > $die_width - 1.0} {
+        set x [expr {$die_width - $bank_width - 10.8}]
+    } else {
+        continue
+    }
+    foreach term [[$port getNet] getITerms] {
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
+            incr moved
+        }
+    }
+    # Repair would split the wire over the partition with buffers that
+    # land in the channels again. It is about 96 um of M6 and needs none.
+    [$port getNet] setDoNotTouch 1
+}
+puts "Port buffers set at the column edges: $moved"
 repair_design
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
