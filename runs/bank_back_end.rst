@@ -76,3 +76,12 @@ signal 11 in the detailed router's pin access (``FlexPA::genPatternsGC``)
 after ``pin_access`` had been run ahead of global route, so the stage no
 longer runs ``pin_access``. Fill needs each flavour's own filler
 (DPL-0050, no fillers for SLVTN).
+
+bank-r4: detailed route
+-----------------------
+
+Detailed route of bank-r3, with fill and decap placed ahead of it, left
+5,515 violations after its first iteration and 1,293 after its second, at
+about 10 and 17 minutes each with 4 threads. It had not ended when this
+record was written, so the final timing, DRC count, GDS, views and the
+sign-off run are not yet recorded.
