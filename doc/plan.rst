@@ -366,6 +366,14 @@ flops alone move the side to about 83 or 90 um (estimate). The floorplan script 
 side from the scan-swapped netlist at the chosen ``MERGE_ENTRIES`` once
 synthesis gives it, and keeps the aspect ratio between 1.0 and 1.2.
 
+As built at ``MERGE_ENTRIES`` = 20, the scan-swapped netlist has 1,987 um2
+of standard cells. Adding 12% for the clock tree and repair, the five SRAMs
+and 52% utilization gives a core of 83.6 x 83.7 um inside a die of about
+86 x 86 um, smaller than the estimate above because the partition has
+13,238 cells rather than 19,000. The channel between ``u_way2`` and
+``u_way3`` is 14 um wide and kept free of cells, because logic placed there
+overflowed global routing at its mouth (run record "Partition back end").
+
 The five SRAMs form a row along the north edge near the east side. They stand
 in mirrored pairs so that their pins (west edge, M4) face shared channels.
 The compare and result logic sits between the SRAMs and the east edge, and
@@ -382,7 +390,8 @@ Top
 
 The top is a 2:1 rectangle, long east-west. Two partition heights and one
 channel of at most 12 um give 88 + 12 + 88 = 188 um, and we set the top at
-about 190 um high and 380 um wide (0.072 mm2). The partitions sit in the four
+about 190 um high and 380 um wide (0.072 mm2). With the partitions as built
+(86.1 x 86.4 um) and a 10.8 um channel, the die is 367.2 x 183.6 um. The partitions sit in the four
 corners with their pin edges toward a center column that holds the top logic,
 its four SRAMs and the two fetch-bus stations.
 
@@ -405,7 +414,8 @@ its four SRAMs and the two fetch-bus stations.
      - south-east
      - R180
 
-The center column is 380 - 2 x 88 = 204 um wide and about 38,800 um2. The
+The center column is about 380 - 2 x 88 = 204 um wide (195 um as built)
+and about 38,800 um2. The
 top's content is far smaller. The outline is set by the partitions, and
 the spare area takes decap.
 
