@@ -47,9 +47,21 @@ signoff:
 	done; \
 	exit $$status
 
+# PICTURES
+# The layout pictures under runs/ are drawn from a level's newest database:
+# partitions, SRAMs, flops and other cells as filled boxes.
+PICTURE_TOP_DB  ?= $(TOP)/final.odb
+PICTURE_BANK_DB ?= $(BANK)/final.odb
+
+pictures:
+	INPUT_DB=$(PICTURE_TOP_DB) BOXES=build/top.boxes $(OPENROAD) flow/dump_boxes.tcl > build/pictures.log 2>&1
+	BOXES=build/top.boxes PNG=runs/bpu_top.png WIDTH=800 HEIGHT=420 klayout -zz -r flow/draw_boxes.py
+	INPUT_DB=$(PICTURE_BANK_DB) BOXES=build/bank.boxes $(OPENROAD) flow/dump_boxes.tcl >> build/pictures.log 2>&1
+	BOXES=build/bank.boxes PNG=runs/bpu_bank.png WIDTH=420 HEIGHT=420 klayout -zz -r flow/draw_boxes.py
+
 # CI
 # Function at both levels, the partition through global placement with its
 # floorplan check, and the constraints of both levels before routing.
 ci: function-top function-bank bank-check bank-early top-early
 
-.PHONY: bench function-top function-bank top-early top-signoff signoff ci
+.PHONY: bench function-top function-bank top-early top-signoff signoff pictures ci
