@@ -100,3 +100,13 @@ stage did not produce the figure.
      - -
      - 2,856
      - `Top placement <top_placement.rst>`_
+   * - top-r1
+     - bpu_top
+     - clock tree, global route not converged
+     - +20.0 (after the tree)
+     - 0
+     - +10.4 slow, -2.3 fast
+     - 5,202 (2 iterations)
+     - -
+     - 3,350
+     - `Top back end <bpu_top/top_back_end.rst>`_

@@ -13,8 +13,8 @@ global_placement -timing_driven -density 0.6
 # 2 one at its east side, each found by its register name. The fences are
 # made after global placement, because the placer miscounts the free area of
 # a region (GPL-0302, a negative density). The registers are then set in
-# their fence on the row of their bus pin, so that each bus wire runs
-# straight over the partition on M6.
+# their fence near the row of their bus pin, scaled from the edge to the
+# fence height, so that each bus wire runs nearly straight on M6.
 set bank_master [[ord::get_db] findMaster bpu_bank]
 set column_left [ord::dbu_to_microns [$bank_master getWidth]]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
@@ -55,7 +55,7 @@ dict for {register left} $fences {
         $group addInst $inst
         set pin_box [[lindex [[$block findBTerm "$port\[$bit\]"] getBPins] 0] getBBox]
         set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-        set pin_y [expr {min(max($pin_y, $y1), $y2 - $row_height)}]
+        set pin_y [expr {$y1 + $pin_y / $die_height * ($y2 - $y1 - $row_height)}]
         set x [expr {$x1 + ($index % 3) * $fence_width / 3}]
         set y [expr {floor($pin_y / $row_height) * $row_height}]
         $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
