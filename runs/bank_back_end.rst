@@ -84,4 +84,43 @@ Detailed route of bank-r3, with fill and decap placed ahead of it, left
 5,515 violations after its first iteration and 1,293 after its second, at
 about 10 and 17 minutes each with 4 threads. It had not ended when this
 record was written, so the final timing, DRC count, GDS, views and the
-sign-off run are not yet recorded.
+sign-off run are not yet recorded. The run was then stopped with the session
+that started it, and its inputs had changed meanwhile (below), so it was not
+resumed.
+
+bank-p5 and bank-r5: the lookup minimum at the top's figure
+-----------------------------------------------------------
+
+Flat timing of the placed top after its tree measured the earliest arrival
+at the partitions' ``lookup_`` pins at 108 ps after the partitions' mean
+register clock (fast corner), against the 60 ps that the partition's
+constraints had assumed. With 60 ps the partition had put hold buffers on
+the loop, one of them 51 ps on the worst path into an SRAM address. The
+minimum is now 100 ps. The SRAM clock branch nets were also renamed, because
+a buffer and its net of the same name kept OpenSTA from annotating the net's
+parasitics. Both changes rebuilt the partition from its floorplan.
+
+Placement improved to WNS -7.6 ps (bank-p5) and the clock tree to -14.1 ps.
+Global route, though, ended with 23 units of overflow after 50 rounds, all
+near the south-east corner of the SRAM row (x 69 to 71 um, y 50.7 to
+51.9 um), where gcells with no capacity lie under the SRAM halo::
+
+    violation type: Horizontal congestion
+        srcs: net:_11324_ net:u_way1.read_data\[31\] net:u_way1.read_data\[49\] ...
+        comment: capacity:0 usage:5 overflow:5
+        bbox = (68.9700, 51.3000) - (69.5400, 51.8700) on Layer -
+
+The stage now lets global route end with a small overflow and reports it,
+for the detailed router to clear. The detour around that corner cost the
+lookup address into ``u_way3`` 233 ps of wire on one buffer::
+
+     2   18.92   42.16  233.42 1481.12 v rebuffer3285/Y (BUFx12f_ASAP7_75t_SL)
+                 48.79   16.96 1498.08 v u_way3.u_macro/raddr_in[6] (fakeregfile_128x64)
+                               -231.08   slack (VIOLATED)
+
+WNS after global route is -231.1 ps at the slow corner and -152.3 ps at the
+fast one, against -43.5 ps in bank-r3. The cause is the corner's missing
+capacity, not the lookup minimum: the next step is to keep the logic out of
+the halo corner or widen the gap between the SRAM row and the logic below it
+at its east end, and to judge that at global route before routing again.
+

@@ -90,6 +90,26 @@ stage did not produce the figure.
      - -
      - 2,294
      - `Partition back end <bank_back_end.rst>`_
+   * - bank-p5
+     - bpu_bank
+     - detailed placement
+     - -7.6
+     - -14.2
+     - -
+     - -
+     - -
+     - 2,325
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r5
+     - bpu_bank
+     - global route, then detailed route
+     - -231.1
+     - -2,947
+     - +6.2 fast
+     - 23
+     - see record
+     - 2,325
+     - `Partition back end <bank_back_end.rst>`_
    * - top-p1
      - bpu_top
      - detailed placement
