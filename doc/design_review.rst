@@ -10,7 +10,7 @@ plan".
 
 Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). None of them has been run yet. Flow runs are
-named by what they measure, and a run marked planned does not exist yet.
+named by what they measure; where a run has not been made yet, the entry says so.
 
 Plan review
 -----------
@@ -125,7 +125,9 @@ Plan review
      - minor
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
-     - shift-mode hold timing at sign-off (planned)
+     - flat timing in shift mode on the clock-tree databases (``make
+       flat-timing``, hold met at both corners); shift-mode hold at sign-off
+       not yet run
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
        100 ps skew between one partition's result flops and another's SRAM
@@ -136,7 +138,8 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - flat timing of the loop after clock tree synthesis, with the loop skew
-       (planned)
+       (``make flat-timing`` and ``make clock-report`` on the clock-tree
+       databases: loop slack +55 ps, loop skew 23 ps, estimates)
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above
@@ -145,14 +148,16 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - IR analysis of the top with the bump map (planned)
+     - the top's supply-drop estimate at placement with the bump map (2.0%
+       VDD, run top-p1); IR drop at sign-off not yet run
    * - R16
      - Sizing the partition before scan insertion misses the swap of about
        3,000 flops to scan flops, about three points of utilization.
      - minor
      - The partition is sized from the scan-swapped netlist at the chosen
        ``MERGE_ENTRIES``, and the top from the partition heights.
-     - sizing from the scan-swapped netlist by the floorplan script (planned)
+     - sizing from the scan-swapped netlist by the floorplan script (runs
+       bank-p3 onward)
    * - R17
      - The ``lookup_`` inputs had no minimum input delay, and hold into the
        SRAMs was left unchecked at the partition.
@@ -161,7 +166,8 @@ Plan review
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
      - flat timing after clock tree synthesis, hold at the fast corner
-       (planned)
+       (``make flat-timing``; the measured 108 ps minimum set the partition's
+       budget in run bank-p5)
 
 Later reading
 -------------
