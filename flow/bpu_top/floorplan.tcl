@@ -75,20 +75,24 @@ foreach inst [instances_of bpu_bank] {
 }
 
 # TOP SRAMS
-# The four SRAMs stand in mirrored pairs either side of the die's center
-# line, pins facing the logic between them. The indirect tables are read
-# with the lookup address, so they sit north, nearer the partitions' clock
-# and lookup pins. The base tables are read in S2 and sit south.
+# The four SRAMs stand in mirrored pairs at the north and south ends of the
+# center column, pins facing the logic between them. Their obstructions
+# close M2 and M4, and the column has no M6, so they are kept out of its
+# middle, where the east-west traffic of the top's logic crosses. The
+# indirect tables are read with the lookup address, so they sit north,
+# nearer the partitions' clock and lookup pins. The base tables are read in
+# S2 and sit south. Closer to the die edge than 10.8 um, the rails beside
+# an SRAM reach no M5 strap (PDN-0179).
 set center_x [expr {$die_width / 2.0}]
-set center_y [expr {$die_height / 2.0}]
 set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 set logic_half_width 30.0
 set sram_west [snap [expr {$center_x - $logic_half_width - $sram_width}] $site_width]
 set sram_east [snap [expr {$center_x + $logic_half_width}] $site_width]
-set sram_north [snap [expr {$center_y + 10.0}] $row_height]
-set sram_south [snap [expr {$center_y - 10.0 - $sram_height}] $row_height]
+set sram_margin 10.8
+set sram_north [snap [expr {$die_height - $sram_margin - $sram_height}] $row_height]
+set sram_south [snap $sram_margin $row_height]
 set sram_places [dict create \
     u_ind0 [list $sram_west $sram_north MY] \
     u_ind1 [list $sram_east $sram_north R0] \
@@ -137,10 +141,12 @@ proc port_names {patterns} {
 # power grid's M8 straps (1.6 um, a pair every 12.5 um, as the grid stage
 # sets them) are joined to the partitions' M5 straps by via stacks through
 # M6 and M7, which leave no M6 track free under them. Pins are kept 0.6 um
-# clear of those bands, or their first gcell has no capacity.
+# clear of those bands, or their first gcell has no capacity. The grid
+# stage's offset places a strap's centre, not its lower edge, so a band
+# starts half a strap width below it.
 set strap_pitch 6.25
 set strap_width 1.6
-set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width / 2, 2 * $strap_pitch)}]
+set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width, 2 * $strap_pitch)}]
 set strap_margin 0.6
 proc free_of_straps {y} {
     set phase [expr {fmod($y - $::strap_offset + 10 * $::strap_pitch, $::strap_pitch)}]

@@ -9,10 +9,17 @@ buffer_ports -inputs -outputs
 # The west and east pins sit over the partitions, where there are no rows,
 # and the legalizer packed their buffers into the channel mouths, which
 # then overflowed in global routing. Each of those buffers is set at the
-# column edge on its pin's row instead, beside the station fences.
+# column edge on its pin's row instead, beside the station fences. The
+# legalizer moved buffers that shared a row by up to four rows, some into
+# the M8 via bands, where M6 has no capacity, and their wires then ran the
+# partition's width there. Buffers that share a row are set side by side,
+# away from the fence.
 set block [ord::get_db_block]
 set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster bpu_bank] getWidth]]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set row_height 0.27
+set buffer_step 1.08
+set row_count [dict create]
 set moved 0
 foreach port [$block getBTerms] {
     if {[$port getSigType] ne "SIGNAL"} {
@@ -21,17 +28,25 @@ foreach port [$block getBTerms] {
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set pin_x [ord::dbu_to_microns [$pin_box xMin]]
     set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+    set row [expr {floor($pin_y / $row_height) * $row_height}]
     if {$pin_x < 1.0} {
+        set side west
         set x [expr {$bank_width + 9.72}]
+        set direction 1
     } elseif {$pin_x > $die_width - 1.0} {
+        set side east
         set x [expr {$die_width - $bank_width - 10.8}]
+        set direction -1
     } else {
         continue
     }
+    set key "$side $row"
+    dict incr row_count $key
+    set x [expr {$x + $direction * ([dict get $row_count $key] - 1) * $buffer_step}]
     foreach term [[$port getNet] getITerms] {
         set inst [$term getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
-            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row]
             incr moved
         }
     }
