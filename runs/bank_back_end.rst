@@ -124,3 +124,13 @@ capacity, not the lookup minimum: the next step is to keep the logic out of
 the halo corner or widen the gap between the SRAM row and the logic below it
 at its east end, and to judge that at global route before routing again.
 
+Detailed route of bank-r5 started from that database with 4 threads. Its
+first iteration ended with 5,787 violations and its second with 1,203::
+
+    [INFO DRT-0199]   Number of violations = 5787.
+    [INFO DRT-0199]   Number of violations = 1203.
+
+It was still running in its third iteration when this record was written,
+and it stops with the session that started it, so the final database, DRC
+count, GDS, views and the partition's whole sign-off run are still to come.
+
