@@ -107,7 +107,7 @@ stage did not produce the figure.
      - -2,947
      - +6.2 fast
      - 23
-     - see record
+     - 1,203 after 2 iterations, not finished
      - 2,325
      - `Partition back end <bank_back_end.rst>`_
    * - top-p1

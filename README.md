@@ -14,8 +14,9 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 The picture is drawn by `make pictures` from the top's database after its
 clock tree (run top-r1); the top is not routed yet.
 
-The design is **not signed off**. Figures below come from commit
-`FIGURES_COMMIT` and name the run that gave them (see `runs/runs.rst`).
+The design is **not signed off**. The figures below come from the RTL of
+commit `4828ad5` (unchanged since) and the flow of commit `11220da`, and
+each names the run that gave it (see `runs/runs.rst`).
 
 ## Targets and results
 
@@ -32,8 +33,8 @@ placement are estimates.
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
 | Coverage (sign-off) | 90% lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, both levels |
 | Mutants (sign-off) | 85% of 30, 70% of 20 control | top 29/30 and 20/20, partition 30/30 and 20/20 | `signoff run --only mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | placement -7.6 ps, clock tree -14.1 ps, global route -43.5 ps (earlier run) | bank-p5, bank-r4, bank-r3 |
-| Top setup at 900 MHz | slack >= 0 | placement +10.2 ps, clock tree +7.6 ps | top-p2, top-r1 |
+| Partition setup at 900 MHz | slack >= 0 | placement -7.6 ps, clock tree -14.1 ps, global route -231.1 ps (-43.5 ps in the run before) | bank-p5, bank-r5, bank-r3 |
+| Top setup at 900 MHz | slack >= 0 | placement +10.2 ps, +20.0 ps after the tree and repair (hold -2.3 ps at the fast corner) | top-r1 |
 | Flat setup and hold, both modes | slack >= 0 | func slow -14.7 ps setup, +15.6 ps hold; func fast +3.2 ps hold; shift met (estimate, clock-tree databases) | `make flat-timing` |
 | S2 loop across the partitions | slack >= 0 | +55.2 ps worst (estimate) | `make flat-timing` |
 | Insertion delay | at most 595 ps | 410.1 ps (estimate) | `make clock-report` |
