@@ -130,3 +130,13 @@ stage did not produce the figure.
      - -
      - 3,350
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r2
+     - bpu_top
+     - clock tree, global route not converged
+     - +17.3 (after the tree)
+     - 0
+     - +9.3 slow, +3.7 fast
+     - 197 (30 iterations)
+     - -
+     - 3,354
+     - `Top back end <bpu_top/top_back_end.rst>`_

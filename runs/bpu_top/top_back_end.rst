@@ -141,3 +141,137 @@ Not done
 Detailed route, fill, the final database, the GDS, the hand-off views and
 every sign-off group that needs a routed top were not reached. The
 partition's routed views and its whole sign-off run did not exist yet.
+
+SRAMs at the column ends
+------------------------
+
+We ran the first global route of the last database again with two
+congestion iterations and its congestion report, and it gave the same
+overflow (5,202 gcell overflows, 5,212 summed over the layers). By region
+the report shows two causes.
+
+* The east SRAM column holds 3,046 overflows (x 208 to 226 um) and the west
+  one 334. The top's registers cluster between the pairs at the middle of
+  the die, and their nets to station 2 and the east partitions
+  (``candidate``, ``station1_q``, ``update_btb_entry``, ``lookup_pc``) cross
+  the east column. The SRAMs close M2 and M4 and the column has no M6, so
+  the only opening at that height was the 20 um gap between the pairs.
+* The partitions hold 1,817 overflows (1,507 west, 310 east), all on fetch
+  bus and prediction wires on M6. The pin placement assumed that the grid
+  stage's M8 offset is a strap's lower edge, but the grid centres the strap
+  on it, so every band lay 0.8 um lower than the pins allowed for. 97 of the
+  1,264 west and east pins sat inside a band and another 227 within 0.6 um
+  of one. Their gcells have no M6 capacity, and the wires then ran the
+  partition's width in them, or crowded the next free row.
+
+Moving the SRAMs does not change the M2 and M4 capacity across a column,
+because each pair blocks 67 um of its height wherever it stands. It moves
+that capacity to where the demand is. Each pair now stands 10.8 um from
+the north or south die edge, pins still facing the logic. At 5.4 um the
+grid stage failed, because the rails above the SRAM's halo reached no strap
+(``[ERROR PDN-0179] Unable to repair all channels``). The band position in
+the pin placement is corrected, which leaves 19 pins inside a band (at the
+channel rows, where the core grid's vias are sparse) and 25 within 0.6 um.
+The port buffers are also set on their pin's row, side by side when rows
+are shared, because the legalizer had moved 883 of the 1,264 buffers by
+up to four rows and some of them into the band rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow after two iterations
+     - SRAM columns
+     - Partitions
+     - Elsewhere
+     - Total
+   * - SRAM pairs in the die's middle (previous database)
+     - 3,380
+     - 1,817
+     - 5
+     - 5,202
+   * - SRAM pairs at the column ends
+     - 4
+     - 2,431
+     - 14
+     - 2,449
+   * - and port buffers on their pin's row
+     - 3
+     - 2,235
+     - 19
+     - 2,257
+   * - and pins clear of the real M8 bands
+     - 0
+     - 1,452
+     - 3
+     - 1,455
+
+With the SRAMs moved alone, the flow's thirty iterations brought the
+overflow to 13 and then stopped on it::
+
+    M4    1003240    351282    35.01%    1 /  0 /  1
+    M5     985406     98761    10.02%    0 /  2 /  4
+    M6     347849     79510    22.86%    1 /  0 /  8
+    Total 5293843   1421644    26.85%    2 /  2 / 13
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+With the pins and buffers corrected as well, thirty iterations ended at 197,
+more than the SRAM move alone, although the second iteration had been
+lower. Both runs leave their overflow over the west partitions only, on
+``fetch_in`` and ``pred_`` wires (194 of the 197)::
+
+    M6     347849     78989    22.71%    1 /  0 / 152
+    M7     621448     68246    10.98%    0 /  2 / 17
+    Total 5293851   1422552    26.87%    3 /  7 / 197
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The west edge carries 736 pins (528 ``fetch_in`` and 208 ``pred_``) against
+528 on the east, all on M6 alone between the via bands, and the gcells
+there hold three wires after the 0.25 adjustment. The west partitions'
+M6 is therefore nearly full whatever the pin order, and we have not yet
+tried the next step, which is to move the ``pred_`` pins off the west edge
+(to the north or south column edge on M3) or to open the M8 bands over the
+partitions to a wider pitch.
+
+Setting the M6 adjustment to zero (no derating) was tried on the moved
+SRAMs and left 2,345 overflows, nearly all in band gcells, so it was not
+kept.
+
+What the move costs
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SRAMs in the middle
+     - SRAMs at the ends, pins corrected
+   * - setup WNS after placement (ps)
+     - 10.2
+     - 37.6
+   * - setup WNS after the tree, slow (ps)
+     - 20.0
+     - 17.3
+   * - hold WNS after the tree, slow / fast (ps)
+     - 10.4 / -2.3
+     - 9.3 / 3.7
+   * - flat spread, slow / fast (ps)
+     - 56.6 / 64.0
+     - 110.2 / 79.7
+   * - supply drop at placement, VDD / VSS
+     - 2.00% / 1.83%
+     - 2.37% / 2.12%
+
+The slow corner's flat spread is now over the 100 ps limit. The latest top
+flop arrives at 457.9 ps against a mean of 389.3 ps, and the SRAM branches
+are moved up to three times before they land (``ind0`` 90.8 ps after the
+flops at first). The tree's balancing for the SRAMs at the column ends has
+still to be done. The supply drop stays under the top's 2.5% budget.
+
+Open after the SRAM move
+------------------------
+
+Global route did not converge, so detailed route, final, the GDS and the
+hand-off views were not run, and the repair and timing reports of the
+global route stage were not reached. The timing figures above are after the
+tree with placement parasitics. The flat spread over 100 ps at the slow
+corner is open.
