@@ -75,9 +75,13 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   south-east corner of the SRAM row; the detour cost the lookup address into
   `u_way3` 233 ps (WNS -231 ps after global route, -43.5 ps in the run
   before). Its detailed route is the partition's first.
-- The top's global route has not converged (5,202 units of overflow): the
-  SRAM pairs wall the center column's middle. Moving them to the column's
-  ends is the next step.
+- The top's global route has not converged. With the SRAM pairs walling
+  the center column's middle it left 5,202 units of overflow; with the pairs
+  moved to the column's ends it left 13, and with the pin bands corrected as
+  well 197, nearly all on M6 over the west partitions, where 736 pins
+  (`fetch_in` and `pred_`) share the layer (runs top-r1 and top-r2). The
+  tree also needs balancing again for the new SRAM places (flat spread
+  110 ps estimated at the slow corner).
 - Flat timing and the clock report ran on clock-tree databases with
   parasitics estimated from placement: setup -14.7 ps at the slow corner,
   everything else within its limit. They are estimates until both levels are
