@@ -38,7 +38,7 @@ placement are estimates.
 | Flat setup and hold, both modes | slack >= 0 | func slow -14.7 ps setup, +15.6 ps hold; func fast +3.2 ps hold; shift met (estimate, clock-tree databases) | `make flat-timing` |
 | S2 loop across the partitions | slack >= 0 | +55.2 ps worst (estimate) | `make flat-timing` |
 | Insertion delay | at most 595 ps | 410.1 ps (estimate) | `make clock-report` |
-| Flat flop skew | at most 100 ps | 78.5 ps (estimate) | `make clock-report` |
+| Flat flop skew | at most 100 ps | 78.5 ps on top-r1; 110.2 ps after the SRAM move of top-r2 (estimates) | `make clock-report`, top-r2 record |
 | Loop skew (plan's own budget) | at most 30 ps | 23.3 ps (estimate) | `make clock-report` |
 | Instance insertion against published | within 20 ps | 6.0 ps at flops, 9.8 ps at SRAMs (placed views) | `make clock-report` |
 | Hold buffers | under 10% of cell area | 3.2% (partition after its tree) | `make check-cells` |
@@ -46,7 +46,7 @@ placement are estimates.
 | Partition utilization and shape | 52%, roughly square | 52.7% after the tree, aspect 1.001 | `make check-cells` |
 | Top shape and channels | 2:1, channels at most 12 um | 2.000, channels 10.8 um | `make check-cells` |
 | Layers | partition M1-M5, top M1-M7, M8/M9 power | as set in the flow | `make bank-check`, flow settings |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | top 1.98% VDD, 1.75% VSS at placement (flow estimate, not sign-off) | top-p1 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | top 2.0% VDD at placement (top-r1), 2.37% after the SRAM move (top-r2); flow estimates, not sign-off | top-r1, top-r2 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | 13,238 cells and 5 SRAMs per partition (`MERGE_ENTRIES` = 20), 16,315 cells and 4 SRAMs at the top, about 69,300 in all | synthesis |
 | Sign-off | SIGNOFF PASS at both levels | not yet run whole at either level | - |
 
