@@ -64,9 +64,12 @@ Closed:
   because a merge entry holds 77 bits (see the plan, "Units").
 - Placement of both levels on their designed floorplans within 5% of the
   period at the slow corner (partition -7.6 ps, top +10.2 ps).
-- The project's own checks: scan shift through every chain, the four-state
-  run, the cell and outline check, the IR split, flat timing and the clock
-  report, each seen to fail once on a bad input.
+- The project's own checks exist and were each seen to fail once on a bad
+  input: scan shift through every chain (passes at both levels on the
+  stitched databases once the stitch removes the old scan-output buffers,
+  checked on copies), the four-state run (passes), the cell and outline
+  check (passes on the clock-tree databases), flat timing and the clock
+  report (see below). The IR split has no sign-off figures to add yet.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
