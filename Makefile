@@ -41,8 +41,10 @@ bank-synth: $(BANK)/synth.v
 # LAYOUT STAGES
 # Each stage reads the database of the one before it and writes its own.
 MAX_ROUTING_LAYER := M5
+# Rows kept free under the SRAM row (see flow/bpu_bank/floorplan.tcl).
+BANK_SOUTH_HALO_ROWS := 12
 STAGE_ENV = DESIGN=bpu_bank NETLIST=$(BANK)/synth.v SDC=constraints/bpu_bank.flow.sdc \
-	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) BANK_SOUTH_HALO_ROWS=$(BANK_SOUTH_HALO_ROWS)
 COMMON_INPUTS = flow/load.tcl flow/flow_checks.tcl constraints/bpu_bank.flow.sdc
 
 define layout_stage

@@ -98,6 +98,44 @@ foreach inst $macros {
         [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
 
+# Rows that overlap a keep-out lose the part inside it, and a placement
+# blockage covers it.
+proc cut_rows {west south east north} {
+    odb::dbBlockage_create $::block $west $south $east $north
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $south || [$box yMin] >= $north || [$box xMax] <= $west || [$box xMin] >= $east} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {($west - [$box xMin]) / $site_width}]
+        set east_start [expr {[$box xMin] + (($east - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $::block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $::block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
+        }
+    }
+}
+
+# ROUTING STRIP UNDER THE SRAM ROW
+# Every way's read data and the lookup address run east and west along the
+# foot of the row, where M4 is closed by the SRAMs just above. With only the
+# halo there, a run overflowed at the foot of each SRAM's pin edge
+# (bank-r5), so a wider strip below the row is kept free of cells.
+set strip_height [expr {round($::env(BANK_SOUTH_HALO_ROWS) * $row_height * $dbu)}]
+set row_west [[[dict get $sram_insts u_way0] getBBox] xMin]
+set row_east [[[dict get $sram_insts u_dir] getBBox] xMax]
+set row_south [[[dict get $sram_insts u_way0] getBBox] yMin]
+cut_rows [expr {$row_west - $halo_dbu}] [expr {$row_south - $strip_height}] \
+    [expr {$row_east + $halo_dbu}] [expr {$row_south - $halo_dbu}]
+
 # CHANNEL KEEP-OUT
 # The compare logic reads all five SRAMs, and the placer packs it into the
 # u_way2/u_way3 channel, whose mouth then carries the read data of u_way0
@@ -105,30 +143,8 @@ foreach inst $macros {
 # rows, so that its mouth carries only the wires of its own SRAM pins.
 set west_box [[dict get $sram_insts u_way2] getBBox]
 set east_box [[dict get $sram_insts u_way3] getBBox]
-set channel_west [expr {[$west_box xMax] + $halo_dbu}]
-set channel_east [expr {[$east_box xMin] - $halo_dbu}]
-set channel_south [expr {[$west_box yMin] - $halo_dbu}]
-odb::dbBlockage_create $block $channel_west $channel_south $channel_east [[$block getCoreArea] yMax]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $channel_south || [$box xMax] <= $channel_west || [$box xMin] >= $channel_east} {
-        continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set west_sites [expr {($channel_west - [$box xMin]) / $site_width}]
-    set east_start [expr {[$box xMin] + (($channel_east - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
-    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $site_width
-    }
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $site_width
-    }
-}
+cut_rows [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
+    [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]
 
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
