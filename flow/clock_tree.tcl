@@ -135,6 +135,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
         break
     }
 }
+# USEFUL SKEW
+# The lookup address reaches the way SRAMs from the east pins over up to
+# 80 um of wire. At global route it missed setup into u_way0 by 45 ps,
+# while the ways' read data had 29 to 47 ps to spare (bank-r6). Each way's
+# branch therefore gets a buffer ahead of it, which clocks the SRAM about
+# 20 ps after the flops' mean.
+foreach name [dict keys $branches] {
+    if {![string match u_way* $name]} {
+        continue
+    }
+    set branch [$block findInst $name]
+    set input [$branch findITerm A]
+    set source_net [$input getNet]
+    set skew_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_skew]
+    set skew_net [odb::dbNet_create $block ${name}_skew_net]
+    $skew_net setSigType CLOCK
+    $input disconnect
+    $input connect $skew_net
+    [$skew_buffer findITerm A] connect $source_net
+    [$skew_buffer findITerm Y] connect $skew_net
+    $skew_buffer setLocation {*}[$branch getLocation]
+    $skew_buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+set flop_mean [lindex [lsearch -inline -index 0 [insertion_delay slow] flops] 3]
+dict for {name net} $branches {
+    set sram [string range $name 0 end-6]
+    puts [format "SRAM branch: %s %.1f ps after the flops" $sram \
+        [expr {[clock_arrival [get_pins $sram/rclk] slow] - $flop_mean}]]
+}
 detailed_placement
 check_placement -verbose
 
