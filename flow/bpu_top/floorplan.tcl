@@ -139,18 +139,27 @@ proc port_names {patterns} {
 # The pin placer keeps pins off every edge that a macro touches, whatever
 # its layers, so the pins over the partitions are placed one by one. The
 # power grid's M8 straps (1.6 um, a pair every 12.5 um, as the grid stage
-# sets them) are joined to the partitions' M5 straps by via stacks through
-# M6 and M7, which leave no M6 track free under them. Pins are kept 0.6 um
-# clear of those bands, or their first gcell has no capacity. The grid
-# stage's offset places a strap's centre, not its lower edge, so a band
-# starts half a strap width below it.
+# sets them) meet the M5 straps by via stacks through M6 and M7. In the
+# channels these stacks are as tall as the strap and leave no M6 track free
+# under it, so pins there keep 0.6 um clear of the strap. Over the
+# partitions the grid stage cuts the stacks to 0.29 um in the strap's
+# middle, and pins keep 0.3 um clear of that. The grid stage's offset
+# places a strap's centre, not its lower edge, so a band starts half a
+# strap width below it.
 set strap_pitch 6.25
 set strap_width 1.6
 set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width, 2 * $strap_pitch)}]
 set strap_margin 0.6
+set stack_half_height 0.144
+set stack_margin 0.3
 proc free_of_straps {y} {
     set phase [expr {fmod($y - $::strap_offset + 10 * $::strap_pitch, $::strap_pitch)}]
-    return [expr {$phase > $::strap_width + $::strap_margin && $phase < $::strap_pitch - $::strap_margin}]
+    if {$y > $::bank_height && $y < $::north_y} {
+        return [expr {$phase > $::strap_width + $::strap_margin && $phase < $::strap_pitch - $::strap_margin}]
+    }
+    set distance [expr {abs($phase - $::strap_width / 2)}]
+    set clearance [expr {min($distance, $::strap_pitch - $distance)}]
+    return [expr {$clearance > $::stack_half_height + $::stack_margin}]
 }
 
 proc spread_pins {names x y_low y_high} {

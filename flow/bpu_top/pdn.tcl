@@ -38,9 +38,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # The partitions bring their supply on M5 straps, which the M8 mesh meets
-# directly above them.
+# directly above them. The west and east pins' wires cross the partitions
+# on M6, and a via stack as tall as the 1.6 um M8 strap closed every M6
+# track under it (top-r2). The stacks over the partitions are therefore
+# cut to a few rows in the middle of the strap.
+set partition_via_rows 4
 define_pdn_grid -name partitions -macro -cells bpu_bank -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $partition_via_rows
 
 # SRAMS
 # The core straps need not cross an SRAM, so each takes M5 straps of its
