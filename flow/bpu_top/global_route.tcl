@@ -13,6 +13,11 @@ source constraints/bpu_top.flow.sdc
 # the landing strips beside them. The clock stays on M4 and M5.
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
+# M6 carries only straight wires over the partitions, which hold no cells
+# or pins of the top, so it needs no reserve for pin access. Derated like
+# the others, it left 103 units of overflow at the west pin edge (top-r3);
+# underated, none.
+set_global_routing_layer_adjustment M6 0.0
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $top_dir/congestion.rpt
 
