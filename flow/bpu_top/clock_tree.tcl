@@ -65,6 +65,49 @@ proc insert_driver {net terms master name x y} {
     return $buffer
 }
 
+# LONG LEAF WIRES
+# The tree builder's last branch level stands near the sides of the center
+# column, and some leaf buffers near its middle were driven over 80 um of
+# wire, which left their flops 60 ps after the mean (top-r2). A leaf
+# buffer is moved to the nearest driver of the same level and tree where
+# that is at least 20 um closer.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::dbu}]
+}
+set branch_drivers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(\d+)_\d+_(?:_f|0)_(.+)$} [$inst getName] -> level tree]} {
+        dict lappend branch_drivers $level,$tree $inst
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![regexp {^clkbuf_(\d+)_} [$driver getName] -> level] || ![dict exists $branch_drivers $level,$tree]} {
+        continue
+    }
+    set best $driver
+    foreach candidate [dict get $branch_drivers $level,$tree] {
+        if {[distance $candidate $inst] < [distance $best $inst]} {
+            set best $candidate
+        }
+    }
+    if {[distance $best $inst] < [distance $driver $inst] - 20.0} {
+        puts [format "Leaf %s: %s at %.1f um replaced by %s at %.1f um" [$inst getName] \
+            [$driver getName] [distance $driver $inst] [$best getName] [distance $best $inst]]
+        $input disconnect
+        $input connect [[$best findITerm Y] getNet]
+        incr moved
+    }
+}
+puts "Leaf buffers moved to a nearer driver: $moved"
+
 # GATED BRANCHES
 # The tree builder puts the clock gates on a tree of their own, and their
 # flops came about 90 ps ahead of the ungated ones at the slow corner. That
