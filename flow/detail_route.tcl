@@ -29,9 +29,11 @@ if {[file exists $reports/route_drc.rpt]} {
     close $report
 }
 puts "Detailed route: $markers violations"
-if {$markers} {
-    error "detailed route: $markers violations remain, see $reports/route_drc.rpt"
-}
 report_design_area
 
+# A route with violations is still saved, so that the repair stage and
+# sign-off can read it. Sign-off's routing check fails on any marker.
 write_db $::env(OUTPUT_DB)
+if {$markers} {
+    puts "WARNING: detailed route left $markers violations, see $reports/route_drc.rpt"
+}

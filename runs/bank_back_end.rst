@@ -134,3 +134,92 @@ It was still running in its third iteration when this record was written,
 and it stops with the session that started it, so the final database, DRC
 count, GDS, views and the partition's whole sign-off run are still to come.
 
+
+bank-r6: a routing strip under the SRAM row
+-------------------------------------------
+
+The overflow of bank-r5 sat at the foot of each SRAM's pin edge, where the
+ways' read data and the lookup address turn east and west just below the
+row. M4 is closed by the SRAMs just above, so that traffic has only the
+1.08 um halo and the logic rows below it. The floorplan now keeps a strip
+of rows free of cells under the whole row (rows cut and a placement
+blockage, like the channel). Each variant was run from the floorplan to
+global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip under the row
+     - Placement WNS (ps)
+     - Tree WNS (ps)
+     - Overflow
+     - WNS after global route (ps)
+   * - halo only, 1.08 um (bank-r5)
+     - -7.6
+     - -14.1
+     - 23
+     - -231.1
+   * - 8 rows, 2.16 um
+     - -0.6
+     - -9.2
+     - 4
+     - -132.3
+   * - 12 rows, 3.24 um (kept)
+     - +8.5
+     - -10.9
+     - 0
+     - -79.0
+
+With 12 rows global route converged without extra rounds, and 12 rows are
+kept (BANK_SOUTH_HALO_ROWS in the Makefile).
+
+The worst paths after global route are the lookup address into the four
+way SRAMs (45 endpoints), led by ``lookup_pc`` into ``u_way0``, where one
+buffer drives all four ways from the east side over 70 um of wire::
+
+     4   42.92   21.39   29.61 1278.02 v place961/Y (BUFx10_ASAP7_75t_SL)
+                165.81   73.15 1351.17 v u_way0.u_macro/raddr_in[0] (fakeregfile_128x64)
+                               -79.00   slack (VIOLATED)
+
+The stage's figure overstates that miss. The constraints take the port
+delays from the register nearest the mean clock arrival, and the stage
+picks that register once, from placement parasitics. With global-route
+parasitics the chosen register (``u_plru.high[108]``) lies among the
+latest. Timed again with the constraints read after the global-route
+estimate, the same database gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Setup into it (ps)
+     - Setup out of it (ps)
+     - Hold into it, fast (ps)
+   * - u_way0
+     - -44.9
+     - +28.8
+     - +14.2
+   * - u_way1
+     - -43.7
+     - +47.1
+     - +12.7
+   * - u_way2
+     - -20.7
+     - +33.9
+     - +11.1
+   * - u_way3
+     - -24.5
+     - +41.0
+     - +15.5
+   * - u_dir
+     - +35.9
+     - +532
+     - +11.3
+
+Two fixes were tried from there:
+
+- A repeater for each pair of ways at the mouth of its channel, below the
+  strip (8 nets, 2 buffers each). The wire east of the mouth stayed as long
+  and the repeater added its own delay. Placement fell to -9.6 ps, the tree
+  to -46.2 ps and global route to -82.3 ps, so it was taken out.
+- Useful skew on the way SRAMs (bank-r7, below).

@@ -25,8 +25,10 @@ if {[file exists $top_dir/route_drc.rpt]} {
 }
 puts "Detailed route: $markers violations"
 report_design_area
-if {$markers} {
-    write_db $top_dir/detail_route_markers.odb
-    error "detailed route: $markers violations remain, see $top_dir/route_drc.rpt"
-}
+
+# A route with violations is still saved, so that the repair stage and
+# sign-off can read it. Sign-off's routing check fails on any marker.
 write_db $top_dir/detail_route.odb
+if {$markers} {
+    puts "WARNING: detailed route left $markers violations, see $top_dir/route_drc.rpt"
+}
