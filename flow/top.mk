@@ -15,14 +15,14 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
-# Until the partition is routed, the top is built against an abstract and
-# timing model of its clock tree database, each corner written in a session
-# of its own with its insertion delay. They stand apart from the routed
-# partition's hand-off views in $(BANK)/views, which BANK_VIEWS=$(BANK)/views
-# selects.
+# The top is built against the routed partition's hand-off views in
+# $(BANK)/views. To start the top before the partition is routed,
+# BANK_VIEWS=$(BANK)/views/placed selects an abstract and timing model of
+# its clock tree database instead, each corner written in a session of its
+# own with its insertion delay.
 BANK_ODB    ?= $(BANK)/clock_tree.odb
 PLACED_VIEWS = $(BANK)/views/placed
-BANK_VIEWS  ?= $(PLACED_VIEWS)
+BANK_VIEWS  ?= $(VIEWS)
 BANK_LEF     = $(BANK_VIEWS)/bpu_bank.lef
 BANK_SLOW    = $(BANK_VIEWS)/bpu_bank_slow.lib
 BANK_FAST    = $(BANK_VIEWS)/bpu_bank_fast.lib
@@ -73,7 +73,7 @@ TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc $(BANK_LEF) $(BA
 TOP_RUN    = TOP_DIR=$(TOP) $(OPENROAD)
 
 define top_stage
-$(TOP)/$(1).hash: FORCE
+$(TOP)/$(1).hash: $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) FORCE
 	$$(call stamp,flow/bpu_top/$(1).tcl $(TOP_COMMON) $(3),$(1))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).hash $(2)
