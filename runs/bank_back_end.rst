@@ -223,3 +223,67 @@ Two fixes were tried from there:
   and the repeater added its own delay. Placement fell to -9.6 ps, the tree
   to -46.2 ps and global route to -82.3 ps, so it was taken out.
 - Useful skew on the way SRAMs (bank-r7, below).
+
+bank-r7: useful skew on the way SRAMs
+-------------------------------------
+
+The lookup paths end at the way SRAMs' address pins, and the paths out of
+the SRAMs had 29 to 47 ps to spare after global route. The clock tree stage
+(``flow/clock_tree.tcl``) now puts a BUFx4f ahead of each way SRAM's clock
+branch (``u_way*_skew``), so that the four way SRAMs are clocked about 13 to
+19 ps after the flops' mean. The direction table's SRAM (``u_dir``) keeps its
+place on the tree. Hold into the SRAMs stays covered by the fast corner's
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-r6 (strip only)
+     - bank-r7 (strip and skew)
+   * - setup WNS after placement (ps)
+     - +8.5
+     - +8.5
+   * - setup WNS after the tree, slow (ps)
+     - -10.9
+     - +2.7
+   * - hold WNS after the tree, fast (ps)
+     - -
+     - +7.0
+   * - overflow after global route
+     - 0
+     - 0
+   * - setup WNS after global route, slow (ps), stage figure
+     - -79.0
+     - -14.9
+   * - hold WNS after global route, fast (ps)
+     - -
+     - +33.7
+
+Timed again with the constraints read after the global-route estimate, as
+for bank-r6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Setup into it, bank-r6 (ps)
+     - Setup into it, bank-r7 (ps)
+   * - u_way0
+     - -44.9
+     - -22.6
+   * - u_way1
+     - -43.7
+     - -21.8
+   * - u_way2
+     - -20.7
+     - -5.3
+   * - u_way3
+     - -24.5
+     - -12.9
+
+Setup out of the way SRAMs fell to +0.9 to +13 ps, so about 20 ps of skew is
+what the read side allows. The skew is kept. Its detailed route was cut off
+by a machine stop, so the partition's first routed figures come from the
+next run, bank-r8, which builds the partition from a clean checkout with the
+same flow.

@@ -275,3 +275,64 @@ hand-off views were not run, and the repair and timing reports of the
 global route stage were not reached. The timing figures above are after the
 tree with placement parasitics. The flat spread over 100 ps at the slow
 corner is open.
+
+top-r3: shorter via stacks over the partitions
+----------------------------------------------
+
+The grid joins each partition's M5 straps to the top's M8 bands through
+stacks of vias. The stacks were four times taller than the M8 band they
+serve, and on M6 they stood where the west partitions' pins need the
+layer. The top's grid (``flow/bpu_top/pdn.tcl``) now builds those stacks
+with ``-max_rows 4`` (an M6 shape 0.29 um tall), and the floorplan places
+the west and east pins clear of the stacks only, by the stacks' own
+half-height and a 0.3 um margin, and keeps the old 0.6 um band rule in the
+channel.
+
+Global route with the flow's M6 adjustment of 0.25 then stopped after thirty
+iterations at 140 overflows (103 on M6), from 197 in top-r2.
+
+To see what sets the M6 capacity, the run was repeated once with every
+grid via west of x = 90 um removed. Global route's M6 resource stayed at
+485,727, the same figure: the router does not count the stacks as M6
+blockage, and the 0.25 adjustment alone takes a quarter of every M6 gcell.
+Over the partitions M6 carries only straight wires to and from the pins,
+with no cells below to reach, so the derating there buys nothing.
+
+top-r4: M6 without derating, leaf buffers near their loads
+----------------------------------------------------------
+
+Two changes on top of top-r3:
+
+- ``flow/bpu_top/global_route.tcl`` sets the M6 adjustment to 0.0. With the
+  short stacks, global route converged with no overflow at its first pass
+  (top-r2 had left 2,345 with the same setting and the tall stacks).
+- ``flow/bpu_top/clock_tree.tcl`` re-drives a leaf buffer from the nearest
+  driver of the same tree level when that driver is at least 20 um closer
+  than its own ("LONG LEAF WIRES" in the log). Ten leaf buffers moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r2
+     - top-r4
+   * - overflow after global route
+     - 197 (30 iterations)
+     - 0 (first pass)
+   * - setup WNS after the tree and repair, slow (ps)
+     - +17.3
+     - +12.1
+   * - hold WNS after the tree and repair, fast (ps)
+     - +3.7
+     - -2.6
+   * - flat spread, slow / fast (ps), estimate
+     - 110.2 / 79.7
+     - 98.2 / 74.2
+
+The latest flops left are the register interface's, near the north edge,
+85 um from their level-4 driver. top-r4 was built against the partition's
+clock-tree views (bank-r7 before routing), as a rehearsal of the top's back
+end; its global-route repair was cut off by a machine stop. The next top
+runs are built from a clean checkout: one against the partition's
+clock-tree views, to reach detailed route and the GDS early, and then the
+top proper against the routed partition's hand-off views.
