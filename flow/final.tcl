@@ -21,11 +21,14 @@ write_verilog $base.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $base.spef
-set ::clock_tree_built 1
-source [file join [file dirname $::env(SDC)] bpu_bank.func.sdc]
 foreach corner {slow fast} {
     read_spef -corner $corner $base.spef
 }
+# The constraints are read after the parasitics, since the port delays
+# follow the register nearest the mean clock arrival, which the extracted
+# wires decide.
+set ::clock_tree_built 1
+source [file join [file dirname $::env(SDC)] bpu_bank.func.sdc]
 source [file join [file dirname [info script]] clock_report.tcl]
 report_insertion {slow fast}
 foreach corner {slow fast} {

@@ -21,11 +21,13 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $top_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $top_dir/final.spef
-set ::clock_tree_built 1
-source constraints/bpu_top.flow.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $top_dir/final.spef
 }
+# The constraints are read after the parasitics, since the port delays
+# follow the registers nearest the mean clock arrival.
+set ::clock_tree_built 1
+source constraints/bpu_top.flow.sdc
 report_flat_clock {slow fast} [published_latency $::env(BANK_VIEWS)/clock_latency.txt]
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout}

@@ -22,7 +22,11 @@ global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $top_dir/congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
+# The port delays follow the registers nearest the mean arrival of each
+# clock, which the routed estimate can change, so the constraints are read
+# again before any repair.
 estimate_parasitics -global_routing
+source constraints/bpu_top.flow.sdc
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
