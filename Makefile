@@ -67,13 +67,16 @@ $(eval $(call layout_stage,detail_place,$(BANK)/place_repair.odb,flow/detail_pla
 $(eval $(call layout_stage,clock_tree,$(BANK)/detail_place.odb,flow/clock_tree.tcl,flow/clock_report.tcl))
 $(eval $(call layout_stage,global_route,$(BANK)/clock_tree.odb,flow/global_route.tcl,flow/clock_report.tcl))
 $(eval $(call layout_stage,detail_route,$(BANK)/global_route.odb,flow/detail_route.tcl))
-$(eval $(call layout_stage,final,$(BANK)/detail_route.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
+# The ECO stage repairs what detailed route left, on its extracted timing.
+$(eval $(call layout_stage,eco,$(BANK)/detail_route.odb,flow/eco.tcl,flow/eco_procs.tcl))
+$(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
 
 bank-floorplan: $(BANK)/floorplan.odb
 bank-global: $(BANK)/scan_stitch.odb
 bank-place: $(BANK)/detail_place.odb
 bank-cts: $(BANK)/clock_tree.odb
 bank-route: $(BANK)/detail_route.odb
+bank-eco: $(BANK)/eco.odb
 
 # GDS
 # The cells' layouts are merged into the streamed DEF. The SRAMs have no

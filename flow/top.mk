@@ -98,7 +98,8 @@ $(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tc
 $(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 $(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb))
-$(eval $(call top_stage,final,$(TOP)/detail_route.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl))
+$(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -106,6 +107,7 @@ top-global: $(TOP)/scan_stitch.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts_repair.odb
 top-route: $(TOP)/detail_route.odb
+top-eco: $(TOP)/eco.odb
 
 # GDS
 # The partition's own GDS is merged in as its cell. The SRAMs have no

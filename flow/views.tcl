@@ -42,9 +42,9 @@ proc set_driving_cell {args} {
     }
     set_driving_cell_ports {*}[lrange $args 0 end-1] $ports
 }
+read_spef $views/bpu_bank_$corner.spef
 set ::clock_tree_built 1
 source $::env(SDC)
-read_spef $views/bpu_bank_$corner.spef
 
 # INSERTION DELAY
 source [file join [file dirname [info script]] clock_report.tcl]

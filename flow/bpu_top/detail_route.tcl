@@ -6,8 +6,14 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 # Decap and filler go in ahead of the router, which then routes around the
 # decaps' M1 shapes. Rows exist only in the center column and channels, so
 # the spare area there takes the decap.
-filler_placement -prefix FILL_ {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour needs its own fill to continue its implant.
+set fill {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement -prefix FILL_ $fill
 check_placement -verbose
 global_connect
 

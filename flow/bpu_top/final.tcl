@@ -1,4 +1,4 @@
-set previous detail_route
+set previous eco
 source flow/bpu_top/open.tcl
 source flow/bpu_top/clock_report.tcl
 

@@ -35,6 +35,11 @@ global_route -end_incremental -congestion_report_file $top_dir/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Repeaters that the first repair put over the partitions, where the top
+# has no rows, are legalized into the center column or the channels, and
+# their wires came out long again: 100 slew violations over 320 ps and
+# -36 ps at fetch_out[7] in a run without this second repair.
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_timing.rpt
