@@ -97,7 +97,7 @@ VIEW_SDC := constraints/bpu_bank.flow.sdc constraints/bpu_bank.func.sdc constrai
 $(VIEWS)/views.hash: $(BANK)/final.odb FORCE
 	$(call stamp,$(BANK)/final.odb flow/views.tcl flow/clock_report.tcl $(VIEW_SDC),$(VIEW_CORNERS))
 
-$(VIEWS)/bpu_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_bank_$(corner).lib) &: $(VIEWS)/views.hash
+$(VIEWS)/bpu_bank.lef $(VIEWS)/clock_latency.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_bank_$(corner).lib) &: $(VIEWS)/views.hash
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEWS=$(VIEWS) INPUT_DB=$(BANK)/final.odb \
 		SDC=constraints/bpu_bank.flow.sdc $(OPENROAD) -log $(VIEWS)/$(corner).log flow/views.tcl </dev/null &&) true
 	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_latency_$(corner).txt) > $(VIEWS)/clock_latency.txt

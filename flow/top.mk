@@ -15,19 +15,20 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
-# The top is built against the routed partition's hand-off views in
-# $(BANK)/views. To start the top before the partition is routed,
-# BANK_VIEWS=$(BANK)/views/placed selects an abstract and timing model of
-# its clock tree database instead, each corner written in a session of its
-# own with its insertion delay.
+# The top is placed, clocked and routed against an abstract and timing
+# model of the partition's clock-tree database (EARLY_VIEWS), each corner
+# written in a session of its own with its insertion delay, so that the top
+# need not wait for the partition's detailed route. Its ECO and final
+# stages, its hand-off views and sign-off read the routed partition's
+# hand-off views in $(BANK)/views (BANK_VIEWS), and the ECO repairs what the
+# difference costs. The abstract is read once, by the floorplan, and stays
+# in the database.
 BANK_ODB    ?= $(BANK)/clock_tree.odb
 PLACED_VIEWS = $(BANK)/views/placed
+EARLY_VIEWS ?= $(PLACED_VIEWS)
 BANK_VIEWS  ?= $(VIEWS)
-BANK_LEF     = $(BANK_VIEWS)/bpu_bank.lef
-BANK_SLOW    = $(BANK_VIEWS)/bpu_bank_slow.lib
-BANK_FAST    = $(BANK_VIEWS)/bpu_bank_fast.lib
-
-export BANK_VIEWS BANK_LEF BANK_SLOW BANK_FAST
+views_files  = $(1)/bpu_bank.lef $(1)/bpu_bank_slow.lib $(1)/bpu_bank_fast.lib $(1)/clock_latency.txt
+views_env    = BANK_VIEWS=$(1) BANK_LEF=$(1)/bpu_bank.lef BANK_SLOW=$(1)/bpu_bank_slow.lib BANK_FAST=$(1)/bpu_bank_fast.lib
 
 $(PLACED_VIEWS)/views.hash: FORCE
 	$(call stamp,$(BANK_ODB) flow/bpu_top/bank_views.tcl flow/bpu_top/clock_report.tcl constraints/bpu_bank.flow.sdc,$(BANK_ODB))
@@ -69,18 +70,19 @@ top-synth: $(TOP)/synth.v
 # OWN STAGES
 # Every stage reads the one before it and saves its own database. A stage
 # reruns when the hash of its script, constraints or views changes.
-TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST)
+TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc
 TOP_RUN    = TOP_DIR=$(TOP) $(OPENROAD)
 
+# A stage's fourth argument is the partition views it reads.
 define top_stage
-$(TOP)/$(1).hash: $(BANK_LEF) $(BANK_SLOW) $(BANK_FAST) FORCE
-	$$(call stamp,flow/bpu_top/$(1).tcl $(TOP_COMMON) $(3),$(1))
+$(TOP)/$(1).hash: $(call views_files,$(4)) FORCE
+	$$(call stamp,flow/bpu_top/$(1).tcl $(TOP_COMMON) $(call views_files,$(4)) $(3),$(1))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).hash $(2)
-	$(TOP_RUN) -log $(TOP)/$(1).log flow/bpu_top/$(1).tcl </dev/null
+	$(call views_env,$(4)) $(TOP_RUN) -log $(TOP)/$(1).log flow/bpu_top/$(1).tcl </dev/null
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP)/synth.v))
+$(eval $(call top_stage,floorplan,$(TOP)/synth.v,,$(EARLY_VIEWS)))
 
 # The shared flop swap serves the top as it is.
 $(TOP)/scan_swap.hash: FORCE
@@ -90,16 +92,16 @@ $(TOP)/scan_swap.odb: $(TOP)/scan_swap.hash $(TOP)/floorplan.odb
 	INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$@ SDC=constraints/bpu_top.flow.sdc MAX_ROUTING_LAYER=M7 \
 		$(OPENROAD) -log $(TOP)/scan_swap.log flow/scan_swap.tcl </dev/null
 
-$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb))
-$(eval $(call top_stage,global,$(TOP)/pdn.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP)/global.odb,flow/flow_checks.tcl))
-$(eval $(call top_stage,place,$(TOP)/scan_stitch.odb))
-$(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
-$(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
-$(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
-$(eval $(call top_stage,detail_route,$(TOP)/global_route.odb))
-$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl))
-$(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl $(BANK_VIEWS)/clock_latency.txt))
+$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb,,$(EARLY_VIEWS)))
+$(eval $(call top_stage,global,$(TOP)/pdn.odb,,$(EARLY_VIEWS)))
+$(eval $(call top_stage,scan_stitch,$(TOP)/global.odb,flow/flow_checks.tcl,$(EARLY_VIEWS)))
+$(eval $(call top_stage,place,$(TOP)/scan_stitch.odb,,$(EARLY_VIEWS)))
+$(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
+$(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
+$(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
+$(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
+$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
+$(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -129,11 +131,11 @@ BANK_HANDOFF := $(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank.v $(BANK)/view
 	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/bpu_bank_$(corner).lib $(BANK)/views/bpu_bank_$(corner).spef) \
 	$(wildcard $(BANK)/views/bpu_bank.*.sdc)
 
-$(HANDOFF)/views.hash: $(TOP)/final.odb FORCE
-	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl $(TOP_SDC),$(HANDOFF_CORNERS))
+$(HANDOFF)/views.hash: $(TOP)/final.odb $(call views_files,$(BANK_VIEWS)) FORCE
+	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl $(TOP_SDC) $(call views_files,$(BANK_VIEWS)),$(HANDOFF_CORNERS))
 
 $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) &: $(HANDOFF)/views.hash
-	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) HANDOFF=$(HANDOFF) TOP_DIR=$(TOP) \
+	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) HANDOFF=$(HANDOFF) TOP_DIR=$(TOP) $(call views_env,$(BANK_VIEWS)) \
 		$(OPENROAD) -log $(HANDOFF)/$(corner).log flow/bpu_top/views.tcl </dev/null &&) true
 
 top-views-handoff: $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) $(TOP)/final.gds

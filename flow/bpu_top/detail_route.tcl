@@ -18,8 +18,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-    -output_drc $top_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $top_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "detailed route: unrouted nets remain"
 }

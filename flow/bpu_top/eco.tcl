@@ -19,8 +19,7 @@ foreach vt {L SL} {
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.0
-set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 \
-    -output_drc $top_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 
 proc read_constraints {} {
     set ::clock_tree_built 1
