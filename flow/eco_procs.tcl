@@ -1,31 +1,13 @@
 # ECO ON THE ROUTED DATABASE
-# Procedures shared by both levels' ECO stages. A round times the routed
-# database on its own extracted parasitics, repairs setup and hold, places
-# the new and resized cells, and reroutes only the nets whose pins were
-# added, removed or moved; every other wire stays as detailed route left it.
-
-# Every signal net's pins with their places, so that a net whose pins
-# changed in any way can be found after the edit.
-proc eco_net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] $x $y [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend list [list PIN [$bterm getName]]
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
+# Procedures shared by both levels' ECO stages. The ECO changes only the
+# threshold voltage of cells: an LVT cell and its SLVT twin have the same
+# outline and pin shapes, so every wire stays as detailed route left it
+# and the database needs no new routing.
+#
+# A round that also inserts and moves cells and reroutes only the touched
+# nets was tried first on the partition (bank-r8). The detailed router, run
+# on the routed database, assigned tracks to every net again and had
+# 426,368 violations at 70% of its first pass, so that round was dropped.
 
 # Worst setup and hold slack of both corners, in ps.
 proc eco_slack {label} {
@@ -46,49 +28,75 @@ proc eco_extract {rules spef} {
     }
 }
 
-# One round of repair. fill is the filler list of the level; route_args
-# the detailed router's layer and report arguments, dp_args the detailed
-# placer's. Returns the number of nets rerouted.
-proc eco_round {block fill route_args {dp_args {}}} {
-    set before [eco_net_pins $block]
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-    detailed_placement {*}$dp_args
-    check_placement -verbose
-    set after [eco_net_pins $block]
-    set touched 0
-    dict for {name list} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $list} {
-            continue
-        }
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr touched
+proc eco_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    puts "ECO: $touched nets to reroute"
-    global_route -end_incremental
-    filler_placement -prefix FILL_ $fill
-    global_connect
-    detailed_route {*}$route_args
-    if {![design_is_routed]} {
-        error "ECO detailed route: unrouted nets remain"
-    }
-    return $touched
+    return $masters
 }
 
-# Violations in a detailed route's report.
-proc eco_markers {report} {
-    if {![file exists $report]} {
-        return 0
+# The flavour-free name of an ASAP7 cell: BUFx4_ASAP7_75t_SL is BUFx4.
+proc eco_base {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+
+# Setup repair by threshold swaps alone. The session's own database takes
+# the swaps and loses the touched nets' wires to the global router's
+# callbacks, so it is never written. Returns the list of swaps, each an
+# instance and its new master. A change of size that the repair makes as
+# well is undone here and left out.
+proc eco_vt_swaps {block} {
+    set before [eco_masters $block]
+    # The repair's callbacks need the global router's grid.
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 5 -repair_tns 100
+    set swaps {}
+    set undone 0
+    dict for {name master} [eco_masters $block] {
+        if {![dict exists $before $name]} {
+            error "ECO: repair added $name, which a threshold swap cannot"
+        }
+        set old [dict get $before $name]
+        if {$old eq $master} {
+            continue
+        }
+        if {[eco_base $old] eq [eco_base $master]} {
+            lappend swaps [list $name $master]
+        } else {
+            set inst [$block findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            incr undone
+        }
     }
-    set file [open $report]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-    return $markers
+    puts "ECO: [llength $swaps] threshold swaps, $undone changes of size undone"
+    return $swaps
+}
+
+# Apply the swaps to a fresh copy of the routed database, which no tool
+# watches, and write it.
+proc eco_apply {input output swaps} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $input
+    set block [[$db getChip] getBlock]
+    foreach swap $swaps {
+        lassign $swap name master
+        set inst [$block findInst $name]
+        set new [$db findMaster $master]
+        if {$inst eq "NULL" || $new eq "NULL"} {
+            error "ECO: cannot swap $name to $master"
+        }
+        $inst swapMaster $new
+    }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+            incr unrouted
+        }
+    }
+    if {$unrouted} {
+        error "ECO: $unrouted nets without wires in the patched database"
+    }
+    odb::write_db $db $output
 }
