@@ -287,3 +287,80 @@ what the read side allows. The skew is kept. Its detailed route was cut off
 by a machine stop, so the partition's first routed figures come from the
 next run, bank-r8, which builds the partition from a clean checkout with the
 same flow.
+
+bank-r8: the partition from a clean build to GDS
+------------------------------------------------
+
+bank-r8 builds the partition from a clean checkout (commits ``a401181`` to
+``747874a`` for the stages it ran), with the routing strip and the useful
+skew of bank-r6 and bank-r7, 4 threads, and two changes:
+
+- The constraints are read again once the routed estimate or the extracted
+  parasitics are in (global route, final, views), so that repair and
+  reports take the port delays from the register nearest the mean clock
+  arrival on those parasitics.
+- An ECO stage between detailed route and final.
+
+Placement and the tree repeat bank-r7 to the tenth of a picosecond
+(+8.5 ps and +2.7 ps), which shows the run repeats with the thread count
+pinned. Excerpts of the logs are in ``bpu_bank/bank_r8.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS, fast (ps)
+     - Other
+   * - global route
+     - -21.8
+     - -153.9
+     - +10.0
+     - no overflow
+   * - detailed route, extracted
+     - -20.8
+     - -400.8
+     - +3.3
+     - 0 violations after 2 h 36 min (5,054 after the first pass)
+   * - ECO (22 threshold swaps) and final, extracted
+     - -10.5
+     - -50.5
+     - +3.3
+     - 53% utilization, 3,678 um2 of cells
+
+Detailed route did not give back the 20 to 45 ps that other blocks gained
+over global route: the worst path is the same wire in both.
+
+The ECO first tried a round with new cells, moved cells and only the
+touched nets rerouted. On this database the detailed router assigned
+tracks to every net again and reached 426,368 violations at 70% of its
+first pass, so the round was stopped and the ECO now swaps threshold
+voltage only (LVT to SLVT twins of the same outline), which needs no new
+routing and is applied to a fresh copy of the routed database. The repair
+also asked for two changes of size, which were undone.
+
+The misses left are 19 endpoints, all the lookup address into ``u_way0``
+and ``u_way1``::
+
+    lookup_pc[11] (in)                 886 ps after the reference register
+    input1832/Y (BUFx6f)
+    _18452_/Y, _18471_/Y (NOR2)
+    place964/Y (BUFx10), 42.7 fF       four way SRAMs' raddr, 61 ps of wire
+    u_way0.u_macro/raddr_in[3]         -10.5 ps
+
+The way SRAMs are clocked close to the flops' mean in spite of their skew
+buffers, and the paths out of them have only a few picoseconds left, so
+more skew has no room. Three attempts on this path are on record: the
+routing strip (bank-r6), the useful skew (bank-r7) and the ECO (bank-r8).
+What is left is the split of the S2 loop's budget: the plan gives the
+partition 150 ps from its pin to the SRAM address with setup, and the path
+takes 142 ps of logic and wire and 55 ps of derated setup. The loop's own
+margin (171 ps in the plan) is measured by flat timing; moving part of it
+into the partition's input budget is a change of the plan's budget table,
+not made in this run.
+
+The published insertion delay of the routed partition (views, clock pin
+without its driving cell) is 217.6 ps at the flops and 228.6 ps at the
+SRAMs at the slow corner, 15.4 and 20.5 ps earlier than the clock-tree
+views that the top was built against (233.0 and 249.1 ps).

@@ -140,3 +140,53 @@ stage did not produce the figure.
      - -
      - 3,354
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - bank-r6
+     - bpu_bank
+     - global route
+     - -79.0 (stage); -44.9 re-timed
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r7
+     - bpu_bank
+     - global route (detailed route cut off by a machine stop)
+     - -14.9 (stage); -22.6 re-timed
+     - -
+     - +33.7 fast
+     - 0
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r8
+     - bpu_bank
+     - GDS, views, sign-off
+     - -10.5 (extracted, after ECO)
+     - -50.5
+     - +3.3 fast
+     - 0
+     - 0 after detailed route
+     - 3,678
+     - `Partition back end <bank_back_end.rst>`_
+   * - top-r3
+     - bpu_top
+     - global route not converged
+     - -
+     - -
+     - -
+     - 140 (30 iterations)
+     - -
+     - -
+     - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r4
+     - bpu_top
+     - global route (repair cut off by a machine stop)
+     - +12.1 (after the tree)
+     - -
+     - -2.6 fast
+     - 0
+     - -
+     - -
+     - `Top back end <bpu_top/top_back_end.rst>`_
