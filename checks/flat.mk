@@ -15,9 +15,12 @@ flat_newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null))
 FLAT_BANK_DB ?= $(call flat_newest,$(foreach stage,detail_place clock_tree global_route detail_route final,build/bpu_bank/$(stage).odb))
 FLAT_TOP_DB  ?= $(call flat_newest,$(foreach stage,place clock_tree cts_repair global_route detail_route final,build/bpu_top/$(stage).odb))
 
+# The sign-off command names its corners SS and FF.
+signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+
 ifneq ($(wildcard build/signoff/bpu_bank/layout/final.v),)
 FLAT_BANK_NETLIST := build/signoff/bpu_bank/layout/final.v
-flat_bank_spef = build/signoff/bpu_bank/parasitics/$(1).spef
+flat_bank_spef = build/signoff/bpu_bank/parasitics/$(call signoff_corner,$(1)).spef
 else ifneq ($(wildcard build/bpu_bank/views/bpu_bank.v),)
 FLAT_BANK_NETLIST := build/bpu_bank/views/bpu_bank.v
 flat_bank_spef = build/bpu_bank/views/bpu_bank_$(1).spef
@@ -28,7 +31,7 @@ endif
 
 ifneq ($(wildcard build/signoff/bpu_top/layout/final.v),)
 FLAT_TOP_NETLIST := build/signoff/bpu_top/layout/final.v
-flat_top_spef = build/signoff/bpu_top/parasitics/$(1).spef
+flat_top_spef = build/signoff/bpu_top/parasitics/$(call signoff_corner,$(1)).spef
 else
 FLAT_TOP_NETLIST := $(FLAT)/bpu_top.v
 flat_top_spef = $(FLAT)/bpu_top.spef

@@ -26,9 +26,15 @@ set outside [at_mean_arrival clk]
 
 # EVERY PORT
 # Shift has half the 10 ns period on each side of every port, and no hold
-# credit from the outside.
+# credit from the outside, except for the lookup inputs: they drive the
+# SRAMs' address and enable pins, and their minimum is the top's, the same
+# in both modes (100 ps, as in the functional mode), because in shift the
+# same top registers drive them through the same logic. Hold into the
+# SRAMs is repaired in the top, and flat timing checks it in shift too.
 set inputs [all_inputs -no_clocks]
+set lookup [get_ports {lookup_enable lookup_pc[*] lookup_dir_index[*] lookup_dir_tag[*]}]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 100 $lookup
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -18,5 +18,7 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 
 set_global_routing_layer_adjustment M2-M5 0.25
 set swaps [eco_vt_swaps $block]
+lappend swaps {*}[eco_slew_swaps $block $base.slew.rpt]
 eco_slack "after the swaps, estimate"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_apply $::env(INPUT_DB) $::env(OUTPUT_DB) $swaps

@@ -100,3 +100,46 @@ proc eco_apply {input output swaps} {
     }
     odb::write_db $db $output
 }
+
+# Slew repair by threshold swaps alone: the LVT driver of every net with a
+# pin over its slew limit, at any corner, becomes its SLVT twin, which
+# drives harder. report is a scratch file. Returns the swaps, as
+# eco_vt_swaps does.
+proc eco_slew_swaps {block report} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set drivers {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "ECO: cannot find the pin $name of the slew report"
+        }
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            if {[lsearch -exact $drivers $inst] < 0} {
+                lappend drivers $inst
+            }
+        }
+    }
+    set swaps {}
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+            continue
+        }
+        set new [[ord::get_db] findMaster $twin]
+        if {$new eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $new
+        lappend swaps [list [$inst getName] $twin]
+    }
+    puts "ECO: [llength $swaps] slew drivers swapped to SLVT"
+    return $swaps
+}

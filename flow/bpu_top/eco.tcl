@@ -20,5 +20,7 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.0
 set swaps [eco_vt_swaps $block]
+lappend swaps {*}[eco_slew_swaps $block $top_dir/eco.slew.rpt]
 eco_slack "after the swaps, estimate"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_apply $top_dir/detail_route.odb $top_dir/eco.odb $swaps
