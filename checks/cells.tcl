@@ -54,11 +54,14 @@ foreach inst [$block getInsts] {
         set used_area [expr {$used_area + [area $master]}]
         continue
     }
-    if {[string match FILLER* $name]} {
+    # Decap goes in with the filler into all the space left before
+    # detailed route, so it counts as fill here, as it does in the flow's
+    # own utilization figure.
+    if {[regexp {^(FILLER|DECAP)} $name]} {
         continue
     }
     set used_area [expr {$used_area + [area $master]}]
-    if {[regexp {^(TAPCELL|DECAP)} $name]} {
+    if {[string match TAPCELL* $name]} {
         continue
     }
     incr cells
@@ -85,7 +88,8 @@ set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 verdict hold_area [format %.2f%% $hold_pct] [expr {$hold_pct < 10.0}] "not under 10% of standard-cell area"
 
 # PARTITION FLOORPLAN
-# Utilization counts every cell but fill, and the SRAMs, over the core. The
+# Utilization counts every cell but fill and decap, and the SRAMs, over
+# the core. The
 # core is sized at floorplan from the netlist and an estimate of 12% cell
 # growth for the clock tree and repair, about four points of utilization. We
 # accept half of that estimate going astray, so 50 to 54%.
