@@ -25,16 +25,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # EVERY PORT
-# Shift has half the 10 ns period on each side of every port, and no hold
-# credit from the outside, except for the lookup inputs: they drive the
-# SRAMs' address and enable pins, and their minimum is the top's, the same
-# in both modes (100 ps, as in the functional mode), because in shift the
-# same top registers drive them through the same logic. Hold into the
-# SRAMs is repaired in the top, and flat timing checks it in shift too.
+# Shift has half the 10 ns period on each side of every port. The inputs'
+# minimum delays are the functional mode's, because in shift the same top
+# registers drive them through the same logic: 100 ps on the lookup inputs,
+# which drive the SRAMs' address and enable pins and whose hold the top
+# repairs, and 60 ps on the other data inputs. scan_en is held high. Flat
+# timing checks them in shift.
 set inputs [all_inputs -no_clocks]
 set lookup [get_ports {lookup_enable lookup_pc[*] lookup_dir_index[*] lookup_dir_tag[*]}]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 60 \
+    [get_ports {lookup_free lookup_redirect update_valid update_btb_* update_dir_* rst_n scan_in[*]}]
 set_input_delay {*}$outside -min 100 $lookup
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

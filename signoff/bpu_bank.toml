@@ -69,12 +69,17 @@ output_ns = [0.0, 0.5555]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# In shift, the lookup inputs come from the same top registers through the
-# same logic as in the functional mode, so they keep its minimum.
+# In shift, the inputs come from the same top registers through the same
+# logic as in the functional mode, so they keep its minimums.
 [[timing.port]]
 name = ["lookup_enable", "lookup_pc*", "lookup_dir_index*", "lookup_dir_tag*"]
 modes = ["shift"]
 input_ns = [0.10, 4.0]
+
+[[timing.port]]
+name = ["lookup_free", "lookup_redirect", "update_valid", "update_btb_*", "update_dir_*", "rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.06, 4.0]
 
 [[timing.port]]
 name = ["*"]
