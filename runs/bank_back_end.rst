@@ -364,3 +364,21 @@ The published insertion delay of the routed partition (views, clock pin
 without its driving cell) is 217.6 ps at the flops and 228.6 ps at the
 SRAMs at the slow corner, 15.4 and 20.5 ps earlier than the clock-tree
 views that the top was built against (233.0 and 249.1 ps).
+
+The whole sign-off run of bank-r8 (``bpu_bank/signoff_bank_r8.txt``) passed
+25 groups, among them equivalence, LVS, DRC, routing, the grid, IR drop,
+crossings, gate-level simulation, bench and mutants. Setup at SS in the
+functional mode is -9.8 ps on the path above (12 endpoints), within 1 ps of
+the final stage's own -10.5 ps. Slew at FF fails on 15 scan-enable pins in
+``u_merge`` (0.331 ns against 0.32): one BUFx10 drives 65 pins, and its
+SLVT twin, swapped in by the ECO, gained only 2.5 ps.
+
+Two earlier whole runs on the same database showed hold misses in shift
+mode only, from ports whose shift budget gave no minimum delay: the lookup
+inputs into the SRAMs (227 endpoints, -50 ps) and then the update and scan
+inputs into their first registers (121 endpoints, -33 ps). In shift the
+same top registers drive these inputs through the same logic as in the
+functional mode, so the shift budgets now keep the functional minimums
+(100 ps on the lookup inputs, 60 ps on the rest); flat timing checks the
+real delays in shift. With that, hold passes in both modes at every corner
+(+3.3 ps).

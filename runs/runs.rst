@@ -190,3 +190,13 @@ stage did not produce the figure.
      - -
      - -
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r5
+     - bpu_top
+     - global route; detailed route running
+     - -4.2 (global route)
+     - -4.2
+     - +6.6 fast
+     - 0
+     - -
+     - 3,883 (global route)
+     - `Top back end <bpu_top/top_back_end.rst>`_

@@ -336,3 +336,62 @@ end; its global-route repair was cut off by a machine stop. The next top
 runs are built from a clean checkout: one against the partition's
 clock-tree views, to reach detailed route and the GDS early, and then the
 top proper against the routed partition's hand-off views.
+
+top-r5: the top from a clean build against the partition's clock-tree views
+---------------------------------------------------------------------------
+
+top-r5 builds the top from a clean checkout against the abstract and
+timing views of bank-r8's clock-tree database, 4 threads. It is the top
+proper: its stages through detailed route read those views, and its ECO,
+final stage and sign-off read the routed partition's views (see "PARTITION
+VIEWS" in ``flow/top.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+     - Flat spread, slow / fast (ps)
+     - Other
+   * - tree and its repair
+     - +20.8
+     - +1.7
+     - 84.7 / 64.8
+     -
+   * - global route, one slew repair
+     - -36.4
+     - +6.6
+     - 95.3 / 69.8
+     - no overflow; 100 slew violations over 320 ps
+   * - global route, slew repaired again after the timing repair (kept)
+     - -4.2
+     - +6.6
+     - 95.3 / 69.8
+     - no overflow; 25 slew violations, worst 523 ps
+
+The first global route stopped the detailed router at once: the fill list
+had only LVT fill, and the top has SLVT cells (DPL-0050). The second pass
+of slew repair took the worst path, ``fetch_out[7]``, from -36.4 to within
+the margin. The 25 slews left are on the fetch bus's outputs to the south
+edge: an inverter after a station register (``u_fetch_bus/_1579_``, at
+x = 172.6 um) drives about 96 um of wire to a repeater at the pin
+(``wire775`` at x = 268.9 um), and repeaters that the repair puts along
+such a wire land over the partitions, where the top has no rows, and are
+legalized to the wire's ends. The cell check on this database: hold buffers
+9.07% of cell area (4,833 of them), SLVT 10.1% of cells, aspect 2.0000,
+channels 11.30 um.
+
+Flat timing with the routed partition's sign-off netlist and parasitics in
+all four instances and this global route's estimate for the top
+(``bpu_top/flat_top_r5.txt``): setup -10.8 ps at the slow corner (the
+partition's own lookup path), hold +8.4 ps slow and +2.2 ps fast, the S2
+loop +61.3 ps at its worst, insertion 453.7 ps, flat spread 89.2 ps, and
+loop skew 33.8 ps against the plan's 30 ps, between ``u_bank2``'s result
+registers and ``u_bank1``'s SRAMs. The top's tree was balanced against the
+clock-tree views, whose published insertion is 15.4 ps (flops) and 20.5 ps
+(SRAMs) later than the routed partition's, which moves every partition's
+registers earlier against the top's.
+
+Detailed route started from this database with 4 threads and took about
+25 GB of memory.

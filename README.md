@@ -12,44 +12,49 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top after its clock tree: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey)](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's database after its
-clock tree (run top-r1); the top is not routed yet.
+clock tree (run top-r1).
 
 The design is **not signed off**. The figures below come from the RTL of
-commit `4828ad5` (unchanged since) and the flow of commit `11220da`, and
-each names the run that gave it (see `runs/runs.rst`).
+commit `4828ad5` (frozen, see below) and the flow and constraints of commit
+`f320e1b`, and each names the run that gave it (see `runs/runs.rst`). The
+partition was built from a clean checkout to GDS and its hand-off views
+(run bank-r8) and has had a whole sign-off run; the top (run top-r5) is
+routed against the partition's clock-tree views and has not reached its
+GDS or a whole sign-off run at this commit.
 
 ## Targets and results
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
 typical-only view (with its 10% derate) or on parasitics estimated from
-placement are estimates.
+placement or global route are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, pred_ready high | 1.0 block per cycle | 1.000 | bench `test=workload` (sign-off figure `bench_blocks_per_cycle`) |
-| Both branches in one base-table bank | 0.5 block per cycle | 0.500 | bench `test=conflict` |
-| Redirect to first prediction | at most 5 cycles | 5, in both loop phases | bench `test=redirect` |
+| Sustained throughput, pred_ready high | 1.0 block per cycle | 1.000 | sign-off `bench` at both levels (`bench_blocks_per_cycle`) |
+| Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
+| Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
 | Coverage (sign-off) | 90% lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | top 29/30 and 20/20, partition 30/30 and 20/20 | `signoff run --only mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | placement -7.6 ps, clock tree -14.1 ps, global route -231.1 ps (-43.5 ps in the run before) | bank-p5, bank-r5, bank-r3 |
-| Top setup at 900 MHz | slack >= 0 | placement +10.2 ps, +20.0 ps after the tree and repair (hold -2.3 ps at the fast corner) | top-r1 |
-| Flat setup and hold, both modes | slack >= 0 | func slow -14.7 ps setup, +15.6 ps hold; func fast +3.2 ps hold; shift met (estimate, clock-tree databases) | `make flat-timing` |
-| S2 loop across the partitions | slack >= 0 | +55.2 ps worst (estimate) | `make flat-timing` |
-| Insertion delay | at most 595 ps | 410.1 ps (estimate) | `make clock-report` |
-| Flat flop skew | at most 100 ps | 78.5 ps on top-r1; 110.2 ps after the SRAM move of top-r2 (estimates) | `make clock-report`, top-r2 record |
-| Loop skew (plan's own budget) | at most 30 ps | 23.3 ps (estimate) | `make clock-report` |
-| Instance insertion against published | within 20 ps | 6.0 ps at flops, 9.8 ps at SRAMs (placed views) | `make clock-report` |
-| Hold buffers | under 10% of cell area | 3.2% (partition after its tree) | `make check-cells` |
-| SLVT share | at most 32% of cells | 12.6% partition, 13.5% top | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.7% after the tree, aspect 1.001 | `make check-cells` |
-| Top shape and channels | 2:1, channels at most 12 um | 2.000, channels 10.8 um | `make check-cells` |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | as set in the flow | `make bank-check`, flow settings |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | top 2.0% VDD at placement (top-r1), 2.37% after the SRAM move (top-r2); flow estimates, not sign-off | top-r1, top-r2 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | 13,238 cells and 5 SRAMs per partition (`MERGE_ENTRIES` = 20), 16,315 cells and 4 SRAMs at the top, about 69,300 in all | synthesis |
-| Sign-off | SIGNOFF PASS at both levels | not yet run whole at either level | - |
-
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | top 29/30 and 20/20, partition 30/30 and 20/20 | `signoff run --only mutants`, both levels; partition also in its whole run (bank-r8) |
+| Partition setup at 900 MHz | slack >= 0 | **-9.8 ps** at SS in func, 12 of 5,207 endpoints (lookup address into `u_way0` and `u_way1`) | sign-off, bank-r8 |
+| Partition hold | slack >= 0 | +3.3 ps, both modes, every corner met | sign-off, bank-r8 |
+| Partition slew | at most 0.32 ns | **0.331 ns** on 15 scan-enable pins at FF | sign-off `electrical`, bank-r8 |
+| Top setup at 900 MHz | slack >= 0 | -4.2 ps after global route (hold +6.6 ps at FF); routed figures not yet | top-r5 |
+| Flat setup and hold, both modes | slack >= 0 | func slow **-10.8 ps** setup (the partition's lookup path), hold +8.4 ps slow, +2.2 ps fast; shift met | `make flat-timing`, top-r5 (top estimated from global route) |
+| S2 loop across the partitions | slack >= 0 | +61.3 ps worst | `make flat-timing`, top-r5 |
+| Insertion delay | at most 595 ps | 453.7 ps | `make clock-report`, top-r5 |
+| Flat flop skew | at most 100 ps | 89.2 ps | `make clock-report`, top-r5 |
+| Loop skew (plan's own budget) | at most 30 ps | **33.8 ps** (u_bank2 result registers to u_bank1 SRAMs) | `make clock-report`, top-r5 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 224.3 ps, SRAMs 235.8 ps flat, against 217.6 and 228.6 published) | `make clock-report`, top-r5 |
+| Hold buffers | under 10% of cell area | partition 3.79% (final, bank-r8); top 9.07% after global route (4,833 hold buffers, top-r5) | `make check-cells` |
+| SLVT share | at most 32% of cells | partition 12.2% (final, bank-r8), top 10.1% (global route, top-r5) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.57%, aspect 1.001 (final) | `make check-cells`, bank-r8 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r5 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5 and passes sign-off's `routing`; top routing set to M2-M7 | bank-r8, flow settings |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition passes sign-off's `ir` with ideal supplies on its M5 pins; top 2.37% VDD at placement (flow estimate) | bank-r8, top-r2 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis and 4 SRAMs | synthesis, `make check-cells` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL (25 groups pass; `electrical` failed, `slack` open); top: not run whole | bank-r8 |
 
 ## What is closed and what is open
 
@@ -62,35 +67,53 @@ Closed:
 - Synthesis of both levels at full size, with `MERGE_ENTRIES` at 20, the top
   of its range. The partition still comes in below the plan's estimate,
   because a merge entry holds 77 bits (see the plan, "Units").
-- Placement of both levels on their designed floorplans within 5% of the
-  period at the slow corner (partition -7.6 ps, top +10.2 ps).
-- The project's own checks exist and were each seen to fail once on a bad
-  input: scan shift through every chain (passes at both levels on the
-  stitched databases once the stitch removes the old scan-output buffers,
-  checked on copies), the four-state run (passes), the cell and outline
-  check (passes on the clock-tree databases), flat timing and the clock
-  report (see below). The IR split has no sign-off figures to add yet.
+- The partition from a clean checkout to GDS and hand-off views (bank-r8):
+  no overflow in global route, no violation after detailed route, an ECO
+  stage, and a whole sign-off run in both modes whose every group but
+  `slack` and `electrical` passes (among them equivalence, LVS, DRC, the
+  grid, IR drop, crossings, gate-level simulation and mutants).
+- The top's global route converges with no overflow (top-r4, top-r5).
+- The project's own checks run and were each seen to fail once on a bad
+  input: scan shift through every chain, the four-state run, the cell and
+  outline check, flat timing with the S2 loop and loop skew, the clock
+  report, and the IR split.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Neither level has had a whole sign-off run, so nothing is signed off.
-- The partition's latest global route left 23 units of overflow at the
-  south-east corner of the SRAM row; the detour cost the lookup address into
-  `u_way3` 233 ps (WNS -231 ps after global route, -43.5 ps in the run
-  before). Its detailed route is the partition's first.
-- The top's global route has not converged. With the SRAM pairs walling
-  the center column's middle it left 5,202 units of overflow; with the pairs
-  moved to the column's ends it left 13, and with the pin bands corrected as
-  well 197, nearly all on M6 over the west partitions, where 736 pins
-  (`fetch_in` and `pred_`) share the layer (runs top-r1 and top-r2). The
-  tree also needs balancing again for the new SRAM places (flat spread
-  110 ps estimated at the slow corner).
-- Flat timing and the clock report ran on clock-tree databases with
-  parasitics estimated from placement: setup -14.7 ps at the slow corner,
-  everything else within its limit. They are estimates until both levels are
-  routed and extracted.
-- Static IR drop has only the flow's estimate at the top's placement (2.0%).
+- Nothing is signed off. The partition's sign-off run ended SIGNOFF FAIL: `electrical` failed, since its row in `signoff/pending` came after the run started, and `slack` was open. The record is `runs/bpu_bank/signoff_bank_r8.txt`.
+- The partition's lookup address into `u_way0` and `u_way1` misses setup by
+  9.8 ps at sign-off: one buffer drives the four way SRAMs over 61 ps of
+  wire, and the SRAM's derated setup is 55 ps, against the plan's 150 ps from
+  pin to SRAM address. Three attempts are on record (routing strip, useful
+  skew, threshold-swap ECO, runs bank-r6 to bank-r8); the next is the split
+  of the S2 loop's budget, whose flat slack is +61 ps.
+- 15 scan-enable pins of the partition reach 0.331 ns of slew at FF against
+  0.32: their BUFx10 drives 65 pins. A larger driver needs new routing,
+  which the ECO stage cannot do: on a routed database the detailed router
+  started over on every net (426,368 violations at 70% of its first pass),
+  so the ECO swaps threshold voltage only.
+- The top: its detailed route against the partition's clock-tree views
+  was still running at this commit, so its ECO (against the routed
+  partition's views), final database, GDS, hand-off views and whole sign-off
+  run are open, as are flat timing and the clock report on routed and
+  extracted databases at both levels. The figures above for the top are
+  from its global route.
+- Loop skew is 33.8 ps against the plan's 30 ps: the top's tree was
+  balanced to the partition's clock-tree views, whose insertion is 15 to
+  20 ps later than the routed partition's.
+- Static IR drop of the top has only the flow's estimate at placement
+  (2.37% VDD against its 2.5% share).
 
+## RTL freeze
+
+The RTL is frozen at commit `4828ad5`: `rtl/` has not changed since, and no
+report, review finding or failing test of the runs since then calls for a
+change. A later RTL change needs such a reason. The outlines at the freeze:
+
+| Level | Die (um) | Utilization | Run |
+|---|---|---|---|
+| `bpu_bank` | 85.752 x 85.860 | 52.57% (cells and SRAMs over the core, fill and decap left out), aspect 1.001 | bank-r8, `make check-cells` |
+| `bpu_top` | 366.12 x 183.06 | aspect 2.0000, channels 11.30 um; the partitions fill the corners and the center column is wider than its logic needs (see the plan) | top-r5, `make check-cells` |
 
 ## Tools
 
@@ -120,9 +143,9 @@ constraints of both levels before routing (`signoff run --early`).
 | Command | Result |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
-| `make bank-place`, `make bank-route`, `make bank-final` | the partition through placement, routing, GDS |
+| `make bank-place`, `make bank-route`, `make bank-eco`, `make bank-final` | the partition through placement, routing, its ECO, GDS |
 | `make bank-views` | the partition's abstract LEF, Liberty per corner and published clock latency |
-| `make top-place` and following | the top level |
+| `make top-place` and following (`top-cts`, `top-route`, `top-eco`, `top-final`, `handoff`) | the top level; through detailed route against the partition's clock-tree views, from the ECO on against its routed views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
 
 Build products go to `build/`, which is not part of the repository.
