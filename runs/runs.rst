@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner
+One row per run that decided something. ``signoff.csv`` beside this file
+is written by the sign-off command itself (``signoff run --record``, as
+``make bank-signoff`` runs it) and holds each whole run's figures. Slack figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty; before clock tree
 synthesis the clocks are ideal. Hold is at the fast corner where it was
 measured. Area is standard-cell area without the SRAMs. A dash means the
