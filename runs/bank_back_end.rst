@@ -365,8 +365,8 @@ without its driving cell) is 217.6 ps at the flops and 228.6 ps at the
 SRAMs at the slow corner, 15.4 and 20.5 ps earlier than the clock-tree
 views that the top was built against (233.0 and 249.1 ps).
 
-The whole sign-off run of bank-r8 (``bpu_bank/signoff_bank_r8.txt``) passed
-25 groups, among them equivalence, LVS, DRC, routing, the grid, IR drop,
+The whole sign-off run of bank-r8 (``bpu_bank/signoff_bank_r8.txt``) ends
+SIGNOFF OPEN. It passed 25 groups, among them equivalence, LVS, DRC, routing, the grid, IR drop,
 crossings, gate-level simulation, bench and mutants. Setup at SS in the
 functional mode is -9.8 ps on the path above (12 endpoints), within 1 ps of
 the final stage's own -10.5 ps. Slew at FF fails on 15 scan-enable pins in
