@@ -103,11 +103,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   20 ps later than the routed partition's.
 - Static IR drop of the top has only the flow's estimate at placement
   (2.37% VDD against its 2.5% share).
-- Scan shift: the partition's four chains pass (`make check-scan` on
-  bank-r8's stitched database, 585 to 588 flops each). The top's run through
-  its 20 chains with the partitions' inside (top-r5's stitched database)
-  was stopped by a 20-minute limit of ours while the machine was loaded
-  with the top's detailed route, so it has no verdict at this commit.
+- Scan shift passes at both levels, but on the stitched databases only:
+  the partition's four chains (`make check-scan` on bank-r8's stitched
+  database, 585 to 588 flops each) and the top's 20 chains with the
+  partitions inside (top-r5's stitched database). The top's run takes about
+  30 minutes in Icarus on a loaded machine.
 - The slew of the top's fetch-bus outputs: 25 pins over 320 ps after global
   route (worst 523 ps), where an inverter after a station register drives
   about 96 um to the south edge and repeaters along that wire would stand
