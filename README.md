@@ -9,10 +9,13 @@ table, a return stack and the retire queue, and instantiates the hardened
 partition `bpu_bank` four times. Each partition holds one BTB bank of four
 ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 
-![bpu_top after its clock tree: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey)](runs/bpu_top.png)
+![bpu_top after global route: partitions in the corners (yellow), the four top SRAMs (blue), flops (green), other cells (grey) and fill (hatched)](runs/bpu_top.png)
 
-The picture is drawn by `make pictures` from the top's database after its
-clock tree (run top-r1).
+The picture is drawn by `make pictures` from the top's database after global
+route (run top-r5, `PICTURE_TOP_DB=build/top_rh/global_route.odb`, the
+folder the run was built in); `runs/bpu_bank.png` shows the partition's
+final database (bank-r8), with its SRAM row along the north edge and the
+routing strip below it.
 
 The design is **not signed off**. The figures below come from the RTL of
 commit `4828ad5` (frozen, see below) and the flow and constraints of commit
