@@ -9,7 +9,7 @@ table, a return stack and the retire queue, and instantiates the hardened
 partition `bpu_bank` four times. Each partition holds one BTB bank of four
 ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 
-![bpu_top after global route: partitions in the corners (yellow), the four top SRAMs (blue), flops (green), other cells (grey) and fill (hatched)](runs/bpu_top.png)
+![bpu_top after global route: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's database after global
 route (run top-r5, `PICTURE_TOP_DB=build/top_rh/global_route.odb`, the
