@@ -194,11 +194,11 @@ stage did not produce the figure.
      - `Top back end <bpu_top/top_back_end.rst>`_
    * - top-r5
      - bpu_top
-     - global route; detailed route running
+     - global route; detailed route stopped in its 3rd iteration
      - -4.2 (global route)
      - -4.2
      - +6.6 fast
      - 0
-     - -
+     - 3,159 after the 2nd iteration
      - 3,883 (global route)
      - `Top back end <bpu_top/top_back_end.rst>`_

@@ -393,5 +393,33 @@ clock-tree views, whose published insertion is 15.4 ps (flops) and 20.5 ps
 (SRAMs) later than the routed partition's, which moves every partition's
 registers earlier against the top's.
 
-Detailed route started from this database with 4 threads and took about
-25 GB of memory.
+Detailed route started from this database with 4 threads (the fill now
+with both flavours, and the layers set by ``set_routing_layers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed
+   * - first pass (0th)
+     - 11,559
+     - 57 min
+   * - 1st
+     - 3,315
+     - 2 h 01 min
+   * - 2nd
+     - 3,159
+     - 53 min
+
+It used about 25 GB. The second iteration removed only 156 violations, and
+the route could not end within the session, so it was stopped in its
+third iteration, about 4 hours in. The router writes its report of
+violations only at its end, so where the 3,159 lie was not seen; the next
+run sets ``-drc_report_iter_step 1`` to see them after each iteration.
+Candidates that this run does not rule out are pin access at the
+partitions' edges, where 1,264 pins meet the channel, and the M6 and M7
+wires over the partitions between the grid's via stacks. The partition's
+own route had 701 violations after its 2nd iteration and 42 after the
+3rd, so the top's is a different case. The top's ECO, final database, GDS,
+hand-off views and whole sign-off run were therefore not reached.

@@ -22,8 +22,9 @@ commit `4828ad5` (frozen, see below) and the flow and constraints of commit
 `f320e1b`, and each names the run that gave it (see `runs/runs.rst`). The
 partition was built from a clean checkout to GDS and its hand-off views
 (run bank-r8) and has had a whole sign-off run; the top (run top-r5) is
-routed against the partition's clock-tree views and has not reached its
-GDS or a whole sign-off run at this commit.
+globally routed against the partition's clock-tree views; its detailed
+route did not converge within the session, so it has no GDS or whole
+sign-off run.
 
 ## Targets and results
 
@@ -95,12 +96,16 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   which the ECO stage cannot do: on a routed database the detailed router
   started over on every net (426,368 violations at 70% of its first pass),
   so the ECO swaps threshold voltage only.
-- The top: its detailed route against the partition's clock-tree views
-  was still running at this commit, so its ECO (against the routed
-  partition's views), final database, GDS, hand-off views and whole sign-off
-  run are open, as are flat timing and the clock report on routed and
-  extracted databases at both levels. The figures above for the top are
-  from its global route.
+- The top's detailed route (top-r5, against the partition's clock-tree
+  views) did not converge within the session: 11,559 violations after its
+  first pass, 3,315 after the 1st iteration and 3,159 after the 2nd, about
+  4 hours and 25 GB on 4 threads, so it was stopped. Its ECO (against the
+  routed partition's views), final database, GDS, hand-off views and whole
+  sign-off run are open, as are flat timing and the clock report on routed
+  and extracted databases at both levels. The figures above for the top are
+  from its global route. A smoke test of the top's ECO script with the
+  routed partition's views and placement estimates read hold at -15.8 ps,
+  which a threshold-swap ECO cannot repair.
 - Loop skew is 33.8 ps against the plan's 30 ps: the top's tree was
   balanced to the partition's clock-tree views, whose insertion is 15 to
   20 ps later than the routed partition's.
