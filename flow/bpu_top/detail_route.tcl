@@ -18,7 +18,10 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $top_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The violations are written after every iteration, since the router
+# writes them otherwise only at its end (top-r5 was stopped after about
+# four hours with 3,159 left and no report).
+detailed_route -output_drc $top_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "detailed route: unrouted nets remain"
 }
