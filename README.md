@@ -153,7 +153,9 @@ bash .ci/run
 
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
-constraints of both levels before routing (`signoff run --early`).
+constraints of both levels before routing (`signoff run --early`). In a
+fresh clone with an empty build folder it passed in about 35 minutes, while
+a detailed route used four of the machine's cores beside it; it aims at 20.
 
 ## Building
 
