@@ -15,18 +15,19 @@ SRAM_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS CELL_LEFS SRAM_LEF SRAM_LIB
 
 # PARTITION VIEWS
-# The top is placed, clocked and routed against an abstract and timing
-# model of the partition's clock-tree database (EARLY_VIEWS), each corner
-# written in a session of its own with its insertion delay, so that the top
-# need not wait for the partition's detailed route. Its ECO and final
-# stages, its hand-off views and sign-off read the routed partition's
-# hand-off views in $(BANK)/views (BANK_VIEWS), and the ECO repairs what the
-# difference costs. The abstract is read once, by the floorplan, and stays
-# in the database.
+# Every stage of the top reads the routed partition's hand-off views in
+# $(BANK)/views (BANK_VIEWS): abstract, timing model per corner (each
+# written in a session of its own) and published insertion delay. A top
+# balanced and routed against views of the partition's clock-tree database
+# (EARLY_VIEWS, still buildable) saw insertion 15 to 20 ps later than the
+# routed partition's, which cost 33.8 ps of loop skew and 15.8 ps of hold at
+# the top (top-r5), and an abstract whose obstructions stop 1.08 um from the
+# edges, where the routed one stops at 0.39 um. The abstract is read once,
+# by the floorplan, and stays in the database.
 BANK_ODB    ?= $(BANK)/clock_tree.odb
 PLACED_VIEWS = $(BANK)/views/placed
-EARLY_VIEWS ?= $(PLACED_VIEWS)
 BANK_VIEWS  ?= $(VIEWS)
+EARLY_VIEWS ?= $(BANK_VIEWS)
 views_files  = $(1)/bpu_bank.lef $(1)/bpu_bank_slow.lib $(1)/bpu_bank_fast.lib $(1)/clock_latency.txt
 views_env    = BANK_VIEWS=$(1) BANK_LEF=$(1)/bpu_bank.lef BANK_SLOW=$(1)/bpu_bank_slow.lib BANK_FAST=$(1)/bpu_bank_fast.lib
 
@@ -71,7 +72,10 @@ top-synth: $(TOP)/synth.v
 # Every stage reads the one before it and saves its own database. A stage
 # reruns when the hash of its script, constraints or views changes.
 TOP_COMMON = flow/bpu_top/open.tcl constraints/bpu_top.flow.sdc
-TOP_RUN    = TOP_DIR=$(TOP) $(OPENROAD)
+# The top's own stages run on a thread count of their own, pinned here so
+# that a run repeats exactly; the partition keeps NUM_CORES.
+TOP_THREADS := 8
+TOP_RUN    = TOP_DIR=$(TOP) openroad -no_init -exit -threads $(TOP_THREADS)
 
 # A stage's fourth argument is the partition views it reads.
 define top_stage

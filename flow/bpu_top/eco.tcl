@@ -18,6 +18,7 @@ report_checks -path_delay min -corner fast -format full_clock_expanded -fields {
 
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M6 0.0
 set swaps [eco_vt_swaps $block]
 lappend swaps {*}[eco_slew_swaps $block $top_dir/eco.slew.rpt]

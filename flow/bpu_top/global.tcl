@@ -4,9 +4,11 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 # The center column holds far more area than the top's logic needs, so the
-# density target only keeps cells from piling up at their pins.
+# density target only keeps cells from piling up at their pins. At 0.6 the
+# logic packed into one block at the die center, where detailed route left
+# most of its violations on M2 (top-r5); 0.5 spreads it by a fifth.
 set_routing_layers -signal M2-M7
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -density 0.5
 
 # FETCH BUS STATIONS
 # Station 1 takes a fence at the west side of the center column and station

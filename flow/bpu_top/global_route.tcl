@@ -9,12 +9,15 @@ set ::clock_tree_built 1
 source constraints/bpu_top.flow.sdc
 
 # GLOBAL ROUTE
-# Signals use M2 to M7, with M6 and M7 open only over the partitions and
-# the landing strips beside them. The clock stays on M4 and M5.
+# Signals use M2 to M7 all over the die. The clock stays on M4 and M5.
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
-# M6 carries only straight wires over the partitions, which hold no cells
-# or pins of the top, so it needs no reserve for pin access. Derated like
+# M2 carries the cells' pin access. At 0.25 global route filled 43% of it,
+# and detailed route left most of its violations there (top-r5): half of
+# it is kept back, and the long horizontal wires go to M4 and M6.
+set_global_routing_layer_adjustment M2 0.5
+# M6 carries straight wires and holds no cell pins, so it needs no reserve
+# for pin access. Derated like
 # the others, it left 103 units of overflow at the west pin edge (top-r3);
 # underated, none.
 set_global_routing_layer_adjustment M6 0.0

@@ -106,20 +106,12 @@ dict for {net_name start} $first_bump {
 close $bump_file
 
 # UPPER LAYERS
-# M6 and M7 carry signals over the partitions only, so they are blocked
-# over the center column. A strip beside each partition stays open, where
-# the fetch bus and the partition nets drop from M6 to the stations and the
-# pins below. The blockages come after the grid, because pdngen would take
-# them as blockages of its own vias from M5 to M8.
-set bank_master [[ord::get_db] findMaster bpu_bank]
-set column_left [ord::dbu_to_microns [$bank_master getWidth]]
-set column_right [expr {$die_width - $column_left}]
-set landing 6.48
-foreach layer {M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [ord::microns_to_dbu [expr {$column_left + $landing}]] 0 \
-        [ord::microns_to_dbu [expr {$column_right - $landing}]] [$die yMax]
-}
+# M6 and M7 are open over the center column too. With them blocked there
+# (the plan's first layer split, top-r5), the column's logic routed on M2
+# to M5 alone: global route used 43% of M2, and detailed route still had
+# 3,159 violations after its 2nd iteration, most of them on M2 to M4 (end
+# of line keep-out, shorts and spacing), and was stopped after four hours.
+# The partitions keep M6 and M7 for the fetch bus and the lookup loop.
 
 # CHECKS
 check_power_grid -net VDD
