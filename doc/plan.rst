@@ -460,7 +460,10 @@ repeater.
    * - M5
      - partition power straps
    * - M6, M7
-     - top signals over the partitions only (fetch bus on M6)
+     - top signals over the partitions (fetch bus on M6) and, since top-r6,
+       over the center column too: with the column's logic on M2 to M5
+       alone, the top's detailed route stalled at about 3,100 violations
+       (top-r5, see ``runs/bpu_top/top_back_end.rst``)
    * - M8, M9
      - power mesh, fed at bumps 50 um apart on each rail
 

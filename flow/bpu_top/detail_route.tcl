@@ -18,10 +18,12 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# The violations are written after every iteration, since the router
-# writes them otherwise only at its end (top-r5 was stopped after about
-# four hours with 3,159 left and no report).
-detailed_route -output_drc $top_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+# The router writes its violations only at its end: with
+# -drc_report_iter_step a run from top-r5's global route wrote nothing
+# after its first pass. The iterations are capped at 24, so that a route
+# that stalls still ends with a database and a report; the bank's route
+# reached no violation by its 7th.
+detailed_route -output_drc $top_dir/route_drc.rpt -droute_end_iter 24 -verbose 1
 if {![design_is_routed]} {
     error "detailed route: unrouted nets remain"
 }

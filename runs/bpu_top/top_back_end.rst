@@ -415,11 +415,144 @@ with both flavours, and the layers set by ``set_routing_layers``):
 It used about 25 GB. The second iteration removed only 156 violations, and
 the route could not end within the session, so it was stopped in its
 third iteration, about 4 hours in. The router writes its report of
-violations only at its end, so where the 3,159 lie was not seen; the next
-run sets ``-drc_report_iter_step 1`` to see them after each iteration.
+violations only at its end, so where the 3,159 lie was not seen. A second
+run from this global route with ``-drc_report_iter_step 1`` (6 threads)
+wrote no report after its first pass either; it reached the same 11,559
+violations after that pass (see top-r6 below for their kinds) and was
+stopped in its 1st iteration to free memory for top-r6.
 Candidates that this run does not rule out are pin access at the
 partitions' edges, where 1,264 pins meet the channel, and the M6 and M7
 wires over the partitions between the grid's via stacks. The partition's
 own route had 701 violations after its 2nd iteration and 42 after the
 3rd, so the top's is a different case. The top's ECO, final database, GDS,
 hand-off views and whole sign-off run were therefore not reached.
+
+top-r6: the top against the routed partition's views, M6 and M7 over the column
+--------------------------------------------------------------------------------
+
+The first pass of top-r5's detailed route (11,559 violations, read from
+the second run from its global route) was mostly on M2, then M3 and M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - cuts V2 to V6
+   * - end-of-line keep-out
+     - 3,318
+     - 705
+     - 674
+     - 45
+     - 0
+     - -
+   * - short
+     - 1,208
+     - 321
+     - 377
+     - 39
+     - 22
+     - 70
+   * - metal spacing
+     - 343
+     - 584
+     - 282
+     - 49
+     - 38
+     - -
+   * - end of line
+     - 672
+     - 210
+     - 127
+     - 9
+     - 0
+     - -
+   * - cut spacing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 443
+
+The center column's logic had only M2 to M5 there, since the plan kept M6
+and M7 for the wires over the partitions and the grid blocked them over the
+column; global route filled 43% of M2, and the logic sat in one block at
+the die center at a placement density of 0.6. top-r6 changes three things
+for that, and one for the clock:
+
+* M6 and M7 are open over the center column (``flow/bpu_top/pdn.tcl``).
+  The requirements set the top's signal layers to M7 and do not split them
+  by area; the plan's split is left.
+* Global route derates M2 by 0.5 instead of 0.25, so that long horizontal
+  wires go to M4 and M6.
+* Global placement runs at a density of 0.5 instead of 0.6.
+* Every stage of the top reads the routed partition's hand-off views
+  (bank-r8), so the tree balances the partitions by their routed insertion
+  and the router sees the routed abstract, whose obstructions stop 0.39 um
+  from the partition's edges (1.08 um in the clock-tree abstract).
+
+The top's stages now run on 8 threads (``TOP_THREADS`` in ``flow/top.mk``),
+from a clean top build against bank-r8's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+     - Flat spread, slow / fast (ps)
+     - Other
+   * - tree and its repair
+     - +75.3
+     - +3.5
+     - 77.2 / 57.9
+     - 2,774 hold buffers (202.2 um2)
+   * - global route
+     - +37.9
+     - +2.8
+     - 84.6 / 62.3
+     - no overflow; M2 demand 271,375 (440,060 in top-r5), M6 304,439
+       (132,681); 14 slew violations, worst 388 ps
+
+Of the 14 slews, 13 are the update buses to the four partitions
+(``update_dir_data``, ``update_dir_mask``): a BUFx2 in ``u_retire`` drives
+55 fF of wire to the four partitions' pins. ``repair_design`` reported no
+net to repair on this database, while ``report_check_types`` showed them;
+sizing one of them to BUFx6f by hand took its slew from 388 to 136 ps at
+the slow corner (a scratch session on the global-route database, not
+kept). The 14th is the input buffer of ``fetch_in[149]``, whose net is kept
+from repair.
+
+Flat timing with this global route's placement estimate for the top and
+bank-r8's sign-off netlist and parasitics: setup +6.3 ps at the slow
+corner in func (top-r5: -10.8 ps), hold +8.7 ps slow and +2.2 ps fast,
+the S2 loop +60.0 ps at its worst, shift met. Loop skew stays at 33.8 ps
+(34.1 ps fast) between ``u_bank2``'s result registers and ``u_bank1``'s
+SRAMs, although the partitions' clock pins now arrive within 6.4 ps of
+each other: the skew is the partition's own spread between its result
+registers and its SRAM clock pins, so only the partition's tree can close
+it. In the same session (slow corner), each partition's result registers
+are clocked at 373.6 to 392.6 ps and its five SRAMs' read clocks at 363.1
+to 407.4 ps, a 43 ps spread among the SRAMs alone; the worst pair is
+``u_bank1``'s latest SRAM (407.4 ps) against ``u_bank2``'s earliest result
+register (373.6 ps).
+
+Detailed route, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed
+   * - first pass (0th)
+     - 6,576
+     - 34 min
+   * - 1st
+     - 1,280
+     - 42 min
