@@ -4,6 +4,26 @@ source flow/bpu_top/clock_report.tcl
 
 # FINAL DATABASE
 global_connect
+
+# NET NAMES
+# The tree stage gives a buffer it inserts and the buffer's output net the
+# same name (insert_driver in flow/bpu_top/clock_tree.tcl), and a Verilog
+# reader refuses a netlist in which a wire and a cell share a name (the
+# sign-off command's synthesis read of top-r6 stopped on
+# partition_clock_east). Each such net takes the suffix _net here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {[$block findNet ${name}_net] ne "NULL"} {
+            error "net ${name}_net exists already"
+        }
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "Nets renamed apart from their cells: $renamed"
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

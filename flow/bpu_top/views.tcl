@@ -27,7 +27,11 @@ write_spef $handoff/bpu_top_$corner.spef
 # write_timing_model adds that cell's delay to every arc.
 rename set_driving_cell set_driving_cell_ports
 proc set_driving_cell {args} {
-    set ports [lsearch -all -inline -not -regexp [get_full_name [lindex $args end]] {^p?clk$}]
+    set names {}
+    foreach port [lindex $args end] {
+        lappend names [get_full_name $port]
+    }
+    set ports [lsearch -all -inline -not -regexp $names {^p?clk$}]
     set_driving_cell_ports {*}[lrange $args 0 end-1] [get_ports $ports]
 }
 set ::clock_tree_built 1

@@ -556,3 +556,25 @@ Detailed route, 8 threads:
    * - 1st
      - 1,280
      - 42 min
+   * - 2nd
+     - 885
+     - 19 min
+   * - 3rd
+     - 54
+     - 10 min
+   * - 4th to 6th
+     - 29, 15, 2
+     - 15 min
+   * - 7th to the end (stubborn tiles)
+     - 2
+     - 10 min
+
+The route ended after 2 h 09 min with 2 violations, about 24 GB at its peak
+(27.8 GB). Both are M3 spacing at the north edge between the ``clk`` pin
+(x = 183.04 um) and its neighbours ``apb_paddr[10]`` and ``apb_prdata[6]``:
+``place_pins`` put those two pins beside the ``clk`` pin that the
+floorplan had placed by hand, closer than M3's spacing. The fix is in the
+floorplan (keep ``place_pins`` out of a micron on either side of ``clk``,
+with ``-exclude``), so it needs the top built again; it is listed as open.
+Wire: 753,822 um, with 151,995 on M2 (248,098 in top-r5) and 178,741 on M6
+(75,753).
