@@ -4,6 +4,14 @@ import sys
 
 import pya
 
+
+def fail(message):
+    # KLayout ends with status 0 on sys.exit with a message, so a failure
+    # is printed and raised with status 1.
+    print("ERROR: " + message, file=sys.stderr, flush=True)
+    raise SystemExit(1)
+
+
 # Variables from the command line (klayout -rd): def_file, gds_file, design.
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(platform, "lef", name) for name in (
@@ -28,7 +36,7 @@ options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 for lef in lefs:
     if not os.path.exists(lef):
-        sys.exit("missing LEF " + lef)
+        fail("missing LEF " + lef)
 
 # DEF AND CELL LAYOUTS
 layout = pya.Layout()

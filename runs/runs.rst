@@ -202,3 +202,13 @@ stage did not produce the figure.
      - 3,159 after the 2nd iteration
      - 3,883 (global route)
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r6
+     - bpu_top
+     - GDS, hand-off views, whole sign-off run
+     - +26.0 (final, extracted)
+     - 0
+     - -16.0 fast (final, extracted)
+     - 0
+     - 2 after detailed route (M3 spacing at the ``clk`` pin)
+     - 3,698.6 (final; 24,939 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_
