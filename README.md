@@ -9,21 +9,21 @@ table, a return stack and the retire queue, and instantiates the hardened
 partition `bpu_bank` four times. Each partition holds one BTB bank of four
 ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 
-![bpu_top after global route: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
+![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
-The picture is drawn by `make pictures` from the top's database after global
-route (run top-r5, `PICTURE_TOP_DB=build/top_rh/global_route.odb`, the
-folder the run was built in); `runs/bpu_bank.png` shows the partition's
-final database (bank-r8), with its SRAM row along the north edge and the
-routing strip below it.
+The picture is drawn by `make pictures` from the top's final database (run
+top-r6); `runs/bpu_bank.png` shows the partition's final database
+(bank-r8), with its SRAM row along the north edge and the routing strip
+below it.
 
 The design is **not signed off**. The figures below come from the RTL of
-commit `4828ad5` (frozen, see below) and the flow and constraints of commit
-`f320e1b`, and each names the run that gave it (see `runs/runs.rst`). The
-partition was built from a clean checkout to GDS and its hand-off views
-(run bank-r8) and has had a whole sign-off run; the top (run top-r5) is
-globally routed against the partition's clock-tree views; its detailed
-route did not converge within the session, so it has no GDS or whole
+commit `4828ad5` (frozen, see below), and each names the run that gave it
+(see `runs/runs.rst`). The partition (run bank-r8) was built with the flow
+and constraints of commit `f320e1b`, the top (run top-r6) with those of
+commit `1bc3f89`, which changed only the top's flow, its sign-off
+configuration and the GDS script (its KLayout failure status) since. Both
+levels were built from a clean build folder to GDS and hand-off views,
+the top against the routed partition's views, and both have had a whole
 sign-off run.
 
 ## Targets and results
@@ -44,20 +44,22 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | **-9.8 ps** at SS in func, 12 of 5,207 endpoints (lookup address into `u_way0` and `u_way1`) | sign-off, bank-r8 |
 | Partition hold | slack >= 0 | +3.3 ps, both modes, every corner met | sign-off, bank-r8 |
 | Partition slew | at most 0.32 ns | **0.331 ns** on 15 scan-enable pins at FF | sign-off `electrical`, bank-r8 |
-| Top setup at 900 MHz | slack >= 0 | -4.2 ps after global route (hold +6.6 ps at FF); routed figures not yet | top-r5 |
-| Flat setup and hold, both modes | slack >= 0 | func slow **-10.8 ps** setup (the partition's lookup path), hold +8.4 ps slow, +2.2 ps fast; shift met | `make flat-timing`, top-r5 (top estimated from global route) |
-| S2 loop across the partitions | slack >= 0 | +61.3 ps worst | `make flat-timing`, top-r5 |
-| Insertion delay | at most 595 ps | 453.7 ps | `make clock-report`, top-r5 |
-| Flat flop skew | at most 100 ps | 89.2 ps | `make clock-report`, top-r5 |
-| Loop skew (plan's own budget) | at most 30 ps | **33.8 ps** (u_bank2 result registers to u_bank1 SRAMs) | `make clock-report`, top-r5 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 224.3 ps, SRAMs 235.8 ps flat, against 217.6 and 228.6 published) | `make clock-report`, top-r5 |
-| Hold buffers | under 10% of cell area | partition 3.79% (final, bank-r8); top 9.07% after global route (4,833 hold buffers, top-r5) | `make check-cells` |
-| SLVT share | at most 32% of cells | partition 12.2% (final, bank-r8), top 10.1% (global route, top-r5) | `make check-cells` |
+| Top setup at 900 MHz | slack >= 0 | met at every corner and mode (flow, extracted: +26.0 ps at SS) | sign-off `slack`, top-r6 |
+| Top hold | slack >= 0 | **-15.0 ps** at FF (-2.1 ps at SS), 3 of 9,147 endpoints, `fetch_in[51]` into station 1 | sign-off `slack`, top-r6 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **110 pins** over 0.32 ns, worst 0.378 ns (update buses to the partitions, fetch bus into station 2); clock slew **107.8 ps** at `u_apb/ctrl_q` at TT | sign-off `electrical`, `clocks`, top-r6 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +5.9 ps slow, hold +6.6 ps slow and +1.5 ps fast; shift met | `make flat-timing`, top-r6 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +62.9 ps worst (slow) | `make flat-timing`, top-r6 |
+| Insertion delay | at most 595 ps | 404.2 ps | `make clock-report`, top-r6 |
+| Flat flop skew | at most 100 ps | 81.5 ps | `make clock-report`, top-r6 |
+| Loop skew (plan's own budget) | at most 30 ps | **48.8 ps** (u_bank3 result registers to u_bank0 SRAMs) | `make clock-report`, top-r6 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 225.1 to 225.3 ps, SRAMs 236.5 to 236.7 ps flat, against 217.6 and 228.6 published) | `make clock-report`, top-r6 |
+| Hold buffers | under 10% of cell area | partition 3.79% (final, bank-r8); top 8.28% (final, 4,199 hold buffers, top-r6) | `make check-cells` |
+| SLVT share | at most 32% of cells | partition 12.2% (final, bank-r8), top 11.4% (final, top-r6) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 52.57%, aspect 1.001 (final) | `make check-cells`, bank-r8 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r5 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5 and passes sign-off's `routing`; top routing set to M2-M7 | bank-r8, flow settings |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition passes sign-off's `ir` with ideal supplies on its M5 pins; top 2.37% VDD at placement (flow estimate) | bank-r8, top-r2 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis and 4 SRAMs | synthesis, `make check-cells` |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r6 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r8, top-r6 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition passes sign-off's `ir` with ideal supplies on its M5 pins; top **10.3% VDD, 10.4% VSS** with the bumps as sources, worst inside the east partitions | sign-off `ir`, bank-r8 and top-r6 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 24,939 placed and routed (of which 4,199 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, `make check-cells` (bank-r8, top-r6) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 groups pass; `slack` and `electrical` open); top: not run whole | bank-r8 |
 
 ## What is closed and what is open
@@ -76,50 +78,69 @@ Closed:
   stage, and a whole sign-off run in both modes whose every group but
   `slack` and `electrical` passes (among them equivalence, LVS, DRC, the
   grid, IR drop, crossings, gate-level simulation and mutants).
-- The top's global route converges with no overflow (top-r4, top-r5).
+- The top from a clean top build to GDS and hand-off views against the
+  routed partition's views (top-r6): global route with no overflow,
+  detailed route to 2 violations in 2 h 09 min on 8 threads, ECO, final
+  database, the assembled GDS with the partitions' layouts, and a whole
+  sign-off run in both modes (`runs/bpu_top/signoff_top_r6.txt`). Its setup
+  is met at every corner; LVS, equivalence, crossings, structure, the grid
+  and the constraints groups pass.
+- Flat timing across the hierarchy with both levels' sign-off netlists and
+  extracted parasitics, both modes, slow and fast (top-r6,
+  `runs/bpu_top/flat_top_r6.txt`): setup, hold and the S2 loop are met;
+  insertion, flat skew and each instance's insertion against its published
+  figure are within their limits.
 - The project's own checks run and were each seen to fail once on a bad
   input: scan shift through every chain, the four-state run, the cell and
   outline check, flat timing with the S2 loop and loop skew, the clock
-  report, and the IR split.
+  report, the IR split, and the top GDS script's check of the partitions'
+  outlines against the DEF.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Nothing is signed off. The partition's whole sign-off run ends SIGNOFF OPEN, with `slack` and `electrical` open (`runs/bpu_bank/signoff_bank_r8.txt`).
+- Nothing is signed off. The partition's whole sign-off run ends SIGNOFF
+  OPEN, with `slack` and `electrical` open
+  (`runs/bpu_bank/signoff_bank_r8.txt`); the top's ends TOP_VERDICT
+  (`runs/bpu_top/signoff_top_r6.txt`).
 - The partition's lookup address into `u_way0` and `u_way1` misses setup by
   9.8 ps at sign-off: one buffer drives the four way SRAMs over 61 ps of
   wire, and the SRAM's derated setup is 55 ps, against the plan's 150 ps from
   pin to SRAM address. Three attempts are on record (routing strip, useful
   skew, threshold-swap ECO, runs bank-r6 to bank-r8); the next is the split
-  of the S2 loop's budget, whose flat slack is +61 ps.
+  of the S2 loop's budget, whose flat slack is now +62.9 ps (top-r6). In
+  flat timing with the top routed, setup is met on every path, this one
+  included (worst +5.9 ps, into `u_lookup`'s result registers), so the
+  miss is against the partition's port budget, not the assembled design.
 - 15 scan-enable pins of the partition reach 0.331 ns of slew at FF against
   0.32: their BUFx10 drives 65 pins. A larger driver needs new routing,
   which the ECO stage cannot do: on a routed database the detailed router
   started over on every net (426,368 violations at 70% of its first pass),
   so the ECO swaps threshold voltage only.
-- The top's detailed route (top-r5, against the partition's clock-tree
-  views) did not converge within the session: 11,559 violations after its
-  first pass, 3,315 after the 1st iteration and 3,159 after the 2nd, about
-  4 hours and 25 GB on 4 threads, so it was stopped. Its ECO (against the
-  routed partition's views), final database, GDS, hand-off views and whole
-  sign-off run are open, as are flat timing and the clock report on routed
-  and extracted databases at both levels. The figures above for the top are
-  from its global route. A smoke test of the top's ECO script with the
-  routed partition's views and placement estimates read hold at -15.8 ps,
-  which a threshold-swap ECO cannot repair.
-- Loop skew is 33.8 ps against the plan's 30 ps: the top's tree was
-  balanced to the partition's clock-tree views, whose insertion is 15 to
-  20 ps later than the routed partition's.
-- Static IR drop of the top has only the flow's estimate at placement
-  (2.37% VDD against its 2.5% share).
-- Scan shift passes at both levels, but on the stitched databases only:
-  the partition's four chains (`make check-scan` on bank-r8's stitched
-  database, 585 to 588 flops each) and the top's 20 chains with the
-  partitions inside (top-r5's stitched database). The top's run takes about
-  30 minutes in Icarus on a loaded machine.
-- The slew of the top's fetch-bus outputs: 25 pins over 320 ps after global
-  route (worst 523 ps), where an inverter after a station register drives
-  about 96 um to the south edge and repeaters along that wire would stand
-  over the partitions, which have no top rows (top-r5).
+- Top hold: -15.0 ps at FF on `fetch_in[51]` into station 1 (3 endpoints).
+  The flow read +2.8 ps after global route and -16.0 ps after extraction;
+  the threshold-swap ECO cannot add delay. Flat timing, which times the
+  station from the partitions' and top's real registers rather than the
+  port budget, reads +1.5 ps at FF.
+- Top slews: 110 pins over 0.32 ns (worst 0.378 ns): the update buses to the
+  four partitions, where a BUFx2 in `u_retire` drives 55 fF and
+  `repair_design` reported no net to repair, and the fetch bus into station
+  2. One clock pin, `u_apb/ctrl_q`, has 107.8 ps of clock slew at TT against
+  60 ps: it hangs on a level-4 branch of the tree whose other loads stand
+  77 to 87 um east of it.
+- Top IR drop: 10.3% on VDD and 10.4% on VSS at sign-off against the top's
+  2.5% share, worst inside the east partitions. The partitions' M5 straps
+  meet the top's M8 bands through via stacks cut to four rows; the path of
+  the drop has not been analysed yet.
+- Loop skew is 48.8 ps against the plan's 30 ps. Each partition's five SRAM
+  read clocks spread over 43 ps inside the partition, and the west
+  partitions' clock pins arrive 16 ps after the east ones in the routed top
+  (15.6 ps in the final stage's report). Closing it needs the partition's
+  tree (its SRAM clock pins) and the top's two partition clock drivers.
+- Two detailed-route violations at the top: M3 spacing between the `clk`
+  pin and the pins `apb_paddr[10]` and `apb_prdata[6]` beside it on the
+  north edge, which `place_pins` put within M3's spacing of the hand-placed
+  `clk` pin; the floorplan needs to keep the pin placer away from `clk`.
+- Scan shift on the routed netlists (it runs on the stitched databases).
 
 ## RTL freeze
 
@@ -130,7 +151,7 @@ change. A later RTL change needs such a reason. The outlines at the freeze:
 | Level | Die (um) | Utilization | Run |
 |---|---|---|---|
 | `bpu_bank` | 85.752 x 85.860 | 52.57% (cells and SRAMs over the core, fill and decap left out), aspect 1.001 | bank-r8, `make check-cells` |
-| `bpu_top` | 366.12 x 183.06 | aspect 2.0000, channels 11.30 um; the partitions fill the corners and the center column is wider than its logic needs (see the plan) | top-r5, `make check-cells` |
+| `bpu_top` | 366.12 x 183.06 | 51% of the core by the flow's count (cells, SRAMs and partitions, fill and decap left out), aspect 2.0000, channels 11.30 um; the partitions fill the corners and the center column is wider than its logic needs (see the plan) | top-r6, `make check-cells` and the final stage's report |
 
 ## Tools
 
@@ -164,7 +185,7 @@ a detailed route used four of the machine's cores beside it; it aims at 20.
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make bank-place`, `make bank-route`, `make bank-eco`, `make bank-final` | the partition through placement, routing, its ECO, GDS |
 | `make bank-views` | the partition's abstract LEF, Liberty per corner and published clock latency |
-| `make top-place` and following (`top-cts`, `top-route`, `top-eco`, `top-final`, `handoff`) | the top level; through detailed route against the partition's clock-tree views, from the ECO on against its routed views |
+| `make top-place` and following (`top-cts`, `top-route`, `top-eco`, `top-final`, `handoff`) | the top level, every stage against the routed partition's hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
 
 Build products go to `build/`, which is not part of the repository.
