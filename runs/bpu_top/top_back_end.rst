@@ -578,3 +578,31 @@ floorplan (keep ``place_pins`` out of a micron on either side of ``clk``,
 with ``-exclude``), so it needs the top built again; it is listed as open.
 Wire: 753,822 um, with 151,995 on M2 (248,098 in top-r5) and 178,741 on M6
 (75,753).
+
+ECO, final database and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO read the routed database's own extraction: setup +28.7 ps at the
+slow corner, hold -19.1 ps at the fast one. It made no threshold swap for
+setup and swapped 204 drivers of slew-violating nets to SLVT. The first
+final stage read the clock with 75 ps less latency than global route had
+estimated, with the flat spread at 109.9 ps; its log showed STA-1652
+warnings on the tree's own nets. The tree stage gives a buffer it inserts
+and the buffer's output net one name (``partition_clock_east``,
+``tree_delay_0`` and six more), the SPEF named the net and the reader took
+it for the cell, so those nets had no parasitics. The sign-off command's
+netlist read stopped on the same names. The final stage now renames the 8
+nets (the ECO's figures above were read with the same fault); read
+again, the extracted clock gave +26.0 ps setup at the slow
+corner, hold -4.8 ps there and -16.0 ps at the fast one, and a flat spread
+of 72.4 ps (slow) and 68.3 ps (fast). The west partitions' clock pins arrive
+149 ps after the clock root at the slow corner and the east ones 133 ps.
+
+The first GDS placed the mirrored partitions (``u_bank1`` to ``u_bank3``)
+off their outlines, and sign-off's LVS failed on it. KLayout took the
+partition's LEF path relative to the DEF's folder, found no file, and made
+a dummy macro without an outline; its message went only to the log, and
+the script's own ``sys.exit`` with a message had ended KLayout with status
+0. The path is now absolute, a failure exits with status 1, and the script
+checks each partition's outline against its DEF location (seen to fail on
+the old relative path). LVS passes on the new GDS.

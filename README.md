@@ -60,7 +60,7 @@ placement or global route are estimates.
 | Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r8, top-r6 |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition passes sign-off's `ir` with ideal supplies on its M5 pins; top **10.3% VDD, 10.4% VSS** with the bumps as sources, worst inside the east partitions | sign-off `ir`, bank-r8 and top-r6 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 24,939 placed and routed (of which 4,199 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, `make check-cells` (bank-r8, top-r6) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 groups pass; `slack` and `electrical` open); top: not run whole | bank-r8 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 groups pass; `slack` and `electrical` open); top: SIGNOFF FAIL (23 groups pass; `drc` failed, `ir`, `slack`, `clocks`, `electrical`, `levels` open) | bank-r8, top-r6 |
 
 ## What is closed and what is open
 
@@ -100,8 +100,16 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
 
 - Nothing is signed off. The partition's whole sign-off run ends SIGNOFF
   OPEN, with `slack` and `electrical` open
-  (`runs/bpu_bank/signoff_bank_r8.txt`); the top's ends TOP_VERDICT
-  (`runs/bpu_top/signoff_top_r6.txt`).
+  (`runs/bpu_bank/signoff_bank_r8.txt`); the top's ended SIGNOFF FAIL
+  (`runs/bpu_top/signoff_top_r6.txt`): 23 groups pass, `ir`, `slack`,
+  `clocks`, `electrical` and `levels` are open, and `drc` failed because
+  its miss was not yet listed; it now stands in `signoff/pending`.
+- Top DRC: 216 markers of M6's maximum width (0.64 um) and 21 of V7's
+  enclosure by M7 in the center column, on the 141 windows that sign-off
+  ran: the grid's stacks from the M5 straps to the M8 bands leave M6 and M7
+  pads as tall as the 1.6 um band. The partitions' stacks are cut to four
+  rows and the column's need the same; that is a new grid, so a new top
+  run.
 - The partition's lookup address into `u_way0` and `u_way1` misses setup by
   9.8 ps at sign-off: one buffer drives the four way SRAMs over 61 ps of
   wire, and the SRAM's derated setup is 55 ps, against the plan's 150 ps from
@@ -140,7 +148,10 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   pin and the pins `apb_paddr[10]` and `apb_prdata[6]` beside it on the
   north edge, which `place_pins` put within M3's spacing of the hand-placed
   `clk` pin; the floorplan needs to keep the pin placer away from `clk`.
-- Scan shift on the routed netlists (it runs on the stitched databases).
+- Scan shift passes through all 24 chains (the partition's 4, 585 to 588
+  flops each, and the top's 20 with the partitions inside) on the stitched
+  databases of bank-r8 and top-r6 (`runs/bpu_top/scan_top_r6.txt`), but
+  not yet on the routed netlists.
 
 ## RTL freeze
 
