@@ -606,3 +606,25 @@ the script's own ``sys.exit`` with a message had ended KLayout with status
 0. The path is now absolute, a failure exits with status 1, and the script
 checks each partition's outline against its DEF location (seen to fail on
 the old relative path). LVS passes on the new GDS.
+
+Sign-off
+~~~~~~~~
+
+The whole run (``signoff_top_r6.txt``) ended SIGNOFF FAIL: 23 groups pass,
+among them LVS, equivalence, rtl, routing, crossings, structure, the grid,
+gate-level simulation, mutants and the constraint groups. Setup is met at
+every corner. Open: hold -15.0 ps at FF on ``fetch_in[51]`` into station 1
+(3 endpoints); 110 slew violations (worst 0.378 ns, the update buses and
+the fetch bus into station 2); clock slew 107.8 ps at ``u_apb/ctrl_q``,
+whose clock pin hangs on a level-4 branch 77 to 87 um from its other loads;
+static IR drop 10.3% (VDD) and 10.4% (VSS), worst inside the east
+partitions. ``drc`` failed on 216 M6.W.2 and 21 V7.M7.EN.1 markers at the
+grid's stacks from M5 to M8 in the center column, which was not on the
+pending list; it is listed now. The crossings of the register interface and
+two structures (``pred_ind_hit1`` held at 0 by the interface,
+``apb_penable`` unread) are now described in ``signoff/bpu_top.toml``.
+
+Next top run: the grid's column stacks cut to a few rows, the ``clk`` pin
+kept clear of the pin placer, leaf buffering for ``u_apb/ctrl_q``, sized
+drivers for the update buses, and hold margin on the station inputs; the
+tree stage should name its nets apart from its cells.

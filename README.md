@@ -19,9 +19,10 @@ below it.
 The design is **not signed off**. The figures below come from the RTL of
 commit `4828ad5` (frozen, see below), and each names the run that gave it
 (see `runs/runs.rst`). The partition (run bank-r8) was built with the flow
-and constraints of commit `f320e1b`, the top (run top-r6) with those of
-commit `1bc3f89`, which changed only the top's flow, its sign-off
-configuration and the GDS script (its KLayout failure status) since. Both
+and constraints of commit `f320e1b`; since then its GDS script changed only
+in how it reports a failure. The top (run top-r6) was built with the flow
+of commit `1bc3f89`, and its sign-off and the README's figures are from
+commit `a59f1b1` and after. Both
 levels were built from a clean build folder to GDS and hand-off views,
 the top against the routed partition's views, and both have had a whole
 sign-off run.
@@ -58,7 +59,7 @@ placement or global route are estimates.
 | Partition utilization and shape | 52%, roughly square | 52.57%, aspect 1.001 (final) | `make check-cells`, bank-r8 |
 | Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r6 |
 | Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r8, top-r6 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition passes sign-off's `ir` with ideal supplies on its M5 pins; top **10.3% VDD, 10.4% VSS** with the bumps as sources, worst inside the east partitions | sign-off `ir`, bank-r8 and top-r6 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.434%, passes sign-off's `ir` with ideal supplies on its M5 pins; top **10.3% VDD, 10.4% VSS** with the bumps as sources, worst inside the east partitions; **10.803%** summed | sign-off `ir`, `make check-ir`, bank-r8 and top-r6 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 24,939 placed and routed (of which 4,199 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, `make check-cells` (bank-r8, top-r6) |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 groups pass; `slack` and `electrical` open); top: SIGNOFF FAIL (23 groups pass; `drc` failed, `ir`, `slack`, `clocks`, `electrical`, `levels` open) | bank-r8, top-r6 |
 
