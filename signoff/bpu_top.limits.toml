@@ -78,3 +78,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_blocks_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 68120.0
