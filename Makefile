@@ -130,3 +130,4 @@ include flow/top.mk
 include checks/checks.mk
 include checks/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk
