@@ -164,9 +164,9 @@ def list_table(header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lead = "   * - " if index == 0 else "     - "
-            lines += textwrap.wrap(cell, 79, initial_indent=lead, subsequent_indent=" " * 7,
-                                   break_on_hyphens=False) or [lead.rstrip()]
+            prefix = "   * - " if index == 0 else "     - "
+            lines += textwrap.wrap(cell, 79, initial_indent=prefix, subsequent_indent=" " * 7,
+                                   break_on_hyphens=False) or [prefix.rstrip()]
     return lines
 
 
@@ -202,7 +202,7 @@ def write(path, func, shift, func_path, shift_path):
                         rows, [10, 18, 8, 6, 6, 6, 6, 40])
     lines += ["", SHIFT_NOTE, "", "S2 loop", "-------", "",
               "The loop from a result flop through the top's select into the SRAM address "
-              "pins of every partition takes one cycle, and is shared between the levels "
+              "pins of every partition takes one cycle, and is split between the levels "
               "as below. Clock OCV and loop skew are checked only in flat timing.", ""]
     rows = [[share, number(whole), number(lookup_share) if lookup_share is not None else "",
              number(result_share) if result_share is not None else ""]

@@ -11,7 +11,7 @@ HANDOFF_MODES   := func shift
 # STAND-ALONE SDC
 # The mode SDC is sourced on the final database and its extraction, and
 # written again with every port delay as a number against the register that
-# the sign-off helper picks. The databases are read, never made, from here,
+# the sign-off procedure picks. The databases are read, never made, from here,
 # and their hash decides when a level is written again.
 BANK_SDC_INPUTS = $(BANK)/final.odb $(BANK)/final.spef $(BANK)/views/bpu_bank.v
 TOP_SDC_INPUTS  = $(TOP)/final.odb $(TOP)/final.spef $(HANDOFF)/bpu_top.v \
@@ -54,7 +54,7 @@ $(eval $(call handoff_level,bpu_bank,$(BANK_SDC_INPUTS)))
 $(eval $(call handoff_level,bpu_top,$(TOP_SDC_INPUTS)))
 
 # BAD INPUT
-# The check must refuse a copy that still sources the sign-off helper.
+# The check must refuse a copy that still sources the sign-off procedures.
 handoff-sdc-bad: $(HANDOFF_WORK)/unchecked/bpu_bank.func.sdc
 	@mkdir -p $(HANDOFF_WORK)/bad
 	sed '1i source /opt/signoff/sdc.tcl' $< > $(HANDOFF_WORK)/bad/bpu_bank.func.sdc
