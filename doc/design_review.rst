@@ -1,16 +1,19 @@
 Muskingum-BPU design review
 ===========================
 
-Before design work the plan was reviewed against the requirements alone. The
-reviewers worked concrete cases through it and recomputed its budgets, and
-each finding below comes with the case that fails. The plan was then changed
-as the fix column states. Sections marked "interface" are those of
-"Muskingum-BPU interface and behaviour", and "plan" refers to "Muskingum-BPU
-plan".
+Before design work the plan was read against the requirements alone, with
+concrete cases worked through it and its budgets recomputed. Each finding
+below comes with the case that fails, and the plan was then changed as the
+fix column states. Sections marked "interface" are those of "Muskingum-BPU
+interface and behaviour", and "plan" refers to "Muskingum-BPU plan".
 
 Testbench runs are named by their plusarg (``test=NAME``, with
-``test=random`` at seeds 1 to 3). None of them has been run yet. Flow runs are
-named by what they measure; where a run has not been made yet, the entry says so.
+``test=random`` at seeds 1 to 3). Every one of them passes against the
+reference model in the sign-off ``bench`` group and, on the synthesized and
+final netlists, in the ``gatesim`` group, in both whole sign-off runs
+(bank-r8 and top-r6). A row marked "pass" for a testbench run rests on
+those two runs. Flow checks are named by their make target and the run
+they were made on, and a figure that misses its limit is open.
 
 Plan review
 -----------
@@ -23,7 +26,7 @@ Plan review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - R1
      - In a steady loop P to A to P, the jump X in A is predicted only as
        branch 2 of P's entry, and its record names a way of P's set. X never
@@ -34,8 +37,9 @@ Plan review
      - Records carry slot and hit. Each retired taken branch trains its own
        entry, and an allocation first probes the set's tags in a free slot
        and searches the merge buffer for a pending allocation.
-     - ``test=training``, a cold start whose working set fills exactly one
-       set's four ways
+     - ``test=training``: one branch missed four times before its first
+       write drains, a cold loop, then the steady loop through one set's
+       four ways; pass
    * - R2
      - A conditional predicted taken leads to a return that pops the stack.
        When the conditional resolves not taken, a redirect that restores the
@@ -44,7 +48,7 @@ Plan review
      - serious
      - The checkpoint holds the return-stack pointer beside the history, and
        a redirect restores both.
-     - ``test=stack``
+     - ``test=stack``, a repair after a mispredicted path; pass
    * - R3
      - Counting the clocked stages gives five cycles of redirect latency, not
        four. With S0 allowed only in the previous lookup's S2 cycle, a
@@ -53,26 +57,29 @@ Plan review
      - A registered redirect starts S0 in the next cycle in either phase. It
        kills the lookup in S1 and the updates of the S2 it replaces. The
        latency is five cycles, the limit (plan, "Redirect latency").
-     - ``test=redirect``, redirects in both loop phases
+     - ``test=redirect``, redirects in both loop phases; pass, and the
+       sign-off figure is 5 cycles at both levels
    * - R4
      - A masked branch-2 write to a stale way lands on an entry that has since
        been given to another block, and leaves a mix of both.
      - minor
      - BTB writes are whole entries, and direction writes carry their tag.
-     - ``test=update``, ``test=random``
+     - ``test=update``, ``test=random``; pass
    * - R5
      - A direct branch whose target lies outside its 256 KiB region cannot be
        encoded in a BTB entry.
      - minor
      - It is trained as the indirect branch of its kind and takes its target
        from the indirect table.
-     - ``test=training``
+     - ``test=random``, whose programs call and jump into lines of other
+       regions; pass
    * - R6
      - With ``pred_ready`` low, the held prediction of the old path is
        delivered first after a redirect.
      - serious
      - A redirect empties S3 and the output register.
-     - ``test=backpressure``, a redirect while ``pred_ready`` is low
+     - ``test=redirect``, a redirect while a prediction is held with
+       ``pred_ready`` low, and ``test=backpressure``; pass
    * - R7
      - S2 shifts both branches into the history and pushes branch 2's call,
        and then S3 trims the prediction to block 1. Later lookups index with
@@ -81,7 +88,7 @@ Plan review
      - S3 keeps the history and stack pointer from before S2. A trim restores
        them and applies only the branch that is kept.
      - ``test=stack``, a trim whose branch 2 is a call, then returns and
-       indexed lookups
+       indexed lookups; pass
    * - R8
      - Holding off a write to the row being looked up needs the lookup row,
        which arrives unregistered at about 820 ps. The write enable would take
@@ -89,7 +96,8 @@ Plan review
      - serious
      - A read and a write of one row in one cycle are allowed, and the read
        returns the old row. The SRAM wrapper and its model define this.
-     - ``test=conflict``
+     - ``test=update``, lookups of a loop while its own records write the
+       same rows; pass
    * - R9
      - ``retire_ready`` and ``apb_pready`` are still high in the cycle in
        which a synchronous reset is asserted, and the transfer is lost.
@@ -97,37 +105,42 @@ Plan review
      - Each reset input is registered at the pin, the domain is in reset while
        that register is low, and its readies are forced low in the same
        cycle.
-     - ``test=reset`` and ``test=apb``, a transfer in the first cycle of each
-       reset and in the first cycle after it
+     - ``test=reset`` and ``test=apb``, retire and APB transfers at the
+       start and the end of each reset; pass
    * - R10
      - One taken branch waiting for its successor, followed by seven
        not-taken records, fills the four queue entries. The next taken branch
        can never enter, and the queue deadlocks.
      - serious
      - The waiting taken branch is held in a register outside the queue.
-     - ``test=update``, a long run of not-taken records between two taken
-       branches
+     - ``test=backpressure``, a long run of not-taken records between two
+       taken branches; pass
    * - R11
      - A redirect during the SRAM clear waited up to 128 cycles.
      - minor
      - Lookups run during the clear. A row not yet cleared reads as a miss or
        as a weakly taken base counter.
-     - ``test=reset``, a redirect in the first cycle after reset
+     - ``test=reset``, redirects in the cycles around the end of a core
+       reset; pass
    * - R12
      - A synchronous reset on a gated register group keeps synthesis from
        inferring the clock gate.
      - minor
      - A gated group writes its enable as the enable OR the reset.
-     - ``test=reset`` on the RTL and the netlist
+     - ``test=reset`` on the RTL and on the synthesized and final
+       netlists; pass
    * - R13
      - Holding ``scan_en`` high by case analysis during the flow hides the
        shift paths from hold repair.
      - minor
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
-     - flat timing in shift mode on the clock-tree databases (``make
-       flat-timing``, hold met at both corners); shift-mode hold at sign-off
-       not yet run
+     - ``make flat-timing`` in shift mode on both levels' sign-off
+       netlists (top-r6): hold +6.6 ps slow and +1.5 ps fast, pass.
+       Shift-mode hold at sign-off: the partition passes at every corner
+       (+3.3 ps at FF, bank-r8); the top misses by 15.0 ps at FF from
+       ``fetch_in[51]`` into station 1 (top-r6), a port path that misses
+       alike in the functional mode, open
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
        100 ps skew between one partition's result flops and another's SRAM
@@ -137,9 +150,9 @@ Plan review
        fall-through addresses and history terms in the partition, and the
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
-     - flat timing of the loop after clock tree synthesis, with the loop skew
-       (``make flat-timing`` and ``make clock-report`` on the clock-tree
-       databases: loop slack +55 ps, loop skew 23 ps, estimates)
+     - ``make flat-timing`` and ``make clock-report`` on both levels'
+       sign-off netlists (top-r6): S2 loop +62.9 ps at its worst (slow),
+       pass; loop skew 48.8 ps against 30 ps, fail, open
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above
@@ -148,16 +161,18 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - the top's supply-drop estimate at placement with the bump map (2.0%
-       VDD, run top-p1); IR drop at sign-off not yet run
+     - IR drop at sign-off: partition 0.434% against 0.5% (bank-r8),
+       pass; top 10.34% on VDD and 10.37% on VSS against 2.5% (top-r6),
+       fail, and 10.803% summed against 3% (``make check-ir``), open
    * - R16
      - Sizing the partition before scan insertion misses the swap of about
        3,000 flops to scan flops, about three points of utilization.
      - minor
      - The partition is sized from the scan-swapped netlist at the chosen
        ``MERGE_ENTRIES``, and the top from the partition heights.
-     - sizing from the scan-swapped netlist by the floorplan script (runs
-       bank-p3 onward)
+     - sizing from the scan-swapped netlist by the floorplan script;
+       ``make check-cells`` on bank-r8: utilization 52.57%, aspect 1.001,
+       pass
    * - R17
      - The ``lookup_`` inputs had no minimum input delay, and hold into the
        SRAMs was left unchecked at the partition.
@@ -165,9 +180,10 @@ Plan review
      - The minimum input delay stands for the top's real minimum and is
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
-     - flat timing after clock tree synthesis, hold at the fast corner
-       (``make flat-timing``; the measured 108 ps minimum set the partition's
-       budget in run bank-p5)
+     - ``make flat-timing`` at the fast corner on both levels' sign-off
+       netlists (top-r6): hold +1.5 ps, S2 loop hold +100.4 ps, pass; the
+       partition at sign-off with the 100 ps minimum: hold +3.3 ps at FF
+       (bank-r8), pass
 
 Later reading
 -------------
@@ -182,7 +198,7 @@ These cases were found in a later reading of the plan.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - C1
      - A prediction of the old path could be accepted in the cycle after the
        redirect was at the pin.
@@ -191,7 +207,7 @@ These cases were found in a later reading of the plan.
        prediction accepted in the cycle in which the redirect is at the pin
        belongs to the old path and is discarded by the core (interface,
        "Redirect").
-     - ``test=redirect``, ``test=backpressure``
+     - ``test=redirect``, ``test=backpressure``; pass
    * - C2
      - One checkpoint per prediction cannot restore the history and stack
        pointer after a mispredicted branch, because the two blocks of a
@@ -200,7 +216,7 @@ These cases were found in a later reading of the plan.
      - Each block carries its own checkpoint, taken before its ending branch,
        and the core applies the stated update function with the resolved
        branch (interface, "Redirect").
-     - ``test=stack``, ``test=redirect``
+     - ``test=stack``, ``test=redirect``; pass
    * - C3
      - A redirect lookup can start in the cycle of a tag probe and collide
        with it on the read port of the way SRAMs.
@@ -208,7 +224,8 @@ These cases were found in a later reading of the plan.
      - The redirect register's valid bit goes to the partitions as
        ``lookup_redirect``. The lookup wins, and the probe waits for the next
        free slot (interface, "Probe slots").
-     - ``test=conflict``
+     - ``test=update``, redirects that keep the way SRAMs busy while the
+       probes wait; pass
    * - C4
      - One branch could be allocated in two ways of a set, and hits with equal
        offsets had no winner.
@@ -217,4 +234,6 @@ These cases were found in a later reading of the plan.
        drains in that cycle, and an insertion searches pending and
        non-pending entries for the same branch. Among equal offsets the
        lowest way wins (interface, "Partition update path").
-     - ``test=training``, ``test=random``
+     - ``test=update`` (one branch allocated twice before the first write
+       drains, a second copy in another way, an allocation to the lowest
+       way), ``test=training``, ``test=random``; pass

@@ -2,64 +2,231 @@ Muskingum-BPU integration notes
 ===============================
 
 Muskingum-BPU (``bpu_top``) is the branch predictor of one core. It is a hard
-block of about 380 x 190 um, long east-west, that contains four copies of the
+block of 366.12 x 183.06 um, long east-west, that contains four copies of the
 hardened bank partition ``bpu_bank``. Each core of the chip carries one
 instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-Ports and budgets
------------------
+These notes describe the block as built in run top-r6, with the partition of
+run bank-r8 inside it (see the runs table). Neither level is signed off yet.
+The items that are still open are listed at the end, and a figure that names
+no other source comes from these two runs.
 
-The ports are grouped by edge. Budgets are the external delays against
-``clk`` (``pclk`` for APB) with a minimum of 0, for a ``BUFx4_ASAP7_75t_L``
-driver and a 5 fF load.
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Source
+   * - ``bpu_top``
+     - 366.12 x 183.06
+     - 67,021.9
+     - sign-off figures and ``make check-cells``, top-r6
+   * - ``bpu_bank``
+     - 85.752 x 85.860
+     - 7,362.7
+     - sign-off figures and ``make check-cells``, bank-r8
+
+The block is placed as one macro. The four partitions stand in its corners
+with their pin edges toward the center column, which holds the top logic,
+its four SRAMs and the two fetch-bus stations. The channels between the
+north and south partitions are 11.30 um wide. The origins below are the
+placed locations in the top's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Origin (um)
+   * - ``u_bank0``
+     - north-west
+     - R0
+     - (0, 97.200)
+   * - ``u_bank1``
+     - south-west
+     - MX
+     - (0, 0.036)
+   * - ``u_bank2``
+     - north-east
+     - MY
+     - (280.368, 97.200)
+   * - ``u_bank3``
+     - south-east
+     - R180
+     - (280.368, 0.036)
+
+The block routes its signals on M2 to M7 and its grid on M1, M2, M5, M8 and
+M9. Its abstract LEF obstructs M1 to M9 over the whole outline, so the chip
+routes nothing across the block and reaches its pins at the edges.
+
+Pin map
+-------
+
+The pins are on the die edge, as in the hand-off LEF of top-r6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
      - Ports
-     - Budget
-   * - clocks and resets
-     - north, ``clk`` at the midpoint
-     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - resets 555 ps in
-   * - APB
-     - north
-     - ``apb_*``
-     - 5 ns in and out
-   * - redirect
-     - south
-     - ``redirect_valid``, ``redirect_pc``, ``redirect_checkpoint``
-     - 555 ps in
-   * - retire update
-     - south
-     - ``retire_valid``, ``retire_ready``, ``retire_record0``,
-       ``retire_record1``
-     - 500 ps in and out
-   * - scan
-     - south
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 4 ns in and out, shift mode
-   * - prediction
-     - west
-     - ``pred_*``
-     - 444 ps in and out
-   * - fetch data bus
-     - west in, east out
-     - ``fetch_in[527:0]``, ``fetch_out[527:0]``
-     - 444 ps in and out
+     - Pins
+   * - north
+     - M3
+     - ``clk`` (at the midpoint, x = 183.06 um), ``pclk``, ``rst_n``,
+       ``presetn``, ``apb_*``
+     - 85
+   * - south
+     - M3
+     - ``redirect_*``, ``retire_*``, ``scan_en``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - 352
+   * - west
+     - M6
+     - ``fetch_in[527:0]``, ``pred_*`` (207 outputs and ``pred_ready``)
+     - 736
+   * - east
+     - M6
+     - ``fetch_out[527:0]``
+     - 528
+
+The west and east pins are placed clear of the via stacks that join the
+partitions' straps to the top's M8 bands. Each partition has all its signal
+pins on its east edge on M4, and its ``clk`` pin at the south end of that
+edge, so that in every orientation the clock pin is the corner nearest the
+die center.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS`` on M9, each a 1.6 x 16 um
+shape on a strap of the M9 mesh. The grid assumes one bump on each of them,
+with the pattern below (centres, top-r6 grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pins
+     - First bump (um)
+     - Pitch
+   * - ``VDD``
+     - 32 (8 columns of 4)
+     - (5.8, 25)
+     - 50 um in x and y
+   * - ``VSS``
+     - 21 (7 columns of 3)
+     - (18.3, 50)
+     - 50 um in x and y
+
+The M9 straps are 1.6 um wide at a 25 um pitch, with ``VSS`` half a pitch
+east of ``VDD``, and the M8 straps run at half that pitch. Each partition
+brings its supply on 16 M5 straps per rail across its core, which the top's
+M8 bands meet through via stacks cut to four rows.
+
+The static IR drop is 3% of the supply on each rail for both levels
+together, split as 0.5% inside a partition and 2.5% from the bumps to the
+partitions' pins. The power figures come from the sustained workload run
+(``test=workload``) in the functional mode at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR share
+     - IR drop at sign-off
+     - Power
+     - Run
+   * - ``bpu_bank``
+     - 0.5%
+     - 0.434% on VDD (3.04 mV), 0.359% on VSS, with ideal supplies on its
+       M5 straps
+     - 40.4 mW each, of which 37.4 mW in its five SRAMs
+     - bank-r8
+   * - ``bpu_top``
+     - 2.5%
+     - **10.34%** on VDD (72.4 mV), **10.37%** on VSS, with the bumps as
+       sources
+     - 207.2 mW in all, each partition counted at 40.4 mW
+     - top-r6
+
+The top's drop is far over its share and is open (see below). The summed
+drop is 10.803% against 3% (``make check-ir`` on both sign-off reports).
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 900 MHz and drives all core logic. ``pclk`` runs at 100 MHz,
-asynchronous to ``clk``, and drives only the APB side. In scan shift both run
-at 100 MHz. The block's clock tree takes at most 595 ps from the ``clk`` pin to
-any flop, with at most 100 ps of skew, and the chip's tree sees the ``clk``
-pin as one sink with that insertion.
+``clk`` runs at 900 MHz (1,111 ps) and drives all core logic. ``pclk`` runs
+at 100 MHz, asynchronous to ``clk``, and drives only the APB side. In scan
+shift both run at 100 MHz. The chip's tree sees each clock pin as one sink
+with the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure
+     - Limit
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - ``clk``, mean arrival at the registers (ps)
+     -
+     - 348.6
+     - 256.6
+     - 204.7
+     - sign-off figures, top-r6
+   * - ``pclk``, mean arrival at the registers (ps)
+     -
+     - 124.8
+     - 92.0
+     - 73.5
+     - sign-off figures, top-r6
+   * - ``clk``, insertion to any flop, both levels (ps)
+     - 595
+     - 404.2
+     -
+     -
+     - ``make clock-report``, top-r6
+   * - ``clk``, flat skew across both levels (ps)
+     - 100
+     - 81.5
+     -
+     -
+     - ``make clock-report``, top-r6
+
+Each partition publishes its insertion delay from its ``clk`` pin, flops and
+SRAM clock pins apart, at each corner. The top's tree balances the four
+instances against these figures, and flat timing holds each instance within
+20 ps of them. In top-r6 the instances' insertion at the slow corner is
+225.1 to 225.3 ps to their flops and 236.5 to 236.7 ps to their SRAMs,
+against 217.6 and 228.6 ps published (``make clock-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition insertion (ps), bank-r8
+     - Pins
+     - Slow min / mean / max
+     - Typical min / mean / max
+     - Fast min / mean / max
+   * - flops
+     - 2,349
+     - 203.1 / 217.6 / 243.8
+     - 153.3 / 164.8 / 188.4
+     - 124.8 / 134.7 / 157.2
+   * - SRAM clock pins
+     - 10
+     - 200.3 / 228.6 / 244.3
+     - 153.1 / 176.7 / 191.4
+     - 126.2 / 147.1 / 161.4
 
 Both resets are active low and synchronous to their clock (``rst_n`` to
 ``clk``, ``presetn`` to ``pclk``). Each is registered at the pin, and its
@@ -144,35 +311,128 @@ Fetch data bus
 --------------
 
 The 528-bit bus from the instruction cache to decode enters on the west edge
-(``fetch_in``) and leaves on the east edge (``fetch_out``). It takes exactly
-two ``clk`` cycles from pin to pin, through two flop stations without reset
-or enable, at the west and east sides of the block's center column. Between
+(``fetch_in``) and leaves on the east edge (``fetch_out``). It takes two
+``clk`` cycles from pin to pin, through two flop stations without reset or
+enable, at the west and east sides of the block's center column. Between
 each pin and its station the bus runs on M6 over a partition. The stations
 are ordinary scan flops and shift with the top's chains.
 
-Scan
-----
+Timing budgets
+--------------
 
-Scan is full, with 20 chains. Chains 0 to 3 belong to the top logic, and chains
-4 + 4k to 7 + 4k are chains 0 to 3 of ``u_bank<k>`` (k = 0 to 3). Each chain
-holds flops of one clock, and one of the top's chains holds the APB domain
-and shifts on ``pclk``. In shift mode both clocks run at 100 MHz and
-``scan_en`` is high. The chains are stitched by location after global
-placement, and the hand-off netlist gives the order of flops in each chain.
-In the RTL ``scan_out`` is tied low until the chains are inserted.
+The port delays below are the chip's share of each path, for a
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at every port. Every minimum is
+0. A delay counts from the mean clock arrival at the block's registers. The
+hand-off SDC names the register nearest that mean with ``-reference_pin``,
+so it is read with the hand-off netlist and its parasitics.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-Power enters through bumps on the M8 and M9 mesh, 50 um apart on each rail.
-The block's static drop of at most 3% of the supply is counted from those
-bumps, at 2.5 mW per SRAM and 24 SRAMs in all.
+   * - Ports
+     - Clock
+     - Func max (ps)
+     - Shift max (ps)
+   * - ``rst_n``, ``redirect_*``
+     - ``clk``
+     - 555 in
+     - 4,000 in
+   * - ``presetn``
+     - ``pclk``
+     - 555 in
+     - 4,000 in
+   * - ``retire_*``
+     - ``clk``
+     - 500 in and out
+     - 4,000 in and out
+   * - ``pred_*``, ``fetch_in``, ``fetch_out``
+     - ``clk``
+     - 444 in and out
+     - 4,000 in and out
+   * - ``apb_*``
+     - ``pclk``
+     - 5,000 in and out
+     - 4,000 in and out
+   * - ``scan_en``, ``scan_in[19:1]``, ``scan_out[19:1]``
+     - ``clk``
+     - 555 in and out
+     - 4,000 in and out
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - 555 in and out
+     - 4,000 in and out
+
+The APB crossings inside the block are bounded to one ``clk`` period in
+both directions, and ``apb_prdata`` from the core domain to one APB period.
+
+The partition's own port budgets, and the split of the S2 loop between the
+partition and the top, are given in "bpu_bank port budgets" in the hand-off
+folder. That table is written from the partition's hand-off SDC. The loop
+itself lies inside the block, and flat timing of top-r6 meets it with
++62.9 ps at the slow corner (``make flat-timing``).
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` both clocks run at speed and
+``scan_en`` is held low. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is held high. Each mode has its own hand-off SDC.
+
+Scan is full, with 20 chains. The top's own chain 0 holds the APB domain and
+shifts on ``pclk``. Chains 4 + 4k to 7 + 4k are chains 0 to 3 of
+``u_bank<k>`` (k = 0 to 3). The chains were stitched by location after
+global placement, and the hand-off netlist gives the order of flops in each
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops each
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``pclk``
+     - 49
+   * - 1 to 3
+     - ``scan_in[3:1]``, ``scan_out[3:1]``
+     - ``clk``
+     - 1,308, 1,308, 1,306
+   * - 4 to 19, four per partition
+     - ``scan_in[19:4]``, ``scan_out[19:4]``
+     - ``clk``
+     - 588, 588, 588, 585 in each partition
+
+Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
+on the stitched databases of bank-r8 and top-r6 (``make check-scan``). It
+has not yet been run on the routed netlists.
+
+SRAM timing view
+----------------
+
+The SRAM ``fakeregfile_128x64`` has a typical Liberty view only. The SDC of
+both levels uses it at every corner and derates it by 10% (delays 0.90 early
+and 1.10 late, checks 1.10 late). Every figure that rests on the SRAM is
+therefore an estimate:
+
+* the partition's setup into its SRAMs, among them the -9.8 ps miss on the
+  lookup address, and hold into and out of them,
+* the S2 loop slack and the loop skew of flat timing, which end at the SRAM
+  address and clock pins,
+* the Liberty views of both levels, wherever an arc passes through an SRAM
+  (for the partition, the ``lookup_`` inputs' setup),
+* the power figures, since the SRAMs' share comes from their typical view
+  and the sign-off settings' 2.5 mW per SRAM, and the IR drops that follow
+  from it.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views, and they appear in
-``build/handoff/``.
+``make handoff`` writes the views of both levels into ``build/handoff/``, and
+``make handoff-sdc`` writes the stand-alone SDC beside them. ``make handoff``
+also copies the project's constraint files there under the same names, so
+``make handoff-sdc`` must run after it.
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +449,57 @@ The Makefile builds the hand-off views, and they appear in
    * - netlist
      - Verilog of both levels after scan stitching
    * - SPEF
-     - extracted parasitics of both levels, per corner
+     - extracted parasitics of both levels, one set of rules for every
+       corner
    * - SDC
-     - constraints of both levels in the ``func`` and ``shift`` modes,
-       with the partition port budgets
+     - both levels in the ``func`` and ``shift`` modes, with every port
+       delay as a number
 
-The SRAM has a typical view only. A Liberty figure on a path through an SRAM
-rests on that view with a 10% derate and is an estimate.
+The project's own constraint files take their port delays from a procedure
+of the sign-off command and cannot be read without it. The hand-off SDC is
+written from them on each level's final database, and ``make handoff-sdc``
+reads every file back in a fresh ``sta`` session with the hand-off netlist.
+On the views of bank-r8 and top-r6 all four files hold SDC commands only,
+give every port delay as a number, are read without a warning and leave no
+endpoint unconstrained in ``func``. In ``shift`` the only unconstrained
+endpoints are those behind clock gates (see the open items), and they are
+constrained once the case analysis on ``scan_en`` is taken away.
 
-Each partition publishes its insertion delay, from its ``clk`` pin to its
-flops and SRAM clock pins, in its Liberty view at each corner. The top's
-clock tree balances the four instances against that figure, and the flat run
-holds each instance within 20 ps of it.
+The repository also holds the partition's views in a committed hand-off
+folder: its abstract LEF, its three Liberty files, its published clock
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r8.
+
+Open items
+----------
+
+As of runs bank-r8 and top-r6, these items are open. Each stands in the
+open-items list of the sign-off configuration or in the README.
+
+* Partition setup misses by 9.8 ps at the slow corner on the lookup address
+  into ``u_way0`` and ``u_way1`` (12 endpoints). The next step is the split
+  of the S2 loop's budget between the levels. Flat timing with the top
+  routed meets every path, this one included.
+* 15 scan-enable pins in the partition reach 0.331 ns of slew at the fast
+  corner against 0.32 ns.
+* Top hold misses by 15.0 ps at the fast corner from ``fetch_in[51]`` into
+  station 1 (3 endpoints). Flat timing, which times the station from the
+  real registers, reads +1.5 ps.
+* 110 top pins are over 0.32 ns of slew (worst 0.378 ns), on the update
+  buses to the partitions and the fetch bus into station 2.
+* One clock pin, ``u_apb/ctrl_q``, has 107.8 ps of clock slew at the
+  typical corner against 60 ps.
+* The top's IR drop is 10.3% on VDD and 10.4% on VSS against its 2.5%
+  share, worst inside the east partitions. The path of the drop has not been
+  analysed yet.
+* Loop skew is 48.8 ps against the plan's 30 ps, from the partition's own
+  SRAM clock spread and the west partitions' later clock pins.
+* The top fails DRC on 216 markers of M6's maximum width and 21 of V7's
+  enclosure by M7, at the grid's via stacks in the center column, and has
+  two M3 spacing violations between the ``clk`` pin and its neighbours
+  ``apb_paddr[10]`` and ``apb_prdata[6]``. Both need a new top run.
+* In ``shift`` OpenSTA takes the kit's clock gates as stopped while
+  ``scan_en`` is held high, so the registers behind them have no clock and
+  are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
+  the top's own logic, in the read-back of the hand-off SDC. Scan shift
+  through every chain passes in simulation of the stitched databases.
+* The top cannot be signed off before the partition is.
