@@ -53,7 +53,7 @@ proc place_buffer {inst x y} {
 # A new buffer takes the given pins off their net and drives them.
 proc insert_driver {net terms master name x y} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     foreach term $terms {
         $term disconnect
@@ -107,6 +107,38 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Leaf buffers moved to a nearer driver: $moved"
+
+# FAR SINKS
+# A register whose clock pin lies over 40 um from its net's driver gets a
+# buffer of its own beside that driver, which then drives the long wire
+# alone. u_apb/ctrl_q hung on a level-4 branch whose other loads stood 77
+# to 87 um away, and saw 107.8 ps of clock slew at TT (top-r6).
+set far_sinks 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set source [$driver getInst]
+    foreach term [$net getITerms] {
+        set master [[$term getInst] getMaster]
+        if {![$term isInputSignal] || [[$term getMTerm] getName] ne "CLK" ||
+            ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+            continue
+        }
+        if {[distance $source [$term getInst]] <= 40.0} {
+            continue
+        }
+        lassign [$source getLocation] x y
+        set name far_sink_$far_sinks
+        insert_driver $net [list $term] [[$source getMaster] getName] $name \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+        puts [format "Far sink %s: %.1f um from %s, driven by %s" [[$term getInst] getName] \
+            [distance $source [$term getInst]] [$source getName] $name]
+        incr far_sinks
+    }
+}
+puts "Registers given a buffer of their own: $far_sinks"
 
 # GATED BRANCHES
 # The tree builder puts the clock gates on a tree of their own, and their

@@ -138,19 +138,18 @@ proc port_names {patterns} {
 
 # The pin placer keeps pins off every edge that a macro touches, whatever
 # its layers, so the pins over the partitions are placed one by one. The
-# power grid's M8 straps (1.6 um, a pair every 12.5 um, as the grid stage
-# sets them) meet the M5 straps by via stacks through M6 and M7. In the
-# channels these stacks are as tall as the strap and leave no M6 track free
-# under it, so pins there keep 0.6 um clear of the strap. Over the
-# partitions the grid stage cuts the stacks to 0.29 um in the strap's
-# middle, and pins keep 0.3 um clear of that. The grid stage's offset
-# places a strap's centre, not its lower edge, so a band starts half a
-# strap width below it.
+# power grid's M8 straps (2.0 um, a pair every 12.5 um, as the grid stage
+# sets them) meet the M5 straps by via stacks through M6 and M7, cut to
+# 0.6 um (eight rows) in the strap's middle. Over the partitions pins keep
+# 0.3 um clear of a stack. In the channels, where the core grid's straps
+# and the stacks of the channel pair stand, they keep 0.6 um clear of the
+# whole strap. The grid stage's offset places a strap's
+# centre, not its lower edge, so a band starts half a strap width below it.
 set strap_pitch 6.25
-set strap_width 1.6
+set strap_width 2.0
 set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width, 2 * $strap_pitch)}]
 set strap_margin 0.6
-set stack_half_height 0.144
+set stack_half_height 0.3
 set stack_margin 0.3
 proc free_of_straps {y} {
     set phase [expr {fmod($y - $::strap_offset + 10 * $::strap_pitch, $::strap_pitch)}]
@@ -169,6 +168,7 @@ proc spread_pins {names x y_low y_high} {
             lappend slots $y
         }
     }
+    puts [format "Pins at x = %.1f: %d on %d free M6 tracks" $x [llength $names] [llength $slots]]
     set step [expr {double([llength $slots]) / [llength $names]}]
     if {$step < 1} {
         error "[llength $names] pins do not fit in [llength $slots] free M6 tracks"
@@ -182,7 +182,8 @@ proc spread_pins {names x y_low y_high} {
     }
 }
 
-place_pin -pin_name clk -layer M3 -location [list [snap $center_x 0.036] $die_height] \
+set clock_x [snap $center_x 0.036]
+place_pin -pin_name clk -layer M3 -location [list $clock_x $die_height] \
     -pin_size {0.018 0.5} -force_to_die_boundary
 
 # The prediction pins take the middle of the west edge, between the two
@@ -195,7 +196,10 @@ spread_pins [port_names fetch_out*] $die_width 0 $die_height
 set column "[expr {$column_left + 1}]-[expr {$column_right - 1}]"
 set_io_pin_constraint -region top:$column -pin_names [port_names {pclk rst_n presetn apb_*}]
 set_io_pin_constraint -region bottom:$column -pin_names [port_names {redirect_* retire_* scan_*}]
-place_pins -hor_layers M6 -ver_layers M3
+# The pin placer does not see the hand-placed clk pin, and put two APB
+# pins on the M3 tracks beside it (two spacing markers in top-r6).
+place_pins -hor_layers M6 -ver_layers M3 \
+    -exclude top:[expr {$clock_x - 1.0}]-[expr {$clock_x + 1.0}]
 
 # REPORTS
 report_design_area

@@ -46,6 +46,63 @@ repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_timing.rpt
+
+# SLEW MISSES THAT REPAIR LEAVES
+# repair_design passed over the update buses' drivers in u_retire (one
+# BUFx2 for the same bit of all four partitions, 55 fF) although the
+# checker read them at 355 to 388 ps (top-r6), and the timer finds no path
+# through those drivers, constrained or not. The driver of every pin still
+# over its limit is sized up one step at a time until the pin meets it.
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    return [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $report]
+}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set global_route_started 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [[sta::sta_to_db_pin $driver] getInst]
+            if {[lsearch -exact $drivers $inst] < 0} {
+                lappend drivers $inst
+            }
+        }
+    }
+    puts "Slew pass $pass: [llength $drivers] drivers of pins over the limit"
+    if {![llength $drivers]} {
+        break
+    }
+    if {!$global_route_started} {
+        global_route -start_incremental
+        set global_route_started 1
+    }
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $master -> size flavour]} {
+            puts "Slew: [$inst getName] is a $master and is left as it is"
+            continue
+        }
+        set next [lsearch -exact $buffer_sizes $size]
+        if {$next < 0 || $next == [llength $buffer_sizes] - 1} {
+            continue
+        }
+        set bigger [lindex $buffer_sizes [expr {$next + 1}]]_ASAP7_75t_$flavour
+        replace_cell [$inst getName] $bigger
+        puts "Slew: [$inst getName] $master to $bigger"
+    }
+    estimate_parasitics -global_routing
+}
+if {$global_route_started} {
+    detailed_placement -max_displacement {2500 500}
+    global_route -end_incremental -congestion_report_file $top_dir/congestion_slew.rpt
+}
 check_placement -verbose
 
 # REPORTS

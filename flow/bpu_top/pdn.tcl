@@ -15,10 +15,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the M9 pitch, with one VDD and VSS pair centred on the channels between
 # partitions, because the rails there reach no other strap. Above M6 the
 # default via arrays break the kit's cut spacing, hence the cut pitches.
+# Mesh straps are 2.0 um, the widest M8 and M9 that the kit allows.
+#
+# Every stack from an M5 strap to M8 is cut to eight rows in the strap's
+# middle. Its M6 and M7 pads are then 0.6 um tall, inside the 0.64 um
+# width limit of both layers. Full stacks in the column broke M6.W.2 and
+# V7.M7.EN.1 (top-r6), and four rows gave 7 ohm a stack, where a
+# partition's stacks next to its feed row carried up to 4.8 mA.
+set stack_rows 8
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_pitch 25.0
 set mesh_offset 5.0
 set m8_pitch [expr {$mesh_pitch / 2}]
@@ -33,18 +41,16 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch \
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # The partitions bring their supply on M5 straps, which the M8 mesh meets
 # directly above them. The west and east pins' wires cross the partitions
-# on M6, and a via stack as tall as the 1.6 um M8 strap closed every M6
-# track under it (top-r2). The stacks over the partitions are therefore
-# cut to a few rows in the middle of the strap.
-set partition_via_rows 4
+# on M6, and a via stack as tall as the M8 strap closed every M6 track
+# under it (top-r2), which the eight-row stacks leave free.
 define_pdn_grid -name partitions -macro -cells bpu_bank -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $partition_via_rows
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # SRAMS
 # The core straps need not cross an SRAM, so each takes M5 straps of its
@@ -55,7 +61,7 @@ define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CO
     -halo {2 2 2 2}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen -dont_add_pins
 
