@@ -47,6 +47,7 @@ if {[file exists $latency_file]} {
 # The clk pin of an instance is no timing node, so the first cell input
 # behind it stands for it. The partition's short wire from its pin to that
 # cell is then left out, although the published figure includes it.
+set insertions {}
 foreach bank $banks {
     set entry [clock_arrivals [get_pins -of_objects [get_nets $bank/clk]]]
     set origin [expr {[llength $entry] ? [tcl::mathfunc::min {*}$entry] : ""}]
@@ -63,28 +64,62 @@ foreach bank $banks {
         set name insertion_${bank}_$group
         if {![dict exists $published $group]} {
             if {[file exists $latency_file]} {
-                verdict $name 0 - "no slow $group row in $latency_file"
+                dict set insertions $name [list - "no slow $group row in $latency_file"]
             } else {
-                verdict $name 0 - "$latency_file does not exist"
+                dict set insertions $name [list - "$latency_file does not exist"]
             }
         } elseif {$origin eq "" || ![llength $times]} {
-            verdict $name 0 - "no clock arrival at $bank/clk or its $group"
+            dict set insertions $name [list - "no clock arrival at $bank/clk or its $group"]
         } else {
             set insertion [expr {[mean $times] - $origin}]
             set published_figure [dict get $published $group]
-            verdict $name [expr {abs($insertion - $published_figure) <= 20}] [format "%.1f" $insertion] \
-                [format "%.1f ps from the published %.1f" [expr {$insertion - $published_figure}] $published_figure]
+            set difference [expr {$insertion - $published_figure}]
+            puts [format "%-8s %-6s insertion %6.1f ps, published %6.1f ps, difference %+5.1f ps" \
+                $bank $group $insertion $published_figure $difference]
+            dict set insertions $name [list $insertion \
+                [format "%.1f ps from the published %.1f" $difference $published_figure] $difference]
         }
+    }
+}
+dict for {name result} $insertions {
+    lassign $result insertion reason difference
+    if {$insertion eq "-"} {
+        verdict $name 0 - $reason
+    } else {
+        verdict $name [expr {abs($difference) <= 20}] [format "%.1f" $insertion] $reason
     }
 }
 
 # LOOP SKEW
-lassign [loop_skew $banks] skew launch capture
-if {$skew eq ""} {
-    verdict loop_skew 0 - "no clocked result registers or SRAM clocks in $launch or $capture"
-} else {
-    verdict loop_skew [expr {$skew <= 30}] [format "%.1f" $skew] \
-        "over 30 ps between $launch result registers and $capture SRAMs"
+check_loop_skew loop_skew $banks $loop_offsets
+
+# HOLD BUFFER SHARE
+# Each level's share of standard-cell area in hold buffers is read from the
+# log that checks/cells.tcl wrote for its final database. A log older than
+# its database no longer describes it.
+foreach {level variable} {bpu_bank FLAT_BANK_CELLS_LOG bpu_top FLAT_TOP_CELLS_LOG} {
+    set name hold_area_$level
+    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+        verdict $name 0 - "no readable cells log in $variable"
+        continue
+    }
+    set log $::env($variable)
+    set database ""
+    set share ""
+    set stream [open $log]
+    foreach line [split [read $stream] \n] {
+        regexp "^Database (\\S+), block $level\$" $line -> database
+        regexp "^(?:PASS|FAIL) ${level}_hold_area (\\S+)%\$" $line -> share
+    }
+    close $stream
+    if {$database eq "" || ![string is double -strict $share]} {
+        verdict $name 0 - "no $level database or hold_area line in $log"
+    } elseif {![file exists $database] || [file mtime $database] > [file mtime $log]} {
+        verdict $name 0 - "$log is older than $database or it is gone"
+    } else {
+        puts [format "Hold buffers in %s: %.2f%% of standard-cell area (%s, database %s)" $level $share $log $database]
+        verdict $name [expr {$share < 10.0}] [format "%.2f%%" $share] "not under 10% of standard-cell area"
+    }
 }
 
 exit [expr {$failures > 0}]

@@ -2,6 +2,8 @@ FLAT         := build/flat
 FLAT_THREADS ?= $(NUM_CORES)
 FLAT_STA      = sta -no_init -exit -threads $(FLAT_THREADS)
 FLAT_LATENCY ?= build/bpu_bank/views/clock_latency.txt
+FLAT_BANK_CELLS_LOG ?= build/checks/cells_bank.log
+FLAT_TOP_CELLS_LOG  ?= build/checks/cells_top.log
 
 .PHONY: flat-timing clock-report flat-bad-inputs
 
@@ -73,14 +75,22 @@ $(FLAT)/timing_%.rpt: $(FLAT_INPUTS) checks/flat_timing.tcl FORCE
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/timing_$(run).rpt)
 
+# The clock report also reads the hold buffer share that check-cells logged
+# for each level.
+flat_cells_env = FLAT_BANK_CELLS_LOG=$(FLAT_BANK_CELLS_LOG) FLAT_TOP_CELLS_LOG=$(FLAT_TOP_CELLS_LOG)
+
 clock-report: $(FLAT_INPUTS) checks/flat_timing.tcl checks/clock_report.tcl
 	$(call flat_session,checks/clock_report.tcl, \
-		FLAT_LATENCY=$(FLAT_LATENCY) $(call flat_env,slow),$(FLAT)/clock_report.rpt)
+		FLAT_LATENCY=$(FLAT_LATENCY) $(flat_cells_env) $(call flat_env,slow),$(FLAT)/clock_report.rpt)
 
 # BAD INPUTS
 # Flat timing must fail the loop skew on a top whose clock net into u_bank3
-# has fifty times its resistance, and the clock report must fail the
-# partitions' insertion against a published figure 40 ps too late.
+# has fifty times its resistance. The net also feeds u_bank2, and both
+# partitions' clocks then arrive hundreds of ps late.
+# The clock report must fail the partitions' insertion against a published
+# figure 40 ps too late, and the top's hold buffer share when the cells log
+# is one that cells.tcl left without figures, as it does on a missing
+# database.
 FLAT_BAD := $(FLAT)/bad_inputs
 
 flat-bad-inputs: $(FLAT_INPUTS) checks/flat_timing.tcl checks/clock_report.tcl
@@ -88,8 +98,11 @@ flat-bad-inputs: $(FLAT_INPUTS) checks/flat_timing.tcl checks/clock_report.tcl
 	tclsh tests/cases/slow_clock_spef.tcl $(call flat_top_spef,slow) $(FLAT_BAD)/slow_clock.spef u_bank3 50
 	! $(call flat_env,slow) FLAT_TOP_SPEF=$(FLAT_BAD)/slow_clock.spef FLAT_MODE=func FLAT_CORNER=slow \
 		$(FLAT_STA) checks/flat_timing.tcl > $(FLAT_BAD)/slow_clock.rpt 2>&1
-	grep '^FAIL loop_skew_func_slow ' $(FLAT_BAD)/slow_clock.rpt
+	grep -E '^FAIL loop_skew_func_slow [+-][1-9][0-9]{2,}\.[0-9] .*u_bank[23]/' $(FLAT_BAD)/slow_clock.rpt
 	tclsh tests/cases/wrong_latency.tcl $(FLAT_LATENCY) $(FLAT_BAD)/clock_latency.txt 40
+	! CHECK_DB=$(FLAT_BAD)/missing.odb $(CHECK_OPENROAD) -log $(FLAT_BAD)/cells_top.log checks/cells.tcl
 	! $(call flat_env,slow) FLAT_LATENCY=$(FLAT_BAD)/clock_latency.txt \
+		FLAT_BANK_CELLS_LOG=$(FLAT_BANK_CELLS_LOG) FLAT_TOP_CELLS_LOG=$(FLAT_BAD)/cells_top.log \
 		$(FLAT_STA) checks/clock_report.tcl > $(FLAT_BAD)/wrong_latency.rpt 2>&1
 	grep -E '^FAIL insertion_u_bank[0-3]_flops .* from the published' $(FLAT_BAD)/wrong_latency.rpt
+	grep '^FAIL hold_area_bpu_top - no bpu_top database or hold_area line' $(FLAT_BAD)/wrong_latency.rpt

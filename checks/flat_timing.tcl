@@ -1,6 +1,12 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Intended read clock offset of each partition SRAM, in ps. The way SRAMs
+# are clocked late on purpose, through a skew buffer on each way's branch,
+# and the 30 ps loop skew budget holds for what is left after the offset.
+set loop_offsets {u_way0 17 u_way1 17 u_way2 17 u_way3 17 u_dir 0}
+
 set started [clock seconds]
 set failures 0
 
@@ -73,28 +79,104 @@ proc sram_pins {cells pattern} {
     return $pins
 }
 
-# Largest spread of clock arrival between the result registers of one
-# partition and the SRAM read clocks of any other, as {skew launch capture}.
-proc loop_skew {banks} {
-    set worst {0.0 - -}
-    foreach launch $banks {
-        set flops [clock_arrivals [result_registers $launch]]
-        foreach capture $banks {
-            if {$capture eq $launch} {
-                continue
+# Clock arrivals of the pins that have one, as {time instance offset}.
+proc clocked_cells {pins {offsets {}}} {
+    set found {}
+    foreach pin $pins {
+        set time [clock_arrival $pin]
+        if {$time eq ""} {
+            continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set offset 0.0
+        if {[llength $offsets]} {
+            if {![regexp {^[^/]+/([^./]+)} $cell -> key] || ![dict exists $offsets $key]} {
+                return -code error "no intended offset for $cell"
             }
-            set rclk [clock_arrivals [sram_pins [srams $capture/*] rclk]]
-            if {![llength $flops] || ![llength $rclk]} {
-                return [list {} $launch $capture]
+            set offset [dict get $offsets $key]
+        }
+        lappend found [list $time $cell $offset]
+    }
+    return $found
+}
+
+# Signed loop skew, SRAM read clock minus result register clock, over every
+# pair of one partition's result registers and any partition's SRAMs. The
+# result is a dict of the largest and smallest skew, raw and less each
+# SRAM's intended offset, each as {skew launch capture offset}, or of the
+# reason it could not be measured.
+proc loop_skew {banks offsets} {
+    set launches {}
+    set captures {}
+    foreach bank $banks {
+        set registers [result_registers $bank]
+        set clocked [clocked_cells $registers]
+        if {![llength $clocked]} {
+            return [dict create error "no clocked result register in $bank"]
+        }
+        lappend launches {*}$clocked
+        set rclk [sram_pins [srams $bank/*] rclk]
+        if {[catch {clocked_cells $rclk $offsets} clocked]} {
+            return [dict create error $clocked]
+        }
+        if {![llength $rclk] || [llength $clocked] != [llength $rclk]} {
+            return [dict create error "[llength $clocked] of [llength $rclk] SRAM read clocks in $bank clocked"]
+        }
+        foreach key [dict keys $offsets] {
+            if {[lsearch -glob -index 1 $clocked $bank/$key.*] < 0 && [lsearch -glob -index 1 $clocked $bank/$key/*] < 0} {
+                return [dict create error "no read clock of $bank/$key"]
             }
-            set skew [expr {max([tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$rclk],
-                                [tcl::mathfunc::max {*}$rclk] - [tcl::mathfunc::min {*}$flops])}]
-            if {$skew > [lindex $worst 0]} {
-                set worst [list $skew $launch $capture]
+        }
+        lappend captures {*}$clocked
+    }
+    lassign [lsort -real -index 0 $launches] earliest
+    lassign [lsort -real -index 0 -decreasing $launches] latest
+    set worst {}
+    foreach capture $captures {
+        lassign $capture time cell offset
+        foreach {kind shift} [list raw 0.0 residual $offset] {
+            set high [list [expr {$time - $shift - [lindex $earliest 0]}] [lindex $earliest 1] $cell $offset]
+            set low [list [expr {$time - $shift - [lindex $latest 0]}] [lindex $latest 1] $cell $offset]
+            if {![dict exists $worst ${kind}_high] || [lindex $high 0] > [lindex [dict get $worst ${kind}_high] 0]} {
+                dict set worst ${kind}_high $high
+            }
+            if {![dict exists $worst ${kind}_low] || [lindex $low 0] < [lindex [dict get $worst ${kind}_low] 0]} {
+                dict set worst ${kind}_low $low
             }
         }
     }
     return $worst
+}
+
+# The residual skew of every pair must stay within 30 ps of zero.
+proc check_loop_skew {name banks offsets} {
+    set worst [loop_skew $banks $offsets]
+    if {[dict exists $worst error]} {
+        verdict $name 0 - [dict get $worst error]
+        return
+    }
+    puts "Loop skew, SRAM read clock minus result register clock (ps):"
+    foreach {kind title} {raw "as timed" residual "less the intended offset"} {
+        foreach {side sign} {high positive low negative} {
+            lassign [dict get $worst ${kind}_$side] skew launch capture offset
+            set line [format "  %-24s worst %-8s" $title $sign]
+            if {($side eq "high" && $skew <= 0) || ($side eq "low" && $skew >= 0)} {
+                append line " none"
+            } else {
+                append line [format " %+6.1f  %s to %s" $skew $launch $capture]
+            }
+            if {$kind eq "residual"} {
+                append line [format " (offset %.1f)" $offset]
+            }
+            puts $line
+        }
+    }
+    set high [dict get $worst residual_high]
+    set low [dict get $worst residual_low]
+    set pick [expr {abs([lindex $high 0]) >= abs([lindex $low 0]) ? $high : $low}]
+    lassign $pick skew launch capture offset
+    verdict $name [expr {abs($skew) <= 30}] [format "%+.1f" $skew] \
+        [format "over 30 ps from the intended %.1f ps, %s to %s" $offset $launch $capture]
 }
 
 # LIBRARIES OF ONE CORNER
@@ -236,13 +318,7 @@ if {$worst_bank ne ""} {
 }
 
 # LOOP SKEW
-lassign [loop_skew $banks] skew launch capture
-if {$skew eq ""} {
-    verdict loop_skew_${mode}_$corner 0 - "no clocked result registers or SRAM clocks in $launch or $capture"
-} else {
-    verdict loop_skew_${mode}_$corner [expr {$skew <= 30}] [format "%.1f" $skew] \
-        "over 30 ps between $launch result registers and $capture SRAMs"
-}
+check_loop_skew loop_skew_${mode}_$corner $banks $loop_offsets
 
 puts "Session took [expr {[clock seconds] - $started}] s"
 exit [expr {$failures > 0}]
