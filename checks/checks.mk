@@ -2,7 +2,7 @@ CHECKS         := build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads 1
 TOP            ?= build/bpu_top
 
-.PHONY: check-scan check-four-state check-cells check-ir check-bad-inputs
+.PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-bad-inputs
 
 # SCAN SHIFT
 # The top is simulated from its stitched database, with the partition's
@@ -37,6 +37,20 @@ check-cells: $(BANK_CELLS_DB) $(TOP_CELLS_DB)
 	CHECK_DB=$(TOP_CELLS_DB) $(CHECK_OPENROAD) -log $(CHECKS)/cells_top.log checks/cells.tcl || status=1; \
 	exit $$status
 
+# HOLD BUFFERS BY ENDPOINT GROUP
+# The totals are held to the counts that check-cells logged for the same
+# databases, so check-cells runs first. The databases are no prerequisites,
+# so that the check never starts a layout stage, and a missing one fails in
+# the script.
+check-hold-groups:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	CHECK_DB=$(BANK)/final.odb CHECK_CELLS_LOG=$(CHECKS)/cells_bank.log \
+		$(CHECK_OPENROAD) -log $(CHECKS)/hold_groups_bank.log checks/hold_groups.tcl || status=1; \
+	CHECK_DB=$(TOP)/final.odb CHECK_CELLS_LOG=$(CHECKS)/cells_top.log \
+		$(CHECK_OPENROAD) -log $(CHECKS)/hold_groups_top.log checks/hold_groups.tcl || status=1; \
+	exit $$status
+
 # IR-DROP SHARES
 check-ir:
 	python3 checks/ir_split.py build/signoff/bpu_bank/report.json build/signoff/bpu_top/report.json
@@ -44,8 +58,8 @@ check-ir:
 # BAD INPUTS
 # Each check must fail on an input that breaks it. The cases are separate
 # targets, so that make -k runs them all.
-.PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
-check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-ir
+.PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir
+check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir
 
 check-bad-scan: $(BANK)/scan_stitch.odb
 	@mkdir -p $(CHECKS)/bad
@@ -73,6 +87,20 @@ check-bad-cells: $(BANK_CELLS_DB) $(TOP_CELLS_DB)
 	! CHECK_DB=$(CHECKS)/bad/cells_top.odb $(CHECK_OPENROAD) -log $(CHECKS)/bad/cells_top.log checks/cells.tcl
 	for item in aspect channel_u_bank0_u_bank1 channel_u_bank2_u_bank3; do \
 		grep "^FAIL bpu_top_$$item " $(CHECKS)/bad/cells_top.log || exit 1; done
+
+# Hold buffers are counted on the placed partition, which hold repair has
+# not reached, and on the partition with the bad cells case's unconnected
+# hold buffers added.
+check-bad-hold-groups:
+	@mkdir -p $(CHECKS)/bad
+	! CHECK_DB=$(BANK)/detail_place.odb CHECK_CELLS_LOG=$(CHECKS)/cells_bank.log \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/hold_groups_placed.log checks/hold_groups.tcl
+	grep '^FAIL bpu_bank_hold_classified 0 no instance named hold' $(CHECKS)/bad/hold_groups_placed.log
+	INPUT_DB=$(BANK)/final.odb OUTPUT_DB=$(CHECKS)/bad/hold_groups_bank.odb \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/hold_groups_case.log tests/cases/bad_cells.tcl
+	! CHECK_DB=$(CHECKS)/bad/hold_groups_bank.odb CHECK_CELLS_LOG=$(CHECKS)/cells_bank.log \
+		$(CHECK_OPENROAD) -log $(CHECKS)/bad/hold_groups_bank.log checks/hold_groups.tcl
+	grep '^FAIL bpu_bank_hold_classified 5000 ' $(CHECKS)/bad/hold_groups_bank.log
 
 check-bad-ir:
 	@mkdir -p $(CHECKS)/bad
