@@ -1,7 +1,7 @@
 FLOW_ROOT := $(CURDIR)
 BANK_RTL  ?= $(FLOW_ROOT)/rtl
 BANK      := build/bpu_bank
-NUM_CORES := 4
+NUM_CORES := 6
 OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check bank-early ci FORCE \

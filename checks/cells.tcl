@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt
     }
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    # Repair names a hold buffer inside a module after the module too.
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + [area $master]}]
     }

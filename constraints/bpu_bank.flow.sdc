@@ -20,6 +20,15 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# FLOW SLEW TARGET
+# The flow repairs slew to 280 ps, under the library's 320 ps that sign-off
+# holds. The scan enable's net in the partition read 223 ps at global
+# route and 334 ps once routed and extracted (bank-r8). The sign-off modes
+# set scan_mode and keep the library's limit.
+if {![info exists scan_mode]} {
+    set_max_transition 280 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set half_period 555.5

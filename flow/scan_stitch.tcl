@@ -99,6 +99,51 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "Chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [llength $order] flops"
 }
 
+# SCAN ENABLE TREE
+# repair_design drove the enable's pins from buffers of up to 65 loads, and
+# one such net read 223 ps at global route but 334 ps once extracted
+# (bank-r8, against the 320 ps limit). The enable's pins are therefore
+# grouped here, at most 24 neighbours to a group within 6.48 um bins, and
+# each group gets a buffer of its own. Repair builds the levels above.
+set dbu [$block getDbUnitsPerMicron]
+set enable_net [[$block findBTerm scan_en] getNet]
+set bin [expr {6.48 * $dbu}]
+set bins [dict create]
+set enable_pins 0
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bins [expr {int($x / $bin)}],[expr {int($y / $bin)}] [list $x $y $iterm]
+    incr enable_pins
+}
+set enable_buffers 0
+dict for {key members} $bins {
+    set members [lsort -real -index 0 $members]
+    for {set start 0} {$start < [llength $members]} {incr start 24} {
+        set group [lrange $members $start [expr {$start + 23}]]
+        set name scan_enable_$enable_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $output
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr enable_buffers
+    }
+}
+puts "Scan enable: $enable_pins pins on $enable_buffers buffers"
+
 # UNUSED TIE CELLS
 foreach inst [$block getInsts] {
     set tie [[$inst getMaster] getName]

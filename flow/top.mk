@@ -107,6 +107,16 @@ $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
 $(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 
+# GRID ESTIMATE
+# The grid is judged at placement with each partition drawing its own
+# sign-off power (bank-r8).
+PARTITION_MW ?= 40.4
+$(TOP)/ir_estimate.log: $(TOP)/place.odb flow/bpu_top/ir_estimate.tcl
+	$(call views_env,$(EARLY_VIEWS)) TOP_DIR=$(TOP) IR_STAGE=place PARTITION_MW=$(PARTITION_MW) \
+		$(TOP_RUN) -log $@ flow/bpu_top/ir_estimate.tcl </dev/null
+
+top-ir-estimate: $(TOP)/ir_estimate.log
+
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-global: $(TOP)/scan_stitch.odb

@@ -1,12 +1,43 @@
 set previous cts_repair
 source flow/bpu_top/open.tcl
 source flow/bpu_top/clock_report.tcl
+set block [ord::get_db_block]
 
 # CONSTRAINTS AFTER THE TREE
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source constraints/bpu_top.flow.sdc
+
+# INPUT HOLD MARGIN
+# The core inputs' hold read 19 ps worse once extracted than after global
+# route on top-r6 (fetch_in[51] into station 1, +2.8 to -16.0 ps at the
+# fast corner), and the routed database takes no new cells. Repair here
+# therefore sees their minimum delay 20 ps below the budget's.
+proc input_hold_margin {} {
+    set_input_delay {*}$::core -min -20 [get_ports {fetch_in* pred_ready redirect_* retire_* rst_n}]
+}
+
+# PARTITION CLOCK NETS
+# The tree builder's nets carry a non-default rule, and the global router
+# keeps those on the clock layers. The partition branch, which the tree
+# stage builds by hand, had none: half of its centre net went on M4 and
+# half on M6 (top-r6), and the west partitions' clock pins came 16 ps
+# after the east ones once extracted. The hand-built clock nets take the
+# root net's rule.
+set root_rule [[$block findNet clknet_0_clk] getNonDefaultRule]
+if {$root_rule eq "NULL"} {
+    error "clock nets: clknet_0_clk has no non-default rule"
+}
+set ruled 0
+foreach net [$block getNets] {
+    if {[regexp {^(partition_|tree_delay_|gate_delay_|far_sink_)} [$net getName]] &&
+        [$net getSigType] eq "CLOCK"} {
+        $net setNonDefaultRule $root_rule
+        incr ruled
+    }
+}
+puts "Hand-built clock nets given the root rule: $ruled"
 
 # GLOBAL ROUTE
 # Signals use M2 to M7 all over the die. The clock stays on M4 and M5.
@@ -30,6 +61,7 @@ global_route -congestion_iterations 30 -verbose \
 # again before any repair.
 estimate_parasitics -global_routing
 source constraints/bpu_top.flow.sdc
+input_hold_margin
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
@@ -106,7 +138,9 @@ if {$global_route_started} {
 check_placement -verbose
 
 # REPORTS
+# The reports use the budgets as they stand, without the input margin.
 estimate_parasitics -global_routing
+source constraints/bpu_top.flow.sdc
 report_flat_clock {slow fast} [published_latency $::env(BANK_VIEWS)/clock_latency.txt]
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap fanout}
