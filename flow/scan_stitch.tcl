@@ -100,23 +100,46 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # SCAN ENABLE TREE
-# repair_design drove the enable's pins from buffers of up to 65 loads, and
-# one such net read 223 ps at global route but 334 ps once extracted
-# (bank-r8, against the 320 ps limit). The enable's pins are therefore
-# grouped here, at most 24 neighbours to a group within 6.48 um bins, and
-# each group gets a buffer of its own. Repair builds the levels above.
+# Placement's repair drove the enable's pins from buffers of up to 65
+# loads, and one such net read 223 ps at global route but 334 ps once
+# extracted (bank-r8, against the 320 ps limit). The enable pins are
+# therefore taken off that tree, grouped at most 24 neighbours to a group
+# within 6.48 um bins, and each group gets a buffer of its own on the
+# scan_en port. Repair builds the levels above.
+proc from_scan_enable {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set enable_net [[$block findBTerm scan_en] getNet]
 set bin [expr {6.48 * $dbu}]
 set bins [dict create]
-set enable_pins 0
-foreach iterm [$enable_net getITerms] {
-    if {![$iterm isInputSignal]} {
+set old_nets {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|ICG)} [[$inst getMaster] getName]] ||
+        ![from_scan_enable [$iterm getNet]]} {
         continue
     }
     lassign [$iterm getAvgXY] found x y
     dict lappend bins [expr {int($x / $bin)}],[expr {int($y / $bin)}] [list $x $y $iterm]
-    incr enable_pins
+    lappend old_nets [[$iterm getNet] getName]
+}
+set enable_pins [llength $old_nets]
+if {$enable_pins == 0} {
+    error "scan enable: no SE pin is driven from scan_en"
 }
 set enable_buffers 0
 dict for {key members} $bins {
@@ -140,6 +163,12 @@ dict for {key members} $bins {
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         incr enable_buffers
+    }
+}
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne $enable_net} {
+        remove_unloaded $net
     }
 }
 puts "Scan enable: $enable_pins pins on $enable_buffers buffers"
