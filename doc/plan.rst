@@ -551,9 +551,9 @@ the typical-only view with a 10% derate.
      - 100
    * - top, partition pin to partition pin (wire in, bank select,
        next-address select, wire out to four partitions)
-     - 560
+     - 540
    * - partition pin to SRAM address, SRAM setup derated 10%
-     - 150
+     - 170
    * - data OCV, 5% of the 810 above
      - 40
    * - clock OCV below the fork, 5% of about 330 on each side
@@ -570,6 +570,14 @@ the typical-only view with a 10% derate.
 With the whole 100 ps flat skew in place of the 30 ps loop budget, the margin
 would still be 101 ps. We keep the tighter budget because each path figure
 above is an estimate.
+
+The split between the levels was first 560 ps for the top and 150 ps for
+the partition. The routed partition (bank-r8) needed 197 ps from its pin to
+the way SRAMs' address with their derated setup, and a routing strip, useful
+skew on the way SRAMs, an ECO and a repeater for each pair of ways did not
+bring it under its budget, while flat timing of top-r6 met the whole loop
+with 62.9 ps to spare. We therefore moved 20 ps of the top's share to the
+partition (bank-r9 and after). The flat run still times the loop as a whole.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -589,7 +597,7 @@ on both sides, and clock OCV and loop skew are checked only in the flat run.
      -
      - 100
    * - pin to SRAM address, setup derated 10%
-     - 150
+     - 170
      -
    * - data OCV, 5%
      - 8
@@ -601,15 +609,15 @@ on both sides, and clock OCV and loop skew are checked only in the flat run.
      - 40
      - 30
    * - budget inside the partition
-     - 225
+     - 245
      - 162
    * - port delay, 1,111 less the budget
-     - 886
+     - 866
      - 949
 
-Between the two port delays the top has 886 - 162 = 724 ps. Its 560 ps with
-5% data OCV (588 ps), the clock OCV (33 ps) and the loop skew (30 ps) use
-651 ps and leave 73 ps. The three margins add to 143 ps, and the uncertainty
+Between the two port delays the top has 866 - 162 = 704 ps. Its 540 ps with
+5% data OCV (567 ps), the clock OCV (33 ps) and the loop skew (30 ps) use
+630 ps and leave 74 ps. The three margins add to 143 ps, and the uncertainty
 that both partition budgets charge is paid once on the flat path. The flat
 margin is then 143 + 27 = 170 ps, the 171 ps of the loop table within
 rounding.
@@ -623,7 +631,7 @@ rounding.
      - Basis
    * - ``lookup_enable``, ``lookup_pc``, ``lookup_dir_index``,
        ``lookup_dir_tag``
-     - 886
+     - 866
      - 60
      - loop share above
    * - ``lookup_free``, ``lookup_redirect``
