@@ -142,8 +142,7 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 TOP_SDC := constraints/bpu_top.flow.sdc constraints/bpu_top.func.sdc constraints/bpu_top.shift.sdc
 BANK_HANDOFF := $(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank.v $(BANK)/views/clock_latency.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/bpu_bank_$(corner).lib $(BANK)/views/bpu_bank_$(corner).spef) \
-	$(wildcard $(BANK)/views/bpu_bank.*.sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/bpu_bank_$(corner).lib $(BANK)/views/bpu_bank_$(corner).spef)
 
 $(HANDOFF)/views.hash: $(TOP)/final.odb $(call views_files,$(BANK_VIEWS)) FORCE
 	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl $(TOP_SDC) $(call views_files,$(BANK_VIEWS)),$(HANDOFF_CORNERS))
@@ -154,8 +153,12 @@ $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(
 
 top-views-handoff: $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) $(TOP)/final.gds
 	cp $(TOP)/final.gds $(HANDOFF)/bpu_top.gds
-	cp $(TOP_SDC) $(BANK_HANDOFF) $(HANDOFF)/
+	cp $(BANK_HANDOFF) $(HANDOFF)/
 
+# The SDC handed off is written with its port delays as numbers (make
+# handoff-sdc), not the constraint files, which use the sign-off tool's
+# procedures.
 handoff: top-views-handoff
+	$(MAKE) handoff-sdc
 
 .PHONY: top-cts top-route top-final top-views-handoff handoff

@@ -13,9 +13,10 @@ source constraints/bpu_top.flow.sdc
 # The core inputs' hold read 19 ps worse once extracted than after global
 # route on top-r6 (fetch_in[51] into station 1, +2.8 to -16.0 ps at the
 # fast corner), and the routed database takes no new cells. Repair here
-# therefore sees their minimum delay 20 ps below the budget's.
+# sees their minimum delay 10 ps below the budget's, which with its own
+# 10 ps margin covers that loss. With 20 ps the repair ran out of buffers.
 proc input_hold_margin {} {
-    set_input_delay {*}$::core -min -20 [get_ports {fetch_in* pred_ready redirect_* retire_* rst_n}]
+    set_input_delay {*}$::core -min -10 [get_ports {fetch_in* pred_ready redirect_* retire_* rst_n}]
 }
 
 # PARTITION CLOCK NETS
@@ -69,7 +70,7 @@ global_route -end_incremental -congestion_report_file $top_dir/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
 # Repeaters that the first repair put over the partitions, where the top
 # has no rows, are legalized into the center column or the channels, and
 # their wires came out long again: 100 slew violations over 320 ps and
