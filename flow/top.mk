@@ -48,10 +48,12 @@ $(PLACED_VIEW_FILES) &: $(PLACED_VIEWS)/views.hash
 top-views: $(PLACED_VIEW_FILES)
 
 # SYNTHESIS
+# The top's synthesis keeps the four threads it was built with.
+TOP_SYNTH_CORES := 4
 ORFS_TOP = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/bpu_top/config.mk \
 	FLOW_ROOT=$(FLOW_ROOT) TOP_RTL=$(TOP_RTL) \
-	WORK_HOME=$(abspath $(TOP))/orfs NUM_CORES=$(NUM_CORES) CORNER=WC \
+	WORK_HOME=$(abspath $(TOP))/orfs NUM_CORES=$(TOP_SYNTH_CORES) CORNER=WC \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 ORFS_TOP_RESULTS = $(TOP)/orfs/results/asap7/bpu_top/base
 
