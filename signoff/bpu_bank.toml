@@ -88,3 +88,21 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# HAND-OFF VIEWS
+# The committed views must equal the ones this build writes.
+[[rebuilt]]
+committed = "handoff/bpu_bank.lef"
+built = "build/bpu_bank/views/bpu_bank.lef"
+
+[[rebuilt]]
+committed = "handoff/bpu_bank_*.lib"
+built = "build/bpu_bank/views/bpu_bank_*.lib"
+
+[[rebuilt]]
+committed = "handoff/clock_latency.txt"
+built = "build/bpu_bank/views/clock_latency.txt"
+
+[[rebuilt]]
+committed = "handoff/bpu_bank_budgets.rst"
+built = "build/handoff/bpu_bank_budgets.rst"
