@@ -382,3 +382,61 @@ functional mode, so the shift budgets now keep the functional minimums
 (100 ps on the lookup inputs, 60 ps on the rest); flat timing checks the
 real delays in shift. With that, hold passes in both modes at every corner
 (+3.3 ps).
+
+bank-r9: scan enable groups and the loop's budget split
+-------------------------------------------------------
+
+The partition was built again from its floorplan with 6 threads (flow of
+commit ``29df24d``, RTL unchanged). Three changes came from bank-r8's
+misses:
+
+- The scan stage takes the enable's 2,394 pins off the tree that
+  placement's repair had built and gives each group of at most 24
+  neighbouring pins a buffer of its own (159 buffers), so that no enable net
+  carries 65 loads again. The flow SDC repairs slew to 280 ps, under the
+  library's 320 ps, outside the sign-off modes.
+- A driver for each pair of way SRAMs at its pin column was tried once more
+  on the read address. Placement came out at -3.5 ps against +8.5 ps
+  without it, as in the earlier trial of bank-r6, so it was taken out
+  before the tree.
+- The S2 loop's split moved 20 ps from the top to the partition: the
+  lookup inputs' port delay is 866 ps (was 886), and the plan's budget
+  tables and the sign-off port budget agree. Flat timing of top-r6 had the
+  whole loop at +62.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+     - Other
+   * - placement
+     - -3.5
+     -
+     - ideal clocks
+   * - clock tree
+     - +8.7
+     - +8.0
+     -
+   * - global route
+     - -4.5
+     - +7.4
+     - no overflow
+   * - detailed route, extracted
+     - -14.1
+     - +1.2
+     - 0 violations after 1 h 23 min (5,022, 951, 672, 13, 4, 2, 2, 0)
+   * - ECO (18 threshold swaps, 3 slew drivers to SLVT) and final, extracted
+     - +3.7
+     - +1.2
+     - 53% utilization, 3,719 um2 of cells
+
+The published insertion (views, clock pin without its driving cell) is
+210.2 ps at the flops and 226.9 ps at the SRAMs at the slow corner, 7.4 and
+1.7 ps earlier than bank-r8's, which the top of run top-r7 was balanced
+against. The SRAMs' clock arrivals spread over 35.6 ps (43 ps in bank-r8).
+The final stage's slew report still lists the SRAMs' write-mask pins on the
+design's single tie cell (about 1 ns), because the flow's 280 ps target
+reaches every pin; a tie net does not switch, and sign-off holds only the
+library's limits, which these pins do not carry.
