@@ -20,8 +20,11 @@ set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M6 0.0
+# Setup is repaired by threshold swaps. The slew swaps of the partition's
+# ECO are left out here: the flow's 280 ps target reaches the output ports,
+# whose own slew comes from the 96 um of M6 beyond the column's buffers and
+# which are no cells to swap, and the swap proc stops on a port.
 set swaps [eco_vt_swaps $block]
-lappend swaps {*}[eco_slew_swaps $block $top_dir/eco.slew.rpt]
 eco_slack "after the swaps, estimate"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_apply $top_dir/detail_route.odb $top_dir/eco.odb $swaps

@@ -628,3 +628,48 @@ Next top run: the grid's column stacks cut to a few rows, the ``clk`` pin
 kept clear of the pin placer, leaf buffering for ``u_apb/ctrl_q``, sized
 drivers for the update buses, and hold margin on the station inputs; the
 tree stage should name its nets apart from its cells.
+
+top-r7: grid stacks, clock and slew fixes
+-----------------------------------------
+
+The top was built again from synthesis with the flow of commit ``c5051cd``
+(8 threads), against bank-r8's
+routed views through detailed route (``EARLY_VIEWS``, a copy kept in
+``build/bpu_bank/views_r8``) and bank-r9's views in the ECO, final,
+hand-off and sign-off stages. Bank-r9 has the same pins and outline; its
+published insertion is 7.4 ps earlier at the flops. The changes, each from
+top-r6's sign-off:
+
+- Grid: every stack from an M5 strap to M8 is cut to eight rows (0.6 um of
+  M6 and M7 pad, under their 0.64 um width limit), the column's included,
+  and the M8 and M9 straps are 2.0 um. The placement estimate
+  (``make top-ir-estimate``, partitions at their 40.4 mW) read 9.04% on VDD
+  and 8.46% on VSS, against 10.02% and 9.94% on top-r6's grid.
+- Pins: the pin placer keeps a micron clear of the hand-placed ``clk`` pin.
+  The west edge holds 736 pins on 2,238 free M6 tracks and the east 528.
+- Tree: a register whose clock pin lies over 40 um from its net's driver
+  gets a buffer beside that driver (three: ``u_apb/ctrl_q`` at 103 um,
+  ``u_next/_3151_`` at 69 um, ``_3492_`` at 46 um). The stage's buffers and
+  their nets are named apart. At global route the hand-built partition
+  clock nets take the tree's root rule, because without one the router put
+  half of the centre net on M6 (top-r6).
+- Slew: the flow SDC repairs to 280 ps outside the sign-off modes, and
+  global route sizes up the drivers of pins that repair leaves over it.
+- Hold: global route repairs the core inputs with 10 ps more than the
+  budget's minimum on top of repair's own 10 ps, since top-r6 lost 19 ps of
+  hold on them from global route to extraction. A first try with 20 ps ran
+  the repair out of buffers (RSZ-0060, 2,882 inserted).
+
+At global route setup was +11.7 ps at the slow corner and hold +7.8 ps at
+the fast one, with no overflow, 2,258 hold buffers added there and 1,613
+after the tree; the four partition clock pins lay within 2.6 ps of each
+other. The slew passes sized the 13 update-bus drivers in ``u_retire`` from
+BUFx2 to BUFx4 and stopped there, with the drivers still at 354 to 395 ps
+in the stage's last report: each pass read the estimate inside the global
+router's incremental round, where the resized nets had lost their wires,
+and saw no miss. Detailed route had started by the time this was read.
+``global_route_top_r7x.txt`` shows the fix judged at global route on the
+same clock-tree database: each pass ends its incremental round before the
+next reading, and each update bus gets a repeater at each column edge (26
+in all). The update-bus drivers then meet 280 ps, with setup +11.5 ps and
+hold +9.9 ps. It goes into the next top run.

@@ -16,16 +16,15 @@ top-r6); `runs/bpu_bank.png` shows the partition's final database
 (bank-r8), with its SRAM row along the north edge and the routing strip
 below it.
 
-The design is **not signed off**. The figures below come from the RTL of
+The partition `bpu_bank` is **signed off**: its whole sign-off run of run
+bank-r9 ends SIGNOFF PASS (`runs/bpu_bank/signoff_bank_r9.txt`). The top
+`bpu_top` is **not signed off**. The figures below come from the RTL of
 commit `4828ad5` (frozen, see below), and each names the run that gave it
-(see `runs/runs.rst`). The partition (run bank-r8) was built with the flow
-and constraints of commit `f320e1b`; since then its GDS script changed only
-in how it reports a failure. The top (run top-r6) was built with the flow
-of commit `1bc3f89`, and its sign-off and the README's figures are from
-commit `a59f1b1` and after. Both
-levels were built from a clean build folder to GDS and hand-off views,
-the top against the routed partition's views, and both have had a whole
-sign-off run.
+(see `runs/runs.rst`). The partition (run bank-r9) was built from a clean
+partition build folder with the flow and constraints of commit `29df24d`
+and signed off with the configuration of commit `7179404`. The top figures
+are from run top-r6 (flow of commit `1bc3f89`, sign-off from commit
+`a59f1b1`) until run top-r7 replaces them.
 
 ## Targets and results
 
@@ -42,9 +41,9 @@ placement or global route are estimates.
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
 | Coverage (sign-off) | 90% lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, both levels |
 | Mutants (sign-off) | 85% of 30, 70% of 20 control | top 29/30 and 20/20, partition 30/30 and 20/20 | `signoff run --only mutants`, both levels; partition also in its whole run (bank-r8) |
-| Partition setup at 900 MHz | slack >= 0 | **-9.8 ps** at SS in func, 12 of 5,207 endpoints (lookup address into `u_way0` and `u_way1`) | sign-off, bank-r8 |
-| Partition hold | slack >= 0 | +3.3 ps, both modes, every corner met | sign-off, bank-r8 |
-| Partition slew | at most 0.32 ns | **0.331 ns** on 15 scan-enable pins at FF | sign-off `electrical`, bank-r8 |
+| Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
+| Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
+| Partition slew | at most 0.32 ns | 0.274 ns worst at SS, 0.196 ns at FF | sign-off `electrical`, bank-r9 |
 | Top setup at 900 MHz | slack >= 0 | met at every corner and mode (flow, extracted: +26.0 ps at SS) | sign-off `slack`, top-r6 |
 | Top hold | slack >= 0 | **-15.0 ps** at FF (-2.1 ps at SS), 3 of 9,147 endpoints, `fetch_in[51]` into station 1 | sign-off `slack`, top-r6 |
 | Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **110 pins** over 0.32 ns, worst 0.378 ns (update buses to the partitions, fetch bus into station 2); clock slew **107.8 ps** at `u_apb/ctrl_q` at TT | sign-off `electrical`, `clocks`, top-r6 |
