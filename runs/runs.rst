@@ -172,6 +172,16 @@ stage did not produce the figure.
      - 0 after detailed route
      - 3,678
      - `Partition back end <bank_back_end.rst>`_
+   * - bank-r9
+     - bpu_bank
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +3.7 (sign-off, output); +3.7 final
+     - 0
+     - +1.2 fast (sign-off)
+     - 0
+     - 0 after detailed route
+     - 2,281.8
+     - `Partition back end <bank_back_end.rst>`_
    * - top-r3
      - bpu_top
      - global route not converged
@@ -211,4 +221,24 @@ stage did not produce the figure.
      - 0
      - 2 after detailed route (M3 spacing at the ``clk`` pin)
      - 3,698.6 (final; 24,939 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r7
+     - bpu_top
+     - GDS, hand-off views, whole sign-off run
+     - +8.0 (final, extracted)
+     - 0
+     - -6.6 slow, -3.1 fast (final, extracted)
+     - 0
+     - 0 after detailed route
+     - 3,884.1 (final; 26,268 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r7x
+     - bpu_top
+     - global route only (update-bus repeaters)
+     - +11.5 (global route)
+     - 0
+     - +9.9 fast
+     - 0
+     - -
+     - -
      - `Top back end <bpu_top/top_back_end.rst>`_

@@ -673,3 +673,28 @@ same clock-tree database: each pass ends its incremental round before the
 next reading, and each update bus gets a repeater at each column edge (26
 in all). The update-bus drivers then meet 280 ps, with setup +11.5 ps and
 hold +9.9 ps. It goes into the next top run.
+
+Detailed route took 1 h 41 min on 8 threads (7,210, 1,455, 1,076, 52, 10,
+3, 2, 0 violations) and ended with none. The ECO read +8.0 ps of setup and
+-6.6 ps of hold on the extracted database and made no swap; its slew swaps
+are left out at the top, because the flow's 280 ps target reaches the
+output ports and the swap procedure stops on a port. The final stage
+(extracted, bank-r9's views) read setup +8.0 ps at the slow corner, hold
+-6.6 ps there and -3.1 ps at the fast one, a flat spread of 74.4 ps (slow)
+and the four partition clock pins within 2.5 ps (16.1 ps in top-r6). The
+one hold miss is ``scan_in[1]`` into ``u_retire/queue_q[583]/SI``, the
+first flop of a scan chain, which is clocked 43 ps after the register that
+the scan inputs' budget counts from; global route gave its margin to the
+core data inputs only. Hold buffers: 3,900 (7.32% of the cell area), of
+which 1,720 serve scan paths and 668 the fetch stations
+(``hold_groups_top_r7.txt``).
+
+The top was floorplanned and routed against bank-r8's abstract, which
+leaves M1 to M5 free up to 0.391 um inside the partition's west edge, and
+the router used that strip for the last M5 jog of some ``fetch_out`` nets
+at the die's east edge (x = 365.81 to 365.93 um, inside the mirrored east
+partitions). Bank-r9's layout has metal there (its obstructions start at
+0.229 um), so the assembled layout shorts those nets in fours, and
+sign-off's ``macros`` group sees the two abstracts differ. Keeping the
+early views to save a partition-to-top iteration was the cause; the next
+top run reads bank-r9's views from its floorplan on.

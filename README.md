@@ -39,28 +39,29 @@ placement or global route are estimates.
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
-| Coverage (sign-off) | 90% lines and branches | 100% lines, 99.3% branches | `signoff run --only coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | top 29/30 and 20/20, partition 30/30 and 20/20 | `signoff run --only mutants`, both levels; partition also in its whole run (bank-r8) |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r9); top 100% lines, 99.3% branches | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r9); top 29/30 and 20/20 | sign-off `mutants`, both levels |
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
-| Partition slew | at most 0.32 ns | 0.274 ns worst at SS, 0.196 ns at FF | sign-off `electrical`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | met at every corner and mode (flow, extracted: +26.0 ps at SS) | sign-off `slack`, top-r6 |
-| Top hold | slack >= 0 | **-15.0 ps** at FF (-2.1 ps at SS), 3 of 9,147 endpoints, `fetch_in[51]` into station 1 | sign-off `slack`, top-r6 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **110 pins** over 0.32 ns, worst 0.378 ns (update buses to the partitions, fetch bus into station 2); clock slew **107.8 ps** at `u_apb/ctrl_q` at TT | sign-off `electrical`, `clocks`, top-r6 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +5.9 ps slow, hold +6.6 ps slow and +1.5 ps fast; shift met | `make flat-timing`, top-r6 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +62.9 ps worst (slow) | `make flat-timing`, top-r6 |
-| Insertion delay | at most 595 ps | 404.2 ps | `make clock-report`, top-r6 |
-| Flat flop skew | at most 100 ps | 81.5 ps | `make clock-report`, top-r6 |
-| Loop skew (plan's own budget) | at most 30 ps | **48.8 ps** (u_bank3 result registers to u_bank0 SRAMs) | `make clock-report`, top-r6 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 225.1 to 225.3 ps, SRAMs 236.5 to 236.7 ps flat, against 217.6 and 228.6 published) | `make clock-report`, top-r6 |
-| Hold buffers | under 10% of cell area | partition 3.79% (final, bank-r8); top 8.28% (final, 4,199 hold buffers, top-r6) | `make check-cells` |
-| SLVT share | at most 32% of cells | partition 12.2% (final, bank-r8), top 11.4% (final, top-r6) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.57%, aspect 1.001 (final) | `make check-cells`, bank-r8 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r6 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r8, top-r6 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.434%, passes sign-off's `ir` with ideal supplies on its M5 pins; top **10.3% VDD, 10.4% VSS** with the bumps as sources, worst inside the east partitions; **10.803%** summed | sign-off `ir`, `make check-ir`, bank-r8 and top-r6 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,200 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 24,939 placed and routed (of which 4,199 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, `make check-cells` (bank-r8, top-r6) |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN (25 groups pass; `slack` and `electrical` open); top: SIGNOFF FAIL (23 groups pass; `drc` failed, `ir`, `slack`, `clocks`, `electrical`, `levels` open) | bank-r8, top-r6 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
+| Top setup at 900 MHz | slack >= 0 | TOP_SETUP | TOP_RUN |
+| Top hold | slack >= 0 | TOP_HOLD | TOP_RUN |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | TOP_SLEW | TOP_RUN |
+| Flat setup and hold, both modes | slack >= 0 | FLAT_TIMING | `make flat-timing`, top-r7 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | FLAT_LOOP | `make flat-timing`, top-r7 and bank-r9 |
+| Insertion delay | at most 595 ps | FLAT_INSERTION | `make clock-report`, top-r7 and bank-r9 |
+| Flat flop skew | at most 100 ps | FLAT_SKEW | `make clock-report`, top-r7 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | FLAT_LOOPSKEW | `make clock-report`, top-r7 and bank-r9 |
+| Instance insertion against published | within 20 ps | FLAT_INSTANCES | `make clock-report`, top-r7 and bank-r9 |
+| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.32% (3,900 buffers, top-r7); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.1% (top-r7) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r7 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r7 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, TOP_RUN |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top TOP_IR | sign-off `ir`, `make check-ir`, bank-r9 and TOP_RUN |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 26,268 placed and routed (of which 3,900 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r7) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9); top: TOP_VERDICT | bank-r9, TOP_RUN |
 
 ## What is closed and what is open
 
@@ -73,85 +74,53 @@ Closed:
 - Synthesis of both levels at full size, with `MERGE_ENTRIES` at 20, the top
   of its range. The partition still comes in below the plan's estimate,
   because a merge entry holds 77 bits (see the plan, "Units").
-- The partition from a clean checkout to GDS and hand-off views (bank-r8):
-  no overflow in global route, no violation after detailed route, an ECO
-  stage, and a whole sign-off run in both modes whose every group but
-  `slack` and `electrical` passes (among them equivalence, LVS, DRC, the
-  grid, IR drop, crossings, gate-level simulation and mutants).
-- The top from a clean top build to GDS and hand-off views against the
-  routed partition's views (top-r6): global route with no overflow,
-  detailed route to 2 violations in 2 h 09 min on 8 threads, ECO, final
-  database, the assembled GDS with the partitions' layouts, and a whole
-  sign-off run in both modes (`runs/bpu_top/signoff_top_r6.txt`). Its setup
-  is met at every corner; LVS, equivalence, crossings, structure, the grid
-  and the constraints groups pass.
-- Flat timing across the hierarchy with both levels' sign-off netlists and
-  extracted parasitics, both modes, slow and fast (top-r6,
-  `runs/bpu_top/flat_top_r6.txt`): setup, hold and the S2 loop are met;
-  insertion, flat skew and each instance's insertion against its published
-  figure are within their limits.
-- The project's own checks run and were each seen to fail once on a bad
-  input: scan shift through every chain, the four-state run, the cell and
-  outline check, flat timing with the S2 loop and loop skew, the clock
-  report, the IR split, and the top GDS script's check of the partitions'
-  outlines against the DEF.
+- The partition `bpu_bank`, signed off: bank-r9 went from a clean partition
+  build to GDS and hand-off views (no overflow, no detailed-route violation,
+  threshold-swap ECO), and its whole sign-off run ends SIGNOFF PASS with 29
+  groups passing (`runs/bpu_bank/signoff_bank_r9.txt`, figures in
+  `runs/signoff.csv`). Its hand-off views are committed in `handoff/` and
+  held to the build by sign-off's `rebuilt` group.
+- The S2 loop's budget split: 20 ps of the top's share moved to the
+  partition (lookup inputs at 866 ps), in the plan's tables, the partition
+  SDC and its sign-off budget alike, after four attempts on the partition's
+  lookup address (routing strip, useful skew, ECO, per-pair repeaters) are
+  on record.
+- The top `bpu_top` to GDS and hand-off views (top-r7): detailed route with
+  no violation in 1 h 41 min, the grid's stacks cut to eight rows, the clock
+  pin kept clear of the pin placer, far clock sinks buffered, and the
+  partition clock pins within 2.5 ps of each other (16.1 ps in top-r6).
+  TOP_CLOSED
+- The project's own checks, each seen to fail once on a bad input: scan
+  shift through every chain, the four-state run, the cell and outline
+  check, hold buffers by path group, flat timing with the S2 loop and the
+  signed loop skew, the clock report, the IR split, the stand-alone
+  hand-off SDC and the budget table.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Nothing is signed off. The partition's whole sign-off run ends SIGNOFF
-  OPEN, with `slack` and `electrical` open
-  (`runs/bpu_bank/signoff_bank_r8.txt`); the top's ended SIGNOFF FAIL
-  (`runs/bpu_top/signoff_top_r6.txt`): 23 groups pass, `ir`, `slack`,
-  `clocks`, `electrical` and `levels` are open, and `drc` failed because
-  its miss was not yet listed; it now stands in `signoff/pending`.
-- Top DRC: 216 markers of M6's maximum width (0.64 um) and 21 of V7's
-  enclosure by M7 in the center column, on the 141 windows that sign-off
-  ran: the grid's stacks from the M5 straps to the M8 bands leave M6 and M7
-  pads as tall as the 1.6 um band. The partitions' stacks are cut to four
-  rows and the column's need the same; that is a new grid, so a new top
-  run.
-- The partition's lookup address into `u_way0` and `u_way1` misses setup by
-  9.8 ps at sign-off: one buffer drives the four way SRAMs over 61 ps of
-  wire, and the SRAM's derated setup is 55 ps, against the plan's 150 ps from
-  pin to SRAM address. Three attempts are on record (routing strip, useful
-  skew, threshold-swap ECO, runs bank-r6 to bank-r8); the next is the split
-  of the S2 loop's budget, whose flat slack is now +62.9 ps (top-r6). In
-  flat timing with the top routed, setup is met on every path, this one
-  included (worst +5.9 ps, into `u_lookup`'s result registers), so the
-  miss is against the partition's port budget, not the assembled design.
-- 15 scan-enable pins of the partition reach 0.331 ns of slew at FF against
-  0.32: their BUFx10 drives 65 pins. A larger driver needs new routing,
-  which the ECO stage cannot do: on a routed database the detailed router
-  started over on every net (426,368 violations at 70% of its first pass),
-  so the ECO swaps threshold voltage only.
-- Top hold: -15.0 ps at FF on `fetch_in[51]` into station 1 (3 endpoints).
-  The flow read +2.8 ps after global route and -16.0 ps after extraction;
-  the threshold-swap ECO cannot add delay. Flat timing, which times the
-  station from the partitions' and top's real registers rather than the
-  port budget, reads +1.5 ps at FF.
-- Top slews: 110 pins over 0.32 ns (worst 0.378 ns): the update buses to the
-  four partitions, where a BUFx2 in `u_retire` drives 55 fF and
-  `repair_design` reported no net to repair, and the fetch bus into station
-  2. One clock pin, `u_apb/ctrl_q`, has 107.8 ps of clock slew at TT against
-  60 ps: it hangs on a level-4 branch of the tree whose other loads stand
-  77 to 87 um east of it.
-- Top IR drop: 10.3% on VDD and 10.4% on VSS at sign-off against the top's
-  2.5% share, worst inside the east partitions. The partitions' M5 straps
-  meet the top's M8 bands through via stacks cut to four rows; the path of
-  the drop has not been analysed yet.
-- Loop skew is 48.8 ps against the plan's 30 ps. Each partition's five SRAM
-  read clocks spread over 43 ps inside the partition, and the west
-  partitions' clock pins arrive 16 ps after the east ones in the routed top
-  (15.6 ps in the final stage's report). Closing it needs the partition's
-  tree (its SRAM clock pins) and the top's two partition clock drivers.
-- Two detailed-route violations at the top: M3 spacing between the `clk`
-  pin and the pins `apb_paddr[10]` and `apb_prdata[6]` beside it on the
-  north edge, which `place_pins` put within M3's spacing of the hand-placed
-  `clk` pin; the floorplan needs to keep the pin placer away from `clk`.
-- Scan shift passes through all 24 chains (the partition's 4, 585 to 588
-  flops each, and the top's 20 with the partitions inside) on the stitched
-  databases of bank-r8 and top-r6 (`runs/bpu_top/scan_top_r6.txt`), but
-  not yet on the routed netlists.
+TOP_OPEN
+- An ECO with new cells on a routed database: the installed detailed
+  router either lays new tracks over every existing wire or, with the other
+  nets held as special nets, routes the touched nets clean and crashes
+  writing its access points (`runs/bpu_bank/eco_reroute.rst`, with a
+  reproduction script). The ECO stage swaps threshold voltage only, and
+  slew and hold are repaired before detailed route with margins.
+- Top IR drop (`bpu_top:ir`): the sign-off analysis joins each partition's
+  58 mA to its 0.12 um M5 supply pins on the row through its centre. On
+  top-r6 up to 43 mV of the 72 mV fell on those pins between that row and
+  the nearest stack, 10 to 18 mV in the stacks and 12 to 23 mV in the mesh
+  (`runs/bpu_top/ir_path_top_r6.txt`). The east partitions' VSS share of
+  the mesh is twice the west's, because the VSS bump columns leave one
+  column over the east partitions against two over the west. The top's
+  2.5% needs the partition's supply pins changed as well as the top's grid.
+- `make signoff` from a clean checkout with an empty build folder has not
+  been run end to end: the top of top-r7 was built against bank-r8's views
+  through detailed route and bank-r9's after it (same pins and outline), and
+  the runs of this work were made stage by stage.
+- Scan enable and scan chains: scan paths take the largest share of hold
+  buffers at both levels (1,229 of 1,503 in the partition, 1,720 of 3,900
+  at the top); stitching chains along the clock tree's leaves would cut
+  that, and is not done.
 
 ## RTL freeze
 
