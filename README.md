@@ -12,8 +12,8 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r6); `runs/bpu_bank.png` shows the partition's final database
-(bank-r8), with its SRAM row along the north edge and the routing strip
+top-r7); `runs/bpu_bank.png` shows the partition's final database
+(bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
 The partition `bpu_bank` is **signed off**: its whole sign-off run of run
@@ -23,8 +23,10 @@ commit `4828ad5` (frozen, see below), and each names the run that gave it
 (see `runs/runs.rst`). The partition (run bank-r9) was built from a clean
 partition build folder with the flow and constraints of commit `29df24d`
 and signed off with the configuration of commit `7179404`. The top figures
-are from run top-r6 (flow of commit `1bc3f89`, sign-off from commit
-`a59f1b1`) until run top-r7 replaces them.
+are from run top-r7, built with the flow of commit `c5051cd` (ECO stage of
+commit `dd70b6c`) against bank-r8's views through detailed route and
+bank-r9's after it, and signed off with the configuration of commit
+`dd70b6c`.
 
 ## Targets and results
 
@@ -44,24 +46,24 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | TOP_SETUP | TOP_RUN |
-| Top hold | slack >= 0 | TOP_HOLD | TOP_RUN |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | TOP_SLEW | TOP_RUN |
-| Flat setup and hold, both modes | slack >= 0 | FLAT_TIMING | `make flat-timing`, top-r7 and bank-r9 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | FLAT_LOOP | `make flat-timing`, top-r7 and bank-r9 |
-| Insertion delay | at most 595 ps | FLAT_INSERTION | `make clock-report`, top-r7 and bank-r9 |
-| Flat flop skew | at most 100 ps | FLAT_SKEW | `make clock-report`, top-r7 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | FLAT_LOOPSKEW | `make clock-report`, top-r7 and bank-r9 |
-| Instance insertion against published | within 20 ps | FLAT_INSTANCES | `make clock-report`, top-r7 and bank-r9 |
+| Top setup at 900 MHz | slack >= 0 | +8.0 ps at SS in func (into `u_bank2/lookup_dir_index[0]`), met at every corner and mode | sign-off, top-r7 |
+| Top hold | slack >= 0 | **-5.6 ps** at SS (-3.7 ps at FF), 1 of 9,147 endpoints: `scan_in[1]` into the first flop of a scan chain | sign-off, top-r7 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **9 pins** over 0.32 ns at SS, worst 0.342 ns (fetch bus into the stations, update-bus drivers); clock slew 40.3 ps at TT | sign-off, top-r7 |
+| Flat setup and hold, both modes | slack >= 0 | func slow: setup **-23.0 ps** (lookup address from the top into `u_bank2` and `u_bank0` way SRAMs), hold **-0.5 ps** at both corners (a scan-in pin inside `u_bank3`, +1.2 ps in the partition alone); func fast setup +280.7 ps; shift: setup met, hold -0.5 ps | `make flat-timing`, top-r7 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +58.8 ps worst (slow), +453.7 ps (fast) | `make flat-timing`, top-r7 and bank-r9 |
+| Insertion delay | at most 595 ps | 397.3 ps | `make clock-report`, top-r7 and bank-r9 |
+| Flat flop skew | at most 100 ps | 81.2 ps | `make clock-report`, top-r7 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | +58.8 ps worst (slow), +453.7 ps (fast)SKEW | `make clock-report`, top-r7 and bank-r9 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 215.0 to 217.2 ps, SRAMs 232.2 to 234.3 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r7 and bank-r9 |
 | Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.32% (3,900 buffers, top-r7); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
 | SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.1% (top-r7) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
 | Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r7 |
 | Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r7 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, TOP_RUN |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top TOP_IR | sign-off `ir`, `make check-ir`, bank-r9 and TOP_RUN |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, sign-off, top-r7 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **9.318% VDD, 8.811% VSS** with the bumps as sources, at the partitions' centre rows | sign-off `ir`, `make check-ir`, bank-r9 and sign-off, top-r7 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 26,268 placed and routed (of which 3,900 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r7) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9); top: TOP_VERDICT | bank-r9, TOP_RUN |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9); top: **SIGNOFF FAIL** (24 groups pass, `drc`, `clocks`, `routing` and `levels` among them; `macros` and `lvs` fail on the partition abstract the top was routed against; `ir`, `slack`, `electrical` open) | bank-r9, sign-off, top-r7 |
 
 ## What is closed and what is open
 
@@ -89,7 +91,9 @@ Closed:
   no violation in 1 h 41 min, the grid's stacks cut to eight rows, the clock
   pin kept clear of the pin placer, far clock sinks buffered, and the
   partition clock pins within 2.5 ps of each other (16.1 ps in top-r6).
-  TOP_CLOSED
+  Its whole sign-off run passes 24 groups, DRC, clocks, routing, the grid,
+  equivalence, gate-level simulation, crossings and `levels` among them
+  (`runs/bpu_top/signoff_top_r7.txt`).
 - The project's own checks, each seen to fail once on a bad input: scan
   shift through every chain, the four-state run, the cell and outline
   check, hold buffers by path group, flat timing with the S2 loop and the
@@ -98,21 +102,48 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-TOP_OPEN
+- The top is not signed off (top-r7, SIGNOFF FAIL). Its `macros` and `lvs`
+  groups fail because it was floorplanned and routed against bank-r8's
+  abstract, which left M1 to M5 free up to 0.391 um inside the partition's
+  edge, and the router ran the last M5 jog of eight `fetch_out` nets there;
+  bank-r9's layout has metal in that strip, so the assembled layout shorts
+  them in fours. Building the top again against bank-r9's views closes both.
+- Top hold: one endpoint, `scan_in[1]` into `u_retire/queue_q[583]/SI`, by
+  5.6 ps at SS and 3.7 ps at FF. That chain's first flop is clocked 43 ps
+  after the register that the scan inputs' budget counts from, and the
+  global route stage gave its extra hold margin to the core data inputs
+  only.
+- Top slew: 9 pins over 0.32 ns (worst 0.342 ns) on the fetch bus into the
+  stations and the update buses, whose drivers stayed at BUFx4 because the
+  global route stage read the resized nets inside the router's incremental
+  round. Repeaters at the column edges with corrected passes meet 280 ps at
+  global route (top-r7x, `runs/bpu_top/global_route_top_r7x.txt`); they go
+  into the next top run.
+- Flat timing of top-r7 with bank-r9 fails setup by 23.0 ps at the slow
+  corner on the lookup address from the top into the way SRAMs of
+  `u_bank2` and `u_bank0`, and hold by 0.5 ps on a scan-in pin inside
+  `u_bank3` (+1.2 ps in the partition alone). The top was balanced to
+  bank-r8's published insertion (217.6 ps), 7.4 ps later than bank-r9's,
+  and its own side of the lookup path came out slower than in top-r6 (the
+  top's sign-off setup is +8.0 ps against +26.0). The S2 loop itself, the
+  signed loop skew, insertion and flat skew pass.
 - An ECO with new cells on a routed database: the installed detailed
   router either lays new tracks over every existing wire or, with the other
   nets held as special nets, routes the touched nets clean and crashes
   writing its access points (`runs/bpu_bank/eco_reroute.rst`, with a
   reproduction script). The ECO stage swaps threshold voltage only, and
   slew and hold are repaired before detailed route with margins.
-- Top IR drop (`bpu_top:ir`): the sign-off analysis joins each partition's
-  58 mA to its 0.12 um M5 supply pins on the row through its centre. On
-  top-r6 up to 43 mV of the 72 mV fell on those pins between that row and
-  the nearest stack, 10 to 18 mV in the stacks and 12 to 23 mV in the mesh
-  (`runs/bpu_top/ir_path_top_r6.txt`). The east partitions' VSS share of
-  the mesh is twice the west's, because the VSS bump columns leave one
-  column over the east partitions against two over the west. The top's
-  2.5% needs the partition's supply pins changed as well as the top's grid.
+- Top IR drop (`bpu_top:ir`), 9.318% VDD and 8.811% VSS (top-r7) against
+  the top's 2.5%: the sign-off analysis joins each partition's 58 mA to its
+  0.12 um M5 supply pins on the row through its centre. On top-r7, 30 to 42
+  mV fall on those pins between that row and the nearest stack, 2 to 7 mV
+  in the eight-row stacks (10 to 18 mV with four rows on top-r6) and 20 to
+  24 mV in the M8 and M9 mesh (`runs/bpu_top/ir_path_top_r7.txt`). The east
+  partitions' VSS share of the mesh is larger than the west's, because the
+  VSS bump columns leave one column over the east partitions against two
+  over the west. The mesh alone is over the share, so the top's 2.5% needs a
+  denser mesh and even bump columns as well as the partition's supply pins
+  changed (wider or more M5 straps).
 - `make signoff` from a clean checkout with an empty build folder has not
   been run end to end: the top of top-r7 was built against bank-r8's views
   through detailed route and bank-r9's after it (same pins and outline), and
@@ -155,8 +186,9 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder it passed in about 35 minutes, while
-a detailed route used four of the machine's cores beside it; it aims at 20.
+fresh clone with an empty build folder and an empty HOME it passed in 12
+min 47 s at commit `7179404`, while the top's detailed route ran beside it;
+it aims at 20.
 
 ## Building
 
