@@ -40,6 +40,71 @@ foreach net [$block getNets] {
 }
 puts "Hand-built clock nets given the root rule: $ruled"
 
+# UPDATE BUS REPEATERS
+# The update buses leave u_retire in the middle of the column for the four
+# partitions' pins at the column edges, about 90 um to each side, on one
+# driver whose output read 0.37 to 0.39 ns at SS (top-r6, top-r7). Each
+# side gets a repeater at its column edge, midway between its two
+# partitions' pins.
+set column_left 0
+set column_right 1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bpu_bank"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == 0} {
+        set column_left [expr {max($column_left, [$box xMax])}]
+    } else {
+        set column_right [expr {min($column_right, [$box xMin])}]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach net [$block getNets] {
+    set sides [dict create]
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "bpu_bank" || ![string match update_* [[$iterm getMTerm] getName]]} {
+            incr other
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend sides [expr {$x < ($column_left + $column_right) / 2 ? "west" : "east"}] [list $iterm $y]
+    }
+    if {$other || [dict size $sides] != 2} {
+        continue
+    }
+    dict for {side loads} $sides {
+        set sum 0
+        foreach load $loads {
+            set sum [expr {$sum + [lindex $load 1]}]
+        }
+        set y [expr {$sum / [llength $loads]}]
+        set x [expr {$side eq "west" ? $column_left + $dbu : $column_right - 3 * $dbu}]
+        set name update_repeater_$repeaters
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        incr repeaters
+    }
+}
+puts "Update bus repeaters: $repeaters"
+detailed_placement -max_displacement {2500 500}
+estimate_parasitics -placement
+
 # GLOBAL ROUTE
 # Signals use M2 to M7 all over the die. The clock stays on M4 and M5.
 set_routing_layers -signal M2-M7 -clock M4-M5
@@ -93,7 +158,9 @@ proc slew_violators {} {
     return [regexp -all -inline -line {^\S+(?=\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $report]
 }
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-set global_route_started 0
+# Each pass ends the router's incremental round before the next reading:
+# inside the round the estimate lost the resized nets' wires and read no
+# miss after two steps (top-r7).
 for {set pass 0} {$pass < 6} {incr pass} {
     set drivers {}
     foreach name [slew_violators] {
@@ -112,10 +179,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {![llength $drivers]} {
         break
     }
-    if {!$global_route_started} {
-        global_route -start_incremental
-        set global_route_started 1
-    }
+    global_route -start_incremental
     foreach inst $drivers {
         set master [[$inst getMaster] getName]
         if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $master -> size flavour]} {
@@ -130,11 +194,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
         replace_cell [$inst getName] $bigger
         puts "Slew: [$inst getName] $master to $bigger"
     }
-    estimate_parasitics -global_routing
-}
-if {$global_route_started} {
     detailed_placement -max_displacement {2500 500}
     global_route -end_incremental -congestion_report_file $top_dir/congestion_slew.rpt
+    estimate_parasitics -global_routing
 }
 check_placement -verbose
 
