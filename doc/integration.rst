@@ -8,10 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r6, with the partition of
-run bank-r8 inside it (see the runs table). Neither level is signed off yet.
-The items that are still open are listed at the end, and a figure that names
-no other source comes from these two runs.
+These notes describe the block as built in run top-r7, with the partition of
+run bank-r9 inside it (see the runs table). The partition is signed off
+(bank-r9); the top is not. The items that are still open are listed at the
+end. Figures of the earlier runs top-r6 and bank-r8 are named as such, and
+a section that names no run still rests on them where it says so.
 
 Outline and placement
 ---------------------
@@ -26,11 +27,11 @@ Outline and placement
    * - ``bpu_top``
      - 366.12 x 183.06
      - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r6
+     - sign-off figures and ``make check-cells``, top-r7
    * - ``bpu_bank``
      - 85.752 x 85.860
      - 7,362.7
-     - sign-off figures and ``make check-cells``, bank-r8
+     - sign-off figures and ``make check-cells``, bank-r9
 
 The block is placed as one macro. The four partitions stand in its corners
 with their pin edges toward the center column, which holds the top logic,
@@ -146,16 +147,16 @@ partitions' pins. The power figures come from the sustained workload run
      - Run
    * - ``bpu_bank``
      - 0.5%
-     - 0.434% on VDD (3.04 mV), 0.359% on VSS, with ideal supplies on its
+     - 0.424% on VDD (2.97 mV), 0.369% on VSS, with ideal supplies on its
        M5 straps
-     - 40.4 mW each, of which 37.4 mW in its five SRAMs
-     - bank-r8
+     - 40.4 mW each
+     - bank-r9
    * - ``bpu_top``
      - 2.5%
-     - **10.34%** on VDD (72.4 mV), **10.37%** on VSS, with the bumps as
+     - **9.318%** on VDD (65.2 mV), **8.811%** on VSS, with the bumps as
        sources
-     - 207.2 mW in all, each partition counted at 40.4 mW
-     - top-r6
+     - 208.0 mW in all, each partition counted at its own 40.4 mW
+     - top-r7
 
 The top's drop is far over its share and is open (see below). The summed
 drop is 10.803% against 3% (``make check-ir`` on both sign-off reports).
@@ -191,42 +192,42 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 404.2
+     - 397.3
      -
      -
-     - ``make clock-report``, top-r6
+     - ``make clock-report``, top-r7
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 81.5
+     - 81.2
      -
      -
-     - ``make clock-report``, top-r6
+     - ``make clock-report``, top-r7
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r6 the instances' insertion at the slow corner is
-225.1 to 225.3 ps to their flops and 236.5 to 236.7 ps to their SRAMs,
-against 217.6 and 228.6 ps published (``make clock-report``).
+20 ps of them. In top-r7 the instances' insertion at the slow corner is
+215.0 to 217.2 ps to their flops and 232.2 to 234.3 ps to their SRAMs,
+against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition insertion (ps), bank-r8
+   * - Partition insertion (ps), bank-r9
      - Pins
      - Slow min / mean / max
      - Typical min / mean / max
      - Fast min / mean / max
    * - flops
      - 2,349
-     - 203.1 / 217.6 / 243.8
-     - 153.3 / 164.8 / 188.4
-     - 124.8 / 134.7 / 157.2
+     - 185.7 / 210.2 / 257.6
+     - 140.4 / 159.5 / 200.3
+     - 113.9 / 130.4 / 167.7
    * - SRAM clock pins
      - 10
-     - 200.3 / 228.6 / 244.3
-     - 153.1 / 176.7 / 191.4
-     - 126.2 / 147.1 / 161.4
+     - 203.7 / 226.9 / 239.3
+     - 155.8 / 174.9 / 186.6
+     - 128.6 / 145.3 / 156.6
 
 Both resets are active low and synchronous to their clock (``rst_n`` to
 ``clk``, ``presetn`` to ``pclk``). Each is registered at the pin, and its
@@ -368,8 +369,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r6 meets it with
-+62.9 ps at the slow corner (``make flat-timing``).
+itself lies inside the block, and flat timing of top-r7 with bank-r9 meets
+it with +58.8 ps at the slow corner (``make flat-timing``).
 
 Modes and scan
 --------------
@@ -405,8 +406,8 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on the stitched databases of bank-r8 and top-r6 (``make check-scan``). It
-has not yet been run on the routed netlists.
+on the routed final databases of bank-r9 and top-r7 (``make check-scan``
+with the final databases named).
 
 SRAM timing view
 ----------------
@@ -467,39 +468,33 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r8.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 
 Open items
 ----------
 
-As of runs bank-r8 and top-r6, these items are open. Each stands in the
+As of runs bank-r9 and top-r7, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* Partition setup misses by 9.8 ps at the slow corner on the lookup address
-  into ``u_way0`` and ``u_way1`` (12 endpoints). The next step is the split
-  of the S2 loop's budget between the levels. Flat timing with the top
-  routed meets every path, this one included.
-* 15 scan-enable pins in the partition reach 0.331 ns of slew at the fast
-  corner against 0.32 ns.
-* Top hold misses by 15.0 ps at the fast corner from ``fetch_in[51]`` into
-  station 1 (3 endpoints). Flat timing, which times the station from the
-  real registers, reads +1.5 ps.
-* 110 top pins are over 0.32 ns of slew (worst 0.378 ns), on the update
-  buses to the partitions and the fetch bus into station 2.
-* One clock pin, ``u_apb/ctrl_q``, has 107.8 ps of clock slew at the
-  typical corner against 60 ps.
-* The top's IR drop is 10.3% on VDD and 10.4% on VSS against its 2.5%
-  share, worst inside the east partitions. The path of the drop has not been
-  analysed yet.
-* Loop skew is 48.8 ps against the plan's 30 ps, from the partition's own
-  SRAM clock spread and the west partitions' later clock pins.
-* The top fails DRC on 216 markers of M6's maximum width and 21 of V7's
-  enclosure by M7, at the grid's via stacks in the center column, and has
-  two M3 spacing violations between the ``clk`` pin and its neighbours
-  ``apb_paddr[10]`` and ``apb_prdata[6]``. Both need a new top run.
+* The top was routed against bank-r8's abstract and is assembled with
+  bank-r9's layout. The two agree in pins and outline, but bank-r9 has metal
+  in a 0.16 um strip inside its edge that bank-r8's abstract left free, and
+  eight ``fetch_out`` nets run there: sign-off's ``macros`` and ``lvs``
+  fail (two shorts). The next top run reads bank-r9's views throughout.
+* Top hold misses by 5.6 ps at the slow corner (3.7 ps at the fast one) on
+  ``scan_in[1]`` into the first flop of a scan chain.
+* 9 top pins are over 0.32 ns of slew (worst 0.342 ns), on the fetch bus
+  into the stations and the update buses to the partitions.
+* The top's IR drop is 9.3% on VDD and 8.8% on VSS against its 2.5% share.
+  The analysis joins each partition's current to its M5 supply pins on the
+  row through its centre, and 30 to 42 mV fall on those pins, 2 to 7 mV in
+  the stacks and 20 to 24 mV in the mesh.
+* Flat timing fails setup by 23.0 ps at the slow corner on the lookup
+  address into two partitions' way SRAMs and hold by 0.5 ps inside a
+  partition. The S2 loop, loop skew, insertion and flat skew pass.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
-  through every chain passes in simulation of the stitched databases.
-* The top cannot be signed off before the partition is.
+  through every chain passes in simulation of the routed databases of
+  bank-r9 and top-r7.
