@@ -11,9 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails in the rows of the center column and channels, M5 straps
-# to lift them, and the M8 and M9 mesh over the whole die. M8 runs at half
-# the M9 pitch, with one VDD and VSS pair centred on the channels between
-# partitions, because the rails there reach no other strap. Above M6 the
+# to lift them, and the M8 and M9 mesh over the whole die. M8 has a VDD and
+# VSS pair every 12.5 um, one of them centred on the channels between
+# partitions, because the rails there reach no other strap. M9 has a pair
+# every 12.5 um too: at 25 um the mesh alone took 20 to 24 mV to a
+# partition's feed row (top-r7), and the placement estimate falls from
+# 9.12% to 8.53% on VDD at the denser pitch. Above M6 the
 # default via arrays break the kit's cut spacing, hence the cut pitches.
 # Mesh straps are 2.0 um, the widest M8 and M9 that the kit allows.
 #
@@ -27,9 +30,9 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set mesh_width 2.0
-set mesh_pitch 25.0
-set mesh_offset 5.0
-set m8_pitch [expr {$mesh_pitch / 2}]
+set mesh_pitch 12.5
+set mesh_offset 1.5
+set m8_pitch 12.5
 set m8_offset [expr {fmod($die_height / 2 - $m8_pitch / 4 - $mesh_width / 2, $m8_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -69,7 +72,10 @@ pdngen -dont_add_pins
 # Each rail is fed at bumps 50 um apart, VSS set half a mesh pitch east and
 # 25 um north of VDD, so every bump sits on an M9 strap of its own net. A
 # bump is a pin over the 16 um of strap under its pad, which the grid
-# analysis takes as the source.
+# analysis takes as the source. The mesh offset puts two bump columns of
+# each rail over every partition: at 5 um the last VSS column fell off the
+# east edge, and the east partitions' VSS drop was 22.4 to 23.6 mV in the
+# mesh against 13.7 to 15.0 mV in the west (top-r7).
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_file [open $top_dir/bumps.txt w]

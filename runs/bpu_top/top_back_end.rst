@@ -698,3 +698,30 @@ partitions). Bank-r9's layout has metal there (its obstructions start at
 sign-off's ``macros`` group sees the two abstracts differ. Keeping the
 early views to save a partition-to-top iteration was the cause; the next
 top run reads bank-r9's views from its floorplan on.
+
+Grid for the next run
+~~~~~~~~~~~~~~~~~~~~~
+
+Two grid changes were judged at placement on top-r7's placed database
+(``flow/bpu_top/ir_estimate.tcl``, the grid rebuilt on a copy, partitions
+at 40.4 mW). Moving the mesh offset from 5.0 to 1.5 um gives each rail two
+bump columns over every partition (24 VSS bumps instead of 21) and evens
+the VSS drop of east and west. Halving the M9 pitch to 12.5 um per rail
+lowers both nets. Neither reaches the top's 2.5%, since the partitions'
+own supply pins at the feed row still carry most of the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD, worst partition
+     - VSS, worst partition
+   * - top-r7 (offset 5.0 um, M9 pair every 25 um)
+     - 9.04%
+     - 8.46%
+   * - offset 1.5 um
+     - 9.12%
+     - 7.23%
+   * - offset 1.5 um, M9 pair every 12.5 um (committed for the next run)
+     - 8.53%
+     - 6.94%
