@@ -141,9 +141,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   24 mV in the M8 and M9 mesh (`runs/bpu_top/ir_path_top_r7.txt`). The east
   partitions' VSS share of the mesh is larger than the west's, because the
   VSS bump columns leave one column over the east partitions against two
-  over the west. The mesh alone is over the share, so the top's 2.5% needs a
-  denser mesh and even bump columns as well as the partition's supply pins
-  changed (wider or more M5 straps).
+  over the west. The mesh alone is over the share. A denser M9 mesh with
+  two bump columns of each rail over every partition is committed for the
+  next run (placement estimate 8.53% VDD, 6.94% VSS against 9.04% and
+  8.46%); the rest needs the partition's supply pins changed (wider or more
+  M5 straps).
 - `make signoff` from a clean checkout with an empty build folder has not
   been run end to end: the top of top-r7 was built against bank-r8's views
   through detailed route and bank-r9's after it (same pins and outline), and
