@@ -188,9 +188,8 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 11
-min 40 s at commit `ea6540d` (12 min 47 s at `7179404`, beside the top's
-detailed route); it aims at 20.
+fresh clone with an empty build folder and an empty HOME it passed in 12
+min 8 s at commit `455e56f` (11 min 40 s at `ea6540d`); it aims at 20.
 
 ## Building
 
