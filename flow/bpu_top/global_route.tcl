@@ -15,8 +15,13 @@ source constraints/bpu_top.flow.sdc
 # fast corner), and the routed database takes no new cells. Repair here
 # sees their minimum delay 10 ps below the budget's, which with its own
 # 10 ps margin covers that loss. With 20 ps the repair ran out of buffers.
+# The scan inputs get the same margin: top-r7's only hold miss at sign-off
+# was scan_in[1] into its chain's first flop (-5.6 ps at SS).
 proc input_hold_margin {} {
     set_input_delay {*}$::core -min -10 [get_ports {fetch_in* pred_ready redirect_* retire_* rst_n}]
+    set scan_core [lsearch -all -inline -not -exact [get_ports scan_in[*]] [get_ports scan_in[0]]]
+    set_input_delay {*}$::core -min -10 $scan_core
+    set_input_delay {*}$::apb -min -10 [get_ports scan_in[0]]
 }
 
 # PARTITION CLOCK NETS
