@@ -95,7 +95,7 @@ VIEW_CORNERS := slow fast typical
 VIEW_SDC := constraints/bpu_bank.flow.sdc constraints/bpu_bank.func.sdc constraints/bpu_bank.shift.sdc
 
 $(VIEWS)/views.hash: $(BANK)/final.odb FORCE
-	$(call stamp,$(BANK)/final.odb flow/views.tcl flow/clock_report.tcl $(VIEW_SDC),$(VIEW_CORNERS))
+	$(call stamp,$(BANK)/final.odb flow/views.tcl flow/model_arcs.tcl flow/clock_report.tcl $(VIEW_SDC),$(VIEW_CORNERS))
 
 $(VIEWS)/bpu_bank.lef $(VIEWS)/clock_latency.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_bank_$(corner).lib) &: $(VIEWS)/views.hash
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEWS=$(VIEWS) INPUT_DB=$(BANK)/final.odb \

@@ -2,7 +2,7 @@ CHECKS         := build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads 1
 TOP            ?= build/bpu_top
 
-.PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-bad-inputs
+.PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-bad-inputs check-bad-model-arcs
 
 # SCAN SHIFT
 # The top is simulated from its stitched database, with the partition's
@@ -59,7 +59,8 @@ check-ir:
 # Each check must fail on an input that breaks it. The cases are separate
 # targets, so that make -k runs them all.
 .PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir
-check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir
+check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir \
+	check-bad-model-arcs
 
 check-bad-scan: $(BANK)/scan_stitch.odb
 	@mkdir -p $(CHECKS)/bad
@@ -110,3 +111,10 @@ check-bad-ir:
 	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/no_figure_report.json \
 		> $(CHECKS)/bad/ir_missing.out
 	grep '^FAIL ir_drop_sum none ' $(CHECKS)/bad/ir_missing.out
+
+# The partition's timing model: its constraint arcs are rewritten only when
+# the model's own arcs agree with the slacks that the views session timed.
+check-bad-model-arcs: flow/model_arcs.tcl tests/cases/model_arcs.tcl
+	@mkdir -p $(CHECKS)/bad
+	tclsh tests/cases/model_arcs.tcl $(CHECKS)/bad/model_arcs > $(CHECKS)/bad/model_arcs.out
+	grep '^PASS model_arcs_bad_input: model arcs: a setup rise arc plus slack 1086.00 ps' $(CHECKS)/bad/model_arcs.out

@@ -62,6 +62,6 @@ pictures:
 # CI
 # Function at both levels, the partition through global placement with its
 # floorplan check, and the constraints of both levels before routing.
-ci: function-top function-bank bank-check bank-early top-early
+ci: function-top function-bank bank-check bank-early top-early check-bad-model-arcs
 
 .PHONY: bench function-top function-bank top-early top-signoff signoff pictures ci
