@@ -427,6 +427,44 @@ therefore an estimate:
   and the sign-off settings' 2.5 mW per SRAM, and the IR drops that follow
   from it.
 
+Partition timing model
+----------------------
+
+The partition's Liberty views are written by ``write_timing_model`` in a
+session of their own for each corner (``make bank-views``). That command
+writes each data input's setup and hold arc as one figure, timed without
+the SDC's derates and at one sharp input transition. On bank-r9's slow view
+the setup arc of ``lookup_pc[8]`` read -42.2 ps with or without the
+derates, against -19.2 ps timed with them, and flat timing of top-r7 found
+the lookup address into ``u_bank2``'s way SRAMs 34 ps worse than the top's
+own sign-off through that view had read it (-23.0 against +11.1 ps).
+
+Each input's setup and hold arcs are therefore written again as tables over
+the data pin's transition (10, 40, 80, 140, 220 and 320 ps) and the clock
+pin's transition (10, 40 and 80 ps), timed from the port with every derate
+of the partition's SDC: with the port's delay at 0 from ``clk``, a setup
+arc is the period less the setup uncertainty less the port's setup slack,
+and a hold arc is the port's hold slack negated, less the hold uncertainty
+(``flow/views.tcl`` and ``flow/model_arcs.tcl``). The session first checks
+that the model's own arcs equal the slacks timed without derates and with
+an ideal clock pin; on bank-r9 all 386 setup and 386 hold arcs of each
+corner agree with the constants 1,084.00 ps and -8.00 ps, and a model one
+arc of which is 2 ps off is refused (``make check-bad-model-arcs``). The
+largest change from the old arcs is 78.4 ps for setup and 43.6 ps for hold,
+at the slow corner with an 80 ps clock.
+
+The clock-to-output arcs are left as ``write_timing_model`` writes them,
+without derates; the top's SDC derates every cell's delay, these arcs
+included, by the same 5% late and early as the partition's SDC. Arcs through
+an SRAM get 5% at the top where the partition's SDC gives 10%; flat timing
+holds the S2 loop, which ends on those arcs, with its own margin.
+
+Read by the top through the rewritten slow view on top-r7's extracted
+layout, ``lookup_pc[8]`` of ``u_bank2`` reads -20.2 ps at its 152 ps data
+and 52 ps clock transition, against -23.0 ps in flat timing: the table
+leaves about 3 ps on that pin, which the top's setup margin of 10 ps in its
+repairs covers. Flat timing remains the check of the boundary.
+
 Hand-off views
 --------------
 

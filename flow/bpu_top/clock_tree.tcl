@@ -324,6 +324,19 @@ insert_driver $partition_clock $west_pins BUFx12_ASAP7_75t_L partition_clock_wes
     [expr {$column_left + 10.8}] $center_y
 insert_driver $partition_clock $east_pins BUFx12_ASAP7_75t_L partition_clock_east \
     [expr {$column_right - 10.8}] $center_y
+# Each pin then gets a buffer of its own beside it in the center column.
+# The partition's clk port runs far inside it to its first buffers, and
+# with one side buffer driving two such nets over the column the pins read
+# 52 ps of slew at SS and 59 ps at FF (top-r7); flat timing then found hold
+# 1.7 ps worse inside a partition than its own sign-off, which drives the
+# port from one BUFx4 (u_bank3/u_plru.low[29]/SI, -0.5 against +1.2 ps).
+foreach term $bank_pins {
+    set inst [$term getInst]
+    set box [$term getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {[lsearch -exact $west_pins $term] >= 0 ? $column_left + 1.0 : $column_right - 4.0}]
+    insert_driver [$term getNet] [list $term] BUFx12_ASAP7_75t_L partition_clock_[$inst getName] $x $pin_y
+}
 foreach term $bank_pins {
     [$term getNet] setSigType CLOCK
 }
