@@ -48,3 +48,44 @@ repairs that an ECO would make are moved ahead of detailed route with
 margins taken from the measured correlation: the partition's scan enable
 is split at the scan stage, and the top repairs slew to 280 ps and the core
 inputs' hold with 20 ps of margin at global route.
+
+Run again on bank-r9
+--------------------
+
+The same script, with the edit changed to hold repair
+(``estimate_parasitics -placement`` and ``repair_timing -hold -hold_margin
+12 -max_buffer_percent 1``, since bank-r9 has no slew to repair) and
+without ``HOLD_NETS`` or ``PIN_ACCESS``, was run on bank-r9's routed
+database (``build/bpu_bank/eco.odb``) with 6 threads and the router's
+default iteration count. The repair inserted 16 hold buffers, and 32 nets
+had changed pins and lost their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Time
+   * - 1 (whole die)
+     - 285
+     - 13 min 33 s
+   * - 2, 3
+     - 277, 277
+     - 15 min 40 s, 8 min 31 s
+   * - 4 to 8
+     - 10, 6, 6, 0
+     - about 9 min each, then ends
+
+The route ended at 0 violations and ``design_is_routed`` returned 1, 44
+minutes after the script started (log read as it ran). The script does not
+write the database, so which untouched nets the router moved was not
+measured, and the patched partition's timing was not read. Against the
+bank-r8 trials above, the first pass left 285 violations instead of over
+265,000; the cause of the difference was not found (the installed
+OpenROAD reports itself as 26Q2, and the bank-r8 trials did not record a
+version).
+
+The round with new cells is therefore the top's ECO stage where the routed
+database misses hold or slew (``flow/eco_cells.tcl``,
+``flow/bpu_top/eco.tcl``); the partition's ECO stays a threshold swap,
+since bank-r9 meets every check without one.

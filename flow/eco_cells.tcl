@@ -1,0 +1,106 @@
+# ECO ROUND WITH NEW AND RESIZED CELLS
+# Procedures of the top's ECO stage (flow/bpu_top/eco.tcl), beside the
+# threshold-swap procedures of flow/eco_procs.tcl that both levels share.
+#
+# Such a round failed on bank-r8: the detailed router, run on the routed
+# database, assigned tracks to every net again and had 426,368 violations
+# at 70% of its first pass. Run again on bank-r9 with 16 hold buffers, the
+# same round routed clean: 285 violations after the first pass, 0 after
+# the eighth, 44 minutes on 6 threads (runs/bpu_bank/eco_reroute.rst).
+
+# Pins over a slew limit at any corner, output ports left out: their slew
+# comes from the wire beyond the last cell, which no cell change reaches.
+proc eco_slew_pins {report} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        if {[get_pins -quiet $name] ne "" && [lsearch -exact $pins $name] < 0} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# Each signal net's pins, as instance, pin, master and location.
+proc eco_net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# A round with new and resized cells on the routed database: every placed
+# cell is locked, slew, hold and setup are repaired with the given margins
+# (new cells go into free sites, resized ones are legalized in place), the
+# wires of every net whose pins changed are destroyed, and the global and
+# detailed routers route those nets again around the others. fill is the
+# filler list of the detailed-route stage, route_args its router
+# arguments. Returns the number of rerouted nets.
+proc eco_cell_round {block fill hold_margin setup_margin route_args} {
+    set before [eco_net_pins $block]
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set masters [dict create]
+    foreach inst $locked {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 10
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # A resized cell grows in place and may overlap its neighbour (an
+    # AO22x2 over the next AO22x1 in a trial on top-r7), so resized cells
+    # are legalized with the new ones.
+    set resized 0
+    foreach inst $locked {
+        if {[$inst getMaster] ne [dict get $masters [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    puts "ECO: $resized resized cells free to move"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched 0
+    dict for {name list} [eco_net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $list} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "ECO: $touched nets to reroute"
+    global_route -end_incremental
+    filler_placement -prefix FILL_ $fill
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args
+    if {![design_is_routed]} {
+        error "ECO: unrouted nets remain after the cell round"
+    }
+    return $touched
+}
