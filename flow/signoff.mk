@@ -35,7 +35,7 @@ top-early: $(TOP)/synth.v
 # levels, then the project's own checks. Every step runs, and the target
 # fails if any of them failed; build/signoff_*.log keep the verdicts.
 top-signoff: bank-signoff top-final handoff
-	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) > build/signoff_bpu_top.log 2>&1; status=$$?; tail -3 build/signoff_bpu_top.log; exit $$status
+	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --record > build/signoff_bpu_top.log 2>&1; status=$$?; tail -3 build/signoff_bpu_top.log; exit $$status
 
 SIGNOFF_STEPS := bank-signoff top-signoff flat-timing clock-report flat-bad-inputs \
 	check-scan check-four-state check-cells check-ir check-bad-inputs
