@@ -725,3 +725,57 @@ own supply pins at the feed row still carry most of the drop.
    * - offset 1.5 um, M9 pair every 12.5 um (committed for the next run)
      - 8.53%
      - 6.94%
+
+Run top-r8
+~~~~~~~~~~
+
+Built from a clean top build folder (``make top-route``, then ``make
+top-final handoff``, 8 threads) with the flow of commit ``ef44cde`` and
+bank-r9's views as the partition's view script now writes them (commit
+``846ca64``): every data input's setup and hold arc timed with the SDC's
+derates and tabled over data and clock pin transitions (integration notes,
+"Partition timing model"). Bank-r9's layout, abstract and netlist are
+unchanged, and its sign-off with the rewritten views ends SIGNOFF PASS
+(``runs/bpu_bank/signoff_bank_r9_model_arcs.txt``). The changes from
+top-r7:
+
+- Partition views: the lookup address into the way SRAMs, which the old
+  views read 34 ps too well, now reads within about 3 ps of flat timing, so
+  the top's repairs see it.
+- Clock: a BUFx12 beside each partition clock pin, driven from the side
+  buffers (``partition_clock_u_bank0`` to ``3``), since one side buffer
+  driving two partitions' long internal clock nets left 52 to 59 ps of slew
+  at the pins and hold inside a partition 1.7 ps worse in flat timing than
+  in the partition's own sign-off.
+- Global route: the update-bus repeaters and the corrected slew passes of
+  top-r7x, and the scan inputs repaired for hold with the core inputs' 10 ps
+  margin (top-r7's only hold miss was ``scan_in[1]``).
+- Grid: the M9 pair every 12.5 um and the 1.5 um mesh offset judged at
+  placement on top-r7 (above).
+- ECO: the round with new and resized cells where the extracted routed
+  database misses hold or a cell pin's slew (``flow/eco_cells.tcl``).
+
+After the tree setup read +24.3 ps at the slow corner and hold -0.5 ps at
+the fast one, with the four partition pins within 0.6 ps (slow). At global
+route setup was +14.9 ps (slow) and hold +27.0 ps (slow) and +9.5 ps
+(fast), with no overflow (M2 44.9%, M6 20.9% of their resources) and
+824,049 um of wire; the slew passes sized seven drivers (five update-bus
+drivers in ``u_retire`` and two output buffers) one step and left none over
+280 ps. Detailed route took 1 h 53 min on 8 threads (7,563, 1,412, 1,206,
+49, then down to 4 and 0 violations) and ended with none. The stage logs
+of global route are in ``build/top_make_r8.log``, since the stage's own log
+was overwritten (below).
+
+One slip in the run's bookkeeping: the tree script was committed while the
+first stages ran, after make had already stamped the tree stage with the
+previous script's hash. The stage itself ran the committed script (its
+database holds the four ``partition_clock_u_bank`` buffers). Writing the
+correct stamp made the tree stage newer than its database, and the next
+make ran the tree and its repair stage again and had started global route
+when it was stopped. The two stages' reports came out the same to the last
+figure (balance 66.3 then 8.9 ps, flat spread 79.2 and 81.6 ps at the slow
+corner, setup +24.3 ps and hold -0.5 ps after the tree), and the two
+databases' dates were set back to their first build so that global and
+detailed route, which were built from the first ones, stand. The
+databases were not compared byte for byte, since the first ones were
+overwritten.

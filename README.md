@@ -53,7 +53,7 @@ placement or global route are estimates.
 | S2 loop across the partitions | slack >= 0 | +58.8 ps worst (slow), +453.7 ps (fast) | `make flat-timing`, top-r7 and bank-r9 |
 | Insertion delay | at most 595 ps | 397.3 ps | `make clock-report`, top-r7 and bank-r9 |
 | Flat flop skew | at most 100 ps | 81.2 ps | `make clock-report`, top-r7 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | +58.8 ps worst (slow), +453.7 ps (fast)SKEW | `make clock-report`, top-r7 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | after the offsets, -17.5 ps on the negative side and +16.7 ps on the positive (+33.7 ps raw), SRAM read clock minus result register clock | `make clock-report`, top-r7 and bank-r9 |
 | Instance insertion against published | within 20 ps | within it at all four partitions (flops 215.0 to 217.2 ps, SRAMs 232.2 to 234.3 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r7 and bank-r9 |
 | Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.32% (3,900 buffers, top-r7); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
 | SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.1% (top-r7) | `make check-cells` |
@@ -94,11 +94,27 @@ Closed:
   Its whole sign-off run passes 24 groups, DRC, clocks, routing, the grid,
   equivalence, gate-level simulation, crossings and `levels` among them
   (`runs/bpu_top/signoff_top_r7.txt`).
+- The partition's timing views: `write_timing_model` wrote each input's
+  setup and hold arc without the SDC's derates and at one sharp input
+  slew, and the top's sign-off read the lookup address 34 ps better than
+  flat timing did (top-r7). The view script now times every data input's
+  arcs with the derates over six data and three clock pin transitions and
+  writes them as tables, after checking that the model's own arcs equal
+  the nominal slacks on all 386 arcs of each corner (integration notes,
+  "Partition timing model"). Bank-r9's sign-off with the rewritten views
+  ends SIGNOFF PASS (`runs/bpu_bank/signoff_bank_r9_model_arcs.txt`).
+- An ECO with new cells on a routed database: run again on bank-r9's routed
+  database, a round of 16 hold buffers routed clean (0 violations after 8
+  passes, 44 minutes on 6 threads), where on bank-r8 the router had laid
+  tracks over every wire (`runs/bpu_bank/eco_reroute.rst`). The top's ECO
+  stage runs such a round where the extracted routed database misses hold
+  or a cell pin's slew (`flow/eco_cells.tcl`); the partition's stays a
+  threshold swap.
 - The project's own checks, each seen to fail once on a bad input: scan
   shift through every chain, the four-state run, the cell and outline
   check, hold buffers by path group, flat timing with the S2 loop and the
   signed loop skew, the clock report, the IR split, the stand-alone
-  hand-off SDC and the budget table.
+  hand-off SDC, the budget table and the timing model's constraint arcs.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
@@ -127,12 +143,6 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   and its own side of the lookup path came out slower than in top-r6 (the
   top's sign-off setup is +8.0 ps against +26.0). The S2 loop itself, the
   signed loop skew, insertion and flat skew pass.
-- An ECO with new cells on a routed database: the installed detailed
-  router either lays new tracks over every existing wire or, with the other
-  nets held as special nets, routes the touched nets clean and crashes
-  writing its access points (`runs/bpu_bank/eco_reroute.rst`, with a
-  reproduction script). The ECO stage swaps threshold voltage only, and
-  slew and hold are repaired before detailed route with margins.
 - Top IR drop (`bpu_top:ir`), 9.318% VDD and 8.811% VSS (top-r7) against
   the top's 2.5%: the sign-off analysis joins each partition's 58 mA to its
   0.12 um M5 supply pins on the row through its centre. On top-r7, 30 to 42
