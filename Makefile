@@ -107,7 +107,7 @@ bank-views: $(VIEWS)/bpu_bank.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpu_
 
 # SIGN-OFF
 # The whole run takes about an hour, and its verdict is kept in its log.
-bank-signoff: $(BANK)/final.gds
+bank-signoff: $(BANK)/final.gds bank-views handoff-budgets
 	signoff run signoff/bpu_bank.toml -j $(NUM_CORES) --record > $(BANK)/signoff.log 2>&1; \
 		status=$$?; tail -3 $(BANK)/signoff.log; exit $$status
 
