@@ -1,12 +1,15 @@
 # ECO ROUND WITH NEW AND RESIZED CELLS
-# Procedures of the top's ECO stage (flow/bpu_top/eco.tcl), beside the
-# threshold-swap procedures of flow/eco_procs.tcl that both levels share.
+# Procedures of the reproduction script runs/bpu_top/eco_cell_round.tcl.
+# No flow stage uses them: both levels' ECO stages swap threshold voltage
+# only (flow/eco_procs.tcl).
 #
 # Such a round failed on bank-r8: the detailed router, run on the routed
 # database, assigned tracks to every net again and had 426,368 violations
 # at 70% of its first pass. Run again on bank-r9 with 16 hold buffers, the
 # same round routed clean: 285 violations after the first pass, 0 after
-# the eighth, 44 minutes on 6 threads (runs/bpu_bank/eco_reroute.rst).
+# the eighth, 44 minutes on 6 threads (runs/bpu_bank/eco_reroute.rst). On
+# top-r8 it failed again: 1,659,534 violations after the first pass and a
+# crash (runs/bpu_top/eco_cell_round_top_r8.txt).
 
 # Pins over a slew limit at any corner, output ports left out: their slew
 # comes from the wire beyond the last cell, which no cell change reaches.

@@ -85,7 +85,13 @@ bank-r8 trials above, the first pass left 285 violations instead of over
 OpenROAD reports itself as 26Q2, and the bank-r8 trials did not record a
 version).
 
-The round with new cells is therefore the top's ECO stage where the routed
-database misses hold or slew (``flow/eco_cells.tcl``,
-``flow/bpu_top/eco.tcl``); the partition's ECO stays a threshold swap,
-since bank-r9 meets every check without one.
+The round was then made the top's ECO stage where the routed database
+misses hold or slew (``flow/eco_cells.tcl``, commit ``ef44cde``). On
+top-r8's routed database (134 slew buffers, 2 resized cells, 1 hold
+buffer, 209 nets to reroute) the router's first pass ended with 1,659,534
+violations, 348 nets failed its connectivity check, and it stopped on
+signal 11 (``runs/bpu_top/eco_cell_round_top_r8.txt``; the reproduction
+script is ``runs/bpu_top/eco_cell_round.tcl``). The top's ECO stage went
+back to threshold swaps, and the item stays open with a ``tool:`` reason.
+The partition's ECO stays a threshold swap, since bank-r9 meets every
+check without one.

@@ -753,7 +753,8 @@ top-r7:
 - Grid: the M9 pair every 12.5 um and the 1.5 um mesh offset judged at
   placement on top-r7 (above).
 - ECO: the round with new and resized cells where the extracted routed
-  database misses hold or a cell pin's slew (``flow/eco_cells.tcl``).
+  database misses hold or a cell pin's slew (``flow/eco_cells.tcl``). It
+  failed (below), and the stage went back to threshold swaps.
 
 After the tree setup read +24.3 ps at the slow corner and hold -0.5 ps at
 the fast one, with the four partition pins within 0.6 ps (slow). At global
@@ -779,3 +780,12 @@ databases' dates were set back to their first build so that global and
 detailed route, which were built from the first ones, stand. The
 databases were not compared byte for byte, since the first ones were
 overwritten.
+
+The ECO stage read setup +30.9 ps (slow) and hold +2.9 ps on the extracted
+routed database, with 180 cell pins over the flow's 280 ps slew target, and
+ran the round with new cells: 134 slew buffers on 72 nets, 2 resized cells
+and 1 hold buffer, 209 nets to reroute. The detailed router's first pass
+ended with 1,659,534 violations, 348 nets failed its connectivity check,
+and it stopped on signal 11 after 44 minutes
+(``eco_cell_round_top_r8.txt``). The stage was put back to threshold swaps
+(``flow/bpu_top/eco.tcl`` as before commit ``ef44cde``) and run again.

@@ -103,13 +103,6 @@ Closed:
   the nominal slacks on all 386 arcs of each corner (integration notes,
   "Partition timing model"). Bank-r9's sign-off with the rewritten views
   ends SIGNOFF PASS (`runs/bpu_bank/signoff_bank_r9_model_arcs.txt`).
-- An ECO with new cells on a routed database: run again on bank-r9's routed
-  database, a round of 16 hold buffers routed clean (0 violations after 8
-  passes, 44 minutes on 6 threads), where on bank-r8 the router had laid
-  tracks over every wire (`runs/bpu_bank/eco_reroute.rst`). The top's ECO
-  stage runs such a round where the extracted routed database misses hold
-  or a cell pin's slew (`flow/eco_cells.tcl`); the partition's stays a
-  threshold swap.
 - The project's own checks, each seen to fail once on a bad input: scan
   shift through every chain, the four-state run, the cell and outline
   check, hold buffers by path group, flat timing with the S2 loop and the
@@ -117,6 +110,17 @@ Closed:
   hand-off SDC, the budget table and the timing model's constraint arcs.
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
+
+- An ECO with new cells on a routed database (`eco_reroute`, a tool item):
+  on bank-r9's routed database a round of 16 hold buffers routed clean (0
+  violations after 8 passes, 44 minutes on 6 threads), where on bank-r8 the
+  router had laid tracks over every wire (`runs/bpu_bank/eco_reroute.rst`);
+  on top-r8's routed database a round of 134 slew buffers, 2 resized cells
+  and a hold buffer ended the router's first pass with 1,659,534 violations
+  and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`, reproduced by
+  `runs/bpu_top/eco_cell_round.tcl`). Both levels' ECO stages swap
+  threshold voltage only, and slew and hold are repaired before detailed
+  route with margins.
 
 - The top is not signed off (top-r7, SIGNOFF FAIL). Its `macros` and `lvs`
   groups fail because it was floorplanned and routed against bank-r8's
