@@ -10,9 +10,9 @@ interface and behaviour", and "plan" refers to "Muskingum-BPU plan".
 Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). Every one of them passes against the
 reference model in the sign-off ``bench`` group and, on the synthesized and
-final netlists, in the ``gatesim`` group, in both whole sign-off runs
-(bank-r8 and top-r6). A row marked "pass" for a testbench run rests on
-those two runs. Flow checks are named by their make target and the run
+final netlists, in the ``gatesim`` group, in the whole sign-off runs of
+bank-r9 (with its rewritten timing views) and top-r8. A row marked "pass"
+for a testbench run rests on those two runs. Flow checks are named by their make target and the run
 they were made on, and a figure that misses its limit is open.
 
 Plan review

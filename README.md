@@ -12,21 +12,28 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r7); `runs/bpu_bank.png` shows the partition's final database
+top-r8); `runs/bpu_bank.png` shows the partition's final database
 (bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
 The partition `bpu_bank` is **signed off**: its whole sign-off run of run
-bank-r9 ends SIGNOFF PASS (`runs/bpu_bank/signoff_bank_r9.txt`). The top
-`bpu_top` is **not signed off**. The figures below come from the RTL of
-commit `4828ad5` (frozen, see below), and each names the run that gave it
-(see `runs/runs.rst`). The partition (run bank-r9) was built from a clean
-partition build folder with the flow and constraints of commit `29df24d`
-and signed off with the configuration of commit `7179404`. The top figures
-are from run top-r7, built with the flow of commit `c5051cd` (ECO stage of
-commit `dd70b6c`) against bank-r8's views through detailed route and
-bank-r9's after it, and signed off with the configuration of commit
-`dd70b6c`.
+bank-r9 ends SIGNOFF PASS, first with its original views
+(`runs/bpu_bank/signoff_bank_r9.txt`) and again with the rewritten timing
+views of commit `846ca64` (`runs/bpu_bank/signoff_bank_r9_model_arcs.txt`).
+The top `bpu_top` is **not signed off**: its whole sign-off run of run
+top-r8 ends SIGNOFF OPEN, with 27 groups passing and two open, the static
+IR drop and the slew at SS (`runs/bpu_top/signoff_top_r8.txt`). Flat timing
+of top-r8 with bank-r9 meets setup and hold in both modes at both corners.
+The figures below come from the RTL of commit `4828ad5` (frozen, see
+below), and each names the run that gave it (see `runs/runs.rst`). The
+partition (run bank-r9) was built with the flow and constraints of commit
+`29df24d`; a fresh clone of commit `ef44cde` rebuilt it from an empty build
+folder with the same views, layout and sign-off figures
+(`runs/bpu_bank/clean_build_bank.txt`). The top figures are from run
+top-r8, built from a clean top build folder with the flow of commit
+`ef44cde` (its ECO stage as of commit `9d43df1`, threshold swaps only)
+against bank-r9's rewritten views, and signed off with the configuration of
+commit `1bdc2fc`.
 
 ## Targets and results
 
@@ -46,24 +53,24 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | +8.0 ps at SS in func (into `u_bank2/lookup_dir_index[0]`), met at every corner and mode | sign-off, top-r7 |
-| Top hold | slack >= 0 | **-5.6 ps** at SS (-3.7 ps at FF), 1 of 9,147 endpoints: `scan_in[1]` into the first flop of a scan chain | sign-off, top-r7 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **9 pins** over 0.32 ns at SS, worst 0.342 ns (fetch bus into the stations, update-bus drivers); clock slew 40.3 ps at TT | sign-off, top-r7 |
-| Flat setup and hold, both modes | slack >= 0 | func slow: setup **-23.0 ps** (lookup address from the top into `u_bank2` and `u_bank0` way SRAMs), hold **-0.5 ps** at both corners (a scan-in pin inside `u_bank3`, +1.2 ps in the partition alone); func fast setup +280.7 ps; shift: setup met, hold -0.5 ps | `make flat-timing`, top-r7 and bank-r9 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +58.8 ps worst (slow), +453.7 ps (fast) | `make flat-timing`, top-r7 and bank-r9 |
+| Top setup at 900 MHz | slack >= 0 | +30.9 ps at SS in func (`u_next/bank[2]` into `u_bank2/lookup_dir_index[3]`, through the partition's rewritten view), met at every corner and mode | sign-off, top-r8 |
+| Top hold | slack >= 0 | +2.9 ps at FF (into station 1 of the fetch bus), +21.7 ps at SS, both modes | sign-off, top-r8 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **21 pins** over 0.32 ns at SS, worst 0.356 ns (update-bus wires into the column-edge repeaters, the fetch bus into station 2); TT and FF pass (0.282 ns); clock slew 50.7 ps at TT | sign-off, top-r8 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +6.5 ps (slow), +299.1 ps (fast); hold +21.7 ps (slow), +1.3 ps (fast); shift: hold +21.7 and +1.3 ps, setup met | `make flat-timing`, top-r8 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +88.3 ps worst (slow), +451.7 ps (fast); loop hold +106.3 ps | `make flat-timing`, top-r8 and bank-r9 |
 | Insertion delay | at most 595 ps | 397.3 ps | `make clock-report`, top-r7 and bank-r9 |
 | Flat flop skew | at most 100 ps | 81.2 ps | `make clock-report`, top-r7 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | after the offsets, -17.5 ps on the negative side and +16.7 ps on the positive (+33.7 ps raw), SRAM read clock minus result register clock | `make clock-report`, top-r7 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -23.9 ps worst after the offsets (slow), +19.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r8 and bank-r9 |
 | Instance insertion against published | within 20 ps | within it at all four partitions (flops 215.0 to 217.2 ps, SRAMs 232.2 to 234.3 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r7 and bank-r9 |
-| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.32% (3,900 buffers, top-r7); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.1% (top-r7) | `make check-cells` |
+| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.99% (4,292 buffers, top-r8); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 9.9% (top-r8) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r7 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r7 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, sign-off, top-r7 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **9.318% VDD, 8.811% VSS** with the bumps as sources, at the partitions' centre rows | sign-off `ir`, `make check-ir`, bank-r9 and sign-off, top-r7 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,315 after synthesis, 26,268 placed and routed (of which 3,900 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r7) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9); top: **SIGNOFF FAIL** (24 groups pass, `drc`, `clocks`, `routing` and `levels` among them; `macros` and `lvs` fail on the partition abstract the top was routed against; `ir`, `slack`, `electrical` open) | bank-r9, sign-off, top-r7 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r8 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r8 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, sign-off, top-r8 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **8.751% VDD, 7.101% VSS** with the bumps as sources; summed **9.175%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r8 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 26,612 placed and routed (of which 4,292 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r8) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, with both sets of views); top: **SIGNOFF OPEN** (27 groups pass, `slack`, `macros`, `lvs`, `drc`, `clocks`, `routing` and `levels` among them; `ir` and `electrical` open, each in `signoff/pending`) | bank-r9, sign-off, top-r8 |
 
 ## What is closed and what is open
 
@@ -87,13 +94,21 @@ Closed:
   SDC and its sign-off budget alike, after four attempts on the partition's
   lookup address (routing strip, useful skew, ECO, per-pair repeaters) are
   on record.
-- The top `bpu_top` to GDS and hand-off views (top-r7): detailed route with
-  no violation in 1 h 41 min, the grid's stacks cut to eight rows, the clock
-  pin kept clear of the pin placer, far clock sinks buffered, and the
-  partition clock pins within 2.5 ps of each other (16.1 ps in top-r6).
-  Its whole sign-off run passes 24 groups, DRC, clocks, routing, the grid,
-  equivalence, gate-level simulation, crossings and `levels` among them
-  (`runs/bpu_top/signoff_top_r7.txt`).
+- The top `bpu_top` to GDS and hand-off views (top-r8), built from a clean
+  top build folder against bank-r9's rewritten views: no overflow at global
+  route, detailed route with no violation in 1 h 53 min, a clock buffer
+  beside each partition clock pin, update-bus repeaters at the column
+  edges, and the scan inputs repaired for hold with the core inputs'
+  margin. Its whole sign-off run passes 27 groups, setup (+30.9 ps), hold
+  (+2.9 ps), `macros`, `lvs`, `drc`, `clocks`, `routing` and `levels`
+  among them (`runs/bpu_top/signoff_top_r8.txt`); `ir` and `electrical`
+  stay open.
+- Flat timing of top-r8 with bank-r9 (`make flat-timing`, both levels'
+  sign-off netlists and extracted parasitics): setup and hold met in both
+  modes at both corners (func setup +6.5 ps slow, hold +1.3 ps fast), the
+  S2 loop +88.3 ps and its loop skew within 30 ps after the offsets. Scan
+  shift passes through all 24 chains on the routed databases
+  (`runs/bpu_top/scan_top_r8.txt`).
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -122,51 +137,31 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   threshold voltage only, and slew and hold are repaired before detailed
   route with margins.
 
-- The top is not signed off (top-r7, SIGNOFF FAIL). Its `macros` and `lvs`
-  groups fail because it was floorplanned and routed against bank-r8's
-  abstract, which left M1 to M5 free up to 0.391 um inside the partition's
-  edge, and the router ran the last M5 jog of eight `fetch_out` nets there;
-  bank-r9's layout has metal in that strip, so the assembled layout shorts
-  them in fours. Building the top again against bank-r9's views closes both.
-- Top hold: one endpoint, `scan_in[1]` into `u_retire/queue_q[583]/SI`, by
-  5.6 ps at SS and 3.7 ps at FF. That chain's first flop is clocked 43 ps
-  after the register that the scan inputs' budget counts from, and the
-  global route stage gave its extra hold margin to the core data inputs
-  only.
-- Top slew: 9 pins over 0.32 ns (worst 0.342 ns) on the fetch bus into the
-  stations and the update buses, whose drivers stayed at BUFx4 because the
-  global route stage read the resized nets inside the router's incremental
-  round. Repeaters at the column edges with corrected passes meet 280 ps at
-  global route (top-r7x, `runs/bpu_top/global_route_top_r7x.txt`); they go
-  into the next top run.
-- Flat timing of top-r7 with bank-r9 fails setup by 23.0 ps at the slow
-  corner on the lookup address from the top into the way SRAMs of
-  `u_bank2` and `u_bank0`, and hold by 0.5 ps on a scan-in pin inside
-  `u_bank3` (+1.2 ps in the partition alone). The top was balanced to
-  bank-r8's published insertion (217.6 ps), 7.4 ps later than bank-r9's,
-  and its own side of the lookup path came out slower than in top-r6 (the
-  top's sign-off setup is +8.0 ps against +26.0). The S2 loop itself, the
-  signed loop skew, insertion and flat skew pass.
-- Top IR drop (`bpu_top:ir`), 9.318% VDD and 8.811% VSS (top-r7) against
-  the top's 2.5%: the sign-off analysis joins each partition's 58 mA to its
-  0.12 um M5 supply pins on the row through its centre. On top-r7, 30 to 42
-  mV fall on those pins between that row and the nearest stack, 2 to 7 mV
-  in the eight-row stacks (10 to 18 mV with four rows on top-r6) and 20 to
-  24 mV in the M8 and M9 mesh (`runs/bpu_top/ir_path_top_r7.txt`). The east
-  partitions' VSS share of the mesh is larger than the west's, because the
-  VSS bump columns leave one column over the east partitions against two
-  over the west. The mesh alone is over the share. A denser M9 mesh with
-  two bump columns of each rail over every partition is committed for the
-  next run (placement estimate 8.53% VDD, 6.94% VSS against 9.04% and
-  8.46%); the rest needs the partition's supply pins changed (wider or more
-  M5 straps).
+- Top slew (`bpu_top:electrical`): 21 pins over 0.32 ns at SS, worst
+  0.356 ns (top-r8; 9 pins at 0.342 ns in top-r7), on the update-bus wires
+  into the column-edge repeaters and the fetch bus into station 2. Global
+  route left no cell pin over the flow's 280 ps, and extraction of the
+  routed wires added at least 76 ps; without a working ECO round with new
+  cells at the top, the fix is a larger margin for long wires ahead of
+  detailed route. TT and FF pass.
+- Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r8; 9.318%
+  and 8.811% in top-r7) against the top's 2.5%, and 9.175% summed against
+  3% (`make check-ir`): the sign-off analysis joins each partition's 58 mA
+  to its 0.12 um M5 supply pins on the row through its centre. On top-r7,
+  30 to 42 mV fell on those pins between that row and the nearest stack, 2
+  to 7 mV in the eight-row stacks and 20 to 24 mV in the M8 and M9 mesh
+  (`runs/bpu_top/ir_path_top_r7.txt`). Three grids are on record (top-r6,
+  top-r7, top-r8 with an M9 pair every 12.5 um and two bump columns of each
+  rail over every partition); what remains needs wider or more M5 supply
+  straps in the partition, or stacks at each partition's feed row.
 - `make signoff` from a clean checkout with an empty build folder has not
-  been run end to end: the top of top-r7 was built against bank-r8's views
-  through detailed route and bank-r9's after it (same pins and outline), and
-  the runs of this work were made stage by stage.
+  been run end to end at both levels. A fresh clone rebuilt the partition
+  and signed it off with bank-r9's figures; the top of top-r8 was built
+  from a clean top build folder, stage by stage, with one bookkeeping slip
+  recorded in `runs/bpu_top/top_back_end.rst`. Release 1.0 is not cut.
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,229 of 1,503 in the partition, 1,720 of 3,900
-  at the top); stitching chains along the clock tree's leaves would cut
+  buffers at both levels (1,229 of 1,503 in the partition, 1,969 of 4,292
+  at the top, top-r8); stitching chains along the clock tree's leaves would cut
   that, and is not done.
 
 ## RTL freeze
