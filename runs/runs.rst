@@ -242,3 +242,13 @@ stage did not produce the figure.
      - -
      - -
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r8
+     - bpu_top
+     - GDS, hand-off views, whole sign-off run, flat timing
+     - +30.9 (sign-off)
+     - 0
+     - +2.9 fast (sign-off)
+     - 0
+     - 0 after detailed route
+     - 3,913.9 (final; 26,612 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_

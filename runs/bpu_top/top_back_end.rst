@@ -789,3 +789,17 @@ ended with 1,659,534 violations, 348 nets failed its connectivity check,
 and it stopped on signal 11 after 44 minutes
 (``eco_cell_round_top_r8.txt``). The stage was put back to threshold swaps
 (``flow/bpu_top/eco.tcl`` as before commit ``ef44cde``) and run again.
+
+With threshold swaps only, the ECO read the same +30.9 ps and +2.9 ps and
+made no swap. The final stage (extracted) read setup +30.9 ps at the slow
+corner and hold +21.7 ps there and +2.9 ps at the fast one. The whole
+sign-off run (``signoff_top_r8.txt``) ends SIGNOFF OPEN with 27 groups
+passing: setup +30.9 ps (``u_next/bank[2]`` into
+``u_bank2/lookup_dir_index[3]``), hold +2.9 ps at FF, clock slew 50.7 ps,
+and ``macros``, ``lvs``, ``drc`` and ``routing`` now pass. Open: slew at SS
+on 21 pins (worst 0.356 ns, ``update_repeater_23/A``; TT and FF pass) and
+IR 8.751% VDD, 7.101% VSS. Flat timing with bank-r9 meets setup and hold in
+both modes at both corners (``flat_top_r8.txt``): func setup +6.5 ps slow,
+hold +1.3 ps fast on the partition's scan hop that missed by 0.5 ps with
+top-r7, S2 loop +88.3 ps. Hold buffers: 4,292 (7.99% of the cell area), of
+which 1,969 serve scan paths (``hold_groups_top_r8.txt``); SLVT 9.9%.

@@ -58,10 +58,10 @@ placement or global route are estimates.
 | Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **21 pins** over 0.32 ns at SS, worst 0.356 ns (update-bus wires into the column-edge repeaters, the fetch bus into station 2); TT and FF pass (0.282 ns); clock slew 50.7 ps at TT | sign-off, top-r8 |
 | Flat setup and hold, both modes | slack >= 0 | func: setup +6.5 ps (slow), +299.1 ps (fast); hold +21.7 ps (slow), +1.3 ps (fast); shift: hold +21.7 and +1.3 ps, setup met | `make flat-timing`, top-r8 and bank-r9 (both levels extracted) |
 | S2 loop across the partitions | slack >= 0 | +88.3 ps worst (slow), +451.7 ps (fast); loop hold +106.3 ps | `make flat-timing`, top-r8 and bank-r9 |
-| Insertion delay | at most 595 ps | 397.3 ps | `make clock-report`, top-r7 and bank-r9 |
-| Flat flop skew | at most 100 ps | 81.2 ps | `make clock-report`, top-r7 and bank-r9 |
+| Insertion delay | at most 595 ps | 413.2 ps | `make clock-report`, top-r8 and bank-r9 |
+| Flat flop skew | at most 100 ps | 96.1 ps | `make clock-report`, top-r8 and bank-r9 |
 | Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -23.9 ps worst after the offsets (slow), +19.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r8 and bank-r9 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 215.0 to 217.2 ps, SRAMs 232.2 to 234.3 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r7 and bank-r9 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 211.3 ps, SRAMs 227.3 to 228.2 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r8 and bank-r9 |
 | Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.99% (4,292 buffers, top-r8); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
 | SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 9.9% (top-r8) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
