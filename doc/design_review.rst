@@ -136,11 +136,10 @@ Plan review
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
      - ``make flat-timing`` in shift mode on both levels' sign-off
-       netlists (top-r6): hold +6.6 ps slow and +1.5 ps fast, pass.
-       Shift-mode hold at sign-off: the partition passes at every corner
-       (+3.3 ps at FF, bank-r8); the top misses by 15.0 ps at FF from
-       ``fetch_in[51]`` into station 1 (top-r6), a port path that misses
-       alike in the functional mode, open
+       netlists (top-r8 with bank-r9): hold +21.7 ps slow and +1.3 ps
+       fast, pass. Shift-mode hold at sign-off: the partition passes at
+       every corner (+1.2 ps at FF, bank-r9), and the top too (+2.9 ps at
+       FF, top-r8), pass
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
        100 ps skew between one partition's result flops and another's SRAM
@@ -151,8 +150,9 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r6): S2 loop +62.9 ps at its worst (slow),
-       pass; loop skew 48.8 ps against 30 ps, fail, open
+       sign-off netlists (top-r8 with bank-r9): S2 loop +88.3 ps at its
+       worst (slow), pass; loop skew -23.9 ps after the way SRAMs' intended
+       17 ps offset, within 30 ps, pass
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above
@@ -161,9 +161,9 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - IR drop at sign-off: partition 0.434% against 0.5% (bank-r8),
-       pass; top 10.34% on VDD and 10.37% on VSS against 2.5% (top-r6),
-       fail, and 10.803% summed against 3% (``make check-ir``), open
+     - IR drop at sign-off: partition 0.424% against 0.5% (bank-r9),
+       pass; top 8.751% on VDD and 7.101% on VSS against 2.5% (top-r8),
+       fail, and 9.175% summed against 3% (``make check-ir``), open
    * - R16
      - Sizing the partition before scan insertion misses the swap of about
        3,000 flops to scan flops, about three points of utilization.
@@ -171,7 +171,7 @@ Plan review
      - The partition is sized from the scan-swapped netlist at the chosen
        ``MERGE_ENTRIES``, and the top from the partition heights.
      - sizing from the scan-swapped netlist by the floorplan script;
-       ``make check-cells`` on bank-r8: utilization 52.57%, aspect 1.001,
+       ``make check-cells`` on bank-r9: utilization 53.16%, aspect 1.001,
        pass
    * - R17
      - The ``lookup_`` inputs had no minimum input delay, and hold into the
@@ -181,9 +181,9 @@ Plan review
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
      - ``make flat-timing`` at the fast corner on both levels' sign-off
-       netlists (top-r6): hold +1.5 ps, S2 loop hold +100.4 ps, pass; the
-       partition at sign-off with the 100 ps minimum: hold +3.3 ps at FF
-       (bank-r8), pass
+       netlists (top-r8 with bank-r9): hold +1.3 ps, S2 loop hold +106.3
+       ps, pass; the partition at sign-off with the 100 ps minimum: hold
+       +1.2 ps at FF (bank-r9), pass
 
 Later reading
 -------------

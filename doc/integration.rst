@@ -8,11 +8,13 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r7, with the partition of
+These notes describe the block as built in run top-r8, with the partition of
 run bank-r9 inside it (see the runs table). The partition is signed off
-(bank-r9); the top is not. The items that are still open are listed at the
-end. Figures of the earlier runs top-r6 and bank-r8 are named as such, and
-a section that names no run still rests on them where it says so.
+(bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the IR
+drop and the slew at SS open, and flat timing of both levels meets setup
+and hold. The items that are still open are listed at the end. Figures of
+the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
+section that names no run still rests on them where it says so.
 
 Outline and placement
 ---------------------
@@ -27,7 +29,7 @@ Outline and placement
    * - ``bpu_top``
      - 366.12 x 183.06
      - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r7
+     - sign-off figures and ``make check-cells``, top-r8
    * - ``bpu_bank``
      - 85.752 x 85.860
      - 7,362.7
@@ -153,13 +155,14 @@ partitions' pins. The power figures come from the sustained workload run
      - bank-r9
    * - ``bpu_top``
      - 2.5%
-     - **9.318%** on VDD (65.2 mV), **8.811%** on VSS, with the bumps as
-       sources
-     - 208.0 mW in all, each partition counted at its own 40.4 mW
-     - top-r7
+     - **8.751%** on VDD (61.3 mV), **7.101%** on VSS (49.7 mV), with the
+       bumps as sources
+     - 208.2 mW in all, each partition counted at its own 40.4 mW
+     - top-r8
 
 The top's drop is far over its share and is open (see below). The summed
-drop is 10.803% against 3% (``make check-ir`` on both sign-off reports).
+drop is 9.175% against 3% (``make check-ir`` on the sign-off reports of
+bank-r9 and top-r8).
 
 Clocks and resets
 -----------------
@@ -192,23 +195,28 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 397.3
+     - 413.2
      -
      -
-     - ``make clock-report``, top-r7
+     - ``make clock-report``, top-r8
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 81.2
+     - 96.1
      -
      -
-     - ``make clock-report``, top-r7
+     - ``make clock-report``, top-r8
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r7 the instances' insertion at the slow corner is
-215.0 to 217.2 ps to their flops and 232.2 to 234.3 ps to their SRAMs,
+20 ps of them. In top-r8 the instances' insertion at the slow corner is
+210.4 to 211.3 ps to their flops and 227.3 to 228.2 ps to their SRAMs,
 against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
+Each partition clock pin has a BUFx12 of its own beside it in the center
+column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
+partitions' clock nets (top-r7), which run far inside each partition, the
+pins saw 52 to 59 ps of slew and hold inside a partition came out 1.7 ps
+worse in flat timing than in its own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +377,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r7 with bank-r9 meets
-it with +58.8 ps at the slow corner (``make flat-timing``).
+itself lies inside the block, and flat timing of top-r8 with bank-r9 meets
+it with +88.3 ps at the slow corner (``make flat-timing``).
 
 Modes and scan
 --------------
@@ -406,7 +414,7 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on the routed final databases of bank-r9 and top-r7 (``make check-scan``
+on the routed final databases of bank-r9 and top-r8 (``make check-scan``
 with the final databases named).
 
 SRAM timing view
@@ -511,28 +519,24 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 Open items
 ----------
 
-As of runs bank-r9 and top-r7, these items are open. Each stands in the
+As of runs bank-r9 and top-r8, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* The top was routed against bank-r8's abstract and is assembled with
-  bank-r9's layout. The two agree in pins and outline, but bank-r9 has metal
-  in a 0.16 um strip inside its edge that bank-r8's abstract left free, and
-  eight ``fetch_out`` nets run there: sign-off's ``macros`` and ``lvs``
-  fail (two shorts). The next top run reads bank-r9's views throughout.
-* Top hold misses by 5.6 ps at the slow corner (3.7 ps at the fast one) on
-  ``scan_in[1]`` into the first flop of a scan chain.
-* 9 top pins are over 0.32 ns of slew (worst 0.342 ns), on the fetch bus
-  into the stations and the update buses to the partitions.
-* The top's IR drop is 9.3% on VDD and 8.8% on VSS against its 2.5% share.
-  The analysis joins each partition's current to its M5 supply pins on the
-  row through its centre, and 30 to 42 mV fall on those pins, 2 to 7 mV in
-  the stacks and 20 to 24 mV in the mesh.
-* Flat timing fails setup by 23.0 ps at the slow corner on the lookup
-  address into two partitions' way SRAMs and hold by 0.5 ps inside a
-  partition. The S2 loop, loop skew, insertion and flat skew pass.
+* 21 top pins are over 0.32 ns of slew at SS (worst 0.356 ns), on the
+  update-bus wires into the column-edge repeaters and the fetch bus into
+  station 2; TT and FF pass.
+* The top's IR drop is 8.751% on VDD and 7.101% on VSS against its 2.5%
+  share. The analysis joins each partition's current to its M5 supply pins
+  on the row through its centre; on top-r7 30 to 42 mV fell on those pins,
+  2 to 7 mV in the stacks and 20 to 24 mV in the mesh.
+* An ECO round with new cells crashes the installed detailed router on the
+  top's routed database, so both levels' ECO stages swap threshold voltage
+  only.
+* Flat flop skew is 96.1 ps against 100 ps, the closest margin of the clock
+  report.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r7.
+  bank-r9 and top-r8.
