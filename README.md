@@ -197,8 +197,10 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 12
-min 8 s at commit `455e56f` (11 min 40 s at `ea6540d`); it aims at 20.
+fresh clone with an empty build folder and an empty HOME it passed in 10
+min 37 s at commit `be17efc` (12 min 8 s at `455e56f`); it aims at 20. It
+takes the tool paths (`FLOW_HOME` among them) from the machine's
+environment.
 
 ## Building
 
