@@ -1,15 +1,18 @@
 # ECO ROUND WITH NEW AND RESIZED CELLS
-# Procedures of the reproduction script runs/bpu_top/eco_cell_round.tcl.
-# No flow stage uses them: both levels' ECO stages swap threshold voltage
-# only (flow/eco_procs.tcl).
+# Used by the top's ECO stage (flow/bpu_top/eco.tcl) with every wire
+# rerouted, and by the reproduction script runs/bpu_top/eco_cell_round.tcl
+# with only the touched nets rerouted. The partition's ECO stage swaps
+# threshold voltage only (flow/eco_procs.tcl).
 #
-# Such a round failed on bank-r8: the detailed router, run on the routed
-# database, assigned tracks to every net again and had 426,368 violations
-# at 70% of its first pass. Run again on bank-r9 with 16 hold buffers, the
-# same round routed clean: 285 violations after the first pass, 0 after
-# the eighth, 44 minutes on 6 threads (runs/bpu_bank/eco_reroute.rst). On
-# top-r8 it failed again: 1,659,534 violations after the first pass and a
-# crash (runs/bpu_top/eco_cell_round_top_r8.txt).
+# Rerouting only the touched nets failed on bank-r8: the detailed router,
+# run on the routed database, assigned tracks to every net again and had
+# 426,368 violations at 70% of its first pass. Run again on bank-r9 with 16
+# hold buffers, the same round routed clean: 285 violations after the first
+# pass, 0 after the eighth, 44 minutes on 6 threads
+# (runs/bpu_bank/eco_reroute.rst). On top-r8 it failed again: 1,659,534
+# violations after the first pass and a crash
+# (runs/bpu_top/eco_cell_round_top_r8.txt). The top therefore reroutes
+# every net of the patched database from the global router's guides.
 
 # Pins over a slew limit at any corner, output ports left out: their slew
 # comes from the wire beyond the last cell, which no cell change reaches.
@@ -49,10 +52,16 @@ proc eco_net_pins {block} {
 # cell is locked, slew, hold and setup are repaired with the given margins
 # (new cells go into free sites, resized ones are legalized in place), the
 # wires of every net whose pins changed are destroyed, and the global and
-# detailed routers route those nets again around the others. fill is the
-# filler list of the detailed-route stage, route_args its router
-# arguments. Returns the number of rerouted nets.
-proc eco_cell_round {block fill hold_margin setup_margin route_args} {
+# detailed routers route those nets again around the others. With reroute
+# "all", every signal and clock net loses its wires once the global router
+# has ended its incremental round, and the detailed router routes the whole
+# database again from the global router's guides. fill is the filler list
+# of the detailed-route stage, route_args its router arguments. Returns the
+# number of nets whose pins changed.
+proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute touched}} {
+    if {$reroute ni {touched all}} {
+        error "ECO: reroute is touched or all, not $reroute"
+    }
     set before [eco_net_pins $block]
     remove_fillers
     set locked {}
@@ -96,8 +105,22 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args} {
         }
         incr touched
     }
-    puts "ECO: $touched nets to reroute"
+    puts "ECO: $touched nets with changed pins"
     global_route -end_incremental
+    if {$reroute eq "all"} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        puts "ECO: wires of all $destroyed routed nets destroyed, guides kept"
+    }
     filler_placement -prefix FILL_ $fill
     check_placement -verbose
     global_connect

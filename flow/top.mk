@@ -106,7 +106,7 @@ $(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tc
 $(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
-$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
+$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
 $(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 
 # GRID ESTIMATE

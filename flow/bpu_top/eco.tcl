@@ -1,12 +1,17 @@
 set previous detail_route
 source flow/bpu_top/open.tcl
 source flow/eco_procs.tcl
+source flow/eco_cells.tcl
 
 # ECO STAGE
-# As the partition's (flow/eco.tcl): timing on the routed database's own
-# extracted parasitics, now with the routed partition's views, and setup
-# repaired by threshold swaps alone. The patched database is written
-# whatever the verdict; the final stage extracts and reports it again.
+# Timing, slew and hold on the routed database's own extracted parasitics,
+# with the routed partition's views. A round with new and resized cells
+# repairs what detailed route left (eco_cell_round), and the whole
+# database is then routed again from the global router's guides: the
+# installed router could not reroute only the touched nets here (top-r8,
+# runs/bpu_top/eco_cell_round_top_r8.txt). Setup is then repaired by
+# threshold swaps where it misses, as in the partition's ECO
+# (flow/eco.tcl). The final stage extracts and reports the database again.
 set block [ord::get_db_block]
 
 eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco.spef
@@ -15,16 +20,59 @@ source constraints/bpu_top.flow.sdc
 eco_slack before
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
+set slew_pins [eco_slew_pins $top_dir/eco_slew_before.rpt]
+puts "ECO: [llength $slew_pins] cell pins over the flow's slew limit before the round"
 
 set_routing_layers -signal M2-M7 -clock M4-M5
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M6 0.0
-# Setup is repaired by threshold swaps. The slew swaps of the partition's
-# ECO are left out here: the flow's 280 ps target reaches the output ports,
-# whose own slew comes from the 96 um of M6 beyond the column's buffers and
-# which are no cells to swap, and the swap proc stops on a port.
-set swaps [eco_vt_swaps $block]
-eco_slack "after the swaps, estimate"
+
+# CELL ROUND
+# Slew is repaired to the flow's 280 ps less 10%: extraction of the routed
+# database read the long update-bus and fetch-bus wires at least 76 ps
+# slower than global route had (top-r8, 21 pins over sign-off's 320 ps at
+# SS, worst 0.356 ns), and this round reads them extracted. Hold is
+# repaired with 8 ps of margin, since the new route moves every wire: the
+# help's trial of a whole reroute from kept guides stayed within 7 ps.
+set fill {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$vt
+    }
+}
+file delete $top_dir/eco_drc.rpt
+set changed [eco_cell_round $block $fill 8 5 \
+    [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all]
+set markers 0
+if {[file exists $top_dir/eco_drc.rpt]} {
+    set report [open $top_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+}
+puts "ECO detailed route: $markers violations"
+report_design_area
+write_db $top_dir/eco_cells.odb
+
+# TIMING OF THE REROUTED DATABASE
+# The process corner was defined by the first extraction of this session.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $top_dir/eco_after.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/eco_after.spef
+}
+lassign [eco_slack "after the cell round, extracted"] setup hold
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-eco_apply $top_dir/detail_route.odb $top_dir/eco.odb $swaps
+
+# SETUP BY THRESHOLD SWAPS
+set swaps {}
+if {$setup < 5} {
+    set swaps [eco_vt_swaps $block]
+    eco_slack "after the swaps, estimate"
+}
+eco_apply $top_dir/eco_cells.odb $top_dir/eco.odb $swaps
+if {$markers} {
+    puts "WARNING: the ECO's detailed route left $markers violations, see $top_dir/eco_drc.rpt"
+}
