@@ -107,7 +107,10 @@ $(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_repo
 $(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
 $(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
-$(eval $(call top_stage,final,$(TOP)/eco.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
+# Slew that extraction still finds after the cell round is mended by
+# threshold swaps on the rerouted database.
+$(eval $(call top_stage,eco_slew,$(TOP)/eco.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
+$(eval $(call top_stage,final,$(TOP)/eco_slew.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 
 # GRID ESTIMATE
 # The grid is judged at placement with each partition drawing its own
@@ -125,7 +128,7 @@ top-global: $(TOP)/scan_stitch.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts_repair.odb
 top-route: $(TOP)/detail_route.odb
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco_slew.odb
 
 # GDS
 # The partition's own GDS is merged in as its cell. The SRAMs have no

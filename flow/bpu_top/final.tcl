@@ -1,4 +1,4 @@
-set previous eco
+set previous eco_slew
 source flow/bpu_top/open.tcl
 source flow/bpu_top/clock_report.tcl
 

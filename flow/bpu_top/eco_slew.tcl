@@ -1,0 +1,67 @@
+set previous eco
+source flow/bpu_top/open.tcl
+source flow/eco_procs.tcl
+
+# SLEW SWAPS ON THE REROUTED DATABASE
+# The ECO's cell round repairs slew on the global router's estimate of the
+# touched nets, and that estimate reads the long update-bus nets about a
+# third lighter than extraction does: top-r9's update_dir_mask[8], one
+# BUFx2 in u_retire driving 50 fF over some 200 um to both column-edge
+# repeaters, was left at 367 ps. Here the driver of every cell pin that
+# extraction reads over the flow's 280 ps becomes its SLVT twin, which has
+# the same outline and pins, so no wire moves. Output ports are left out:
+# their slew is the wire beyond the last buffer, and sign-off judges cell
+# pins.
+set block [ord::get_db_block]
+eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco_slew.spef
+set ::clock_tree_built 1
+source constraints/bpu_top.flow.sdc
+eco_slack before
+
+report_check_types -max_slew -violators > $top_dir/eco_slew_before.rpt
+set report [open $top_dir/eco_slew_before.rpt]
+set text [read $report]
+close $report
+set drivers {}
+set pins 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        if {[get_ports -quiet $name] eq ""} {
+            error "ECO: cannot find $name of the slew report"
+        }
+        continue
+    }
+    incr pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[lsearch -exact $drivers $inst] < 0} {
+            lappend drivers $inst
+        }
+    }
+}
+puts "ECO: $pins cell pins over the flow's slew limit, [llength $drivers] drivers"
+
+# Flops keep their flavour, since a faster clock to output eats hold on
+# the paths that they launch.
+set swaps {}
+foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        puts "ECO: [$inst getName] is a [$master getName] and keeps its flavour"
+        continue
+    }
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} {
+        continue
+    }
+    set new [[ord::get_db] findMaster $twin]
+    if {$new eq "NULL"} {
+        continue
+    }
+    $inst swapMaster $new
+    lappend swaps [list [$inst getName] $twin]
+}
+puts "ECO: [llength $swaps] slew swaps"
+eco_slack "after the slew swaps"
+report_check_types -max_slew -max_capacitance -violators
+eco_apply $top_dir/eco.odb $top_dir/eco_slew.odb $swaps
