@@ -803,3 +803,64 @@ both modes at both corners (``flat_top_r8.txt``): func setup +6.5 ps slow,
 hold +1.3 ps fast on the partition's scan hop that missed by 0.5 ps with
 top-r7, S2 loop +88.3 ps. Hold buffers: 4,292 (7.99% of the cell area), of
 which 1,969 serve scan paths (``hold_groups_top_r8.txt``); SLVT 9.9%.
+
+Run top-r9
+~~~~~~~~~~
+
+top-r9 is top-r8 up to detailed route with a new ECO stage (commits
+``f6012c9`` and ``8ade62c``, 8 threads). The stage now runs the cell round of
+``flow/eco_cells.tcl`` on the extracted routed database (slew to 280 ps
+less 10%, hold with 8 ps of margin), ends the global router's incremental
+round, destroys the wires of all 28,228 routed nets and routes the whole
+database again from the guides. The round inserted 134 slew buffers on 72
+nets and 3 hold buffers and resized 2 cells. The router took 1 h 57 min
+(5,743, 1,421, 1,057, 73, 19, 15, 15, then 0 violations) and ended with
+none, so the top's ECO can now add cells. Rerouting only the touched nets
+stays impossible at the top (``eco_reroute``).
+
+Extraction of the rerouted database still read 74 cell pins over the
+flow's 280 ps, the worst ``update_repeater_23/A`` at 367 ps. Its net,
+``update_dir_mask[8]``, is a constant: bits 15 to 4 of
+``update_dir_mask`` are tied high in ``u_retire``, synthesis put a BUFx2
+between the TIEHI and the port, and the placement stage's tie fanout
+repair therefore saw one load. That buffer drives 50 fF over some 200 um
+to both column-edge repeaters. The timer has no path through it, so
+``repair_design`` passes over it, and the global route stage's slew passes
+read it under 280 ps on the router's estimate and left it a BUFx2. A
+second ECO stage
+(``flow/bpu_top/eco_slew.tcl``) swaps the LVT driver of every cell pin
+still over 280 ps to its SLVT twin, flops left out, on the rerouted
+database without touching a wire: 59 swaps, 9 pins left over 280 ps and
+one over sign-off's 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - top-r8
+     - after the cell round and reroute
+     - after the slew swaps (top-r9)
+   * - Setup, slow
+     - +30.9 ps
+     - +24.5 ps
+     - +24.5 ps
+   * - Hold, fast
+     - +2.9 ps
+     - +6.4 ps
+     - +6.4 ps
+   * - Cell pins over 280 ps
+     - 180
+     - 74
+     - 9
+   * - Worst cell pin slew, SS
+     - 356 ps
+     - 367 ps
+     - 326 ps
+
+The flow's extraction read top-r8's worst pin at 356.21 ps, exactly as
+sign-off did. The whole sign-off run of top-r9 (``signoff_top_r9.txt``)
+ends SIGNOFF OPEN: slew at SS fails on that one pin (0.3258 ns), and IR is
+unchanged at 8.751% VDD and 7.101% VSS, since the grid is top-r8's. The
+fix for the slew is to remove buffers behind tie cells ahead of the tie
+fanout repair, so that every partition pin gets its own tie cell. It needs
+a run from placement, which did not fit here.
