@@ -252,3 +252,13 @@ stage did not produce the figure.
      - 0 after detailed route
      - 3,913.9 (final; 26,612 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r9
+     - bpu_top
+     - top-r8 through detailed route, ECO cell round with a whole reroute, slew swaps, GDS, hand-off views, whole sign-off and release runs, flat timing
+     - +24.5 (sign-off)
+     - 0
+     - +6.4 fast (sign-off)
+     - 0 (top-r8's global route)
+     - 0 after the ECO's detailed route
+     - 3,923.9 (final; 26,749 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_

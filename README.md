@@ -12,7 +12,7 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r8); `runs/bpu_bank.png` shows the partition's final database
+top-r9); `runs/bpu_bank.png` shows the partition's final database
 (bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
@@ -20,20 +20,24 @@ The partition `bpu_bank` is **signed off**: its whole sign-off run of run
 bank-r9 ends SIGNOFF PASS, first with its original views
 (`runs/bpu_bank/signoff_bank_r9.txt`) and again with the rewritten timing
 views of commit `846ca64` (`runs/bpu_bank/signoff_bank_r9_model_arcs.txt`).
+`make bank-signoff` in a fresh clone of commit `24842ab` with an empty
+build folder rebuilt it with byte-equal views and ended SIGNOFF PASS with
+the same figures, and its release run (`--release`) ends SIGNOFF PASS with
+30 groups (`runs/bpu_bank/clean_build_bank.txt`).
 The top `bpu_top` is **not signed off**: its whole sign-off run of run
-top-r8 ends SIGNOFF OPEN, with 27 groups passing and two open, the static
-IR drop and the slew at SS (`runs/bpu_top/signoff_top_r8.txt`). Flat timing
-of top-r8 with bank-r9 meets setup and hold in both modes at both corners.
+top-r9 ends SIGNOFF OPEN, with 27 groups passing and two open, the static
+IR drop and the slew of one pin at SS (`runs/bpu_top/signoff_top_r9.txt`),
+and its release run ends SIGNOFF FAIL on the same two
+(`runs/bpu_top/release_top_r9.txt`). Flat timing of top-r9 with bank-r9
+meets setup and hold in both modes at both corners.
 The figures below come from the RTL of commit `4828ad5` (frozen, see
 below), and each names the run that gave it (see `runs/runs.rst`). The
 partition (run bank-r9) was built with the flow and constraints of commit
-`29df24d`; a fresh clone of commit `ef44cde` rebuilt it from an empty build
-folder with the same views, layout and sign-off figures
-(`runs/bpu_bank/clean_build_bank.txt`). The top figures are from run
-top-r8, built from a clean top build folder with the flow of commit
-`ef44cde` (its ECO stage as of commit `9d43df1`, threshold swaps only)
-against bank-r9's rewritten views, and signed off with the configuration of
-commit `1bdc2fc`.
+`29df24d`, which are unchanged for the partition up to the fresh clone's
+commit. The top figures are from run top-r9: top-r8's database through
+detailed route (built from a clean top build folder with the flow of
+commit `ef44cde` against bank-r9's rewritten views), then the ECO stages of
+commits `f6012c9` and `8ade62c`, signed off at commit `6c57310`.
 
 ## Targets and results
 
@@ -53,24 +57,24 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | +30.9 ps at SS in func (`u_next/bank[2]` into `u_bank2/lookup_dir_index[3]`, through the partition's rewritten view), met at every corner and mode | sign-off, top-r8 |
-| Top hold | slack >= 0 | +2.9 ps at FF (into station 1 of the fetch bus), +21.7 ps at SS, both modes | sign-off, top-r8 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **21 pins** over 0.32 ns at SS, worst 0.356 ns (update-bus wires into the column-edge repeaters, the fetch bus into station 2); TT and FF pass (0.282 ns); clock slew 50.7 ps at TT | sign-off, top-r8 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +6.5 ps (slow), +299.1 ps (fast); hold +21.7 ps (slow), +1.3 ps (fast); shift: hold +21.7 and +1.3 ps, setup met | `make flat-timing`, top-r8 and bank-r9 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +88.3 ps worst (slow), +451.7 ps (fast); loop hold +106.3 ps | `make flat-timing`, top-r8 and bank-r9 |
-| Insertion delay | at most 595 ps | 413.2 ps | `make clock-report`, top-r8 and bank-r9 |
-| Flat flop skew | at most 100 ps | 96.1 ps | `make clock-report`, top-r8 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -23.9 ps worst after the offsets (slow), +19.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r8 and bank-r9 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 211.3 ps, SRAMs 227.3 to 228.2 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r8 and bank-r9 |
-| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.99% (4,292 buffers, top-r8); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 9.9% (top-r8) | `make check-cells` |
+| Top setup at 900 MHz | slack >= 0 | +24.5 ps at SS in func (`u_next/bank[2]` into `u_bank2/lookup_dir_index[3]`, through the partition's rewritten view), met at every corner and mode | sign-off, top-r9 |
+| Top hold | slack >= 0 | +6.4 ps at FF (`u_retire/waiting_offset_q[3]` into `u_bank1/update_btb_entry[13]`), +21.3 ps at SS, both modes | sign-off, top-r9 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | **1 pin** over 0.32 ns at SS, 0.326 ns at `update_repeater_23/A` on a constant net (21 pins and 0.356 ns in top-r8); TT and FF pass (0.267 ns); clock slew 50.7 ps at TT | sign-off, top-r9 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +6.5 ps (slow), +298.3 ps (fast); hold +21.3 ps (slow), +1.2 ps (fast); shift: hold +21.3 and +1.2 ps, setup met | `make flat-timing`, top-r9 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +86.2 ps worst (slow), +444.0 ps (fast); loop hold +110.0 ps | `make flat-timing`, top-r9 and bank-r9 |
+| Insertion delay | at most 595 ps | 414.9 ps | `make clock-report`, top-r9 and bank-r9 |
+| Flat flop skew | at most 100 ps | 97.6 ps | `make clock-report`, top-r9 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -25.2 ps worst after the offsets (slow), +20.7 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r9 and bank-r9 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 211.5 ps, SRAMs 227.3 to 228.5 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r9 and bank-r9 |
+| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 7.98% (4,295 buffers, top-r9); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.5% (top-r9) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r8 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r8 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, sign-off, top-r8 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **8.751% VDD, 7.101% VSS** with the bumps as sources; summed **9.175%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r8 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 26,612 placed and routed (of which 4,292 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r8) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, with both sets of views); top: **SIGNOFF OPEN** (27 groups pass, `slack`, `macros`, `lvs`, `drc`, `clocks`, `routing` and `levels` among them; `ir` and `electrical` open, each in `signoff/pending`) | bank-r9, sign-off, top-r8 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r9 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r9 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | bank-r9, sign-off, top-r9 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **8.751% VDD, 7.101% VSS** with the bumps as sources; summed **9.175%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r9 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 26,749 placed and routed (of which 4,295 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r9) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, with both sets of views, and again from a fresh clone; release run PASS, 30 groups); top: **SIGNOFF OPEN** (27 groups pass, `slack`, `macros`, `lvs`, `drc`, `clocks`, `routing` and `levels` among them; `ir` and `electrical` open, each in `signoff/pending`), release run SIGNOFF FAIL on the same two | bank-r9, sign-off and release runs, top-r9 |
 
 ## What is closed and what is open
 
@@ -94,21 +98,26 @@ Closed:
   SDC and its sign-off budget alike, after four attempts on the partition's
   lookup address (routing strip, useful skew, ECO, per-pair repeaters) are
   on record.
-- The top `bpu_top` to GDS and hand-off views (top-r8), built from a clean
-  top build folder against bank-r9's rewritten views: no overflow at global
-  route, detailed route with no violation in 1 h 53 min, a clock buffer
-  beside each partition clock pin, update-bus repeaters at the column
-  edges, and the scan inputs repaired for hold with the core inputs'
-  margin. Its whole sign-off run passes 27 groups, setup (+30.9 ps), hold
-  (+2.9 ps), `macros`, `lvs`, `drc`, `clocks`, `routing` and `levels`
-  among them (`runs/bpu_top/signoff_top_r8.txt`); `ir` and `electrical`
-  stay open.
-- Flat timing of top-r8 with bank-r9 (`make flat-timing`, both levels'
+- The top `bpu_top` to GDS and hand-off views (top-r9). Top-r8 was built
+  from a clean top build folder against bank-r9's rewritten views: no
+  overflow at global route, detailed route with no violation in 1 h 53
+  min, a clock buffer beside each partition clock pin, update-bus repeaters
+  at the column edges, and the scan inputs repaired for hold with the core
+  inputs' margin. Top-r9 adds the ECO stages on top-r8's routed database: a
+  cell round on extracted timing (134 slew buffers, 3 hold buffers), the
+  whole database routed again from the global router's guides (0
+  violations in 1 h 57 min), then threshold swaps for the slew that
+  extraction still found. Its whole sign-off run passes 27 groups, setup
+  (+24.5 ps), hold (+6.4 ps), `macros`, `lvs`, `drc`, `clocks`, `routing`
+  and `levels` among them (`runs/bpu_top/signoff_top_r9.txt`); `ir` and
+  `electrical` stay open.
+- Flat timing of top-r9 with bank-r9 (`make flat-timing`, both levels'
   sign-off netlists and extracted parasitics): setup and hold met in both
-  modes at both corners (func setup +6.5 ps slow, hold +1.3 ps fast), the
-  S2 loop +88.3 ps and its loop skew within 30 ps after the offsets. Scan
-  shift passes through all 24 chains on the routed databases
-  (`runs/bpu_top/scan_top_r8.txt`).
+  modes at both corners (func setup +6.5 ps slow, hold +1.2 ps fast), the
+  S2 loop +86.2 ps and its loop skew within 30 ps after the offsets
+  (`runs/bpu_top/flat_top_r9.txt`). Scan shift passes through all 24
+  chains on the routed databases (`runs/bpu_top/scan_top_r8.txt`; the scan
+  stitch of top-r9 is top-r8's).
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -126,42 +135,43 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- An ECO with new cells on a routed database (`eco_reroute`, a tool item):
-  on bank-r9's routed database a round of 16 hold buffers routed clean (0
-  violations after 8 passes, 44 minutes on 6 threads), where on bank-r8 the
-  router had laid tracks over every wire (`runs/bpu_bank/eco_reroute.rst`);
-  on top-r8's routed database a round of 134 slew buffers, 2 resized cells
-  and a hold buffer ended the router's first pass with 1,659,534 violations
-  and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`, reproduced by
-  `runs/bpu_top/eco_cell_round.tcl`). Both levels' ECO stages swap
-  threshold voltage only, and slew and hold are repaired before detailed
-  route with margins.
-
-- Top slew (`bpu_top:electrical`): 21 pins over 0.32 ns at SS, worst
-  0.356 ns (top-r8; 9 pins at 0.342 ns in top-r7), on the update-bus wires
-  into the column-edge repeaters and the fetch bus into station 2. Global
-  route left no cell pin over the flow's 280 ps, and extraction of the
-  routed wires added at least 76 ps; without a working ECO round with new
-  cells at the top, the fix is a larger margin for long wires ahead of
-  detailed route. TT and FF pass.
-- Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r8; 9.318%
-  and 8.811% in top-r7) against the top's 2.5%, and 9.175% summed against
-  3% (`make check-ir`): the sign-off analysis joins each partition's 58 mA
-  to its 0.12 um M5 supply pins on the row through its centre. On top-r7,
-  30 to 42 mV fell on those pins between that row and the nearest stack, 2
-  to 7 mV in the eight-row stacks and 20 to 24 mV in the M8 and M9 mesh
-  (`runs/bpu_top/ir_path_top_r7.txt`). Three grids are on record (top-r6,
-  top-r7, top-r8 with an M9 pair every 12.5 um and two bump columns of each
-  rail over every partition); what remains needs wider or more M5 supply
-  straps in the partition, or stacks at each partition's feed row.
-- `make signoff` from a clean checkout with an empty build folder has not
-  been run end to end at both levels. A fresh clone rebuilt the partition
-  and signed it off with bank-r9's figures; the top of top-r8 was built
-  from a clean top build folder, stage by stage, with one bookkeeping slip
-  recorded in `runs/bpu_top/top_back_end.rst`. Release 1.0 is not cut.
+- An ECO that reroutes only the touched nets (`eco_reroute`, a tool
+  item): on top-r8's routed database a round of 134 slew buffers, 2
+  resized cells and a hold buffer ended the router's first pass with
+  1,659,534 violations and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`,
+  reproduced by `runs/bpu_top/eco_cell_round.tcl`), while 16 hold buffers on
+  bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
+  The top's ECO stage therefore routes the whole database again from the
+  global router's guides after its cell round (top-r9, 1 h 57 min on 8
+  threads), and the partition's ECO stage swaps threshold voltage only.
+- Top slew (`bpu_top:electrical`): one pin over 0.32 ns at SS,
+  `update_repeater_23/A` at 0.326 ns (top-r9; 21 pins at 0.356 ns in
+  top-r8). Its net, `update_dir_mask[8]`, is a constant: bits 15 to 4 of
+  `update_dir_mask` are tied high in `u_retire`, synthesis put a BUFx2
+  between the TIEHI and the port, and the placement stage's tie fanout
+  repair saw one load, so that buffer drives some 200 um to both
+  column-edge repeaters. The fix, removing buffers behind tie cells ahead
+  of the tie fanout repair, needs a top run from placement. TT and FF pass.
+- Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r9, top-r8's
+  grid) against the top's 2.5%, and 9.175% summed against 3% (`make
+  check-ir`): the sign-off analysis joins each partition's 58 mA to its
+  0.12 um M5 supply pins on the row through its centre, and 42.1 mV of the
+  worst partition's 61.3 mV falls on those pins between that row and the
+  nearest stack (`runs/bpu_top/ir_path_top_r9.txt`). Three grids are on
+  record (top-r6, top-r7, top-r8). Trials at placement
+  (`runs/bpu_top/ir_grid_trials.txt`) show that the densest M8 and M9 mesh
+  with a stack on the centre row brings one rail to 2.6 to 2.7% on the
+  estimate, while the other rail stays over 4%; what remains needs M7
+  jumpers from the centre row to the other rail's straps, or wider or more
+  M5 supply pins in the partition.
+- `make signoff` from a clean checkout with an empty build folder has run
+  for the partition (`make bank-signoff`, 2 h 12 min, then its release
+  run), not yet end to end for the top, whose run takes about 5 h 30 min
+  with its ECO. Release 1.0 is not tagged, since the top's release run
+  fails (`doc/release.rst`).
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,229 of 1,503 in the partition, 1,969 of 4,292
-  at the top, top-r8); stitching chains along the clock tree's leaves would cut
+  buffers at both levels (1,229 of 1,503 in the partition, 1,971 of 4,295
+  at the top, top-r9); stitching chains along the clock tree's leaves would cut
   that, and is not done.
 
 ## RTL freeze
@@ -220,4 +230,5 @@ Build products go to `build/`, which is not part of the repository.
 - `doc/interface.rst`: ports, registers and behaviour, cycle by cycle.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
+- `doc/release.rst`: the state of release 1.0, its release runs and what is open.
 - `runs/`: the runs table and a record of each run that decided something.
