@@ -151,7 +151,9 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   between the TIEHI and the port, and the placement stage's tie fanout
   repair saw one load, so that buffer drives some 200 um to both
   column-edge repeaters. The fix, removing buffers behind tie cells ahead
-  of the tie fanout repair, needs a top run from placement. TT and FF pass.
+  of the tie fanout repair, gives every partition pin its own tie cell 9 um
+  away in a placement trial (`runs/bpu_top/tie_fanout_trial.txt`) and goes
+  into the next top run from placement. TT and FF pass.
 - Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r9, top-r8's
   grid) against the top's 2.5%, and 9.175% summed against 3% (`make
   check-ir`): the sign-off analysis joins each partition's 58 mA to its
@@ -207,8 +209,8 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 10
-min 37 s at commit `be17efc` (12 min 8 s at `455e56f`); it aims at 20. It
+fresh clone with an empty build folder and an empty HOME it passed in 12
+min 4 s at commit `07de00d` (10 min 37 s at `be17efc`); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
 
