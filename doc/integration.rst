@@ -8,11 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r8, with the partition of
+These notes describe the block as built in run top-r9, with the partition of
 run bank-r9 inside it (see the runs table). The partition is signed off
 (bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the IR
-drop and the slew at SS open, and flat timing of both levels meets setup
-and hold. The items that are still open are listed at the end. Figures of
+drop and the slew of one pin at SS open, and flat timing of both levels
+meets setup and hold. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
 
@@ -29,7 +29,7 @@ Outline and placement
    * - ``bpu_top``
      - 366.12 x 183.06
      - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r8
+     - sign-off figures and ``make check-cells``, top-r9
    * - ``bpu_bank``
      - 85.752 x 85.860
      - 7,362.7
@@ -158,11 +158,11 @@ partitions' pins. The power figures come from the sustained workload run
      - **8.751%** on VDD (61.3 mV), **7.101%** on VSS (49.7 mV), with the
        bumps as sources
      - 208.2 mW in all, each partition counted at its own 40.4 mW
-     - top-r8
+     - top-r9
 
 The top's drop is far over its share and is open (see below). The summed
 drop is 9.175% against 3% (``make check-ir`` on the sign-off reports of
-bank-r9 and top-r8).
+bank-r9 and top-r9).
 
 Clocks and resets
 -----------------
@@ -195,22 +195,22 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 413.2
+     - 414.9
      -
      -
-     - ``make clock-report``, top-r8
+     - ``make clock-report``, top-r9
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 96.1
+     - 97.6
      -
      -
-     - ``make clock-report``, top-r8
+     - ``make clock-report``, top-r9
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r8 the instances' insertion at the slow corner is
-210.4 to 211.3 ps to their flops and 227.3 to 228.2 ps to their SRAMs,
+20 ps of them. In top-r9 the instances' insertion at the slow corner is
+210.4 to 211.5 ps to their flops and 227.3 to 228.5 ps to their SRAMs,
 against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
@@ -377,8 +377,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r8 with bank-r9 meets
-it with +88.3 ps at the slow corner (``make flat-timing``).
+itself lies inside the block, and flat timing of top-r9 with bank-r9 meets
+it with +86.2 ps at the slow corner (``make flat-timing``).
 
 Modes and scan
 --------------
@@ -414,7 +414,7 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on the routed final databases of bank-r9 and top-r8 (``make check-scan``
+on the routed final databases of bank-r9 and top-r9 (``make check-scan``
 with the final databases named).
 
 SRAM timing view
@@ -519,24 +519,27 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 Open items
 ----------
 
-As of runs bank-r9 and top-r8, these items are open. Each stands in the
+As of runs bank-r9 and top-r9, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* 21 top pins are over 0.32 ns of slew at SS (worst 0.356 ns), on the
-  update-bus wires into the column-edge repeaters and the fetch bus into
-  station 2; TT and FF pass.
+* One top pin is over 0.32 ns of slew at SS: ``update_repeater_23/A`` at
+  0.326 ns, on ``update_dir_mask[8]``. Bits 15 to 4 of that bus are
+  constant (tied high in ``u_retire``), and one buffered tie cell drives
+  each bit across the center column to both column-edge repeaters. The net
+  never switches in operation; TT and FF pass.
 * The top's IR drop is 8.751% on VDD and 7.101% on VSS against its 2.5%
   share. The analysis joins each partition's current to its M5 supply pins
-  on the row through its centre; on top-r7 30 to 42 mV fell on those pins,
-  2 to 7 mV in the stacks and 20 to 24 mV in the mesh.
-* An ECO round with new cells crashes the installed detailed router on the
-  top's routed database, so both levels' ECO stages swap threshold voltage
-  only.
-* Flat flop skew is 96.1 ps against 100 ps, the closest margin of the clock
+  on the row through its centre; on top-r9 42.1 mV of the worst 61.3 mV
+  fell on those pins, 2.6 mV in the stacks and 16.5 mV in the mesh.
+* The installed detailed router cannot reroute only the touched nets of the
+  top's routed database, so the top's ECO routes the whole database again
+  after adding cells (about 2 hours), and the partition's ECO swaps
+  threshold voltage only.
+* Flat flop skew is 97.6 ps against 100 ps, the closest margin of the clock
   report.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r8.
+  bank-r9 and top-r9.

@@ -116,8 +116,8 @@ Closed:
   modes at both corners (func setup +6.5 ps slow, hold +1.2 ps fast), the
   S2 loop +86.2 ps and its loop skew within 30 ps after the offsets
   (`runs/bpu_top/flat_top_r9.txt`). Scan shift passes through all 24
-  chains on the routed databases (`runs/bpu_top/scan_top_r8.txt`; the scan
-  stitch of top-r9 is top-r8's).
+  chains on the routed databases of bank-r9 and top-r9
+  (`runs/bpu_top/scan_top_r9.txt`).
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
