@@ -864,3 +864,12 @@ unchanged at 8.751% VDD and 7.101% VSS, since the grid is top-r8's. The
 fix for the slew is to remove buffers behind tie cells ahead of the tie
 fanout repair, so that every partition pin gets its own tie cell. It needs
 a run from placement, which did not fit here.
+
+The release run on the same build ends SIGNOFF FAIL on the same two
+groups, 28 passing (``release_top_r9.txt``). Flat timing with bank-r9 meets
+setup and hold in both modes at both corners (``flat_top_r9.txt``): func
+setup +6.5 ps slow, hold +1.2 ps fast, S2 loop +86.2 ps, loop skew -25.2
+ps after the offsets. The reroute moved the clock nets too: insertion is
+414.9 ps (413.2 in top-r8) and flat skew 97.6 ps (96.1), still within 100
+ps. Hold buffers: 4,295 (7.98%), SLVT 10.5%. Scan shift passes through all
+24 chains on the routed databases (``scan_top_r9.txt``).
