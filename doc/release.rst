@@ -105,8 +105,9 @@ Open
   of it falls on the partitions' 0.12 um M5 supply pins between the row
   where the analysis joins each partition's current and the nearest stack.
   Grid trials at placement show that the M8 and M9 mesh alone cannot bring
-  both rails down, and the next grid needs M7 jumpers at that row or more
-  M5 supply pins in the partition.
+  both rails down. With M7 jumpers from that row to the stacks, both rails
+  read 2.6 to 3.1% on the placement estimate, and that grid goes into the
+  next top run.
 - One top pin, ``update_repeater_23/A``, reads 0.326 ns of slew at SS on a
   constant net that a single buffered tie cell drives across the center
   column. Tie cells placed at each partition pin fix it, in a top run from

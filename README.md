@@ -163,9 +163,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   record (top-r6, top-r7, top-r8). Trials at placement
   (`runs/bpu_top/ir_grid_trials.txt`) show that the densest M8 and M9 mesh
   with a stack on the centre row brings one rail to 2.6 to 2.7% on the
-  estimate, while the other rail stays over 4%; what remains needs M7
-  jumpers from the centre row to the other rail's straps, or wider or more
-  M5 supply pins in the partition.
+  estimate while the other rail stays over 4%, and that 0.6 um M7 jumpers
+  from the centre row to the other rail's stacks bring both rails to 2.6 to
+  3.1% on the estimate, whose mesh part reads high. That grid goes into the
+  next top run; more or wider M5 supply pins in the partition would lower
+  the rest.
 - `make signoff` from a clean checkout with an empty build folder has run
   for the partition (`make bank-signoff`, 2 h 12 min, then its release
   run), not yet end to end for the top, whose run takes about 5 h 30 min
