@@ -3,15 +3,15 @@ source flow/bpu_top/open.tcl
 source flow/eco_procs.tcl
 
 # SLEW SWAPS ON THE REROUTED DATABASE
-# The ECO's cell round repairs slew on the global router's estimate of the
-# touched nets, and that estimate reads the long update-bus nets about a
-# third lighter than extraction does: top-r9's update_dir_mask[8], one
-# BUFx2 in u_retire driving 50 fF over some 200 um to both column-edge
-# repeaters, was left at 367 ps. Here the driver of every cell pin that
-# extraction reads over the flow's 280 ps becomes its SLVT twin, which has
-# the same outline and pins, so no wire moves. Output ports are left out:
-# their slew is the wire beyond the last buffer, and sign-off judges cell
-# pins.
+# Extraction of the rerouted database still reads some cell pins over the
+# flow's 280 ps. The worst sit on constant nets: bits 15 to 4 of
+# update_dir_mask are tied high, and one BUFx2 in u_retire drives each of
+# them over some 200 um to both column-edge repeaters (367 ps in top-r9).
+# repair_design passes over such a buffer, since no timing path runs
+# through it. Here the
+# driver of every such cell pin becomes its SLVT twin, which has the same
+# outline and pins, so no wire moves. Output ports are left out: their
+# slew is the wire beyond the last buffer, and sign-off judges cell pins.
 set block [ord::get_db_block]
 eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco_slew.spef
 set ::clock_tree_built 1
