@@ -8,10 +8,10 @@ source flow/eco_procs.tcl
 # update_dir_mask are tied high, and one BUFx2 in u_retire drives each of
 # them over some 200 um to both column-edge repeaters (367 ps in top-r9).
 # repair_design passes over such a buffer, since no timing path runs
-# through it. Here the
-# driver of every such cell pin becomes its SLVT twin, which has the same
-# outline and pins, so no wire moves. Output ports are left out: their
-# slew is the wire beyond the last buffer, and sign-off judges cell pins.
+# through it. Here the driver of every such cell pin becomes its SLVT
+# twin, which has the same outline and pins, so no wire moves. Output
+# ports are left out: their slew is the wire beyond the last buffer, and
+# sign-off judges cell pins.
 set block [ord::get_db_block]
 eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco_slew.spef
 set ::clock_tree_built 1
