@@ -873,3 +873,9 @@ ps after the offsets. The reroute moved the clock nets too: insertion is
 414.9 ps (413.2 in top-r8) and flat skew 97.6 ps (96.1), still within 100
 ps. Hold buffers: 4,295 (7.98%), SLVT 10.5%. Scan shift passes through all
 24 chains on the routed databases (``scan_top_r9.txt``).
+
+The slew-swap stage's comment was corrected after the sign-off run
+(commit ``8ac368c``). Make ran that stage and the final stage again, and
+the final database came out byte-equal to the signed-off one (the DEF
+equal but for its date, the netlist equal), so the figures above stand
+for the flow as committed.

@@ -37,7 +37,9 @@ partition (run bank-r9) was built with the flow and constraints of commit
 commit. The top figures are from run top-r9: top-r8's database through
 detailed route (built from a clean top build folder with the flow of
 commit `ef44cde` against bank-r9's rewritten views), then the ECO stages of
-commits `f6012c9` and `8ade62c`, signed off at commit `6c57310`.
+commits `f6012c9` and `8ade62c`, signed off at commit `6c57310`. The
+flow at `8ac368c` (a comment changed since) rebuilds the same final
+database byte for byte.
 
 ## Targets and results
 
