@@ -12,59 +12,68 @@ source flow/eco_cells.tcl
 # runs/bpu_top/eco_cell_round_top_r8.txt). Setup is then repaired by
 # threshold swaps where it misses, as in the partition's ECO
 # (flow/eco.tcl). The final stage extracts and reports the database again.
+# When the routed database has no cell pin over the flow's slew limit and
+# hold of 2 ps or more, there is nothing for a round to repair, and the
+# routed wires are kept (the round and its reroute took 2 h 10 min on 8
+# threads in top-r9).
 set block [ord::get_db_block]
 
 eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco.spef
 set ::clock_tree_built 1
 source constraints/bpu_top.flow.sdc
-eco_slack before
+lassign [eco_slack before] setup hold
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
 set slew_pins [eco_slew_pins $top_dir/eco_slew_before.rpt]
 puts "ECO: [llength $slew_pins] cell pins over the flow's slew limit before the round"
 
-set_routing_layers -signal M2-M7 -clock M4-M5
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M6 0.0
-
-# CELL ROUND
-# Slew is repaired to the flow's 280 ps less 10%: extraction of the routed
-# database read the long update-bus and fetch-bus wires at least 76 ps
-# slower than global route had (top-r8, 21 pins over sign-off's 320 ps at
-# SS, worst 0.356 ns), and this round reads them extracted. Hold is
-# repaired with 8 ps of margin, since the new route moves every wire: the
-# help's trial of a whole reroute from kept guides stayed within 7 ps.
-set fill {}
-foreach vt {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill ${cell}_ASAP7_75t_$vt
-    }
-}
-file delete $top_dir/eco_drc.rpt
-set changed [eco_cell_round $block $fill 8 5 \
-    [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all]
 set markers 0
-if {[file exists $top_dir/eco_drc.rpt]} {
-    set report [open $top_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-puts "ECO detailed route: $markers violations"
-report_design_area
-write_db $top_dir/eco_cells.odb
+if {[llength $slew_pins] == 0 && $hold >= 2.0} {
+    puts "ECO: no cell round, since no cell pin is over the flow's slew limit and hold is [format %.1f $hold] ps"
+    write_db $top_dir/eco_cells.odb
+} else {
+    set_routing_layers -signal M2-M7 -clock M4-M5
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M6 0.0
 
-# TIMING OF THE REROUTED DATABASE
-# The process corner was defined by the first extraction of this session.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $top_dir/eco_after.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/eco_after.spef
+    # CELL ROUND
+    # Slew is repaired to the flow's 280 ps less 10%: extraction of the routed
+    # database read the long update-bus and fetch-bus wires at least 76 ps
+    # slower than global route had (top-r8, 21 pins over sign-off's 320 ps at
+    # SS, worst 0.356 ns), and this round reads them extracted. Hold is
+    # repaired with 8 ps of margin, since the new route moves every wire: the
+    # help's trial of a whole reroute from kept guides stayed within 7 ps.
+    set fill {}
+    foreach vt {L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill ${cell}_ASAP7_75t_$vt
+        }
+    }
+    file delete $top_dir/eco_drc.rpt
+    set changed [eco_cell_round $block $fill 8 5 \
+        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all]
+    if {[file exists $top_dir/eco_drc.rpt]} {
+        set report [open $top_dir/eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "ECO detailed route: $markers violations"
+    report_design_area
+    write_db $top_dir/eco_cells.odb
+
+    # TIMING OF THE REROUTED DATABASE
+    # The process corner was defined by the first extraction of this session.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $top_dir/eco_after.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $top_dir/eco_after.spef
+    }
+    lassign [eco_slack "after the cell round, extracted"] setup hold
+    report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
+    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-lassign [eco_slack "after the cell round, extracted"] setup hold
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SETUP BY THRESHOLD SWAPS
 set swaps {}

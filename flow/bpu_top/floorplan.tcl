@@ -138,16 +138,18 @@ proc port_names {patterns} {
 
 # The pin placer keeps pins off every edge that a macro touches, whatever
 # its layers, so the pins over the partitions are placed one by one. The
-# power grid's M8 straps (2.0 um, a pair every 12.5 um, as the grid stage
-# sets them) meet the M5 straps by via stacks through M6 and M7, cut to
-# 0.6 um (eight rows) in the strap's middle. Over the partitions pins keep
-# 0.3 um clear of a stack. In the channels, where the core grid's straps
-# and the stacks of the channel pair stand, they keep 0.6 um clear of the
-# whole strap. The grid stage's offset places a strap's
-# centre, not its lower edge, so a band starts half a strap width below it.
-set strap_pitch 6.25
-set strap_width 2.0
-set strap_offset [expr {fmod($die_height / 2 - 2 * $strap_pitch / 4 - $strap_width, 2 * $strap_pitch)}]
+# power grid's M8 straps (2.0 um, alternately VDD and VSS every 3.036 um,
+# flow/bpu_top/mesh.tcl) meet the M5 straps by via stacks through M6 and
+# M7, cut to 0.6 um (eight rows) in the strap's middle. Over the partitions
+# pins keep 0.3 um clear of a stack. In the channels, where the core grid's
+# straps and the stacks of the channel pair stand, they keep 0.6 um clear
+# of the whole strap, which at this pitch leaves no pin in a channel. The
+# grid stage's offset places a strap's centre, not its lower edge, so a
+# band starts half a strap width below it.
+source flow/bpu_top/mesh.tcl
+set strap_pitch [expr {$m8_pitch / 2}]
+set strap_width $mesh_width
+set strap_offset [expr {fmod([m8_offset [partition_rows $block]] - $strap_width / 2 + 100 * $strap_pitch, $strap_pitch)}]
 set strap_margin 0.6
 set stack_half_height 0.3
 set stack_margin 0.3

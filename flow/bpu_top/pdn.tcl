@@ -11,29 +11,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails in the rows of the center column and channels, M5 straps
-# to lift them, and the M8 and M9 mesh over the whole die. M8 has a VDD and
-# VSS pair every 12.5 um, one of them centred on the channels between
-# partitions, because the rails there reach no other strap. M9 has a pair
-# every 12.5 um too: at 25 um the mesh alone took 20 to 24 mV to a
-# partition's feed row (top-r7), and the placement estimate falls from
-# 9.12% to 8.53% on VDD at the denser pitch. Above M6 the
-# default via arrays break the kit's cut spacing, hence the cut pitches.
-# Mesh straps are 2.0 um, the widest M8 and M9 that the kit allows.
+# to lift them, and the M8 and M9 mesh over the whole die, whose pattern
+# flow/bpu_top/mesh.tcl sets. Above M6 the default via arrays break the
+# kit's cut spacing, hence the cut pitches.
+#
+# The grid analysis joins a partition's current to its M5 supply pins on
+# the row through the partition's centre, and in top-r9 (M8 and M9 every
+# 12.5 um) 42.1 mV of u_bank1's 61.3 mV VDD drop fell on those 0.12 um pins
+# between that row and the nearest stack. The M8 offset therefore centres
+# a VSS strap, and its stacks, on both partition rows; the VDD straps are
+# then 3.036 um away. On top-r8's placed database, these pitches with the
+# VSS strap 0.48 um above each row read 35.6 mV on VDD and 19.1 mV on VSS
+# on the flow's estimate, against 73.9 and 51.1 mV for top-r8's grid
+# (runs/bpu_top/ir_grid_trials.txt). No M8 pattern puts both rails on the
+# row.
 #
 # Every stack from an M5 strap to M8 is cut to eight rows in the strap's
 # middle. Its M6 and M7 pads are then 0.6 um tall, inside the 0.64 um
 # width limit of both layers. Full stacks in the column broke M6.W.2 and
 # V7.M7.EN.1 (top-r6), and four rows gave 7 ohm a stack, where a
 # partition's stacks next to its feed row carried up to 4.8 mA.
+source flow/bpu_top/mesh.tcl
 set stack_rows 8
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set mesh_width 2.0
-set mesh_pitch 12.5
-set mesh_offset 1.5
-set m8_pitch 12.5
-set m8_offset [expr {fmod($die_height / 2 - $m8_pitch / 4 - $mesh_width / 2, $m8_pitch)}]
+set rows [partition_rows $block]
+set m8_offset [m8_offset $rows]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -68,20 +72,43 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_ro
 
 pdngen -dont_add_pins
 
+# The VSS M8 strap nearest each partition row must cover the row.
+set m8 [$tech findLayer M8]
+foreach row $rows {
+    set best ""
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8} {
+                continue
+            }
+            set centre [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
+            if {$best eq "" || abs($centre - $row) < abs($best - $row)} {
+                set best $centre
+            }
+        }
+    }
+    if {$best eq "" || abs($best - $row) > 0.02} {
+        error "PDN: no VSS M8 strap centred on the partition row at $row um (nearest at $best um)"
+    }
+    puts [format "PDN: partition row %.3f um, VSS M8 strap centred at %.3f um" $row $best]
+}
+
 # BUMPS
 # Each rail is fed at bumps 50 um apart, VSS set half a mesh pitch east and
-# 25 um north of VDD, so every bump sits on an M9 strap of its own net. A
-# bump is a pin over the 16 um of strap under its pad, which the grid
-# analysis takes as the source. The mesh offset puts two bump columns of
-# each rail over every partition: at 5 um the last VSS column fell off the
-# east edge, and the east partitions' VSS drop was 22.4 to 23.6 mV in the
-# mesh against 13.7 to 15.0 mV in the west (top-r7).
+# 25 um north of VDD, so every bump sits on an M9 strap of its own net (50
+# um is eight M9 pitches). A bump is a pin over the 16 um of strap under
+# its pad, which the grid analysis takes as the source. The mesh offset
+# puts two bump columns of each rail over every partition: at 5 um the
+# last VSS column fell off the east edge, and the east partitions' VSS
+# drop was 22.4 to 23.6 mV in the mesh against 13.7 to 15.0 mV in the west
+# (top-r7). The pin is centred on the strap, whose centre the offset
+# gives; up to top-r9 it was set 1 um east of it, half off the strap.
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_file [open $top_dir/bumps.txt w]
 set first_bump [dict create \
-    VDD [list [expr {$mesh_offset + $mesh_width / 2}] [expr {$bump_pitch / 2}]] \
-    VSS [list [expr {$mesh_offset + $mesh_pitch / 2 + $mesh_width / 2}] $bump_pitch]]
+    VDD [list $mesh_offset [expr {$bump_pitch / 2}]] \
+    VSS [list [expr {$mesh_offset + $mesh_pitch / 2}] $bump_pitch]]
 set m9 [$tech findLayer M9]
 dict for {net_name start} $first_bump {
     set net [$block findNet $net_name]

@@ -56,6 +56,40 @@ foreach port [$block getBTerms] {
 }
 puts "Port buffers set at the column edges: $moved"
 repair_design
+
+# TIE CELLS
+# update_dir_mask[15:4] are constants (tied high in u_retire), and
+# synthesis put a BUFx2 between each TIEHI and its loads. The tie fanout
+# repair then saw the buffer as the tie cell's only load, and the buffer
+# drove some 200 um to the partition pins of both columns: the one pin
+# over sign-off's slew limit in top-r9 (update_repeater_23/A, 0.326 ns at
+# SS), on a net that no timing path crosses. Buffers behind tie cells are
+# therefore removed first, so that every load gets a tie cell of its own
+# beside it (placement trial on top-r8's database: 15 buffers removed,
+# 181 TIEHI, each partition pin's tie cell 9 um away;
+# runs/bpu_top/tie_fanout_trial.txt). remove_buffers with no argument
+# would remove every buffer, hence the guard.
+set tie_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[string match BUF* [[$cell getMaster] getName]] && [$load isInputSignal]} {
+                lappend tie_buffers [$cell getName]
+            }
+        }
+    }
+}
+puts "Buffers behind tie cells: [llength $tie_buffers]"
+if {[llength $tie_buffers]} {
+    remove_buffers {*}$tie_buffers
+}
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
