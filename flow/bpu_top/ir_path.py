@@ -10,6 +10,7 @@ M8 and M9 mesh and the bumps.
 """
 import argparse
 import csv
+import re
 import sys
 from collections import defaultdict
 
@@ -30,7 +31,7 @@ def main():
     partitions = {}
     with open(args.voltage) as handle:
         for row in csv.DictReader(handle):
-            if row["Instance"].startswith("u_bank"):
+            if re.fullmatch(r"u_bank[0-3]", row["Instance"]):
                 partitions[row["Instance"]] = (float(row["X location"]), float(row["Y location"]),
                                                float(row["Voltage"]))
     if len(partitions) != 4:
