@@ -33,8 +33,11 @@ top-early: $(TOP)/synth.v
 # FULL SIGN-OFF
 # Every level from the committed sources to GDS, the sign-off command at both
 # levels, then the project's own checks. Every step runs, and the target
-# fails if any of them failed; build/signoff_*.log keep the verdicts.
-top-signoff: bank-signoff top-final handoff
+# fails if any of them failed; build/signoff_*.log keep the verdicts. The
+# top's run needs the partition's layout and views, not its sign-off run,
+# which make signoff runs as a step of its own (and would otherwise run
+# twice).
+top-signoff: $(BANK)/final.gds bank-views top-final handoff
 	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --record > build/signoff_bpu_top.log 2>&1; status=$$?; tail -3 build/signoff_bpu_top.log; exit $$status
 
 SIGNOFF_STEPS := bank-signoff top-signoff flat-timing clock-report flat-bad-inputs \
