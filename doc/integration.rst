@@ -109,9 +109,10 @@ die center.
 Power
 -----
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, each a 1.6 x 16 um
-shape on a strap of the M9 mesh. The grid assumes one bump on each of them,
-with the pattern below (centres, top-r6 grid).
+The block's supply pins are ``VDD`` and ``VSS`` on M9, each a 2.0 x 16 um
+shape centred on a strap of the M9 mesh. The grid assumes one bump on each
+of them, with the pattern below (centres, grid of top-r10; up to top-r9 the
+pins stood 1 um east of their straps' centres).
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +123,21 @@ with the pattern below (centres, top-r6 grid).
      - Pitch
    * - ``VDD``
      - 32 (8 columns of 4)
-     - (5.8, 25)
+     - (1.5, 25)
      - 50 um in x and y
    * - ``VSS``
-     - 21 (7 columns of 3)
-     - (18.3, 50)
+     - 24 (8 columns of 3)
+     - (4.625, 50)
      - 50 um in x and y
 
-The M9 straps are 1.6 um wide at a 25 um pitch, with ``VSS`` half a pitch
-east of ``VDD``, and the M8 straps run at half that pitch. Each partition
-brings its supply on 16 M5 straps per rail across its core, which the top's
-M8 bands meet through via stacks cut to four rows.
+The M9 straps are 2.0 um wide at a 6.25 um pitch, with ``VSS`` half a pitch
+east of ``VDD``; the M8 straps are 2.0 um wide at a 6.072 um pitch, with a
+``VSS`` strap centred on each partition's centre row and the ``VDD`` straps
+3.036 um from it. Each partition brings its supply on 16 M5 straps per rail
+across its core, which the top's M8 straps meet through via stacks cut to
+eight rows. The grid analysis joins a partition's current to those straps
+on its centre row, so the drop on the 0.12 um straps between that row and
+the nearest stack of each rail counts at the top.
 
 The static IR drop is 3% of the supply on each rail for both levels
 together, split as 0.5% inside a partition and 2.5% from the bumps to the

@@ -141,7 +141,9 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
   1,659,534 violations and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`,
-  reproduced by `runs/bpu_top/eco_cell_round.tcl`), while 16 hold buffers on
+  reproduced by `runs/bpu_top/eco_cell_round.tcl`, and again on
+  2026-12-22 with the same figures and crash,
+  `runs/bpu_top/eco_cell_round_retry.txt`), while 16 hold buffers on
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
   The top's ECO stage therefore routes the whole database again from the
   global router's guides after its cell round (top-r9, 1 h 57 min on 8
@@ -154,8 +156,9 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   repair saw one load, so that buffer drives some 200 um to both
   column-edge repeaters. The fix, removing buffers behind tie cells ahead
   of the tie fanout repair, gives every partition pin its own tie cell 9 um
-  away in a placement trial (`runs/bpu_top/tie_fanout_trial.txt`) and goes
-  into the next top run from placement. TT and FF pass.
+  away in a placement trial (`runs/bpu_top/tie_fanout_trial.txt`). The
+  place stage does this since commit `8d040ba`, and top-r10, a top run
+  from synthesis in progress, is the first to carry it. TT and FF pass.
 - Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r9, top-r8's
   grid) against the top's 2.5%, and 9.175% summed against 3% (`make
   check-ir`): the sign-off analysis joins each partition's 58 mA to its
@@ -165,16 +168,26 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   record (top-r6, top-r7, top-r8). Trials at placement
   (`runs/bpu_top/ir_grid_trials.txt`) show that the densest M8 and M9 mesh
   with a stack on the centre row brings one rail to 2.6 to 2.7% on the
-  estimate while the other rail stays over 4%, and that 0.6 um M7 jumpers
-  from the centre row to the other rail's stacks bring both rails to 2.6 to
-  3.1% on the estimate, whose mesh part reads high. That grid goes into the
-  next top run; more or wider M5 supply pins in the partition would lower
-  the rest.
+  estimate while the other rail stays over 4%. The M7 jumpers of the
+  last trial, which brought both rails to 2.6 to 3.1% on the estimate,
+  cannot be built as drawn: each overlaps the other rail's stack (a short)
+  and breaks the deck's V6.M7.AUX.2. The grid stage since commit
+  `8d040ba` builds the densest mesh (M9 every 6.25 um, M8 every 6.072 um)
+  with a VSS strap centred on each partition row, and centres the bumps on
+  their straps; top-r10's placement reads 4.6% on VDD and 2.6% on VSS on
+  the estimate, 20 mV of the VDD drop still on the partition's pins. A
+  what-if with 0.36 um partition straps reads 2.4% on VDD at the west
+  partitions and 3.8% at the mirrored east ones, a difference not
+  explained (`runs/bpu_top/ir_grid_trials.txt`). Wider or more supply
+  straps in the partition are the next step; they need a partition run and
+  a top run.
 - `make signoff` from a clean checkout with an empty build folder has run
   for the partition (`make bank-signoff`, 2 h 12 min, then its release
-  run), not yet end to end for the top, whose run takes about 5 h 30 min
-  with its ECO. Release 1.0 is not tagged, since the top's release run
-  fails (`doc/release.rst`).
+  run, both SIGNOFF PASS; again in the same clone at commit `822f8b0`,
+  `runs/bpu_bank/clean_build_bank.txt`). The top is being built in that
+  clone from synthesis (top-r10), and has not reached sign-off. Release
+  1.0 is not tagged, since the top's release run fails
+  (`doc/release.rst`).
 - Scan enable and scan chains: scan paths take the largest share of hold
   buffers at both levels (1,229 of 1,503 in the partition, 1,971 of 4,295
   at the top, top-r9); stitching chains along the clock tree's leaves would cut
