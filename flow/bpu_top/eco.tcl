@@ -12,10 +12,13 @@ source flow/eco_cells.tcl
 # runs/bpu_top/eco_cell_round_top_r8.txt). Setup is then repaired by
 # threshold swaps where it misses, as in the partition's ECO
 # (flow/eco.tcl). The final stage extracts and reports the database again.
-# When the routed database has no cell pin over the flow's slew limit and
-# hold of 2 ps or more, there is nothing for a round to repair, and the
-# routed wires are kept (the round and its reroute took 2 h 10 min on 8
-# threads in top-r9).
+# The round and its reroute took 2 h 10 min on 8 threads (top-r9), so it
+# runs only for what the threshold swaps after it cannot mend: hold under
+# 2 ps, or a cell pin over sign-off's 320 ps slew limit. Pins between the
+# flow's 280 ps and 320 ps are left to the slew-swap stage, which in top-r9
+# took 74 such pins down to 9, one of them (a constant net, since fixed at
+# placement) over 320 ps; the flow's extraction read top-r8's slew as
+# sign-off did. Without a round the routed wires are kept.
 set block [ord::get_db_block]
 
 eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco.spef
@@ -26,10 +29,24 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
 set slew_pins [eco_slew_pins $top_dir/eco_slew_before.rpt]
 puts "ECO: [llength $slew_pins] cell pins over the flow's slew limit before the round"
+# The worst slew, in ps, of those pins, from the same report.
+set signoff_slew 320.0
+set worst_slew 0.0
+set report [open $top_dir/eco_slew_before.rpt]
+foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} [read $report]] {
+    if {[lsearch -exact $slew_pins $name] >= 0 && $slew > $worst_slew} {
+        set worst_slew $slew
+    }
+}
+close $report
+if {[llength $slew_pins] && $worst_slew == 0.0} {
+    error "ECO: no slew read for the [llength $slew_pins] pins over the limit"
+}
+puts [format "ECO: worst cell pin slew %.1f ps, hold %.1f ps" $worst_slew $hold]
 
 set markers 0
-if {[llength $slew_pins] == 0 && $hold >= 2.0} {
-    puts "ECO: no cell round, since no cell pin is over the flow's slew limit and hold is [format %.1f $hold] ps"
+if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
+    puts "ECO: no cell round, since no cell pin is over $signoff_slew ps and hold is [format %.1f $hold] ps"
     write_db $top_dir/eco_cells.odb
 } else {
     set_routing_layers -signal M2-M7 -clock M4-M5
