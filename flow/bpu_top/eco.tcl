@@ -29,20 +29,31 @@ report_checks -path_delay max -corner slow -format full_clock_expanded -fields {
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
 set slew_pins [eco_slew_pins $top_dir/eco_slew_before.rpt]
 puts "ECO: [llength $slew_pins] cell pins over the flow's slew limit before the round"
-# The worst slew, in ps, of those pins, from the same report.
+# The worst slew, in ps, of those pins, from the same report. A pin whose
+# net no cell drives (a west input's wire from its port to the column-edge
+# buffer) is left out: only the driving cell of the SDC and the wire set
+# its slew, and no cell round can change either; such pins are listed.
 set signoff_slew 320.0
 set worst_slew 0.0
+set read 0
 set report [open $top_dir/eco_slew_before.rpt]
 foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} [read $report]] {
-    if {[lsearch -exact $slew_pins $name] >= 0 && $slew > $worst_slew} {
+    if {[lsearch -exact $slew_pins $name] < 0} {
+        continue
+    }
+    incr read
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] == 0} {
+        puts [format "ECO: %s at %.1f ps is on a net that a port drives" $name $slew]
+    } elseif {$slew > $worst_slew} {
         set worst_slew $slew
     }
 }
 close $report
-if {[llength $slew_pins] && $worst_slew == 0.0} {
-    error "ECO: no slew read for the [llength $slew_pins] pins over the limit"
+if {$read < [llength $slew_pins]} {
+    error "ECO: slew read for $read of the [llength $slew_pins] pins over the limit"
 }
-puts [format "ECO: worst cell pin slew %.1f ps, hold %.1f ps" $worst_slew $hold]
+puts [format "ECO: worst slew of a cell-driven pin %.1f ps, hold %.1f ps" $worst_slew $hold]
 
 set markers 0
 if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
