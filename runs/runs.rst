@@ -262,3 +262,13 @@ stage did not produce the figure.
      - 0 after the ECO's detailed route
      - 3,923.9 (final; 26,749 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r10
+     - bpu_top
+     - from synthesis in a fresh clone: new grid (M8 every 6.072 um, M9 every 6.25 um), tie cells without buffers, detailed route, ECO cell round with a whole reroute (running when this row was written)
+     - +10.1 (extracted, before the ECO round)
+     - 0
+     - +1.9 (extracted, before the ECO round)
+     - 0 after 30 extra iterations
+     - 0 after detailed route
+     - -
+     - `build_top_r10.txt <bpu_top/build_top_r10.txt>`_
