@@ -32,10 +32,13 @@ Release runs
      - SIGNOFF FAIL, 28 groups pass; ``ir`` and ``electrical`` fail
        (``runs/bpu_top/release_top_r9.txt``)
 
-``make signoff`` has not run end to end for the top from a clean checkout.
-With the ECO's whole reroute the top takes about 5 h 30 min from synthesis
-to its sign-off run, and that run is the next step once the two open items
-are fixed.
+The partition's ``make bank-signoff`` and release run were made again in
+the same fresh clone at commit ``822f8b0``, both SIGNOFF PASS with bank-r9's
+figures (``runs/bpu_bank/clean_build_bank.txt``). The top (top-r10, with
+the grid and tie-cell fixes below) is being built from synthesis in that
+clone; it has not reached its sign-off run
+(``runs/bpu_top/build_top_r10.txt``), so ``make signoff`` has not yet run
+end to end for the top from a clean checkout.
 
 Delivered
 ---------
@@ -105,12 +108,16 @@ Open
   of it falls on the partitions' 0.12 um M5 supply pins between the row
   where the analysis joins each partition's current and the nearest stack.
   Grid trials at placement show that the M8 and M9 mesh alone cannot bring
-  both rails down. With M7 jumpers from that row to the stacks, both rails
-  read 2.6 to 3.1% on the placement estimate, and that grid goes into the
-  next top run.
+  both rails down, and the M7 jumpers of the last trial cannot be built as
+  drawn. The flow's grid is now the densest mesh with a VSS strap on each
+  partition row; top-r10's placement reads 4.6% on VDD and 2.6% on VSS on
+  the estimate. Wider or more supply straps in the partition are next.
 - One top pin, ``update_repeater_23/A``, reads 0.326 ns of slew at SS on a
   constant net that a single buffered tie cell drives across the center
-  column. Tie cells placed at each partition pin fix it, in a top run from
-  placement.
+  column. The place stage now gives each partition pin its own tie cell
+  (top-r10). Top-r10's denser mesh pushed some west input wires off M6,
+  and their column-edge buffers read up to 413 ps extracted, which no cell
+  change reaches.
 - The top's ECO cannot reroute only the touched nets with the installed
-  router, and routes the whole database again instead.
+  router, and routes the whole database again instead (tried again on
+  2026-12-22 with the same result).

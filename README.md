@@ -159,6 +159,14 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   away in a placement trial (`runs/bpu_top/tie_fanout_trial.txt`). The
   place stage does this since commit `8d040ba`, and top-r10, a top run
   from synthesis in progress, is the first to carry it. TT and FF pass.
+  Top-r10's denser M8 mesh (see the IR item) closes about twice as many M6
+  tracks over the partitions: global route needed 30 extra iterations, sent
+  some west input wires round by other layers, and the extracted routed
+  database reads up to 413 ps at the column-edge buffers of those inputs
+  (`wire5569/A`), on nets that a port drives, which no cell change reaches
+  (`runs/bpu_top/build_top_r10.txt`). So top-r10 is likely to miss slew
+  there at sign-off; pin slots or stack rows that leave those tracks free
+  are the next step.
 - Top IR drop (`bpu_top:ir`), 8.751% VDD and 7.101% VSS (top-r9, top-r8's
   grid) against the top's 2.5%, and 9.175% summed against 3% (`make
   check-ir`): the sign-off analysis joins each partition's 58 mA to its
@@ -185,7 +193,10 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   for the partition (`make bank-signoff`, 2 h 12 min, then its release
   run, both SIGNOFF PASS; again in the same clone at commit `822f8b0`,
   `runs/bpu_bank/clean_build_bank.txt`). The top is being built in that
-  clone from synthesis (top-r10), and has not reached sign-off. Release
+  clone from synthesis (top-r10): detailed route ended with 0 violations,
+  and its ECO cell round (181 slew buffers, 23 hold buffers) was routing
+  the whole database again when this was written; it has not reached
+  sign-off. Release
   1.0 is not tagged, since the top's release run fails
   (`doc/release.rst`).
 - Scan enable and scan chains: scan paths take the largest share of hold
