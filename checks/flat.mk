@@ -62,8 +62,10 @@ $(eval $(call flat_export,bpu_top,$(FLAT_TOP_DB)))
 flat_env = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) FLAT_BANK_SPEF=$(call flat_bank_spef,$(1))
 
+# The folder is made here: a fresh clone has none (make signoff failed
+# every flat session in one, top-r10).
 define flat_session
-	$(2) $(FLAT_STA) $(1) > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(3); exit $$status
+	mkdir -p $(FLAT) && $(2) $(FLAT_STA) $(1) > $(3) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(3); exit $$status
 endef
 
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
