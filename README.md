@@ -24,7 +24,15 @@ views of commit `846ca64` (`runs/bpu_bank/signoff_bank_r9_model_arcs.txt`).
 build folder rebuilt it with byte-equal views and ended SIGNOFF PASS with
 the same figures, and its release run (`--release`) ends SIGNOFF PASS with
 30 groups (`runs/bpu_bank/clean_build_bank.txt`).
-The top `bpu_top` is **not signed off**: its whole sign-off run of run
+The newest top run, top-r10 (from synthesis in a fresh clone, with the
+denser grid and the tie-cell fix), ends SIGNOFF FAIL with 26 groups
+passing (`runs/bpu_top/signoff_top_r10.txt`, `runs/signoff.csv`): IR fell
+to 4.779% VDD and 2.683% VSS (from 8.751% and 7.101%) and `drc` passes
+with the denser grid, but one scan hold endpoint misses by 13.7 ps at FF
+(`u_fetch_bus/station1_q[399]/SI`) and seven west input pins exceed
+0.32 ns (worst `wire5569/A` 0.412 ns, wires pushed off M6 by the denser
+stacks); its flat timing has not run. The figures below stay those of
+top-r9 unless marked. The top `bpu_top` is **not signed off**: its whole sign-off run of run
 top-r9 ends SIGNOFF OPEN, with 27 groups passing and two open, the static
 IR drop and the slew of one pin at SS (`runs/bpu_top/signoff_top_r9.txt`),
 and its release run ends SIGNOFF FAIL on the same two
