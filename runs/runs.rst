@@ -264,11 +264,11 @@ stage did not produce the figure.
      - `Top back end <bpu_top/top_back_end.rst>`_
    * - top-r10
      - bpu_top
-     - from synthesis in a fresh clone: new grid (M8 every 6.072 um, M9 every 6.25 um), tie cells without buffers, detailed route, ECO cell round with a whole reroute (running when this row was written)
-     - +10.1 (extracted, before the ECO round)
+     - from synthesis in a fresh clone: new grid (M8 every 6.072 um, M9 every 6.25 um), tie cells without buffers, detailed route, ECO cell round with a whole reroute, GDS, whole sign-off run (SIGNOFF FAIL, 26 groups pass: hold -13.7 ps on one scan endpoint, 7 west input pins over 0.32 ns, IR 4.779% VDD / 2.683% VSS); its build folder was lost before flat timing finished
+     - +17.2 (sign-off)
      - 0
-     - +1.9 (extracted, before the ECO round)
+     - -13.7 fast (sign-off)
      - 0 after 30 extra iterations
-     - 0 after detailed route
-     - -
-     - `build_top_r10.txt <bpu_top/build_top_r10.txt>`_
+     - 0 after detailed route and after the ECO's
+     - 3,919.6 (sign-off ``placement``)
+     - `build_top_r10.txt <bpu_top/build_top_r10.txt>`_, `signoff_top_r10.txt <bpu_top/signoff_top_r10.txt>`_
