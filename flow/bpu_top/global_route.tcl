@@ -123,8 +123,22 @@ set_global_routing_layer_adjustment M2 0.5
 # the others, it left 103 units of overflow at the west pin edge (top-r3);
 # underated, none.
 set_global_routing_layer_adjustment M6 0.0
-global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $top_dir/congestion.rpt
+# The router is CUGR. With the mesh's via stacks every 3.036 um over the
+# partitions, the default router (FastRoute) saw 4,567 units of M6
+# overflow before its extra iterations, most of it in gcells over the
+# partitions that it counted at zero or one track while free tracks ran
+# through them, and after 29 extra iterations it sent the west inputs
+# from their pins to the column edge in zigzags over M6 and M7: the
+# summed guide extent of 735 west input nets was a median 2.1 times
+# their half perimeter (up to 4.2), with 42 um of M7 each, and their
+# column-edge buffers read up to 413 ps of slew once extracted (top-r10,
+# top-r11). CUGR routed the same database's nets at 1.03 times (at most
+# 1.30, no M7), with 11% less wire (754,550 against 846,664 um), in
+# seconds; it left 69 units of overflow (its bottleneck in the center
+# column at about x 218, y 61 um), which detailed route is left to clear
+# (runs/bpu_top/global_route_cugr.txt). The incremental rounds below use
+# the default router on the nets that repair changes.
+global_route -use_cugr -allow_congestion -verbose
 
 # REPAIR ON ROUTED ESTIMATES
 # The port delays follow the registers nearest the mean arrival of each
