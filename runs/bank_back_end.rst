@@ -24,7 +24,7 @@ The compare logic reads all five SRAMs, and the placer had put much of it
 inside that channel, at the centroid of the SRAM row. The read data of
 ``u_way0`` and ``u_way1`` then climbed into the channel through the same
 mouth as the channel's own 420 SRAM pins. Widening the channel from 10.8 to
-14.04 um alone made it worse (1,103), because more logic moved in. We then
+14.04 um alone made it worse (1,103), because more logic moved in. The next run then
 kept the channel free of cells, with a placement blockage and no rows as
 over the SRAM halos, and kept the wider channel.
 
@@ -52,7 +52,7 @@ bank-r3: clock tree and global route
 ------------------------------------
 
 The tree builder puts the SRAM clock pins on a macro tree of their own,
-ahead of the registers. We take them off before the tree and give each SRAM
+ahead of the registers. The flow takes them off before the tree and gives each SRAM
 a BUFx16f on the register tree. At leaf depth the SRAMs were clocked about
 32 ps after the flops' mean, so the script moves each branch one level up,
 which leaves them within 5 ps of it. Hung at leaf depth with a BUFx8 they

@@ -1,7 +1,7 @@
 Top back end
 ============
 
-We took ``bpu_top`` again from synthesis after the RTL changes (registered APB
+``bpu_top`` was taken again from synthesis after the RTL changes (registered APB
 response, merge buffer flags, ``update_ready``). The partition was read from
 views written from its clock tree database, because its routed views were
 not yet written. Synthesis gave 16,421 cells (partitions and SRAMs as one
@@ -145,8 +145,8 @@ partition's routed views and its whole sign-off run did not exist yet.
 SRAMs at the column ends
 ------------------------
 
-We ran the first global route of the last database again with two
-congestion iterations and its congestion report, and it gave the same
+The first global route of the last database, with two
+congestion iterations and its congestion report, ran again and gave the same
 overflow (5,202 gcell overflows, 5,212 summed over the layers). By region
 the report shows two causes.
 
@@ -227,8 +227,8 @@ lower. Both runs leave their overflow over the west partitions only, on
 The west edge carries 736 pins (528 ``fetch_in`` and 208 ``pred_``) against
 528 on the east, all on M6 alone between the via bands, and the gcells
 there hold three wires after the 0.25 adjustment. The west partitions'
-M6 is therefore nearly full whatever the pin order, and we have not yet
-tried the next step, which is to move the ``pred_`` pins off the west edge
+M6 is therefore nearly full whatever the pin order, and the next step has not
+yet been tried, which is to move the ``pred_`` pins off the west edge
 (to the north or south column edge on M3) or to open the M8 bands over the
 partitions to a wider pitch.
 
