@@ -53,10 +53,9 @@ proc eco_net_pins {block} {
 # (new cells go into free sites, resized ones are legalized in place), the
 # wires of every net whose pins changed are destroyed, and the global and
 # detailed routers route those nets again around the others. With reroute
-# "all", every signal net loses its wires once the global router has ended
-# its incremental round (clock nets whose pins did not change keep theirs),
-# and the detailed router routes the whole database again from the global
-# router's guides. fill is the filler list
+# "all", every signal and clock net loses its wires once the global router
+# has ended its incremental round, and the detailed router routes the whole
+# database again from the global router's guides. fill is the filler list
 # of the detailed-route stage, route_args its router arguments. Returns the
 # number of nets whose pins changed.
 proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute touched}} {
@@ -108,35 +107,19 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     }
     puts "ECO: $touched nets with changed pins"
     global_route -end_incremental
-    # Clock nets keep their wires when the round did not change their pins:
-    # a whole reroute moved the clock's leaf wires as well, and one scan
-    # shift path from u_fetch_bus/station1_q[396] to station1_q[399] lost
-    # 15.6 ps of hold between the round (+1.9 ps) and sign-off (-13.7 ps at
-    # FF, top-r10), beyond the round's 8 ps margin; hold buffers and sized
-    # data cells touch no clock net, so the tree's wires as routed and
-    # balanced stay.
     if {$reroute eq "all"} {
         set destroyed 0
-        set kept 0
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
                 continue
             }
             set wire [$net getWire]
-            if {$wire eq "NULL"} {
-                continue
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
             }
-            if {[$net getSigType] eq "CLOCK"} {
-                incr kept
-                continue
-            }
-            odb::dbWire_destroy $wire
-            incr destroyed
         }
-        if {$kept == 0} {
-            puts "WARNING: ECO: no routed clock net found to keep; the clock is routed again too"
-        }
-        puts "ECO: wires of $destroyed routed signal nets destroyed, guides kept; $kept clock nets keep their wires"
+        puts "ECO: wires of all $destroyed routed nets destroyed, guides kept"
     }
     filler_placement -prefix FILL_ $fill
     check_placement -verbose
