@@ -77,7 +77,15 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     }
     global_route -start_incremental
     repair_design -slew_margin 10
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+    # The hold pass may stop at its buffer limit (RSZ-0060, an error) with
+    # the buffers it placed kept; the round then goes on with what it
+    # reached, which the stage's timing after the reroute reports.
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2.5} message]} {
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "ECO: hold repair stopped at its buffer limit ($message)"
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     # A resized cell grows in place and may overlap its neighbour (an
     # AO22x2 over the next AO22x1 in a trial on top-r7), so resized cells

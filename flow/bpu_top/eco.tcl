@@ -70,12 +70,15 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
     # database read the long update-bus and fetch-bus wires at least 76 ps
     # slower than global route had (top-r8, 21 pins over sign-off's 320 ps at
     # SS, worst 0.356 ns), and this round reads them extracted. Hold is
-    # repaired with 20 ps of margin, since the new route moves every wire,
+    # repaired with 12 ps of margin, since the new route moves every wire,
     # the clock's too: with 8 ps, one scan shift path in station 1 read
     # +1.9 ps or better before the round and -13.7 ps at FF at sign-off
     # (top-r10). Keeping the clock nets' wires through the reroute was
     # tried in top-r12: the router then ended with 53,781 violations and
-    # stopped on a connectivity error at those clock nets (DRT-0206).
+    # stopped on a connectivity error at those clock nets (DRT-0206). With
+    # 20 ps, 2,506 endpoints were under the margin and the pass stopped at
+    # its limit of 2% new buffers (658, hold at +10.9 ps; top-r12), about
+    # 1.2 points of the 10% hold-buffer area.
     set fill {}
     foreach vt {L SL} {
         foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -83,7 +86,7 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
         }
     }
     file delete $top_dir/eco_drc.rpt
-    set changed [eco_cell_round $block $fill 20 5 \
+    set changed [eco_cell_round $block $fill 12 5 \
         [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all]
     if {[file exists $top_dir/eco_drc.rpt]} {
         set report [open $top_dir/eco_drc.rpt]

@@ -879,3 +879,43 @@ The slew-swap stage's comment was corrected after the sign-off run
 the final database came out byte-equal to the signed-off one (the DEF
 equal but for its date, the netlist equal), so the figures above stand
 for the flow as committed.
+
+Runs top-r10, top-r11 and top-r12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top-r10 took the top from synthesis in a fresh clone with the fourth grid
+(M8 every 6.072 um with a VSS strap on each partition row, M9 every 6.25
+um, bumps on their straps) and the tie-cell fix (``build_top_r10.txt``).
+Its sign-off ended SIGNOFF FAIL with 26 groups passing
+(``signoff_top_r10.txt``): IR fell to 4.779% VDD and 2.683% VSS, but one
+scan shift endpoint in station 1 missed hold by 13.7 ps at FF after the
+ECO's whole reroute, and seven column-edge buffers of west inputs read up
+to 0.412 ns of slew. Its build folder was lost before flat timing ran.
+
+top-r11 was the same flow from an empty build folder on a faster machine
+(partition views byte-equal to bank-r9's, seeded from ``handoff/``) with
+one ECO change: clock nets kept their wires through the reroute. Its stages
+to global route repeated top-r10's figures up to the tree (slow WNS 25.5
+ps, fast hold 2.1 ps) and read +13.9 ps after global route (top-r10:
++19.1 ps). Its global-route database showed the cause of the west slew: the
+default router, which counts the mesh's stack pads as closing whole
+gcells, zigzagged the west inputs over M6 and M7 (``global_route_cugr.txt``).
+top-r11 was stopped in detailed route for top-r12.
+
+top-r12 is top-r11 with CUGR as the global router (commit ``096ac6a``):
+69 units of overflow left by CUGR, slow WNS -5.6 ps and fast hold 9.5 ps
+after the global-route stage's repairs, the west inputs routed straight
+(1.03 times their half perimeter). Detailed route, 8 threads, 50 min:
+8,619, 1,345, ..., 17, 17, then 0 violations. The ECO's extraction read
+setup +17.5 ps, hold +1.1 ps, no pin on a port-driven net over 280 ps
+(top-r10: 17), and 378 cell pins over the flow's 280 ps, worst 380.3 ps
+(``u_fetch_bus/_1445_/A``, the fetch bus into station 2), so the cell
+round ran. With the clock nets' wires kept, the reroute ended its first
+pass with 53,781 violations and stopped on a connectivity error at those
+clock nets (DRT-0206); the stage went back to rerouting every net and
+took a hold margin of 20 ps instead of 8 (commit ``86f3f2a``), and ran
+again on the same routed database: 390 slew buffers on 217 nets and 18
+resized cells, then 2,506 endpoints under 20 ps, and the hold pass stopped
+at its limit of 2% new buffers (658, hold at +10.9 ps) with an error
+(RSZ-0060) that ended the stage. The margin became 12 ps, the limit 2.5%,
+and a stop at the limit lets the round go on with what it reached.
