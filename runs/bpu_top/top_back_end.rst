@@ -919,3 +919,14 @@ resized cells, then 2,506 endpoints under 20 ps, and the hold pass stopped
 at its limit of 2% new buffers (658, hold at +10.9 ps) with an error
 (RSZ-0060) that ended the stage. The margin became 12 ps, the limit 2.5%,
 and a stop at the limit lets the round go on with what it reached.
+
+With 12 ps (commit ``62c75bc``) the round put 390 slew buffers on 217 nets,
+resized 18 cells and placed 302 hold buffers (292 endpoints under the
+margin); 1,221 nets had new pins, and the wires of all 28,803 routed nets
+were destroyed and routed again from the guides: 8,148, 1,240, 991, 151,
+53, 42, 34, 34, 3, 1, 1, then 0 violations in 51 min 42 s (8 threads, peak
+32.5 GB). The flow's extraction after the round read setup +23.1 ps
+(slow) and hold +0.3 ps (fast); the slew stage swapped one driver. The
+final stage read fast WNS 256.2 ps and hold 0.3 ps; one flop output,
+``u_fetch_bus/station2_q[147]/QN``, stayed at 290.9 ps, over the flow's
+280 ps and under sign-off's 320 ps.
