@@ -40,8 +40,10 @@ top-early: $(TOP)/synth.v
 top-signoff: $(BANK)/final.gds bank-views top-final handoff
 	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --record > build/signoff_bpu_top.log 2>&1; status=$$?; tail -3 build/signoff_bpu_top.log; exit $$status
 
-SIGNOFF_STEPS := bank-signoff top-signoff flat-timing clock-report flat-bad-inputs \
-	check-scan check-four-state check-cells check-ir check-bad-inputs
+# The clock report reads the hold-buffer shares that check-cells logs, so
+# check-cells runs before it.
+SIGNOFF_STEPS := bank-signoff top-signoff check-cells flat-timing clock-report flat-bad-inputs \
+	check-scan check-four-state check-ir check-bad-inputs
 
 signoff:
 	@status=0; \
