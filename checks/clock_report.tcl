@@ -109,7 +109,8 @@ foreach {level variable} {bpu_bank FLAT_BANK_CELLS_LOG bpu_top FLAT_TOP_CELLS_LO
     set stream [open $log]
     foreach line [split [read $stream] \n] {
         regexp "^Database (\\S+), block $level\$" $line -> database
-        regexp "^(?:PASS|FAIL) ${level}_hold_area (\\S+)%\$" $line -> share
+        # check-cells writes a failing share with its reason after it.
+        regexp "^(?:PASS|FAIL) ${level}_hold_area (\\S+)%(?: .*)?\$" $line -> share
     }
     close $stream
     if {$database eq "" || ![string is double -strict $share]} {

@@ -3,10 +3,12 @@ Muskingum-BPU release 1.0
 
 Release 1.0 is the branch predictor ``bpu_top`` with four instances of the
 hardened partition ``bpu_bank``, in ASAP7 at 900 MHz, from the RTL frozen
-at commit ``4828ad5``. The partition meets the release bars. The top does
-not yet, so the release is not tagged: its release run fails on the static
-IR drop and on the slew of one pin. This note gives the state of the
-release build as of runs bank-r9 and top-r9.
+at commit ``4828ad5``. The partition meets the release bars. The top meets
+every sign-off group but one: its static IR drop is over the top's share,
+so its release run fails on ``ir`` alone, and one of the project's own
+checks, the top's hold-buffer area, misses by 0.62 points. The release is
+tagged ``v1.0`` with these items open; they are named below and in the
+README. Figures are those of runs bank-r9 and top-r12.
 
 Release runs
 ------------
@@ -19,26 +21,24 @@ Release runs
      - Whole sign-off run
      - Release run (``--release``)
    * - ``bpu_bank``
-     - ``make bank-signoff`` in a fresh clone of commit ``24842ab`` with an
-       empty build folder, 2 h 12 min on 6 threads; views byte-equal to
-       bank-r9's
+     - ``make bank-signoff`` from an empty build folder, commit ``c7945b5``
+       (partition flow unchanged since), 52 min on 6 threads; views
+       byte-equal to the committed ones
      - SIGNOFF PASS, 29 groups
      - SIGNOFF PASS, 30 groups (``runs/bpu_bank/clean_build_bank.txt``)
    * - ``bpu_top``
-     - top-r9: top-r8's database through detailed route, built from a clean
-       top build folder, then the ECO stages of commit ``8ade62c``
-     - SIGNOFF OPEN, 27 groups pass; ``ir`` and ``electrical`` open
-       (``runs/bpu_top/signoff_top_r9.txt``)
-     - SIGNOFF FAIL, 28 groups pass; ``ir`` and ``electrical`` fail
-       (``runs/bpu_top/release_top_r9.txt``)
+     - top-r12: ``make`` from an empty top build folder (commits ``096ac6a``
+       to ``62c75bc``), then ``make signoff`` on that build folder
+     - SIGNOFF OPEN, 28 groups pass, ``ir`` open, at commit ``d227467``
+       (``runs/bpu_top/signoff_top_r12.txt``)
+     - SIGNOFF FAIL, 29 groups pass, ``ir`` fails
+       (``runs/bpu_top/release_top_r12.txt``)
 
-The partition's ``make bank-signoff`` and release run were made again in
-the same fresh clone at commit ``822f8b0``, both SIGNOFF PASS with bank-r9's
-figures (``runs/bpu_bank/clean_build_bank.txt``). The top (top-r10, with
-the grid and tie-cell fixes below) is being built from synthesis in that
-clone; it has not reached its sign-off run
-(``runs/bpu_top/build_top_r10.txt``), so ``make signoff`` has not yet run
-end to end for the top from a clean checkout.
+``make signoff`` ran every step on the build folder that ``make`` had
+filled in this checkout that day; it was not one run from an empty build
+folder. The partition was rebuilt from an empty folder, and the top from an
+empty top folder against the committed partition views, which the
+partition's rebuild reproduced byte for byte.
 
 Delivered
 ---------
@@ -71,53 +71,54 @@ Figures
    * - Figure
      - Limit
      - Partition (bank-r9)
-     - Top (top-r9)
+     - Top (top-r12)
    * - Setup at SS
      - >= 0
      - +3.7 ps
-     - +24.5 ps
+     - +23.1 ps
    * - Hold at FF
      - >= 0
      - +1.2 ps
-     - +6.4 ps
+     - +0.3 ps
    * - Slew at SS
      - 0.32 ns
      - 0.274 ns
-     - **0.326 ns**, one pin
+     - 0.307 ns
    * - Static IR drop
      - 0.5% and 2.5%
      - 0.424%
-     - **8.751%**
+     - **4.779%** VDD, **2.683%** VSS
    * - Power at TT on the workload
      -
      - 40.4 mW
-     - 208.2 mW in all
+     - 208.0 mW in all
    * - Flat timing of both levels, both modes, slow and fast
      - >= 0
      -
-     - setup +6.5 ps, hold +1.2 ps, S2 loop +86.2 ps
+     - setup +6.6 ps, hold +0.3 ps, S2 loop +51.1 ps
    * - Insertion and flat skew across both levels
      - 595 ps, 100 ps
      -
-     - 414.9 ps, 97.6 ps
+     - 414.7 ps, 83.6 ps
+   * - Hold-buffer area
+     - under 10%
+     - 4.80%
+     - **10.62%**
 
 Open
 ----
 
-- The top's IR drop is 8.751% on VDD and 7.101% on VSS against 2.5%. Most
-  of it falls on the partitions' 0.12 um M5 supply pins between the row
-  where the analysis joins each partition's current and the nearest stack.
-  Grid trials at placement show that the M8 and M9 mesh alone cannot bring
-  both rails down, and the M7 jumpers of the last trial cannot be built as
-  drawn. The flow's grid is now the densest mesh with a VSS strap on each
-  partition row; top-r10's placement reads 4.6% on VDD and 2.6% on VSS on
-  the estimate. Wider or more supply straps in the partition are next.
-- One top pin, ``update_repeater_23/A``, reads 0.326 ns of slew at SS on a
-  constant net that a single buffered tie cell drives across the center
-  column. The place stage now gives each partition pin its own tie cell
-  (top-r10). Top-r10's denser mesh pushed some west input wires off M6,
-  and their column-edge buffers read up to 413 ps extracted, which no cell
-  change reaches.
+- The top's IR drop, 4.779% on VDD and 2.683% on VSS against 2.5%. The
+  sign-off analysis joins each partition's current to its 0.12 um M5
+  supply pins on the row through its centre, and most of the VDD drop
+  falls on those pins. Partition straps every 1.8 um read 2.0% on the
+  placement estimate, but the partition then lost too much routing to the
+  added via stacks (-156.9 ps after global route); a finer pitch with fewer
+  via stacks is the next step (``runs/bpu_top/ir_grid_trials.txt``).
+- The top's hold buffers take 10.62% of its cell area against 10%: the
+  global-route stage repaired hold on CUGR's routes with 3,299 buffers,
+  where the default router's routes needed 2,113 (top-r11). CUGR is kept
+  because the default router's detours broke the slew limit at sign-off.
+- Top hold is met by 0.3 ps at FF, on a scan shift path.
 - The top's ECO cannot reroute only the touched nets with the installed
-  router, and routes the whole database again instead (tried again on
-  2026-12-22 with the same result).
+  router (``eco_reroute``), and routes the whole database again instead.

@@ -272,3 +272,23 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's
      - 3,919.6 (sign-off ``placement``)
      - `build_top_r10.txt <bpu_top/build_top_r10.txt>`_, `signoff_top_r10.txt <bpu_top/signoff_top_r10.txt>`_
+   * - top-r11
+     - bpu_top
+     - top-r10's flow from an empty build folder against the partition views of ``handoff/`` (byte-equal to bank-r9's), ECO keeping clock wires; stopped in detailed route once its global route showed the west inputs' zigzags
+     - +13.9 (global route)
+     - 0
+     - +9.5 fast (global route)
+     - 0 after 29 extra iterations
+     - -
+     - -
+     - `global_route_cugr.txt <bpu_top/global_route_cugr.txt>`_
+   * - top-r12
+     - bpu_top
+     - top-r11 up to the tree, then CUGR global route, detailed route, ECO round (390 slew and 302 hold buffers, whole reroute), GDS, hand-off views, whole sign-off (SIGNOFF OPEN, only ``ir`` open) and release run (FAIL on ``ir``), flat timing, clock report; hold buffers 10.62% of cell area
+     - +23.1 (sign-off)
+     - 0
+     - +0.3 fast (sign-off)
+     - 69 left by CUGR, cleared by detailed route
+     - 0 after detailed route and after the ECO's
+     - 4,023.0 (sign-off ``placement``; 28,362 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r12.txt <bpu_top/signoff_top_r12.txt>`_, `release_top_r12.txt <bpu_top/release_top_r12.txt>`_, `flat_top_r12.txt <bpu_top/flat_top_r12.txt>`_
