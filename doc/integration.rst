@@ -8,11 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r9, with the partition of
-run bank-r9 inside it (see the runs table). The partition is signed off
-(bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the IR
-drop and the slew of one pin at SS open, and flat timing of both levels
-meets setup and hold. The items that are still open are listed at the end. Figures of
+These notes describe the block as built in run top-r12, with the partition
+of run bank-r9 inside it (see the runs table). The partition is signed off
+(bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the
+static IR drop open, and flat timing of both levels meets setup and hold.
+Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
 
@@ -160,14 +160,14 @@ partitions' pins. The power figures come from the sustained workload run
      - bank-r9
    * - ``bpu_top``
      - 2.5%
-     - **8.751%** on VDD (61.3 mV), **7.101%** on VSS (49.7 mV), with the
+     - **4.779%** on VDD (33.5 mV), **2.683%** on VSS (18.8 mV), with the
        bumps as sources
-     - 208.2 mW in all, each partition counted at its own 40.4 mW
-     - top-r9
+     - 208.0 mW in all, each partition counted at its own 40.4 mW
+     - top-r12
 
-The top's drop is far over its share and is open (see below). The summed
-drop is 9.175% against 3% (``make check-ir`` on the sign-off reports of
-bank-r9 and top-r9).
+The top's drop is over its share and is open (see below). The summed
+drop is 5.203% against 3% (``make check-ir`` on the sign-off reports of
+bank-r9 and top-r12).
 
 Clocks and resets
 -----------------
@@ -200,22 +200,22 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 414.9
+     - 414.7
      -
      -
-     - ``make clock-report``, top-r9
+     - ``make clock-report``, top-r12
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 97.6
+     - 83.6
      -
      -
-     - ``make clock-report``, top-r9
+     - ``make clock-report``, top-r12
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r9 the instances' insertion at the slow corner is
-210.4 to 211.5 ps to their flops and 227.3 to 228.5 ps to their SRAMs,
+20 ps of them. In top-r12 the instances' insertion at the slow corner is
+210.4 to 210.9 ps to their flops and 227.3 to 227.8 ps to their SRAMs,
 against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
@@ -524,27 +524,22 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 Open items
 ----------
 
-As of runs bank-r9 and top-r9, these items are open. Each stands in the
+As of runs bank-r9 and top-r12, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* One top pin is over 0.32 ns of slew at SS: ``update_repeater_23/A`` at
-  0.326 ns, on ``update_dir_mask[8]``. Bits 15 to 4 of that bus are
-  constant (tied high in ``u_retire``), and one buffered tie cell drives
-  each bit across the center column to both column-edge repeaters. The net
-  never switches in operation; TT and FF pass.
-* The top's IR drop is 8.751% on VDD and 7.101% on VSS against its 2.5%
+* The top's IR drop is 4.779% on VDD and 2.683% on VSS against its 2.5%
   share. The analysis joins each partition's current to its M5 supply pins
-  on the row through its centre; on top-r9 42.1 mV of the worst 61.3 mV
-  fell on those pins, 2.6 mV in the stacks and 16.5 mV in the mesh.
+  on the row through its centre; with the partition's pin pair every 5.4 um
+  about 20 mV of the VDD drop falls on those pins (top-r10's estimate).
+* The top's hold buffers take 10.62% of its standard-cell area against
+  10% (top-r12), and top hold is met by 0.3 ps at FF on a scan shift path.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (about 2 hours), and the partition's ECO swaps
-  threshold voltage only.
-* Flat flop skew is 97.6 ps against 100 ps, the closest margin of the clock
-  report.
+  after adding cells (51 min on 8 threads in top-r12), and the partition's
+  ECO swaps threshold voltage only.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r9.
+  bank-r9 and top-r12.
