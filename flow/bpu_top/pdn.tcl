@@ -55,9 +55,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The partitions bring their supply on M5 straps, which the M8 mesh meets
 # directly above them. The west and east pins' wires cross the partitions
 # on M6, and a via stack as tall as the M8 strap closed every M6 track
-# under it (top-r2), which the eight-row stacks leave free.
+# under it (top-r2), which the eight-row stacks leave free. The stacks
+# keep one column on the partition's 0.408 um VDD pins too: five columns
+# (at six rows, to stay within M6's width limit) put V6 cuts narrower than
+# their M7 pad, which the kit's V6.M7.AUX.2 forbids.
 define_pdn_grid -name partitions -macro -cells bpu_bank -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows -max_columns 1
 
 # SRAMS
 # The core straps need not cross an SRAM, so each takes M5 straps of its
@@ -103,6 +106,9 @@ foreach row $rows {
 # drop was 22.4 to 23.6 mV in the mesh against 13.7 to 15.0 mV in the west
 # (top-r7). The pin is centred on the strap, whose centre the offset
 # gives; up to top-r9 it was set 1 um east of it, half off the strap.
+# The 16 um pad also covers its net's straps one mesh pitch to either
+# side, so each bump is a pin over those three straps (up to top-r12 it
+# was the middle one alone).
 set bump_pitch 50.0
 set pad_size 16.0
 set bump_file [open $top_dir/bumps.txt w]
@@ -126,17 +132,22 @@ dict for {net_name start} $first_bump {
     for {set x $x0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
         for {set y $y0} {$y + $pad_size / 2 < $die_height} {set y [expr {$y + $bump_pitch}]} {
             set pin [odb::dbBPin_create $port]
-            odb::dbBox_create $pin $m9 \
-                [ord::microns_to_dbu [expr {$x - $mesh_width / 2}]] \
-                [ord::microns_to_dbu [expr {$y - $pad_size / 2}]] \
-                [ord::microns_to_dbu [expr {$x + $mesh_width / 2}]] \
-                [ord::microns_to_dbu [expr {$y + $pad_size / 2}]]
-            $pin setPlacementStatus FIRM
-            for {set point [expr {$y - $pad_size / 2 + $mesh_width / 2}]} \
-                {$point <= $y + $pad_size / 2 - $mesh_width / 2} \
-                {set point [expr {$point + $mesh_width}]} {
-                puts $bump_file [format "%s M9 %.3f %.3f" $net_name $x $point]
+            foreach strap [list [expr {$x - $mesh_pitch}] $x [expr {$x + $mesh_pitch}]] {
+                if {$strap - $mesh_width / 2 < 0 || $strap + $mesh_width / 2 > $die_width} {
+                    continue
+                }
+                odb::dbBox_create $pin $m9 \
+                    [ord::microns_to_dbu [expr {$strap - $mesh_width / 2}]] \
+                    [ord::microns_to_dbu [expr {$y - $pad_size / 2}]] \
+                    [ord::microns_to_dbu [expr {$strap + $mesh_width / 2}]] \
+                    [ord::microns_to_dbu [expr {$y + $pad_size / 2}]]
+                for {set point [expr {$y - $pad_size / 2 + $mesh_width / 2}]} \
+                    {$point <= $y + $pad_size / 2 - $mesh_width / 2} \
+                    {set point [expr {$point + $mesh_width}]} {
+                    puts $bump_file [format "%s M9 %.3f %.3f" $net_name $strap $point]
+                }
             }
+            $pin setPlacementStatus FIRM
             incr count
         }
     }
