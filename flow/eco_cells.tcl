@@ -80,7 +80,7 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     # The hold pass may stop at its buffer limit (RSZ-0060, an error) with
     # the buffers it placed kept; the round then goes on with what it
     # reached, which the stage's timing after the reroute reports.
-    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2.5} message]} {
+    if {[catch {repair_hold -hold_margin $hold_margin -max_buffer_percent 2.5} message]} {
         if {![string match *RSZ-0060* $message]} {
             error $message
         }

@@ -16,7 +16,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # so with 5% derates on about 370 ps of latency each input register needs
 # hold repair, as do the scan chains. The buffer budget is raised to let
 # repair finish, and the hold buffer area is reported below.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement -max_displacement {2500 500}
 optimize_mirroring
 check_placement -verbose

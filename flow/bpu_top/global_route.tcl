@@ -154,7 +154,7 @@ global_route -end_incremental -congestion_report_file $top_dir/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+repair_hold -hold_margin 10 -max_buffer_percent 15
 # Repeaters that the first repair put over the partitions, where the top
 # has no rows, are legalized into the center column or the channels, and
 # their wires came out long again: 100 slew violations over 320 ps and

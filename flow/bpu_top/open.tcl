@@ -29,6 +29,18 @@ if {[info exists previous]} {
 # The same list as synthesis. DFFHQx4 has no scan twin.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
 
+# HOLD REPAIR
+# Hold repair alone may use the LVT delay cells, which the list above bars
+# with the other xp67 cells. From top-r12's tree database it then placed
+# 1,080 HB4xp67 (110.2 um2) where BUFx2 took 2,196 (160.1 um2), with equal
+# slack at both corners.
+proc repair_hold {args} {
+    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    set status [catch {repair_timing -hold {*}$args} message options]
+    set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    return -options $options $message
+}
+
 # CONSTRAINTS AND PARASITICS
 read_sdc constraints/bpu_top.flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
