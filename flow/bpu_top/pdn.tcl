@@ -56,9 +56,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # directly above them. The west and east pins' wires cross the partitions
 # on M6, and a via stack as tall as the M8 strap closed every M6 track
 # under it (top-r2), which the eight-row stacks leave free. The stacks
-# keep one column on the partition's 0.408 um VDD pins too: five columns
-# (at six rows, to stay within M6's width limit) put V6 cuts narrower than
-# their M7 pad, which the kit's V6.M7.AUX.2 forbids.
+# keep one column whatever the pins' width: on 0.408 um pins (a partition
+# trial) five columns at six rows put V6 cuts narrower than their M7 pad,
+# which the kit's V6.M7.AUX.2 forbids.
 define_pdn_grid -name partitions -macro -cells bpu_bank -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows -max_columns 1
 
