@@ -182,6 +182,36 @@ stage did not produce the figure.
      - 0 after detailed route
      - 2,281.8
      - `Partition back end <bank_back_end.rst>`_
+   * - bank-r10
+     - bpu_bank
+     - bank-r9 with its M5 supply straps every 1.8 um (commit 6dbd9a4); stopped in detailed route
+     - -156.9 (global route)
+     - -64,510.6
+     - +24.3 slow (global route)
+     - 72 after 50 extra iterations
+     - -
+     - -
+     - `ir_grid_trials.txt <bpu_top/ir_grid_trials.txt>`_
+   * - bank-r11
+     - bpu_bank
+     - bank-r9 with 0.408 um VDD straps over the whole block (commit a1e0f2d): detailed route, ECO swaps, final; stopped before sign-off
+     - -50.3 (extracted)
+     - -348.8
+     - +7.9 fast (extracted)
+     - 0 after 13 extra iterations
+     - 0 after detailed route
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r12
+     - bpu_bank
+     - bank-r9 with 0.408 um VDD straps south of the SRAM row only (commit 361ddfc): detailed route, ECO swaps, final; stopped before sign-off
+     - -1.0 (extracted)
+     - -3.6
+     - +7.3 fast (extracted)
+     - 0 after 12 extra iterations
+     - 0 after detailed route
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
