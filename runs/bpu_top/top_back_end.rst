@@ -930,3 +930,56 @@ were destroyed and routed again from the guides: 8,148, 1,240, 991, 151,
 final stage read fast WNS 256.2 ps and hold 0.3 ps; one flop output,
 ``u_fetch_bus/station2_q[147]/QN``, stayed at 290.9 ps, over the flow's
 280 ps and under sign-off's 320 ps.
+
+Run top-r13
+~~~~~~~~~~~
+
+top-r13 is top-r12's flow with two changes, built from the floorplan on by
+``make`` (8 threads) against the committed partition views, while the
+partition was rebuilt from its grid stage beside it (bank-r9 again after
+the wider-strap builds bank-r11 and bank-r12; its views came out byte-equal
+to ``handoff/`` and its sign-off ended SIGNOFF PASS):
+
+- Hold repair may use the LVT delay cells HB1xp67 to HB4xp67 (commit
+  ``5ad1ab0``), which the cell list barred with every other xp67 cell.
+- Each bump feeds its net's three M9 straps under its 16 um pad (commit
+  ``c129fcb``), where top-r12 fed the middle strap alone.
+
+The tree stage's hold repair placed 1,060 HB4xp67 (108.2 um2) where
+top-r12's placed 2,196 BUFx2 (160.1 um2), at equal slack (slow WNS +25.5
+ps, fast hold +2.1 ps). The global-route stage placed 1,833 hold buffers
+(top-r12: 3,299) and read slow WNS +15.5 ps and fast hold +8.5 ps; CUGR
+left 53 units of overflow. The grid estimate at placement read 4.40 to
+4.45% on VDD and 2.04 to 2.32% on VSS (top-r12's grid: 4.61 to 4.66% and
+2.35 to 2.57%). Detailed route: 7,685, 1,000, 678, 13, 1, 1, then 0
+violations in 42 min 18 s (peak 30.6 GB).
+
+The ECO stage read setup +40.4 ps and hold +1.9 ps before its round and
+344 cell pins over the flow's 280 ps. The round put 358 slew buffers on
+199 nets, resized 16 cells and placed 236 hold buffers (243 endpoints
+under the 12 ps margin); 1,036 nets had new pins, and all 26,278 routed
+nets were routed again from the guides: 7,407, 931, 638, 23, 3, 3, then 0
+violations in 43 min 33 s. Extracted afterwards it read setup +39.7 ps
+but hold -6.3 ps at the fast corner, on two scan shift endpoints:
+
+.. code-block:: text
+
+   u_fetch_bus/station2_q[186]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   34.09  222.44
+   wire14260/Y (BUFx2_ASAP7_75t_SL)                               18.24  240.69
+   u_ras/stack[474]$_SDFFCE_PN0P_/SI (SDFHx1_ASAP7_75t_L)          3.17  243.85
+   data required 250.16 (capture clock 241.02 behind the u_ras gate)   -6.31 slack
+   u_ras/stack[121]$_SDFFCE_PN0P_/SI, through wire14226             -1.53 slack
+
+Both buffers were put on the flops' outputs by the round's slew repair.
+The round's hold pass ran after it and warned that the new nets had no
+parasitics (EST-0027): it timed them with wire-load models and took both
+endpoints to its 12 ps margin. Top-r12 met hold (+0.3 ps) with the same
+stage, so the flaw was there before and did not bite. A trial on the final
+database read what threshold swaps alone reach: both buffers to LVT and the
+capture branch's two clock buffers to SLVT leave -0.72 ps on the first
+endpoint (the second meets at +0.65 ps), so the fix needs new cells, which
+the top can only route by routing every net again.
+
+``make check-cells`` on the final database: 25,651 cells, 3,916.8 um2,
+SLVT 11.5%, hold buffers 3,181 (324.7 um2), 8.29% of cell area, which
+passes the 10% target (top-r12: 5,862 buffers, 10.62%).
