@@ -322,3 +322,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's
      - 4,023.0 (sign-off ``placement``; 28,362 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r12.txt <bpu_top/signoff_top_r12.txt>`_, `release_top_r12.txt <bpu_top/release_top_r12.txt>`_, `flat_top_r12.txt <bpu_top/flat_top_r12.txt>`_
+   * - top-r13
+     - bpu_top
+     - top-r12's flow from the floorplan with hold repair on the LVT delay cells and each bump on the three straps under its pad, against bank-r9 (rebuilt beside it, views byte-equal); detailed route, ECO round (358 slew and 236 hold buffers, whole reroute), GDS, hand-off views, whole sign-off (SIGNOFF OPEN, ``ir`` on VDD and ``slack`` open), flat timing, clock report; hold buffers 8.29% of cell area
+     - +39.7 (sign-off)
+     - 0
+     - -6.3 fast (sign-off)
+     - 53 left by CUGR, cleared by detailed route
+     - 0 after detailed route and after the ECO's
+     - 3,916.8 (sign-off ``placement``; 25,651 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r13.txt <bpu_top/signoff_top_r13.txt>`_, `flat_top_r13.txt <bpu_top/flat_top_r13.txt>`_

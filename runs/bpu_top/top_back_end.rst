@@ -983,3 +983,16 @@ the top can only route by routing every net again.
 ``make check-cells`` on the final database: 25,651 cells, 3,916.8 um2,
 SLVT 11.5%, hold buffers 3,181 (324.7 um2), 8.29% of cell area, which
 passes the 10% target (top-r12: 5,862 buffers, 10.62%).
+
+The whole sign-off run (``make top-signoff``, 16 min) ended SIGNOFF OPEN
+with 27 groups passing and ``ir`` and ``slack`` open
+(``signoff_top_r13.txt``): setup +39.7 ps at SS, hold -6.3 ps at FF and
+-2.0 ps at TT on the endpoints above (+6.7 ps at SS), slew 0.310 ns at
+worst with no pin over, clock slew 50.1 ps, ``drc`` and ``lvs`` passing.
+The IR drop read 4.531% on VDD (31.7 mV at ``u_bank1``, top-r12: 4.779%)
+and 2.400% on VSS (16.8 mV at ``u_bank0``, top-r12: 2.683%), so VSS now
+meets the top's 2.5%. Flat timing with bank-r9 met setup in both modes and
+missed hold at the fast corner on the same two endpoints; the clock report
+read insertion 412.0 ps, flat skew 77.8 ps and hold buffers 8.29%
+(``flat_top_r13.txt``). Scan shift passed through all 24 chains, and the
+four-state run passed.

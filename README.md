@@ -12,42 +12,44 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r12); `runs/bpu_bank.png` shows the partition's final database
+top-r13); `runs/bpu_bank.png` shows the partition's final database
 (bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
-State at commit `d227467` for the build (figures from runs bank-r9 and top-r12, see
-`runs/runs.rst`):
+State at commit `99eb8bf` for the build (figures from runs bank-r9 and
+top-r13, see `runs/runs.rst`):
 
-- The partition `bpu_bank` is **signed off**. It was rebuilt from an empty
-  build folder in this checkout on 2026-12-22 with views byte-equal to the
-  committed ones, and both `make bank-signoff` and its release run
-  (`--release`) end SIGNOFF PASS, with 29 and 30 groups
-  (`runs/bpu_bank/clean_build_bank.txt`).
-- The top `bpu_top` is **not signed off**, on one item: the static IR
-  drop, 4.779% on VDD and 2.683% on VSS against the top's 2.5% share
-  (`bpu_top:ir` in `signoff/pending`). Everything else passes at sign-off
-  in run top-r12: setup +23.1 ps at SS, hold +0.3 ps at FF, slew 0.307 ns
-  at worst, clock slew 41.9 ps, `drc`, `lvs`, `macros`, `routing` and the
-  function groups (`runs/bpu_top/signoff_top_r12.txt`). Its release run
-  fails on the IR drop alone (`runs/bpu_top/release_top_r12.txt`).
-- Flat timing of top-r12 with bank-r9 (both levels' sign-off netlists and
-  extracted parasitics) meets setup and hold in both modes at the slow and
-  fast corners, and the clock report meets every clock target
-  (`runs/bpu_top/flat_top_r12.txt`).
-- One project check misses: the top's hold buffers take 10.62% of its
-  standard-cell area against 10% (`make check-cells`, top-r12; see "What
-  is closed and what is open").
+- The partition `bpu_bank` is **signed off**. It was rebuilt in this
+  checkout on 2026-12-23 from its grid stage on, with views byte-equal to
+  the committed ones, and `make bank-signoff` ends SIGNOFF PASS with 29
+  groups (its release run at the same figures passed on 2026-12-22,
+  `runs/bpu_bank/clean_build_bank.txt`).
+- The top `bpu_top` is **not signed off**, on two items. The static IR
+  drop on VDD is 4.531% against the top's 2.5% share (VSS 2.400% now
+  passes), and hold misses by 6.3 ps at FF (2.0 ps at TT) on two scan
+  shift endpoints behind buffers that the ECO round's slew repair added
+  (`bpu_top:ir` and `bpu_top:slack` in `signoff/pending`). Everything else
+  passes at sign-off in run top-r13: setup +39.7 ps at SS, slew 0.310 ns at
+  worst, clock slew 50.1 ps, `drc`, `lvs`, `macros`, `routing` and the
+  function groups (`runs/bpu_top/signoff_top_r13.txt`).
+- The top's hold buffers now take 8.29% of its standard-cell area, within
+  10% (`make check-cells`, top-r13; 10.62% in top-r12), since hold repair
+  may use the LVT delay cells.
+- Flat timing of top-r13 with bank-r9 (both levels' sign-off netlists and
+  extracted parasitics) meets setup in both modes at both corners and hold
+  at the slow corner; hold at the fast corner misses by 6.3 ps on the same
+  two scan endpoints. The clock report meets every clock target and the
+  hold-buffer area (`runs/bpu_top/flat_top_r13.txt`).
 
-Top-r12 was built by `make` in this checkout from an empty top build
-folder (commits `096ac6a` to `62c75bc`; the ECO stage ran three times on
-the same routed database while its hold pass was set, see
-`runs/bpu_top/top_back_end.rst`), against the partition views of the
-committed hand-off folder, which the partition's rebuild then reproduced
-byte for byte. `make signoff` then ran every step on that build folder;
-it is not a run from an empty build folder in one go. The RTL is that of
-commit `4828ad5` (frozen, see below); the partition's flow and constraints
-are unchanged since commit `29df24d` (run bank-r9).
+Top-r13 was built by `make` in this checkout from the floorplan on (the
+synthesis of top-r12 unchanged), against the committed partition views,
+while the partition was rebuilt beside it; the sign-off command and the
+project's checks then ran on that build folder. It is not a run from an
+empty build folder in one go. Top-r12 (commit `d227467`) is the last top
+with hold met at sign-off (+0.3 ps) and is the build that release 1.0
+describes. The RTL is that of commit `4828ad5` (frozen, see below); the
+partition's flow and constraints are unchanged since commit `29df24d` (run
+bank-r9).
 
 ## Targets and results
 
@@ -67,24 +69,24 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | +23.1 ps at SS in func (`u_next/bank[3]` into `u_bank2/lookup_pc[11]`, through the partition's view), met at every corner and mode | sign-off, top-r12 |
-| Top hold | slack >= 0 | +0.3 ps at FF (scan path `u_fetch_bus/station2_q[243]` into `u_ras/stack[91]/SI`), +5.6 ps at TT, +13.9 ps at SS, both modes | sign-off, top-r12 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.307 ns worst at SS (`u_fetch_bus/_1712_/A`), no pin over (7 pins, 0.412 ns in top-r10); clock slew 41.9 ps at TT | sign-off `electrical`, `clocks`, top-r12 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +6.6 ps (slow), +273.2 ps (fast); hold +13.9 ps (slow), +0.3 ps (fast); shift: hold +13.9 and +0.3 ps, setup met | `make flat-timing`, top-r12 and bank-r9 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +51.1 ps worst (slow, into `u_bank2`), +412.7 ps (fast); loop hold +81.9 ps (fast) | `make flat-timing`, top-r12 and bank-r9 |
-| Insertion delay | at most 595 ps | 414.7 ps | `make clock-report`, top-r12 and bank-r9 |
-| Flat flop skew | at most 100 ps | 83.6 ps | `make clock-report`, top-r12 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -22.8 ps worst after the offsets (slow), +18.7 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r12 and bank-r9 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 210.9 ps, SRAMs 227.3 to 227.8 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r12 and bank-r9 |
-| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top **10.62%** (5,862 buffers, 427.3 of 4,023.0 um2, top-r12; 8.17% and 4,395 in top-r10); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 10.5% (top-r12) | `make check-cells` |
+| Top setup at 900 MHz | slack >= 0 | +39.7 ps at SS in func (`u_next/bank[1]` into `u_bank3/lookup_pc[12]`, through the partition's view), met at every corner and mode | sign-off, top-r13 |
+| Top hold | slack >= 0 | **-6.3 ps** at FF on 2 of 9,147 endpoints (scan paths `u_fetch_bus/station2_q[186]` into `u_ras/stack[474]/SI`, and `station2_q[318]` into `stack[121]/SI`), **-2.0 ps** at TT on the first, +6.7 ps at SS, both modes (top-r12: +0.3 ps at FF) | sign-off, top-r13 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.310 ns worst at SS (`u_fetch_bus/_1409_/A`), no pin over; clock slew 50.1 ps at TT | sign-off `electrical`, `clocks`, top-r13 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +6.6 ps (slow), +283.1 ps (fast); hold +6.7 ps (slow), **-6.3 ps** (fast, the two scan endpoints of the top's sign-off); shift: hold +6.7 and **-6.3 ps**, setup met | `make flat-timing`, top-r13 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +73.9 ps worst (slow, into `u_bank2`), +438.8 ps (fast); loop hold +91.2 ps (fast) | `make flat-timing`, top-r13 and bank-r9 |
+| Insertion delay | at most 595 ps | 412.0 ps | `make clock-report`, top-r13 and bank-r9 |
+| Flat flop skew | at most 100 ps | 77.8 ps | `make clock-report`, top-r13 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -18.4 ps worst after the offsets (slow), +14.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r13 and bank-r9 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 210.9 ps, SRAMs 227.3 to 227.8 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r13 and bank-r9 |
+| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 8.29% (3,181 buffers, 324.7 of 3,916.8 um2, top-r13; 10.62% in top-r12 with BUFx2 alone); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 11.5% (top-r13) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r12 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r12 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r9 and top-r12 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **4.779% VDD, 2.683% VSS** with the bumps as sources; summed **5.203%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r12 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 28,362 placed and routed (of which 5,862 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r12) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, rebuilt from an empty build folder; release run PASS, 30 groups); top: **not signed off**, IR drop open (top-r12: every other group passes; its release run fails on `ir` alone) | bank-r9 and top-r12, sign-off and release runs |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r13 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r13 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r9 and top-r13 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **4.531% VDD**, 2.400% VSS with the bumps as sources; summed **4.955%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r13 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,651 placed and routed (of which 3,181 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r13) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, rebuilt from an empty build folder; release run PASS, 30 groups); top: **not signed off**, VDD IR drop and hold open (top-r13, SIGNOFF OPEN with 27 groups passing; top-r12 had only `ir` open and its release run failed on `ir` alone) | bank-r9, top-r13 and top-r12, sign-off and release runs |
 
 ## What is closed and what is open
 
@@ -108,28 +110,33 @@ Closed:
   SDC and its sign-off budget alike, after four attempts on the partition's
   lookup address (routing strip, useful skew, ECO, per-pair repeaters) are
   on record.
-- The top `bpu_top` to GDS and hand-off views, with setup, hold and slew
-  met at sign-off (top-r12): built from an empty top build folder with the
-  denser mesh (M8 every 6.072 um with a VSS strap on each partition row, M9
-  every 6.25 um, bumps on their straps), one tie cell per partition pin,
-  and CUGR as the global router, which routes the west inputs straight
-  where the default router zigzagged them round the mesh's stacks (median
-  2.1 times their length, slew up to 0.412 ns at sign-off in top-r10;
-  `runs/bpu_top/global_route_cugr.txt`). Detailed route 0 violations in
-  50 min; the ECO round (390 slew buffers, 302 hold buffers with 12 ps
-  margin, every net routed again, 0 violations) then threshold swaps.
-  Its whole sign-off passes every group but `ir`: setup +23.1 ps, hold
-  +0.3 ps, slew 0.307 ns, `drc`, `lvs`, `macros`, `clocks`, `routing`,
-  `gatesim`, `mutants` (`runs/bpu_top/signoff_top_r12.txt`).
-- Flat timing of top-r12 with bank-r9 (`make flat-timing`, both levels'
-  sign-off netlists and extracted parasitics): setup and hold met in both
-  modes at both corners (func setup +6.6 ps slow, hold +0.3 ps fast), the
-  S2 loop +51.1 ps and its loop skew within 30 ps after the offsets, and
-  the clock report within every target (insertion 414.7 ps, flat skew
-  83.6 ps, each instance within 1 ps of its published insertion)
-  (`runs/bpu_top/flat_top_r12.txt`). Scan shift passes through all 24
-  chains on the routed databases of bank-r9 and top-r12
-  (`runs/bpu_top/scan_top_r12.txt`).
+- The top `bpu_top` to GDS and hand-off views, with setup and slew met at
+  sign-off (top-r13): the denser mesh (M8 every 6.072 um with a VSS strap
+  on each partition row, M9 every 6.25 um), each bump feeding the three
+  M9 straps under its pad, one tie cell per partition pin, CUGR as the
+  global router, which routes the west inputs straight where the default
+  router zigzagged them round the mesh's stacks
+  (`runs/bpu_top/global_route_cugr.txt`), and hold repair with the LVT
+  delay cells. Detailed route 0 violations in 42 min; the ECO round (358
+  slew buffers, 236 hold buffers, every net routed again, 0 violations)
+  then threshold swaps. Its whole sign-off passes every group but `ir` and
+  `slack`: setup +39.7 ps, slew 0.310 ns, `drc`, `lvs`, `macros`,
+  `clocks`, `routing`, `gatesim`, `mutants`
+  (`runs/bpu_top/signoff_top_r13.txt`). Top-r12 met hold as well (+0.3 ps,
+  `runs/bpu_top/signoff_top_r12.txt`).
+- The top's hold-buffer area: 8.29% of standard-cell area (3,181
+  buffers) in top-r13, against 10.62% (5,862 BUFx2) in top-r12. The tree
+  stage's repair placed 1,060 HB4xp67 where BUFx2 took 2,196, at equal
+  slack.
+- Flat timing of top-r13 with bank-r9 (`make flat-timing`, both levels'
+  sign-off netlists and extracted parasitics): setup met in both modes at
+  both corners (func +6.6 ps slow), the S2 loop +73.9 ps at its worst and
+  its loop skew -18.4 ps after the offsets, hold +6.7 ps at the slow
+  corner; the clock report within every target (insertion 412.0 ps, flat
+  skew 77.8 ps, each instance within 1 ps of its published insertion,
+  hold buffers 8.29%) (`runs/bpu_top/flat_top_r13.txt`). Hold at the fast
+  corner misses (see below). Scan shift passes through all 24 chains of
+  bank-r9 and top-r13, and the four-state run passes.
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -147,21 +154,31 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Top IR drop (`bpu_top:ir`): 4.779% on VDD (33.5 mV at `u_bank1`) and
-  2.683% on VSS against the top's 2.5% share, 5.203% summed with the
-  partition's 0.424% against 3% (`make check-ir`, `ir_split`); top-r12,
-  the same grid as top-r10. The sign-off analysis joins each partition's
-  58 mA to its 0.12 um M5 supply pins, a pair every 5.4 um, on the row
-  through its centre, and about 20 mV of the VDD drop falls on those pins
-  between that row and the VDD stacks 3 um away. Seven grids and trials
-  are on record (`runs/bpu_top/ir_grid_trials.txt`): the top's mesh alone
-  cannot put both rails' stacks on that row (M8's 1.0 um spacing; the M7
-  jumpers that read 2.6 to 3.1% cannot be built). Partition straps every
-  1.8 um read 2.0 to 2.1% on VDD on the placement estimate, but the
-  partition built with them lost 8% of M3 and 13% of M5 to the added via
-  stacks and read -156.9 ps after global route, so the partition keeps
-  5.4 um. A finer pitch with fewer M2-to-M5 stacks on the added straps is
-  the next step; it needs a partition run and a top run.
+- Top IR drop on VDD (`bpu_top:ir`): 4.531% (31.7 mV at `u_bank1`)
+  against the top's 2.5% share, 4.955% summed with the partition's 0.424% against 3% (`make check-ir`) (top-r13; VSS 2.400% passes).
+  The sign-off analysis joins each partition's 58 mA to its 0.12 um M5 VDD
+  pins, one every 5.4 um, on the row through its centre, where the top's
+  VSS M8 strap lies, and about 20 mV falls on those pins between that row
+  and the VDD stacks 3 um away. Ten grids and trials are on record
+  (`runs/bpu_top/ir_grid_trials.txt`). The top's mesh alone cannot put
+  both rails' stacks on that row (M8's 1.0 um spacing). Partition VDD
+  straps 0.408 um wide read 2.05 to 2.09% on the top's placement estimate
+  (1.33 to 1.50% with them narrow over the SRAM row, where the analysis
+  then joins the current at two points a strap), but the partition built
+  with them missed setup: -50.3 ps, and -1.0 ps with the straps narrow over
+  the SRAM row, on the lookup address, where one BUFx16f drives each bit
+  into all four ways across the SRAM row (runs bank-r11 and bank-r12,
+  `runs/bpu_bank/vdd_strap_width.txt`). The partition therefore stays at
+  bank-r9's straps. Next: a driver per way pair for the lookup address,
+  then the wider straps.
+- Top hold (`bpu_top:slack`): -6.3 ps at FF and -2.0 ps at TT on two scan
+  shift endpoints (`u_fetch_bus/station2_q[186]` into `u_ras/stack[474]/SI`,
+  `station2_q[318]` into `stack[121]/SI`), behind buffers that the ECO
+  round's slew repair put on the flops' outputs. The round's hold pass
+  timed those new nets with wire-load models (EST-0027) and read them at its
+  12 ps margin; top-r12 met hold with the same stage. Threshold swaps alone
+  reach -0.72 ps. Next: time every net that the round touches on estimated
+  parasitics before its hold pass, and run the round again.
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -171,24 +188,15 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   `runs/bpu_top/eco_cell_round_retry.txt`), while 16 hold buffers on
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
   The top's ECO stage therefore routes the whole database again from the
-  global router's guides after its cell round (top-r12: 51 min on 8
+  global router's guides after its cell round (top-r13: 44 min on 8
   threads). Keeping the clock nets' wires through that reroute ended in a
   connectivity error (top-r12).
-- Top hold-buffer area (the project's `make check-cells` and the clock
-  report): 10.62% of standard-cell area (5,862 buffers) against 10%, in
-  top-r12. Its global-route stage placed 3,299 hold buffers on CUGR's
-  routes where the default router's stage placed 2,113 (top-r11), the ECO
-  round 302 more with its 12 ps margin; top-r10, with the default router,
-  had 8.17%. Not yet tried: the global-route stage's hold repair judged
-  with less margin on CUGR's estimate, or hold repaired only on the
-  extracted routed database.
-- Top hold is met with little room: +0.3 ps at FF at sign-off and in flat
-  timing, on a scan shift path (`station2_q[243]` into `u_ras/stack[91]/SI`).
 - Release 1.0 is tagged with the top's IR drop open; its release run fails
-  on `ir` alone (`doc/release.rst`).
+  on `ir` alone (`doc/release.rst`, top-r12). No release has been cut from
+  top-r13.
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,229 of 1,503 in the partition, bank-r9; 1,971
-  of 4,295 at the top, top-r9); stitching chains along the clock tree's leaves would cut
+  buffers at both levels (1,229 of 1,503 in the partition, bank-r9; 1,798
+  of 3,181 at the top, top-r13); stitching chains along the clock tree's leaves would cut
   that, and is not done.
 
 ## RTL freeze
