@@ -8,10 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r12, with the partition
+These notes describe the block as built in run top-r13, with the partition
 of run bank-r9 inside it (see the runs table). The partition is signed off
 (bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the
-static IR drop open, and flat timing of both levels meets setup and hold.
+static IR drop on VDD and hold on two scan shift endpoints open, and flat
+timing of both levels meets setup, and hold but for those two endpoints.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
@@ -109,10 +110,13 @@ die center.
 Power
 -----
 
-The block's supply pins are ``VDD`` and ``VSS`` on M9, each a 2.0 x 16 um
-shape centred on a strap of the M9 mesh. The grid assumes one bump on each
-of them, with the pattern below (centres, grid of top-r10; up to top-r9 the
-pins stood 1 um east of their straps' centres).
+The block's supply pins are ``VDD`` and ``VSS`` on M9. Each is one bump:
+three 2.0 x 16 um shapes on the three straps of its net that a 16 um pad
+centred on the middle strap covers (two at the die's west edge, where the
+pad's western strap would fall off the die). The grid assumes one bump on
+each pin, with the pattern below (centres of the middle straps; since
+top-r13 a bump feeds all three straps, up to top-r12 the middle one
+alone).
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +164,14 @@ partitions' pins. The power figures come from the sustained workload run
      - bank-r9
    * - ``bpu_top``
      - 2.5%
-     - **4.779%** on VDD (33.5 mV), **2.683%** on VSS (18.8 mV), with the
+     - **4.531%** on VDD (31.7 mV), 2.400% on VSS (16.8 mV), with the
        bumps as sources
-     - 208.0 mW in all, each partition counted at its own 40.4 mW
-     - top-r12
+     - 207.4 mW in all, each partition counted at its own 40.4 mW
+     - top-r13
 
-The top's drop is over its share and is open (see below). The summed
-drop is 5.203% against 3% (``make check-ir`` on the sign-off reports of
-bank-r9 and top-r12).
+The top's VDD drop is over its share and is open (see below). The summed
+drop is 4.955% against 3% (``make check-ir`` on the sign-off reports of
+bank-r9 and top-r13).
 
 Clocks and resets
 -----------------
@@ -200,21 +204,21 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 414.7
+     - 412.0
      -
      -
-     - ``make clock-report``, top-r12
+     - ``make clock-report``, top-r13
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 83.6
+     - 77.8
      -
      -
-     - ``make clock-report``, top-r12
+     - ``make clock-report``, top-r13
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r12 the instances' insertion at the slow corner is
+20 ps of them. In top-r13 the instances' insertion at the slow corner is
 210.4 to 210.9 ps to their flops and 227.3 to 227.8 ps to their SRAMs,
 against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
@@ -524,22 +528,26 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 Open items
 ----------
 
-As of runs bank-r9 and top-r12, these items are open. Each stands in the
+As of runs bank-r9 and top-r13, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* The top's IR drop is 4.779% on VDD and 2.683% on VSS against its 2.5%
-  share. The analysis joins each partition's current to its M5 supply pins
-  on the row through its centre; with the partition's pin pair every 5.4 um
-  about 20 mV of the VDD drop falls on those pins (top-r10's estimate).
-* The top's hold buffers take 10.62% of its standard-cell area against
-  10% (top-r12), and top hold is met by 0.3 ps at FF on a scan shift path.
+* The top's IR drop is 4.531% on VDD against its 2.5% share (VSS 2.400%
+  passes). The analysis joins each partition's current to its M5 supply
+  pins on the row through its centre; with the partition's 0.12 um VDD
+  pins, one every 5.4 um, about 20 mV of the VDD drop falls on those pins.
+  Wider VDD straps in the partition met the share on the estimate but
+  cost the partition its setup on the lookup address (bank-r11, bank-r12).
+* Top hold misses by 6.3 ps at FF and 2.0 ps at TT on two scan shift
+  endpoints in ``u_ras``, behind buffers that the ECO round's slew repair
+  added (top-r13; top-r12 met hold by 0.3 ps). The top's hold buffers take
+  8.29% of its standard-cell area.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (51 min on 8 threads in top-r12), and the partition's
+  after adding cells (44 min on 8 threads in top-r13), and the partition's
   ECO swaps threshold voltage only.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r12.
+  bank-r9 and top-r13.
