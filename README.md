@@ -20,7 +20,7 @@ State at commit `99eb8bf` for the build (figures from runs bank-r9 and
 top-r13, see `runs/runs.rst`):
 
 - The partition `bpu_bank` is **signed off**. It was rebuilt in this
-  checkout on 2026-12-23 from its grid stage on, with views byte-equal to
+  checkout on 2026-12-22 from its grid stage on, with views byte-equal to
   the committed ones, and `make bank-signoff` ends SIGNOFF PASS with 29
   groups (its release run at the same figures passed on 2026-12-22,
   `runs/bpu_bank/clean_build_bank.txt`).
