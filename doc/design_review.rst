@@ -11,7 +11,7 @@ Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). Every one of them passes against the
 reference model in the sign-off ``bench`` group and, on the synthesized and
 final netlists, in the ``gatesim`` group, in the whole sign-off runs of
-bank-r9 (with its rewritten timing views) and top-r13. A row marked "pass"
+bank-r9 (with its rewritten timing views) and top-r14. A row marked "pass"
 for a testbench run rests on those two runs. Flow checks are named by their make target and the run
 they were made on, and a figure that misses its limit is open.
 
@@ -136,11 +136,11 @@ Plan review
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
      - ``make flat-timing`` in shift mode on both levels' sign-off
-       netlists (top-r13 with bank-r9): hold +6.7 ps slow and -6.3 ps
-       fast, fail. Shift-mode hold at sign-off: the partition passes at
-       every corner (+1.2 ps at FF, bank-r9); the top misses by 6.3 ps at
-       FF on two scan shift endpoints behind buffers that its ECO round's
-       slew repair added (top-r13; +0.3 ps in top-r12), open
+       netlists (top-r14 with bank-r9): hold +21.9 ps slow and +1.4 ps
+       fast, pass. Shift-mode hold at sign-off: the partition passes at
+       every corner (+1.2 ps at FF, bank-r9), and so does the top (+10.1 ps
+       at FF, top-r14; top-r13 missed by 6.3 ps on two scan shift endpoints
+       behind buffers of its ECO round), pass
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
        100 ps skew between one partition's result flops and another's SRAM
@@ -151,7 +151,7 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r13 with bank-r9): S2 loop +73.9 ps at its
+       sign-off netlists (top-r14 with bank-r9): S2 loop +78.3 ps at its
        worst (slow), pass; loop skew -18.4 ps after the way SRAMs' intended
        17 ps offset, within 30 ps, pass
    * - R15
@@ -163,7 +163,7 @@ Plan review
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
      - IR drop at sign-off: partition 0.424% against 0.5% (bank-r9),
-       pass; top 4.531% on VDD against 2.5% (top-r13), fail, VSS 2.400%,
+       pass; top 4.531% on VDD against 2.5% (top-r14), fail, VSS 2.400%,
        pass, and 4.955% summed against 3% (``make check-ir``), open
    * - R16
      - Sizing the partition before scan insertion misses the swap of about
@@ -182,9 +182,8 @@ Plan review
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
      - ``make flat-timing`` at the fast corner on both levels' sign-off
-       netlists (top-r13 with bank-r9): S2 loop hold +91.2 ps, and no
-       lookup or SRAM input among the two hold misses (both scan shift
-       endpoints in ``u_ras``), pass; the partition at sign-off with the
+       netlists (top-r14 with bank-r9): S2 loop hold +92.2 ps and hold
+       +1.4 ps over all endpoints, pass; the partition at sign-off with the
        100 ps minimum: hold +1.2 ps at FF (bank-r9), pass
 
 Later reading

@@ -8,11 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r13, with the partition
+These notes describe the block as built in run top-r14, with the partition
 of run bank-r9 inside it (see the runs table). The partition is signed off
 (bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the
-static IR drop on VDD and hold on two scan shift endpoints open, and flat
-timing of both levels meets setup, and hold but for those two endpoints.
+static IR drop on VDD open, and flat timing of both levels meets setup and
+hold in both modes at both corners.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
@@ -167,11 +167,11 @@ partitions' pins. The power figures come from the sustained workload run
      - **4.531%** on VDD (31.7 mV), 2.400% on VSS (16.8 mV), with the
        bumps as sources
      - 207.4 mW in all, each partition counted at its own 40.4 mW
-     - top-r13
+     - top-r14
 
 The top's VDD drop is over its share and is open (see below). The summed
 drop is 4.955% against 3% (``make check-ir`` on the sign-off reports of
-bank-r9 and top-r13).
+bank-r9 and top-r14).
 
 Clocks and resets
 -----------------
@@ -204,21 +204,21 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 412.0
+     - 411.6
      -
      -
-     - ``make clock-report``, top-r13
+     - ``make clock-report``, top-r14
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 77.8
+     - 78.1
      -
      -
-     - ``make clock-report``, top-r13
+     - ``make clock-report``, top-r14
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r13 the instances' insertion at the slow corner is
+20 ps of them. In top-r14 the instances' insertion at the slow corner is
 210.4 to 210.9 ps to their flops and 227.3 to 227.8 ps to their SRAMs,
 against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
@@ -528,7 +528,7 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
 Open items
 ----------
 
-As of runs bank-r9 and top-r13, these items are open. Each stands in the
+As of runs bank-r9 and top-r14, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
 * The top's IR drop is 4.531% on VDD against its 2.5% share (VSS 2.400%
@@ -537,17 +537,13 @@ open-items list of the sign-off configuration or in the README.
   pins, one every 5.4 um, about 20 mV of the VDD drop falls on those pins.
   Wider VDD straps in the partition met the share on the estimate but
   cost the partition its setup on the lookup address (bank-r11, bank-r12).
-* Top hold misses by 6.3 ps at FF and 2.0 ps at TT on two scan shift
-  endpoints in ``u_ras``, behind buffers that the ECO round's slew repair
-  added (top-r13; top-r12 met hold by 0.3 ps). The top's hold buffers take
-  8.29% of its standard-cell area.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (44 min on 8 threads in top-r13), and the partition's
+  after adding cells (40 min on 8 threads in top-r14), and the partition's
   ECO swaps threshold voltage only.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r13.
+  bank-r9 and top-r14.

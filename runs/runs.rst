@@ -332,3 +332,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's
      - 3,916.8 (sign-off ``placement``; 25,651 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r13.txt <bpu_top/signoff_top_r13.txt>`_, `flat_top_r13.txt <bpu_top/flat_top_r13.txt>`_
+   * - top-r14
+     - bpu_top
+     - top-r13's routed database, stages from the ECO stage on with the round's hold pass on estimated parasitics for the nets that its slew repair made or split (commit 7402f95): ECO round (358 slew and 15 hold buffers, whole reroute), GDS, hand-off views, whole sign-off (SIGNOFF OPEN, ``ir`` on VDD alone), flat timing, clock report; hold buffers 8.31% of cell area
+     - +42.6 (sign-off)
+     - 0
+     - +10.1 fast (sign-off)
+     - 53 left by CUGR (top-r13), cleared by detailed route
+     - 0 after the ECO's reroute
+     - 3,917.6 (sign-off ``placement``; 25,659 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r14.txt <bpu_top/signoff_top_r14.txt>`_, `flat_top_r14.txt <bpu_top/flat_top_r14.txt>`_

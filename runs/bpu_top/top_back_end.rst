@@ -996,3 +996,57 @@ missed hold at the fast corner on the same two endpoints; the clock report
 read insertion 412.0 ps, flat skew 77.8 ps and hold buffers 8.29%
 (``flat_top_r13.txt``). Scan shift passed through all 24 chains, and the
 four-state run passed.
+
+Run top-r14
+~~~~~~~~~~~
+
+Top-r14 is top-r13's routed database with the stages from the ECO stage on
+run again (``make top-final``, 8 threads, 2026-12-23) after one change to the
+ECO round (commit ``7402f95``). After its slew repair the round now times
+every net that the repair made or whose pins it changed on placement
+estimates, and every other net on the extraction that the stage read
+(``flow/eco_cells.tcl``, the SPEF read again without those nets). In
+top-r13 the new nets had no parasitics and a net that lost loads to a new
+buffer kept its old, heavier extraction, so the hold pass saw the flop on
+``u_fetch_bus/station2_q[186]`` slower than it was.
+
+.. code-block:: text
+
+   ECO: 568 nets changed or made by the slew repair on placement estimates (210 of them were extracted), every other net extracted
+   [INFO RSZ-0046] Found 294 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -33.253 | -69.837 | u_ras/stack[474]$_SDFFCE_PN0P_/SI
+       final |       0 |      15 |            0 |    +0.1% |  12.011 |   0.000 | u_fetch_bus/station2_q[300]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - top-r13
+     - top-r14
+   * - slew buffers, resized cells
+     - 358, 16
+     - 358, 16
+   * - hold buffers placed
+     - 236
+     - 15
+   * - reroute (8 threads), violations by pass
+     - 43 min 33 s, 7,407 to 0
+     - 40 min 17 s, 7,472 to 0 (peak 32.8 GB)
+   * - extracted after the round: setup, hold at FF
+     - +39.7 ps, -6.3 ps
+     - +42.6 ps, +10.1 ps
+   * - sign-off hold at FF, TT, SS
+     - -6.3, -2.0, +6.7 ps
+     - +10.1, +16.8, +25.0 ps
+   * - hold buffers, share of cell area
+     - 3,181, 8.29%
+     - 3,189, 8.31%
+
+The whole sign-off run ended SIGNOFF OPEN with 28 groups passing and
+``ir`` alone open (``signoff_top_r14.txt``); its first run on this build
+failed only on the pending slack row, which nothing failed under any more,
+and the row was removed. Flat timing with bank-r9 met setup and hold in both
+modes at both corners (hold +1.4 ps at the fast corner, S2 loop +78.3 ps),
+and the clock report met every target (``flat_top_r14.txt``). The IR figures
+are top-r13's, since the grid is unchanged.

@@ -16,35 +16,37 @@ top-r13); `runs/bpu_bank.png` shows the partition's final database
 (bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
-State at commit `99eb8bf` for the build (figures from runs bank-r9 and
-top-r13, see `runs/runs.rst`):
+State at commit `7402f95` for the build (figures from runs bank-r9 and
+top-r14, see `runs/runs.rst`):
 
 - The partition `bpu_bank` is **signed off**. It was rebuilt in this
   checkout on 2026-12-22 from its grid stage on, with views byte-equal to
   the committed ones, and `make bank-signoff` ends SIGNOFF PASS with 29
   groups (its release run at the same figures passed on 2026-12-22,
   `runs/bpu_bank/clean_build_bank.txt`).
-- The top `bpu_top` is **not signed off**, on two items. The static IR
-  drop on VDD is 4.531% against the top's 2.5% share (VSS 2.400% now
-  passes), and hold misses by 6.3 ps at FF (2.0 ps at TT) on two scan
-  shift endpoints behind buffers that the ECO round's slew repair added
-  (`bpu_top:ir` and `bpu_top:slack` in `signoff/pending`). Everything else
-  passes at sign-off in run top-r13: setup +39.7 ps at SS, slew 0.310 ns at
-  worst, clock slew 50.1 ps, `drc`, `lvs`, `macros`, `routing` and the
-  function groups (`runs/bpu_top/signoff_top_r13.txt`).
-- The top's hold buffers now take 8.29% of its standard-cell area, within
-  10% (`make check-cells`, top-r13; 10.62% in top-r12), since hold repair
-  may use the LVT delay cells.
-- Flat timing of top-r13 with bank-r9 (both levels' sign-off netlists and
-  extracted parasitics) meets setup in both modes at both corners and hold
-  at the slow corner; hold at the fast corner misses by 6.3 ps on the same
-  two scan endpoints. The clock report meets every clock target and the
-  hold-buffer area (`runs/bpu_top/flat_top_r13.txt`).
+- The top `bpu_top` is **not signed off**, on one item: the static IR
+  drop on VDD is 4.531% against the top's 2.5% share (VSS 2.400% passes;
+  `bpu_top:ir` in `signoff/pending`). Every other group passes at sign-off
+  in run top-r14: setup +42.6 ps at SS, hold +10.1 ps at FF, +16.8 ps at
+  TT and +25.0 ps at SS, slew 0.310 ns at worst, clock slew 50.2 ps, `drc`,
+  `lvs`, `macros`, `routing` and the function groups
+  (`runs/bpu_top/signoff_top_r14.txt`, SIGNOFF OPEN with 28 groups
+  passing).
+- The top's hold buffers take 8.31% of its standard-cell area, within 10%
+  (`make check-cells`, top-r14; 10.62% in top-r12), since hold repair may
+  use the LVT delay cells.
+- Flat timing of top-r14 with bank-r9 (both levels' sign-off netlists and
+  extracted parasitics) meets setup and hold in both modes at both corners
+  (hold +1.4 ps at the fast corner). The clock report meets every clock
+  target and the hold-buffer area (`runs/bpu_top/flat_top_r14.txt`).
 
+Top-r14 is top-r13's routed database with the stages from the ECO stage
+on run again after one change to the ECO round (its hold pass now times
+the nets that its slew repair made or split on estimated parasitics).
 Top-r13 was built by `make` in this checkout from the floorplan on (the
 synthesis of top-r12 unchanged), against the committed partition views,
 while the partition was rebuilt beside it; the sign-off command and the
-project's checks then ran on that build folder. It is not a run from an
+project's checks then ran on that build folder. Neither is a run from an
 empty build folder in one go. Top-r12 (commit `d227467`) is the last top
 with hold met at sign-off (+0.3 ps) and is the build that release 1.0
 describes. The RTL is that of commit `4828ad5` (frozen, see below); the
@@ -69,24 +71,24 @@ placement or global route are estimates.
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
-| Top setup at 900 MHz | slack >= 0 | +39.7 ps at SS in func (`u_next/bank[1]` into `u_bank3/lookup_pc[12]`, through the partition's view), met at every corner and mode | sign-off, top-r13 |
-| Top hold | slack >= 0 | **-6.3 ps** at FF on 2 of 9,147 endpoints (scan paths `u_fetch_bus/station2_q[186]` into `u_ras/stack[474]/SI`, and `station2_q[318]` into `stack[121]/SI`), **-2.0 ps** at TT on the first, +6.7 ps at SS, both modes (top-r12: +0.3 ps at FF) | sign-off, top-r13 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.310 ns worst at SS (`u_fetch_bus/_1409_/A`), no pin over; clock slew 50.1 ps at TT | sign-off `electrical`, `clocks`, top-r13 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +6.6 ps (slow), +283.1 ps (fast); hold +6.7 ps (slow), **-6.3 ps** (fast, the two scan endpoints of the top's sign-off); shift: hold +6.7 and **-6.3 ps**, setup met | `make flat-timing`, top-r13 and bank-r9 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +73.9 ps worst (slow, into `u_bank2`), +438.8 ps (fast); loop hold +91.2 ps (fast) | `make flat-timing`, top-r13 and bank-r9 |
-| Insertion delay | at most 595 ps | 412.0 ps | `make clock-report`, top-r13 and bank-r9 |
-| Flat flop skew | at most 100 ps | 77.8 ps | `make clock-report`, top-r13 and bank-r9 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -18.4 ps worst after the offsets (slow), +14.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r13 and bank-r9 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 210.9 ps, SRAMs 227.3 to 227.8 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r13 and bank-r9 |
-| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 8.29% (3,181 buffers, 324.7 of 3,916.8 um2, top-r13; 10.62% in top-r12 with BUFx2 alone); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 11.5% (top-r13) | `make check-cells` |
+| Top setup at 900 MHz | slack >= 0 | +42.6 ps at SS in func (`u_next/bank[1]` into `u_bank3/lookup_pc[12]`, through the partition's view), met at every corner and mode | sign-off, top-r14 |
+| Top hold | slack >= 0 | +10.1 ps at FF, +16.8 ps at TT (`u_retire/queue_q[467]` into `queue_q[777]/SI`), +25.0 ps at SS, both modes (top-r13: -6.3 ps at FF) | sign-off, top-r14 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.310 ns worst at SS (`u_fetch_bus/_1712_/A`), no pin over; clock slew 50.2 ps at TT | sign-off `electrical`, `clocks`, top-r14 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +6.6 ps (slow), +279.8 ps (fast); hold +21.9 ps (slow), +1.4 ps (fast); shift: setup met, hold +21.9 and +1.4 ps | `make flat-timing`, top-r14 and bank-r9 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +78.3 ps worst (slow, into `u_bank2`), +434.2 ps (fast); loop hold +92.2 ps (fast) | `make flat-timing`, top-r14 and bank-r9 |
+| Insertion delay | at most 595 ps | 411.6 ps | `make clock-report`, top-r14 and bank-r9 |
+| Flat flop skew | at most 100 ps | 78.1 ps | `make clock-report`, top-r14 and bank-r9 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -18.4 ps worst after the offsets (slow), +14.5 ps (fast), SRAM read clock minus result register clock | `make flat-timing`, top-r14 and bank-r9 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.4 to 210.9 ps, SRAMs 227.3 to 227.8 ps flat, against 210.2 and 226.9 ps published) | `make clock-report`, top-r14 and bank-r9 |
+| Hold buffers | under 10% of cell area | partition 4.80% (1,503 buffers, bank-r9); top 8.31% (3,189 buffers, 325.5 of 3,917.6 um2, top-r14; 10.62% in top-r12 with BUFx2 alone); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.6% (bank-r9), top 11.5% (top-r14) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 53.16%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r9 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r13 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r13 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r9 and top-r13 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **4.531% VDD**, 2.400% VSS with the bumps as sources; summed **4.955%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r13 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,651 placed and routed (of which 3,181 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r13) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, rebuilt from an empty build folder; release run PASS, 30 groups); top: **not signed off**, VDD IR drop and hold open (top-r13, SIGNOFF OPEN with 27 groups passing; top-r12 had only `ir` open and its release run failed on `ir` alone) | bank-r9, top-r13 and top-r12, sign-off and release runs |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r14 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r9 and top-r14 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r9 and top-r14 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **4.531% VDD**, 2.400% VSS with the bumps as sources; summed **4.955%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r14 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,659 placed and routed (of which 3,189 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r14) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, rebuilt from an empty build folder; release run PASS, 30 groups); top: **not signed off**, VDD IR drop open (top-r14, SIGNOFF OPEN with 28 groups passing; top-r12 had only `ir` open as well and its release run failed on `ir` alone) | bank-r9, top-r14 and top-r12, sign-off and release runs |
 
 ## What is closed and what is open
 
@@ -110,33 +112,36 @@ Closed:
   SDC and its sign-off budget alike, after four attempts on the partition's
   lookup address (routing strip, useful skew, ECO, per-pair repeaters) are
   on record.
-- The top `bpu_top` to GDS and hand-off views, with setup and slew met at
-  sign-off (top-r13): the denser mesh (M8 every 6.072 um with a VSS strap
+- The top `bpu_top` to GDS and hand-off views, with setup, hold and slew
+  met at sign-off (top-r14, on top-r13's routed database): the denser mesh (M8 every 6.072 um with a VSS strap
   on each partition row, M9 every 6.25 um), each bump feeding the three
   M9 straps under its pad, one tie cell per partition pin, CUGR as the
   global router, which routes the west inputs straight where the default
   router zigzagged them round the mesh's stacks
   (`runs/bpu_top/global_route_cugr.txt`), and hold repair with the LVT
-  delay cells. Detailed route 0 violations in 42 min; the ECO round (358
-  slew buffers, 236 hold buffers, every net routed again, 0 violations)
-  then threshold swaps. Its whole sign-off passes every group but `ir` and
-  `slack`: setup +39.7 ps, slew 0.310 ns, `drc`, `lvs`, `macros`,
-  `clocks`, `routing`, `gatesim`, `mutants`
-  (`runs/bpu_top/signoff_top_r13.txt`). Top-r12 met hold as well (+0.3 ps,
-  `runs/bpu_top/signoff_top_r12.txt`).
-- The top's hold-buffer area: 8.29% of standard-cell area (3,181
-  buffers) in top-r13, against 10.62% (5,862 BUFx2) in top-r12. The tree
+  delay cells. Detailed route 0 violations in 42 min (top-r13). The ECO
+  round puts slew buffers on the routed database (358 in top-r14), times
+  every net that they made or split on estimated parasitics and the rest
+  on extraction, repairs hold (15 buffers), and routes every net again
+  (0 violations in 40 min), then threshold swaps. Its whole sign-off
+  passes every group but `ir`: setup +42.6 ps, hold +10.1 ps at FF, slew
+  0.310 ns, `drc`, `lvs`, `macros`, `clocks`, `routing`, `gatesim`,
+  `mutants` (`runs/bpu_top/signoff_top_r14.txt`). In top-r13 the round's
+  hold pass had timed those nets on wire-load models and left -6.3 ps at
+  FF on two scan shift endpoints (`runs/bpu_top/signoff_top_r13.txt`).
+- The top's hold-buffer area: 8.31% of standard-cell area (3,189
+  buffers) in top-r14, against 10.62% (5,862 BUFx2) in top-r12. The tree
   stage's repair placed 1,060 HB4xp67 where BUFx2 took 2,196, at equal
   slack.
-- Flat timing of top-r13 with bank-r9 (`make flat-timing`, both levels'
-  sign-off netlists and extracted parasitics): setup met in both modes at
-  both corners (func +6.6 ps slow), the S2 loop +73.9 ps at its worst and
-  its loop skew -18.4 ps after the offsets, hold +6.7 ps at the slow
-  corner; the clock report within every target (insertion 412.0 ps, flat
-  skew 77.8 ps, each instance within 1 ps of its published insertion,
-  hold buffers 8.29%) (`runs/bpu_top/flat_top_r13.txt`). Hold at the fast
-  corner misses (see below). Scan shift passes through all 24 chains of
-  bank-r9 and top-r13, and the four-state run passes.
+- Flat timing of top-r14 with bank-r9 (`make flat-timing`, both levels'
+  sign-off netlists and extracted parasitics): setup and hold met in both
+  modes at both corners (func setup +6.6 ps slow, hold +1.4 ps fast), the
+  S2 loop +78.3 ps at its worst and its loop skew -18.4 ps after the
+  offsets; the clock report within every target (insertion 411.6 ps, flat
+  skew 78.1 ps, each instance within 1 ps of its published insertion,
+  hold buffers 8.31%) (`runs/bpu_top/flat_top_r14.txt`). Scan shift passes
+  through all 24 chains of bank-r9 and top-r14, and the four-state run
+  passes.
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -155,7 +160,7 @@ Closed:
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
 - Top IR drop on VDD (`bpu_top:ir`): 4.531% (31.7 mV at `u_bank1`)
-  against the top's 2.5% share, 4.955% summed with the partition's 0.424% against 3% (`make check-ir`) (top-r13; VSS 2.400% passes).
+  against the top's 2.5% share, 4.955% summed with the partition's 0.424% against 3% (`make check-ir`) (top-r14; VSS 2.400% passes).
   The sign-off analysis joins each partition's 58 mA to its 0.12 um M5 VDD
   pins, one every 5.4 um, on the row through its centre, where the top's
   VSS M8 strap lies, and about 20 mV falls on those pins between that row
@@ -171,14 +176,6 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   `runs/bpu_bank/vdd_strap_width.txt`). The partition therefore stays at
   bank-r9's straps. Next: a driver per way pair for the lookup address,
   then the wider straps.
-- Top hold (`bpu_top:slack`): -6.3 ps at FF and -2.0 ps at TT on two scan
-  shift endpoints (`u_fetch_bus/station2_q[186]` into `u_ras/stack[474]/SI`,
-  `station2_q[318]` into `stack[121]/SI`), behind buffers that the ECO
-  round's slew repair put on the flops' outputs. The round's hold pass
-  timed those new nets with wire-load models (EST-0027) and read them at its
-  12 ps margin; top-r12 met hold with the same stage. Threshold swaps alone
-  reach -0.72 ps. Next: time every net that the round touches on estimated
-  parasitics before its hold pass, and run the round again.
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -188,15 +185,15 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   `runs/bpu_top/eco_cell_round_retry.txt`), while 16 hold buffers on
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
   The top's ECO stage therefore routes the whole database again from the
-  global router's guides after its cell round (top-r13: 44 min on 8
+  global router's guides after its cell round (top-r14: 40 min on 8
   threads). Keeping the clock nets' wires through that reroute ended in a
   connectivity error (top-r12).
 - Release 1.0 is tagged with the top's IR drop open; its release run fails
   on `ir` alone (`doc/release.rst`, top-r12). No release has been cut from
-  top-r13.
+  top-r13 or top-r14.
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,229 of 1,503 in the partition, bank-r9; 1,798
-  of 3,181 at the top, top-r13); stitching chains along the clock tree's leaves would cut
+  buffers at both levels (1,229 of 1,503 in the partition, bank-r9; 1,807
+  of 3,189 at the top, top-r14); stitching chains along the clock tree's leaves would cut
   that, and is not done.
 
 ## RTL freeze
