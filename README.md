@@ -67,7 +67,7 @@ placement or global route are estimates.
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
 | Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r9); top 100% lines, 99.3% branches | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r9); top 29/30 and 20/20 | sign-off `mutants`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r9); top 29/30 and 20/20, the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
 | Partition setup at 900 MHz | slack >= 0 | +3.7 ps at SS in func (output `result_target1[18]`), +5.0 ps inside | sign-off, bank-r9 |
 | Partition hold | slack >= 0 | +1.2 ps at FF, both modes | sign-off, bank-r9 |
 | Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.274 ns worst at SS; clock 28.2 ps at TT | sign-off `electrical`, `clocks`, bank-r9 |
@@ -89,6 +89,25 @@ placement or global route are estimates.
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.369% VSS; top **4.531% VDD**, 2.400% VSS with the bumps as sources; summed **4.955%** | sign-off `ir`, `make check-ir`, bank-r9 and top-r14 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,756 placed and routed (of which 1,503 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,659 placed and routed (of which 3,189 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r9, top-r14) |
 | Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r9, rebuilt from an empty build folder; release run PASS, 30 groups); top: **not signed off**, VDD IR drop open (top-r14, SIGNOFF OPEN with 28 groups passing; top-r12 had only `ir` open as well and its release run failed on `ir` alone) | bank-r9, top-r14 and top-r12, sign-off and release runs |
+
+The top's one surviving mutant (number 16 of the sign-off draw) changes
+nothing at the ports, so no test can catch it and it stays a miss in the
+top's count. It holds `rst_q` at 1 in `clear_active = rst_q &&
+!clear_row[7]` (`rtl/bpu_clear.v`), so the base and indirect SRAMs are also
+written while the core is in reset: the cleared value into row 0, or, in the
+first cycle of a reset that falls during the clear, into the row the clear
+has reached. The partitions' `bank_init` writes its SRAMs in reset the same
+way. No training write is lost, because the retire queue writes nothing in
+reset. Once `rst_q` rises, `clear_active` is the same with and without the
+mutant, and the clear writes each such row again with the same value before
+a read can return it: nothing is read in reset after its first cycle, and a
+row the clear has not reached reads as a miss or a counter of 2. The BTB is
+empty until the clear ends as well, so no base counter or indirect entry
+reaches an output in that time. The specification does not ask for the
+tables to stay unwritten in reset, and the bench does not look inside the
+design, so no test was added. With the mutant applied to a copy of the RTL,
+the twelve bench runs pass, also with the mutated top in place of the
+reference model and compared on every output in every cycle.
 
 ## What is closed and what is open
 
