@@ -212,6 +212,36 @@ stage did not produce the figure.
      - 0 after detailed route
      - -
      - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r13
+     - bpu_bank
+     - bank-r12 with a copy of the lookup mux's last gate for u_way0 and u_way1 (floorplan stage): global route; stopped
+     - -110.3 (global route)
+     - -1,000.3
+     - -
+     - 1 left by the global router
+     - -
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r14
+     - bpu_bank
+     - bank-r12 with fixed buffers for each way pair at its pin column (floorplan stage): global route; stopped
+     - -25.8 (global route)
+     - -285.8
+     - -
+     - 0
+     - -
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r15
+     - bpu_bank
+     - bank-r12 with 20 ps of the top's loop share in the lookup budget (846 ps input delay; branch bank-drivers): detailed route, ECO swaps, final; then two routes with the SRAMs' M4 pin strips blocked; stopped
+     - +4.3 (extracted)
+     - 0
+     - +4.9 fast (extracted)
+     - 0
+     - 1 short after detailed route (net972 at u_dir's pin strip); 2 with the strips blocked at detailed route, 2 with them blocked before global route
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged

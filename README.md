@@ -192,9 +192,17 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   with them missed setup: -50.3 ps, and -1.0 ps with the straps narrow over
   the SRAM row, on the lookup address, where one BUFx16f drives each bit
   into all four ways across the SRAM row (runs bank-r11 and bank-r12,
-  `runs/bpu_bank/vdd_strap_width.txt`). The partition therefore stays at
-  bank-r9's straps. Next: a driver per way pair for the lookup address,
-  then the wider straps.
+  `runs/bpu_bank/vdd_strap_width.txt`). A driver per way pair for the
+  lookup address was slower still (bank-r13 and bank-r14). With 20 ps of
+  the top's loop share moved into the partition's lookup budget (lookup
+  inputs at 846 ps, flat top-r13 having 73.9 ps of loop slack to spare),
+  the partition with those straps met timing (+4.3 ps extracted,
+  bank-r15) but its route kept one short, where the global router led a
+  lookup address net through the 0.1 um M4 strip between an SRAM's
+  obstruction and its edge; blocking the strips moved the short to an
+  SRAM pin's access. That build is kept on the branch `bank-drivers`, and
+  the partition stays at bank-r9. Next: block the strips between the pins'
+  rows only, then build the top on that partition.
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
