@@ -12,7 +12,7 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r13); `runs/bpu_bank.png` shows the partition's final database
+top-r14); `runs/bpu_bank.png` shows the partition's final database
 (bank-r9), with its SRAM row along the north edge and the routing strip
 below it.
 
