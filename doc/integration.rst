@@ -537,6 +537,9 @@ open-items list of the sign-off configuration or in the README.
   pins, one every 5.4 um, about 20 mV of the VDD drop falls on those pins.
   Wider VDD straps in the partition met the share on the estimate but
   cost the partition its setup on the lookup address (bank-r11, bank-r12).
+  With 20 ps of the top's loop share in the partition's lookup budget the
+  partition met timing with them (bank-r15), but its route kept a short at
+  an SRAM's M4 pin strip, so the block is still built on bank-r9.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
   after adding cells (40 min on 8 threads in top-r14), and the partition's
