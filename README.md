@@ -209,7 +209,9 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   1,659,534 violations and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`,
   reproduced by `runs/bpu_top/eco_cell_round.tcl`, and again on
   2026-12-22 with the same figures and crash,
-  `runs/bpu_top/eco_cell_round_retry.txt`), while 16 hold buffers on
+  `runs/bpu_top/eco_cell_round_retry.txt`, and on 2026-12-23 on top-r13's
+  routed database, 671,631 violations at 60% of the first pass,
+  `runs/bpu_top/eco_cell_round_retry_top_r13.txt`), while 16 hold buffers on
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
   The top's ECO stage therefore routes the whole database again from the
   global router's guides after its cell round (top-r14: 40 min on 8
