@@ -242,6 +242,16 @@ stage did not produce the figure.
      - 1 short after detailed route (net972 at u_dir's pin strip); 2 with the strips blocked at detailed route, 2 with them blocked before global route
      - -
      - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r16
+     - bpu_bank
+     - bank-r15 with the SRAMs' M4 pin strips blocked between the pins' rows before global route (branch bank-drivers): global and detailed route; stopped
+     - 0.0 (global route)
+     - 0
+     - +10.0 fast (global route)
+     - 0
+     - 3 markers after detailed route (u_way2.read_data[38] in u_way2's strip)
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged

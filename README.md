@@ -199,10 +199,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   the partition with those straps met timing (+4.3 ps extracted,
   bank-r15) but its route kept one short, where the global router led a
   lookup address net through the 0.1 um M4 strip between an SRAM's
-  obstruction and its edge; blocking the strips moved the short to an
-  SRAM pin's access. That build is kept on the branch `bank-drivers`, and
-  the partition stays at bank-r9. Next: block the strips between the pins'
-  rows only, then build the top on that partition.
+  obstruction and its edge; blocking the strips, whole or between the
+  pins' rows (bank-r16), moved the short to an SRAM read data net. That
+  flow is kept on the branch `bank-drivers`, and the partition stays at
+  bank-r9. Next: take the global router's M4 capacity away along the
+  SRAMs' pin edges, then build the top on that partition.
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
