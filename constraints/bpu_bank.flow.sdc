@@ -39,14 +39,14 @@ set half_period 555.5
 #
 #   loop share                               loop   lookup in   result out
 #   result flop to pin                        100                  100
-#   top, pin to pin                           540
-#   pin to SRAM address, setup derated 10%    170      170
+#   top, pin to pin                           520
+#   pin to SRAM address, setup derated 10%    190      190
 #   data OCV, 5% of 810                        40        8            5
 #   clock OCV and loop skew, flat check only   63
 #   setup uncertainty                          27       27           27
 #   margin                                    171       40           30
-#   budget inside the partition                        245          162
-#   port delay (1111 less the budget)                  866          949
+#   budget inside the partition                        265          162
+#   port delay (1111 less the budget)                  846          949
 #
 # The lookup minimum is the top's measured minimum, 108 ps at the fast
 # corner in flat timing of the placed top after its clock tree, less 8 ps.
@@ -63,7 +63,7 @@ set half_period 555.5
 
 # LOOKUP FROM THE TOP
 set lookup [get_ports {lookup_enable lookup_pc[*] lookup_dir_index[*] lookup_dir_tag[*]}]
-set_input_delay {*}$outside -max 866 $lookup
+set_input_delay {*}$outside -max 846 $lookup
 set_input_delay {*}$outside -min 100 $lookup
 set lookup_control [get_ports {lookup_free lookup_redirect}]
 set_input_delay {*}$outside -max 300 $lookup_control

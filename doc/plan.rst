@@ -551,9 +551,9 @@ the typical-only view with a 10% derate.
      - 100
    * - top, partition pin to partition pin (wire in, bank select,
        next-address select, wire out to four partitions)
-     - 540
+     - 520
    * - partition pin to SRAM address, SRAM setup derated 10%
-     - 170
+     - 190
    * - data OCV, 5% of the 810 above
      - 40
    * - clock OCV below the fork, 5% of about 330 on each side
@@ -577,7 +577,13 @@ the way SRAMs' address with their derated setup, and a routing strip, useful
 skew on the way SRAMs, an ECO and a repeater for each pair of ways did not
 bring it under its budget, while flat timing of top-r6 met the whole loop
 with 62.9 ps to spare. We therefore moved 20 ps of the top's share to the
-partition (bank-r9 and after). The flat run still times the loop as a whole.
+partition (bank-r9 and after). The partition's VDD straps were then widened
+south of the SRAM row for the top's IR share, and its lookup address to the
+ways read -1.0 ps at the slow corner once extracted (bank-r12), while flat
+timing of top-r13 met the loop with 73.9 ps to spare; a copy of the mux's
+last gate for each way pair and fixed buffers at each pair's pin column
+were both slower after global route. We therefore moved 20 ps more (bank-r13
+and after). The flat run still times the loop as a whole.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -597,7 +603,7 @@ on both sides, and clock OCV and loop skew are checked only in the flat run.
      -
      - 100
    * - pin to SRAM address, setup derated 10%
-     - 170
+     - 190
      -
    * - data OCV, 5%
      - 8
@@ -609,17 +615,17 @@ on both sides, and clock OCV and loop skew are checked only in the flat run.
      - 40
      - 30
    * - budget inside the partition
-     - 245
+     - 265
      - 162
    * - port delay, 1,111 less the budget
-     - 866
+     - 846
      - 949
 
-Between the two port delays the top has 866 - 162 = 704 ps. Its 540 ps with
-5% data OCV (567 ps), the clock OCV (33 ps) and the loop skew (30 ps) use
-630 ps and leave 74 ps. The three margins add to 143 ps, and the uncertainty
+Between the two port delays the top has 846 - 162 = 684 ps. Its 520 ps with
+5% data OCV (546 ps), the clock OCV (33 ps) and the loop skew (30 ps) use
+609 ps and leave 75 ps. The three margins add to 145 ps, and the uncertainty
 that both partition budgets charge is paid once on the flat path. The flat
-margin is then 143 + 27 = 170 ps, the 171 ps of the loop table within
+margin is then 145 + 27 = 172 ps, the 171 ps of the loop table within
 rounding.
 
 .. list-table::
@@ -631,7 +637,7 @@ rounding.
      - Basis
    * - ``lookup_enable``, ``lookup_pc``, ``lookup_dir_index``,
        ``lookup_dir_tag``
-     - 866
+     - 846
      - 60
      - loop share above
    * - ``lookup_free``, ``lookup_redirect``

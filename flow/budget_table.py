@@ -12,7 +12,7 @@ import textwrap
 # every group must hold a port.
 GROUPS = [
     ("lookup", "input", ["lookup_enable", "lookup_pc", "lookup_dir_index", "lookup_dir_tag"],
-     "S2 loop share. The partition keeps 245 ps from its pin to the SRAM address: 170 ps of path "
+     "S2 loop share. The partition keeps 265 ps from its pin to the SRAM address: 190 ps of path "
      "with the SRAM's setup derated 10%, 8 ps of data OCV, 27 ps of setup uncertainty and 40 ps of "
      "margin. The minimum is the top's measured minimum, 108 ps at the fast corner in flat timing "
      "of the placed top after its clock tree, less 8 ps, so that hold into the SRAMs is repaired "
@@ -47,8 +47,8 @@ SHIFT_NOTE = (
 # lookup side and the result side inside the partition.
 LOOP = [
     ("result flop to pin", 100, None, 100),
-    ("top, pin to pin", 540, None, None),
-    ("pin to SRAM address, setup derated 10%", 170, 170, None),
+    ("top, pin to pin", 520, None, None),
+    ("pin to SRAM address, setup derated 10%", 190, 190, None),
     ("data OCV, 5% of 810", 40, 8, 5),
     ("clock OCV and loop skew, flat check only", 63, None, None),
     ("setup uncertainty", 27, 27, 27),

@@ -29,7 +29,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = ["lookup_enable", "lookup_pc*", "lookup_dir_index*", "lookup_dir_tag*"]
 modes = ["func"]
-input_ns = [0.10, 0.866]
+input_ns = [0.10, 0.846]
 
 [[timing.port]]
 name = ["lookup_free", "lookup_redirect"]
