@@ -48,6 +48,46 @@ proc eco_net_pins {block} {
     return $pins
 }
 
+# A copy of a SPEF file without the nets of the given list, names as the
+# database gives them; the name map keeps every entry. Returns the number
+# of nets left out.
+proc eco_spef_without {spef copy names} {
+    set skip [dict create]
+    foreach name $names {
+        dict set skip [string map {\\ {}} $name] 1
+    }
+    set in [open $spef]
+    set out [open $copy w]
+    set map [dict create]
+    set in_map 0
+    set dropping 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_map 1
+        } elseif {$in_map && [regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+            dict set map $index [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> index]} {
+            set in_map 0
+            if {![dict exists $map $index]} {
+                error "ECO: $spef names no net *$index"
+            }
+            if {[dict exists $skip [dict get $map $index]]} {
+                set dropping 1
+                incr dropped
+            }
+        }
+        if {!$dropping} {
+            puts $out $line
+        } elseif {$line eq "*END"} {
+            set dropping 0
+        }
+    }
+    close $in
+    close $out
+    return $dropped
+}
+
 # A round with new and resized cells on the routed database: every placed
 # cell is locked, slew, hold and setup are repaired with the given margins
 # (new cells go into free sites, resized ones are legalized in place), the
@@ -58,7 +98,16 @@ proc eco_net_pins {block} {
 # database again from the global router's guides. fill is the filler list
 # of the detailed-route stage, route_args its router arguments. Returns the
 # number of nets whose pins changed.
-proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute touched}} {
+#
+# With spef, the extracted parasitics that the session read, the hold and
+# setup passes time every net that the slew repair changed or made on
+# placement estimates, and every other net on its extracted parasitics.
+# Without it (as in top-r13), the repair's new nets had none (EST-0027),
+# and a net that lost loads to a new buffer kept its extracted parasitics
+# with them: the hold pass read a flop driving its old, heavier net, and
+# two scan shift paths behind such buffers read -6.3 ps at FF once
+# rerouted (runs/bpu_top/top_back_end.rst).
+proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute touched} {spef {}}} {
     if {$reroute ni {touched all}} {
         error "ECO: reroute is touched or all, not $reroute"
     }
@@ -77,6 +126,22 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     }
     global_route -start_incremental
     repair_design -slew_margin 10
+    if {$spef ne ""} {
+        set changed {}
+        set after [eco_net_pins $block]
+        dict for {name list} $after {
+            if {![dict exists $before $name] || [dict get $before $name] ne $list} {
+                lappend changed $name
+            }
+        }
+        estimate_parasitics -placement
+        set kept [file rootname $spef]_kept.spef
+        set dropped [eco_spef_without $spef $kept $changed]
+        foreach corner {slow fast} {
+            read_spef -corner $corner $kept
+        }
+        puts "ECO: [llength $changed] nets changed or made by the slew repair on placement estimates ($dropped of them were extracted), every other net extracted"
+    }
     # The hold pass may stop at its buffer limit (RSZ-0060, an error) with
     # the buffers it placed kept; the round then goes on with what it
     # reached, which the stage's timing after the reroute reports.

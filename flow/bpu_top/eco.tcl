@@ -87,7 +87,7 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
     }
     file delete $top_dir/eco_drc.rpt
     set changed [eco_cell_round $block $fill 12 5 \
-        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all]
+        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all $top_dir/eco.spef]
     if {[file exists $top_dir/eco_drc.rpt]} {
         set report [open $top_dir/eco_drc.rpt]
         set markers [regexp -all -line {^\s*violation type:} [read $report]]
