@@ -12,6 +12,41 @@ source $::env(SDC)
 # are not repaired at 900 MHz.
 set_false_path -setup -from [get_ports scan_en]
 
+# SRAM PIN STRIPS
+# The SRAM's M4 obstruction stops 0.1 um short of its west and east edges,
+# and its signal pins fill only the outer 24 nm of the west one. The global
+# router counted that strip as M4 room and led a lookup address net from
+# east of u_dir through it to M5, and the detailed router's via there
+# overlapped the obstruction (a short that 48 passes kept, and kept again
+# with the strip blocked at detailed route alone). Both strips are blocked
+# on M4 outside the pins' column before global route.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set strip [ord::microns_to_dbu 0.1]
+set pin_column [ord::microns_to_dbu 0.024]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    switch [$inst getOrient] {
+        R0 {
+            set spans [list [expr {$x0 + $pin_column}] [expr {$x0 + $strip}] [expr {$x1 - $strip}] $x1]
+        }
+        MY {
+            set spans [list $x0 [expr {$x0 + $strip}] [expr {$x1 - $strip}] [expr {$x1 - $pin_column}]]
+        }
+        default {
+            error "SRAM [$inst getName] in [$inst getOrient], expected R0 or MY"
+        }
+    }
+    foreach {from to} $spans {
+        odb::dbObstruction_create $block $m4 $from [$box yMin] $to [$box yMax]
+    }
+}
+
 # GLOBAL ROUTE
 # Signals and clock stay at or below M5, the partition's top layer. The
 # lookup address runs from the east pins to SRAMs up to 80 um away, and
