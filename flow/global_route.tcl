@@ -17,35 +17,71 @@ set_false_path -setup -from [get_ports scan_en]
 # and its signal pins fill only the outer 24 nm of the west one. The global
 # router counted that strip as M4 room and led a lookup address net from
 # east of u_dir through it to M5, and the detailed router's via there
-# overlapped the obstruction (a short that 48 passes kept, and kept again
-# with the strip blocked at detailed route alone). Both strips are blocked
-# on M4 outside the pins' column before global route.
+# overlapped the obstruction (bank-r15, a short that 48 passes kept). The
+# strip is blocked on M4 between the pins' rows, each pin keeping one track
+# of room on either side for its access; with the pins' rows blocked as
+# well, a read data pin's access ran into the obstruction. The strip of the
+# edge without signal pins is blocked whole.
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 set strip [ord::microns_to_dbu 0.1]
 set pin_column [ord::microns_to_dbu 0.024]
+set pin_room [ord::microns_to_dbu 0.024]
+set blocked 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
         continue
     }
     set box [$inst getBBox]
     set x0 [$box xMin]
     set x1 [$box xMax]
+    set y0 [$box yMin]
     switch [$inst getOrient] {
         R0 {
-            set spans [list [expr {$x0 + $pin_column}] [expr {$x0 + $strip}] [expr {$x1 - $strip}] $x1]
+            set pin_side [list [expr {$x0 + $pin_column}] [expr {$x0 + $strip}]]
+            set far_side [list [expr {$x1 - $strip}] $x1]
         }
         MY {
-            set spans [list $x0 [expr {$x0 + $strip}] [expr {$x1 - $strip}] [expr {$x1 - $pin_column}]]
+            set pin_side [list [expr {$x1 - $strip}] [expr {$x1 - $pin_column}]]
+            set far_side [list $x0 [expr {$x0 + $strip}]]
         }
         default {
             error "SRAM [$inst getName] in [$inst getOrient], expected R0 or MY"
         }
     }
-    foreach {from to} $spans {
-        odb::dbObstruction_create $block $m4 $from [$box yMin] $to [$box yMax]
+    set rows {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq $m4 && [$shape xMin] < $strip} {
+                    lappend rows [list [expr {$y0 + [$shape yMin] - $pin_room}] [expr {$y0 + [$shape yMax] + $pin_room}]]
+                }
+            }
+        }
     }
+    if {[llength $rows] == 0} {
+        error "SRAM [$inst getName]: no signal pin on M4 at its pin edge"
+    }
+    set from $y0
+    foreach row [lsort -integer -index 0 $rows] {
+        lassign $row bottom top
+        if {$bottom > $from} {
+            odb::dbObstruction_create $block $m4 {*}[lrange $pin_side 0 0] $from {*}[lrange $pin_side 1 1] $bottom
+            incr blocked
+        }
+        set from [expr {max($from, $top)}]
+    }
+    if {$from < [$box yMax]} {
+        odb::dbObstruction_create $block $m4 {*}[lrange $pin_side 0 0] $from {*}[lrange $pin_side 1 1] [$box yMax]
+        incr blocked
+    }
+    odb::dbObstruction_create $block $m4 [lindex $far_side 0] $y0 [lindex $far_side 1] [$box yMax]
 }
+puts "SRAM pin strips: $blocked M4 blockages between pin rows"
 
 # GLOBAL ROUTE
 # Signals and clock stay at or below M5, the partition's top layer. The
