@@ -67,15 +67,26 @@ $(eval $(call layout_stage,detail_place,$(BANK)/place_repair.odb,flow/detail_pla
 $(eval $(call layout_stage,clock_tree,$(BANK)/detail_place.odb,flow/clock_tree.tcl,flow/clock_report.tcl))
 $(eval $(call layout_stage,global_route,$(BANK)/clock_tree.odb,flow/global_route.tcl,flow/clock_report.tcl))
 $(eval $(call layout_stage,detail_route,$(BANK)/global_route.odb,flow/detail_route.tcl))
+# The marker repair routes again the nets around any marker that detailed
+# route left. It keeps the four threads that it was first run with, since
+# the router's result follows its thread count.
+REPAIR_THREADS := 4
+$(BANK)/route_repair.hash: $(BANK)/detail_route.odb FORCE
+	$(call stamp,$(BANK)/detail_route.odb flow/route_repair.tcl $(COMMON_INPUTS),$(STAGE_ENV) $(REPAIR_THREADS))
+
+$(BANK)/route_repair.odb: $(BANK)/route_repair.hash
+	$(STAGE_ENV) INPUT_DB=$(BANK)/detail_route.odb OUTPUT_DB=$@ \
+		openroad -no_init -exit -threads $(REPAIR_THREADS) -log $(BANK)/route_repair.log flow/route_repair.tcl </dev/null
+
 # The ECO stage repairs what detailed route left, on its extracted timing.
-$(eval $(call layout_stage,eco,$(BANK)/detail_route.odb,flow/eco.tcl,flow/eco_procs.tcl))
+$(eval $(call layout_stage,eco,$(BANK)/route_repair.odb,flow/eco.tcl,flow/eco_procs.tcl))
 $(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
 
 bank-floorplan: $(BANK)/floorplan.odb
 bank-global: $(BANK)/scan_stitch.odb
 bank-place: $(BANK)/detail_place.odb
 bank-cts: $(BANK)/clock_tree.odb
-bank-route: $(BANK)/detail_route.odb
+bank-route: $(BANK)/route_repair.odb
 bank-eco: $(BANK)/eco.odb
 
 # GDS
