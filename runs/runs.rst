@@ -252,6 +252,16 @@ stage did not produce the figure.
      - 3 markers after detailed route (u_way2.read_data[38] in u_way2's strip)
      - -
      - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r17
+     - bpu_bank
+     - bank-r16 with M5 blocked in a 0.2 um band along every SRAM edge in place of the M4 strip blockages (branch bank-m5): global and detailed route; stopped in pass 57
+     - -3.0 (global route)
+     - -5.0
+     - +10.0 fast (global route)
+     - 0
+     - 1 short on M4 from pass 50
+     - -
+     - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
