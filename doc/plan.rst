@@ -582,7 +582,7 @@ south of the SRAM row for the top's IR share, and its lookup address to the
 ways read -1.0 ps at the slow corner once extracted (bank-r12), while flat
 timing of top-r13 met the loop with 73.9 ps to spare; a copy of the mux's
 last gate for each way pair and fixed buffers at each pair's pin column
-were both slower after global route. We therefore moved 20 ps more (bank-r13
+were both slower after global route. We therefore moved 20 ps more (bank-r15
 and after). The flat run still times the loop as a whole.
 
 Partition port budgets
