@@ -262,6 +262,16 @@ stage did not produce the figure.
      - 1 short on M4 from pass 50
      - -
      - `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r18
+     - bpu_bank
+     - bank-r16's detailed route with the marker repair stage (commit 35ff004), ECO swaps, final, views, whole sign-off run: SIGNOFF PASS
+     - +1.2 (sign-off); +1.1 final
+     - 0
+     - +4.2 fast (sign-off)
+     - 0
+     - 3 after detailed route, 0 after the marker repair
+     - 2,260.5
+     - `signoff_bank_r18.txt <bpu_bank/signoff_bank_r18.txt>`_, `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
