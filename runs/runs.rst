@@ -402,3 +402,13 @@ stage did not produce the figure.
      - 0 after the ECO's reroute
      - 3,917.6 (sign-off ``placement``; 25,659 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r14.txt <bpu_top/signoff_top_r14.txt>`_, `flat_top_r14.txt <bpu_top/flat_top_r14.txt>`_
+   * - top-r15
+     - bpu_top
+     - make top-final from the floorplan stage on against bank-r18's views (commit a10a53f): ECO round (325 slew buffers, whole reroute), GDS, hand-off views, whole sign-off: SIGNOFF PASS (VDD IR drop 1.542%); flat timing met, loop skew -32.4 ps over the plan's 30 ps at the slow corner; hold buffers 8.44% of cell area
+     - +29.1 (sign-off)
+     - 0
+     - +9.2 fast (sign-off)
+     - 51 left by CUGR, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,929.5 (sign-off ``placement``; 25,720 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r15.txt <bpu_top/signoff_top_r15.txt>`_, `flat_top_r15.txt <bpu_top/flat_top_r15.txt>`_
