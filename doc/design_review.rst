@@ -11,7 +11,7 @@ Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). Every one of them passes against the
 reference model in the sign-off ``bench`` group and, on the synthesized and
 final netlists, in the ``gatesim`` group, in the whole sign-off runs of
-bank-r9 (with its rewritten timing views) and top-r14. A row marked "pass"
+bank-r18 and top-r15. A row marked "pass"
 for a testbench run rests on those two runs. Flow checks are named by their make target and the run
 they were made on, and a figure that misses its limit is open.
 
@@ -136,10 +136,10 @@ Plan review
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
      - ``make flat-timing`` in shift mode on both levels' sign-off
-       netlists (top-r14 with bank-r9): hold +21.9 ps slow and +1.4 ps
+       netlists (top-r15 with bank-r18): hold +23.7 ps slow and +4.2 ps
        fast, pass. Shift-mode hold at sign-off: the partition passes at
-       every corner (+1.2 ps at FF, bank-r9), and so does the top (+10.1 ps
-       at FF, top-r14; top-r13 missed by 6.3 ps on two scan shift endpoints
+       every corner (+4.2 ps at FF, bank-r18), and so does the top (+9.2 ps
+       at FF, top-r15; top-r13 missed by 6.3 ps on two scan shift endpoints
        behind buffers of its ECO round), pass
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
@@ -151,9 +151,10 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r14 with bank-r9): S2 loop +78.3 ps at its
-       worst (slow), pass; loop skew -18.4 ps after the way SRAMs' intended
-       17 ps offset, within 30 ps, pass
+       sign-off netlists (top-r15 with bank-r18): S2 loop +46.2 ps at its
+       worst (slow), pass; loop skew -32.4 ps after the way SRAMs' intended
+       17 ps offset at the slow corner, over 30 ps, open (-18.4 ps with
+       bank-r9); -27.4 ps at the fast corner, pass
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above
@@ -162,9 +163,12 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - IR drop at sign-off: partition 0.424% against 0.5% (bank-r9),
-       pass; top 4.531% on VDD against 2.5% (top-r14), fail, VSS 2.400%,
-       pass, and 4.955% summed against 3% (``make check-ir``), open
+     - IR drop at sign-off: partition 0.424% on VDD and 0.490% on VSS
+       against 0.5% (bank-r18), pass; top 1.542% on VDD and 2.398% on VSS
+       against 2.5% (top-r15), pass, and 2.888% summed against 3% (``make
+       check-ir``), pass. The top's VDD share was met only once the
+       partition's VDD straps were widened south of its SRAM row (4.531%
+       in top-r14 on bank-r9)
    * - R16
      - Sizing the partition before scan insertion misses the swap of about
        3,000 flops to scan flops, about three points of utilization.
@@ -172,7 +176,7 @@ Plan review
      - The partition is sized from the scan-swapped netlist at the chosen
        ``MERGE_ENTRIES``, and the top from the partition heights.
      - sizing from the scan-swapped netlist by the floorplan script;
-       ``make check-cells`` on bank-r9: utilization 53.16%, aspect 1.001,
+       ``make check-cells`` on bank-r18: utilization 52.86%, aspect 1.001,
        pass
    * - R17
      - The ``lookup_`` inputs had no minimum input delay, and hold into the
@@ -182,9 +186,9 @@ Plan review
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
      - ``make flat-timing`` at the fast corner on both levels' sign-off
-       netlists (top-r14 with bank-r9): S2 loop hold +92.2 ps and hold
-       +1.4 ps over all endpoints, pass; the partition at sign-off with the
-       100 ps minimum: hold +1.2 ps at FF (bank-r9), pass
+       netlists (top-r15 with bank-r18): S2 loop hold +122.5 ps and hold
+       +4.2 ps over all endpoints, pass; the partition at sign-off with the
+       100 ps minimum: hold +4.2 ps at FF (bank-r18), pass
 
 Later reading
 -------------

@@ -8,11 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r14, with the partition
-of run bank-r9 inside it (see the runs table). The partition is signed off
-(bank-r9); the top is not: its sign-off run ends SIGNOFF OPEN with the
-static IR drop on VDD open, and flat timing of both levels meets setup and
-hold in both modes at both corners.
+These notes describe the block as built in run top-r15, with the partition
+of run bank-r18 inside it (see the runs table). Both levels are signed off
+(SIGNOFF PASS), and flat timing of both levels meets setup and hold in both
+modes at both corners; the loop skew misses the plan's own 30 ps budget at
+the slow corner (see the open items).
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
@@ -30,11 +30,11 @@ Outline and placement
    * - ``bpu_top``
      - 366.12 x 183.06
      - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r9
+     - sign-off figures and ``make check-cells``, top-r15
    * - ``bpu_bank``
      - 85.752 x 85.860
      - 7,362.7
-     - sign-off figures and ``make check-cells``, bank-r9
+     - sign-off figures and ``make check-cells``, bank-r18
 
 The block is placed as one macro. The four partitions stand in its corners
 with their pin edges toward the center column, which holds the top logic,
@@ -140,8 +140,11 @@ east of ``VDD``; the M8 straps are 2.0 um wide at a 6.072 um pitch, with a
 3.036 um from it. Each partition brings its supply on 16 M5 straps per rail
 across its core, which the top's M8 straps meet through via stacks cut to
 eight rows. The grid analysis joins a partition's current to those straps
-on its centre row, so the drop on the 0.12 um straps between that row and
-the nearest stack of each rail counts at the top.
+on its centre row, so the drop on the straps between that row and the
+nearest stack of each rail counts at the top. The partition's VDD straps
+are therefore 0.408 um wide south of its SRAM row (0.12 um over it, and
+0.12 um for the VSS straps), which took the top's VDD drop from 4.531%
+(top-r14, on bank-r9) to 1.542%.
 
 The static IR drop is 3% of the supply on each rail for both levels
 together, split as 0.5% inside a partition and 2.5% from the bumps to the
@@ -158,20 +161,19 @@ partitions' pins. The power figures come from the sustained workload run
      - Run
    * - ``bpu_bank``
      - 0.5%
-     - 0.424% on VDD (2.97 mV), 0.369% on VSS, with ideal supplies on its
-       M5 straps
+     - 0.424% on VDD (2.97 mV), 0.490% on VSS (3.43 mV), with ideal
+       supplies on its M5 straps
      - 40.4 mW each
-     - bank-r9
+     - bank-r18
    * - ``bpu_top``
      - 2.5%
-     - **4.531%** on VDD (31.7 mV), 2.400% on VSS (16.8 mV), with the
-       bumps as sources
-     - 207.4 mW in all, each partition counted at its own 40.4 mW
-     - top-r14
+     - 1.542% on VDD (10.8 mV), 2.398% on VSS (16.8 mV), with the bumps
+       as sources
+     - 207.2 mW in all, each partition counted at its own 40.4 mW
+     - top-r15
 
-The top's VDD drop is over its share and is open (see below). The summed
-drop is 4.955% against 3% (``make check-ir`` on the sign-off reports of
-bank-r9 and top-r14).
+The summed drop is 2.888% on VSS against 3% (``make check-ir`` on the
+sign-off reports of bank-r18 and top-r15).
 
 Clocks and resets
 -----------------
@@ -204,23 +206,23 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 411.6
+     - 400.8
      -
      -
-     - ``make clock-report``, top-r14
+     - ``make clock-report``, top-r15
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 78.1
+     - 75.3
      -
      -
-     - ``make clock-report``, top-r14
+     - ``make clock-report``, top-r15
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r14 the instances' insertion at the slow corner is
-210.4 to 210.9 ps to their flops and 227.3 to 227.8 ps to their SRAMs,
-against 210.2 and 226.9 ps published by bank-r9 (``make clock-report``).
+20 ps of them. In top-r15 the instances' insertion at the slow corner is
+217.0 to 217.5 ps to their flops and 223.7 to 224.1 ps to their SRAMs,
+against 216.0 and 222.4 ps published by bank-r18 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
 partitions' clock nets (top-r7), which run far inside each partition, the
@@ -230,21 +232,21 @@ worse in flat timing than in its own sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Partition insertion (ps), bank-r9
+   * - Partition insertion (ps), bank-r18
      - Pins
      - Slow min / mean / max
      - Typical min / mean / max
      - Fast min / mean / max
    * - flops
      - 2,349
-     - 185.7 / 210.2 / 257.6
-     - 140.4 / 159.5 / 200.3
-     - 113.9 / 130.4 / 167.7
+     - 191.6 / 216.0 / 232.4
+     - 146.5 / 163.6 / 178.7
+     - 121.2 / 133.7 / 148.1
    * - SRAM clock pins
      - 10
-     - 203.7 / 226.9 / 239.3
-     - 155.8 / 174.9 / 186.6
-     - 128.6 / 145.3 / 156.6
+     - 204.0 / 222.4 / 232.7
+     - 155.8 / 170.9 / 180.6
+     - 128.4 / 141.7 / 151.3
 
 Both resets are active low and synchronous to their clock (``rst_n`` to
 ``clk``, ``presetn`` to ``pclk``). Each is registered at the pin, and its
@@ -386,8 +388,10 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r9 with bank-r9 meets
-it with +86.2 ps at the slow corner (``make flat-timing``).
+itself lies inside the block, and flat timing of top-r15 with bank-r18 meets
+it with +46.2 ps at the slow corner (``make flat-timing``). Since bank-r15
+the partition keeps 265 ps of the loop on its lookup side (inputs at 846
+ps) and the top 520 ps from pin to pin.
 
 Modes and scan
 --------------
@@ -423,8 +427,7 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on the routed final databases of bank-r9 and top-r9 (``make check-scan``
-with the final databases named).
+on bank-r18 and top-r15 (``make check-scan``).
 
 SRAM timing view
 ----------------
@@ -523,30 +526,30 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r9.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r18.
 
 Open items
 ----------
 
-As of runs bank-r9 and top-r14, these items are open. Each stands in the
+As of runs bank-r18 and top-r15, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* The top's IR drop is 4.531% on VDD against its 2.5% share (VSS 2.400%
-  passes). The analysis joins each partition's current to its M5 supply
-  pins on the row through its centre; with the partition's 0.12 um VDD
-  pins, one every 5.4 um, about 20 mV of the VDD drop falls on those pins.
-  Wider VDD straps in the partition met the share on the estimate but
-  cost the partition its setup on the lookup address (bank-r11, bank-r12).
-  With 20 ps of the top's loop share in the partition's lookup budget the
-  partition met timing with them (bank-r15), but its route kept a short at
-  an SRAM's M4 pin strip, so the block is still built on bank-r9.
+* The loop skew of the S2 loop is -32.4 ps at the slow corner against the
+  plan's own 30 ps budget after the way SRAMs' intended 17 ps offset, from
+  ``u_bank2``'s result register ``u_lookup.result_type1[2]`` to
+  ``u_bank1``'s ``u_way1`` read clock; the fast corner passes at -27.4 ps,
+  and the loop meets setup with 46.2 ps to spare. The partitions' clock
+  pins are balanced within 0.5 ps, so the spread lies inside the
+  partition, whose result registers are clocked up to 243.8 ps at the
+  slow corner and its way SRAMs within a picosecond of the latest of them.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (40 min on 8 threads in top-r14), and the partition's
-  ECO swaps threshold voltage only.
+  after adding cells (38 min on 8 threads in top-r15), and the partition's
+  ECO swaps threshold voltage only. The partition's marker repair, which
+  reroutes a few nets on its routed database, does route clean.
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r9 and top-r14.
+  bank-r18 and top-r15.

@@ -404,7 +404,7 @@ stage did not produce the figure.
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r14.txt <bpu_top/signoff_top_r14.txt>`_, `flat_top_r14.txt <bpu_top/flat_top_r14.txt>`_
    * - top-r15
      - bpu_top
-     - make top-final from the floorplan stage on against bank-r18's views (commit a10a53f): ECO round (325 slew buffers, whole reroute), GDS, hand-off views, whole sign-off: SIGNOFF PASS (VDD IR drop 1.542%); flat timing met, loop skew -32.4 ps over the plan's 30 ps at the slow corner; hold buffers 8.44% of cell area
+     - make top-final from the floorplan stage on against bank-r18's views (commit 35ff004): ECO round (325 slew buffers, whole reroute), GDS, hand-off views, whole sign-off: SIGNOFF PASS (VDD IR drop 1.542%); flat timing met, loop skew -32.4 ps over the plan's 30 ps at the slow corner; hold buffers 8.44% of cell area
      - +29.1 (sign-off)
      - 0
      - +9.2 fast (sign-off)
