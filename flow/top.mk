@@ -109,7 +109,7 @@ $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
 $(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
 # Slew that extraction still finds after the cell round is mended by
 # threshold swaps on the rerouted database.
-$(eval $(call top_stage,eco_slew,$(TOP)/eco.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
+$(eval $(call top_stage,eco_slew,$(TOP)/eco.odb,flow/eco_procs.tcl flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 $(eval $(call top_stage,final,$(TOP)/eco_slew.odb,flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))
 
 # GRID ESTIMATE
