@@ -412,3 +412,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,929.5 (sign-off ``placement``; 25,720 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r15.txt <bpu_top/signoff_top_r15.txt>`_, `flat_top_r15.txt <bpu_top/flat_top_r15.txt>`_
+   * - top-r16
+     - bpu_top
+     - top-r15's ECO database, eco_slew with the partition clock balance swaps (3 buffers to SLVT), final, GDS, whole sign-off: SIGNOFF PASS; flat timing and clock report pass, loop skew -21.0 ps
+     - +29.1 (sign-off)
+     - 0
+     - +9.2 fast (sign-off)
+     - as top-r15
+     - 0
+     - 3,929.5 (25,720 cells)
+     - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r16.txt <bpu_top/signoff_top_r16.txt>`_, `flat_top_r16.txt <bpu_top/flat_top_r16.txt>`_

@@ -27,8 +27,8 @@ bpu_top,exceptions,7
 bpu_top,hold_slack_ns,0.009182
 bpu_top,max_delays_ns,11.111
 bpu_top,period_ns,1.111
-bpu_top,power_mw,207.239
-bpu_top,setup_slack_ns,0.029083
+bpu_top,power_mw,207.246
+bpu_top,setup_slack_ns,0.029096
 bpu_top,synth_cells,16413
 bpu_top,timed_endpoints,19872
 bpu_top,wire_length_um,708915
