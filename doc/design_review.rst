@@ -11,7 +11,7 @@ Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). Every one of them passes against the
 reference model in the sign-off ``bench`` group and, on the synthesized and
 final netlists, in the ``gatesim`` group, in the whole sign-off runs of
-bank-r18 and top-r15. A row marked "pass"
+bank-r18 and top-r15 (top-r16 keeps its netlist). A row marked "pass"
 for a testbench run rests on those two runs. Flow checks are named by their make target and the run
 they were made on, and a figure that misses its limit is open.
 
@@ -151,10 +151,10 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r15 with bank-r18): S2 loop +46.2 ps at its
-       worst (slow), pass; loop skew -32.4 ps after the way SRAMs' intended
-       17 ps offset at the slow corner, over 30 ps, open (-18.4 ps with
-       bank-r9); -27.4 ps at the fast corner, pass
+       sign-off netlists (top-r16 with bank-r18): S2 loop +55.5 ps at its
+       worst (slow), pass; loop skew -21.0 ps (slow) and -23.6 ps (fast)
+       after the way SRAMs' intended 17 ps offset, within 30 ps, pass
+       (top-r15 read -32.4 ps before the partition clock balance swaps)
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above

@@ -8,11 +8,10 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r15, with the partition
+These notes describe the block as built in run top-r16, with the partition
 of run bank-r18 inside it (see the runs table). Both levels are signed off
 (SIGNOFF PASS), and flat timing of both levels meets setup and hold in both
-modes at both corners; the loop skew misses the plan's own 30 ps budget at
-the slow corner (see the open items).
+modes at both corners.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
@@ -206,22 +205,22 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 400.8
+     - 390.8
      -
      -
-     - ``make clock-report``, top-r15
+     - ``make clock-report``, top-r16
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 75.3
+     - 65.6
      -
      -
-     - ``make clock-report``, top-r15
+     - ``make clock-report``, top-r16
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r15 the instances' insertion at the slow corner is
-217.0 to 217.5 ps to their flops and 223.7 to 224.1 ps to their SRAMs,
+20 ps of them. In top-r16 the instances' insertion at the slow corner is
+216.5 to 217.5 ps to their flops and 223.1 to 224.1 ps to their SRAMs,
 against 216.0 and 222.4 ps published by bank-r18 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
@@ -388,8 +387,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r15 with bank-r18 meets
-it with +46.2 ps at the slow corner (``make flat-timing``). Since bank-r15
+itself lies inside the block, and flat timing of top-r16 with bank-r18 meets
+it with +55.5 ps at the slow corner (``make flat-timing``). Since bank-r15
 the partition keeps 265 ps of the loop on its lookup side (inputs at 846
 ps) and the top 520 ps from pin to pin.
 
@@ -531,17 +530,9 @@ latency and its port budgets, copied by ``make handoff-commit`` from bank-r18.
 Open items
 ----------
 
-As of runs bank-r18 and top-r15, these items are open. Each stands in the
+As of runs bank-r18 and top-r16, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
-* The loop skew of the S2 loop is -32.4 ps at the slow corner against the
-  plan's own 30 ps budget after the way SRAMs' intended 17 ps offset, from
-  ``u_bank2``'s result register ``u_lookup.result_type1[2]`` to
-  ``u_bank1``'s ``u_way1`` read clock; the fast corner passes at -27.4 ps,
-  and the loop meets setup with 46.2 ps to spare. The partitions' clock
-  pins are balanced within 0.5 ps, so the spread lies inside the
-  partition, whose result registers are clocked up to 243.8 ps at the
-  slow corner and its way SRAMs within a picosecond of the latest of them.
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
   after adding cells (38 min on 8 threads in top-r15), and the partition's

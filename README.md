@@ -12,30 +12,30 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database (run
-top-r15); `runs/bpu_bank.png` shows the partition's final database
+top-r15, whose layout top-r16 keeps); `runs/bpu_bank.png` shows the partition's final database
 (bank-r18), with its SRAM row along the north edge and the routing strip
 below it.
 
-State for the build of commit `35ff004` (figures from runs bank-r18 and
-top-r15, see `runs/runs.rst`; the commits after it change records and
+State for the build of commit `26d54bd` (figures from runs bank-r18 and
+top-r16, see `runs/runs.rst`; the commits after it change records and
 documents only):
 
 - The partition `bpu_bank` is **signed off**: `make bank-signoff` on
   bank-r18 ends SIGNOFF PASS with 29 groups, setup +1.2 ps at SS, hold
   +4.2 ps at FF, IR drop 0.424% on VDD and 0.490% on VSS against its 0.5%
   share (`runs/bpu_bank/signoff_bank_r18.txt`).
-- The top `bpu_top` is **signed off**: its whole sign-off run on top-r15
+- The top `bpu_top` is **signed off**: its whole sign-off run on top-r16
   ends SIGNOFF PASS with 29 groups, setup +29.1 ps at SS, hold +9.2 ps at
   FF, +16.3 ps at TT and +23.7 ps at SS, slew 0.312 ns at worst, clock slew
   48.2 ps, IR drop 1.542% on VDD and 2.398% on VSS against the top's 2.5%
-  share (`runs/bpu_top/signoff_top_r15.txt`). The IR split of the two
+  share (`runs/bpu_top/signoff_top_r16.txt`). The IR split of the two
   levels is 2.888% against 3% (`make check-ir`).
-- Flat timing of top-r15 with bank-r18 meets setup and hold in both modes
+- Flat timing of top-r16 with bank-r18 meets setup and hold in both modes
   at both corners (setup +7.0 ps slow, hold +4.2 ps fast), and the S2 loop
-  has 46.2 ps to spare. The clock report meets insertion, flat skew, each
-  instance's published insertion and the hold-buffer area, but the loop
-  skew is -32.4 ps against the plan's own 30 ps budget at the slow corner
-  (`runs/bpu_top/flat_top_r15.txt`, `loop_skew` in `signoff/pending`).
+  has 55.5 ps to spare. The clock report meets insertion (390.8 ps), flat
+  skew (65.6 ps), each instance's published insertion, the loop skew
+  (-21.0 ps against the plan's 30 ps) and the hold-buffer area
+  (`runs/bpu_top/flat_top_r16.txt`).
 - Scan shift passes through all 24 chains, and the four-state run passes.
 
 The IR drop was closed in the partition: its VDD straps are 0.408 um wide
@@ -48,7 +48,8 @@ any marker that the router left at an SRAM's pin edge
 database with that stage and the stages after it run by `make`; the
 partition's stages before it ran in the branch build of bank-r16 with the
 same scripts. Top-r15 was built by `make top-final` in this checkout from
-the floorplan on, against bank-r18's views, with the synthesis of top-r12.
+the floorplan on, against bank-r18's views, with the synthesis of top-r12,
+and top-r16 is its ECO database with the ECO's last stage run again.
 Neither level is a run from an empty build folder in one go. Release 1.0
 (tag `v1.0` on commit `62b48be`, build of `d227467`, run top-r12) predates
 these runs and still describes the top with its IR drop open. The RTL is that of commit
@@ -75,12 +76,12 @@ placement or global route are estimates.
 | Top setup at 900 MHz | slack >= 0 | +29.1 ps at SS in func (`u_next/bank[2]` into `u_bank0/lookup_pc[42]`, through the partition's view), met at every corner and mode | sign-off, top-r15 |
 | Top hold | slack >= 0 | +9.2 ps at FF (`u_fetch_bus/station2_q[157]` into `station2_q[152]/SI`), +16.3 ps at TT, +23.7 ps at SS, both modes | sign-off, top-r15 |
 | Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.312 ns worst at SS (`u_fetch_bus/_1669_/A`), no pin over; clock slew 48.2 ps at TT | sign-off `electrical`, `clocks`, top-r15 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +7.0 ps (slow), +278.6 ps (fast); hold +23.7 ps (slow), +4.2 ps (fast); shift: setup met, hold +23.7 and +4.2 ps | `make flat-timing`, top-r15 and bank-r18 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +46.2 ps worst (slow, into `u_bank2`), +423.8 ps (fast); loop hold +122.5 ps (fast) | `make flat-timing`, top-r15 and bank-r18 |
-| Insertion delay | at most 595 ps | 400.8 ps | `make clock-report`, top-r15 and bank-r18 |
-| Flat flop skew | at most 100 ps | 75.3 ps | `make clock-report`, top-r15 and bank-r18 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | **-32.4 ps** worst after the offsets (slow, `u_bank2`'s result register to `u_bank1/u_way1`), -27.4 ps (fast), SRAM read clock minus result register clock; fails at the slow corner (-18.4 ps with bank-r9) | `make flat-timing`, top-r15 and bank-r18 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 217.0 to 217.5 ps, SRAMs 223.7 to 224.1 ps flat, against 216.0 and 222.4 ps published) | `make clock-report`, top-r15 and bank-r18 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +7.0 ps (slow), +281.3 ps (fast); hold +23.7 ps (slow), +4.2 ps (fast); shift: setup met, hold +23.7 and +4.2 ps | `make flat-timing`, top-r16 and bank-r18 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +55.5 ps worst (slow, into `u_bank2`), +427.9 ps (fast); loop hold +119.0 ps (fast) | `make flat-timing`, top-r16 and bank-r18 |
+| Insertion delay | at most 595 ps | 390.8 ps | `make clock-report`, top-r16 and bank-r18 |
+| Flat flop skew | at most 100 ps | 65.6 ps | `make clock-report`, top-r16 and bank-r18 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -21.0 ps worst after the offsets (slow), -23.6 ps (fast), SRAM read clock minus result register clock (top-r15 read -32.4 ps before the clock balance swaps) | `make flat-timing`, top-r16 and bank-r18 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 216.5 to 217.5 ps, SRAMs 223.1 to 224.1 ps flat, against 216.0 and 222.4 ps published) | `make clock-report`, top-r16 and bank-r18 |
 | Hold buffers | under 10% of cell area | partition 3.76% (1,166 buffers, bank-r18); top 8.44% (3,249 buffers, 331.6 of 3,929.5 um2, top-r15); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
 | SLVT share | at most 32% of cells | partition 11.7% (bank-r18), top 11.5% (top-r15) | `make check-cells` |
 | Partition utilization and shape | 52%, roughly square | 52.86%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r18 |
@@ -89,7 +90,7 @@ placement or global route are estimates.
 | Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r18 and top-r15 |
 | Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.490% VSS; top 1.542% VDD, 2.398% VSS with the bumps as sources; summed 2.888% on VSS | sign-off `ir`, `make check-ir`, bank-r18 and top-r15 |
 | Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,433 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,720 placed and routed (of which 3,249 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r18, top-r15) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r18); top: **SIGNOFF PASS** (29 groups, top-r15). Release runs on this build: see "What is closed and what is open" | bank-r18 and top-r15, sign-off runs |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r18); top: **SIGNOFF PASS** (29 groups, top-r16, and top-r15 before it); partition release run SIGNOFF PASS, 30 groups (`runs/bpu_bank/release_bank_r18.txt`); no top release run on this build | bank-r18 and top-r16, sign-off runs |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -136,8 +137,8 @@ Closed:
   LVT delay cells, detailed route 0 violations in 43 min, and an ECO
   round of 325 slew buffers that routes every net again (0 violations in
   38 min) and times its new nets on estimated parasitics. Its whole
-  sign-off run ends SIGNOFF PASS with 29 groups
-  (`runs/bpu_top/signoff_top_r15.txt`, `runs/bpu_top/top_back_end.rst`).
+  sign-off run ends SIGNOFF PASS with 29 groups (top-r15 and top-r16,
+  `runs/bpu_top/signoff_top_r16.txt`, `runs/bpu_top/top_back_end.rst`).
 - Static IR drop at both levels and in sum. The analysis joins each
   partition's current to its M5 VDD pins on the row through its centre,
   where the top's VSS M8 strap lies, and with 0.12 um pins about 20 mV fell
@@ -158,13 +159,17 @@ Closed:
   (`flow/route_repair.tcl`) destroys the wires of the marked nets and of
   every net on a cell within 1.5 um, keeps the guides and routes them
   again; on bank-r16's route it reached 0 violations in 29 minutes.
-- Flat timing of top-r15 with bank-r18 (`make flat-timing`, both levels'
+- Flat timing of top-r16 with bank-r18 (`make flat-timing`, both levels'
   sign-off netlists and extracted parasitics): setup and hold met in both
-  modes at both corners, the S2 loop +46.2 ps at its worst. The clock
-  report meets insertion (400.8 ps), flat skew (75.3 ps), every instance
-  within 1.7 ps of its published insertion and the hold-buffer area
-  (`runs/bpu_top/flat_top_r15.txt`). Scan shift passes through all 24
-  chains of bank-r18 and top-r15, and the four-state run passes.
+  modes at both corners, the S2 loop +55.5 ps at its worst. The clock
+  report meets insertion (390.8 ps), flat skew (65.6 ps), every instance
+  within 1.5 ps of its published insertion, the loop skew (-21.0 ps slow,
+  -23.6 ps fast) and the hold-buffer area. Top-r15 had read the loop skew
+  -32.4 ps, since the east partitions' clock pins came 14.4 ps after the
+  west ones; the top's ECO stage now swaps the later pair's three clock
+  buffers to SLVT (`runs/bpu_top/top_back_end.rst`, "Run top-r16"). Scan
+  shift passes through all 24 chains of bank-r18 and top-r15, whose
+  netlist top-r16 keeps, and the four-state run passes.
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -182,19 +187,6 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Loop skew (`loop_skew`, the plan's own 30 ps budget, measured by the
-  flat timing script): -32.4 ps at the slow corner after the way SRAMs'
-  intended 17 ps, from `u_bank2`'s result register
-  `u_lookup.result_type1[2]` to `u_bank1`'s `u_way1` read clock; the fast
-  corner passes at -27.4 ps, and the S2 loop itself meets setup with 46.2
-  ps to spare (top-r15 with bank-r18; -18.4 ps with bank-r9). The four
-  partitions' clock pins arrive within 0.5 ps of each other, so the spread
-  is inside the partition: bank-r18's result registers are clocked up to
-  243.8 ps at the slow corner on its own extraction, and its way SRAMs
-  within a picosecond of the latest of them, where the tree stage had
-  placed them 16 to 20 ps after the flops' mean on placement estimates. No
-  fix has been tried on this build; it needs the partition's tree stage to
-  hold the result registers near the flops' mean and the top built again.
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -209,7 +201,8 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   therefore routes the whole database again from the global router's
   guides after its cell round (top-r15: 38 min on 8 threads).
 - Neither level has been built from an empty build folder in one run of
-  `make signoff` at this state, and release 1.0 (top-r12) predates it.
+  `make signoff` at this state, no top release run was made on it, and
+  release 1.0 (top-r12) predates it.
 - Scan enable and scan chains: scan paths take the largest share of hold
   buffers at both levels (1,010 of 1,166 in the partition, bank-r18;
   1,860 of 3,249 at the top, top-r15); stitching chains along the clock
