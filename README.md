@@ -241,9 +241,10 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 6
-min 56 s at commit `6b6233f` on this machine, beside a partition run on six
-threads (12 min 4 s at `07de00d` on a slower one); it aims at 20. It
+fresh clone with an empty build folder and an empty HOME it passed in 5
+min 9 s at commit `f0b9062` on this machine, beside a partition route on
+six threads and a top route trial on eight (6 min 56 s at `6b6233f`;
+12 min 4 s at `07de00d` on a slower machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
 
