@@ -272,6 +272,16 @@ stage did not produce the figure.
      - 3 after detailed route, 0 after the marker repair
      - 2,260.5
      - `signoff_bank_r18.txt <bpu_bank/signoff_bank_r18.txt>`_, `vdd_strap_width.txt <bpu_bank/vdd_strap_width.txt>`_
+   * - bank-r19
+     - bpu_bank
+     - ``make signoff`` from an empty build folder in a fresh clone of commit f0b9062 (runs/clean_build_signoff.txt): every stage from synthesis, whole sign-off run SIGNOFF PASS (29 groups), release run SIGNOFF PASS (30 groups); every figure equal to bank-r18's, views byte-equal to the committed ones
+     - +1.2 (sign-off)
+     - 0
+     - +4.2 fast (sign-off)
+     - 0
+     - 3 after detailed route, 0 after the marker repair
+     - 2,260.5
+     - `clean_build_signoff.txt <clean_build_signoff.txt>`_, `signoff_bank_r19.txt <bpu_bank/signoff_bank_r19.txt>`_, `release_bank_r19.txt <bpu_bank/release_bank_r19.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
@@ -422,3 +432,13 @@ stage did not produce the figure.
      - 0
      - 3,929.5 (25,720 cells)
      - `Top back end <bpu_top/top_back_end.rst>`_, `signoff_top_r16.txt <bpu_top/signoff_top_r16.txt>`_, `flat_top_r16.txt <bpu_top/flat_top_r16.txt>`_
+   * - top-r17
+     - bpu_top
+     - ``make signoff`` from an empty build folder in a fresh clone of commit f0b9062, on bank-r19: every stage from synthesis, ECO round (349 slew and 4 hold buffers, whole reroute), no balance swap (clock pins 1.2 ps apart), whole sign-off run SIGNOFF PASS (29 groups), flat timing, clock report, scan shift, four-state run and IR split pass; loop skew -19.2 ps; hold buffers 8.41% of cell area
+     - +40.2 (sign-off)
+     - 0
+     - +8.1 fast (sign-off)
+     - 51 left by CUGR, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,926.2 (sign-off ``placement``)
+     - `clean_build_signoff.txt <clean_build_signoff.txt>`_, `signoff_top_r17.txt <bpu_top/signoff_top_r17.txt>`_, `flat_top_r17.txt <bpu_top/flat_top_r17.txt>`_, `release_top_r17.txt <bpu_top/release_top_r17.txt>`_
