@@ -8,9 +8,11 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r16, with the partition
-of run bank-r18 inside it (see the runs table). Both levels are signed off
-(SIGNOFF PASS), and flat timing of both levels meets setup and hold in both
+These notes describe the block of release 1.1, as built in run top-r17,
+with the partition of run bank-r19 (equal to bank-r18) inside it, both by
+one ``make signoff`` from an empty build folder at commit ``f0b9062`` (see
+the runs table). Both levels are signed off (SIGNOFF PASS), their release
+runs pass, and flat timing of both levels meets setup and hold in both
 modes at both corners.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
@@ -29,11 +31,11 @@ Outline and placement
    * - ``bpu_top``
      - 366.12 x 183.06
      - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r15
+     - sign-off figures and ``make check-cells``, top-r17
    * - ``bpu_bank``
      - 85.752 x 85.860
      - 7,362.7
-     - sign-off figures and ``make check-cells``, bank-r18
+     - sign-off figures and ``make check-cells``, bank-r19
 
 The block is placed as one macro. The four partitions stand in its corners
 with their pin edges toward the center column, which holds the top logic,
@@ -163,16 +165,16 @@ partitions' pins. The power figures come from the sustained workload run
      - 0.424% on VDD (2.97 mV), 0.490% on VSS (3.43 mV), with ideal
        supplies on its M5 straps
      - 40.4 mW each
-     - bank-r18
+     - bank-r19
    * - ``bpu_top``
      - 2.5%
      - 1.542% on VDD (10.8 mV), 2.398% on VSS (16.8 mV), with the bumps
        as sources
-     - 207.2 mW in all, each partition counted at its own 40.4 mW
-     - top-r15
+     - 207.3 mW in all, each partition counted at its own 40.4 mW
+     - top-r17
 
 The summed drop is 2.888% on VSS against 3% (``make check-ir`` on the
-sign-off reports of bank-r18 and top-r15).
+sign-off reports of bank-r19 and top-r17).
 
 Clocks and resets
 -----------------
@@ -205,23 +207,23 @@ with the block's insertion delay.
      - sign-off figures, top-r6
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 390.8
+     - 390.4
      -
      -
-     - ``make clock-report``, top-r16
+     - ``make clock-report``, top-r17
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 65.6
+     - 67.2
      -
      -
-     - ``make clock-report``, top-r16
+     - ``make clock-report``, top-r17
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r16 the instances' insertion at the slow corner is
-216.5 to 217.5 ps to their flops and 223.1 to 224.1 ps to their SRAMs,
-against 216.0 and 222.4 ps published by bank-r18 (``make clock-report``).
+20 ps of them. In top-r17 the instances' insertion at the slow corner is
+217.0 to 217.6 ps to their flops and 223.6 to 224.2 ps to their SRAMs,
+against 216.0 and 222.4 ps published by bank-r19 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
 partitions' clock nets (top-r7), which run far inside each partition, the
@@ -231,7 +233,7 @@ worse in flat timing than in its own sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Partition insertion (ps), bank-r18
+   * - Partition insertion (ps), bank-r19 (equal to bank-r18)
      - Pins
      - Slow min / mean / max
      - Typical min / mean / max
@@ -387,8 +389,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r16 with bank-r18 meets
-it with +55.5 ps at the slow corner (``make flat-timing``). Since bank-r15
+itself lies inside the block, and flat timing of top-r17 with bank-r19 meets
+it with +52.6 ps at the slow corner (``make flat-timing``). Since bank-r15
 the partition keeps 265 ps of the loop on its lookup side (inputs at 846
 ps) and the top 520 ps from pin to pin.
 
@@ -426,7 +428,7 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on bank-r18 and top-r15 (``make check-scan``).
+on bank-r19 and top-r17 (``make check-scan``).
 
 SRAM timing view
 ----------------
@@ -525,22 +527,24 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r18.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r18; bank-r19 rebuilt them equal.
 
 Open items
 ----------
 
-As of runs bank-r18 and top-r16, these items are open. Each stands in the
+As of runs bank-r19 and top-r17, these items are open. Each stands in the
 open-items list of the sign-off configuration or in the README.
 
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (38 min on 8 threads in top-r15), and the partition's
+  after adding cells (37 min on 8 threads in top-r17), and the partition's
   ECO swaps threshold voltage only. The partition's marker repair, which
-  reroutes a few nets on its routed database, does route clean.
+  reroutes a few nets on its routed database, does route clean, and so
+  does a reroute of 1,674 nets on the top's routed database when no cell
+  is added (``runs/bpu_top/eco_reroute_top_r16.txt``).
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the routed databases of
-  bank-r18 and top-r15.
+  bank-r19 and top-r17.

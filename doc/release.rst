@@ -1,5 +1,127 @@
-Muskingum-BPU release 1.0
-=========================
+Muskingum-BPU releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the branch predictor ``bpu_top`` with four instances of the
+hardened partition ``bpu_bank``, in ASAP7 at 900 MHz, from the RTL frozen
+at commit ``4828ad5``, built by one ``make signoff`` from an empty build
+folder in a fresh clone of commit ``f0b9062`` (runs bank-r19 and top-r17,
+2026-12-23, 221 min 53 s, exit status 0). Both levels are signed off and
+their release runs pass. It is tagged ``v1.1``; the commits between
+``f0b9062`` and the tag change records, documents, the text of a
+pending row and two trial scripts under ``runs/`` only.
+
+Release 1.1 runs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole sign-off run (inside ``make signoff``)
+     - Release run (``--release``)
+   * - ``bpu_bank``
+     - SIGNOFF PASS, 29 groups (``runs/bpu_bank/signoff_bank_r19.txt``)
+     - SIGNOFF PASS, 30 groups, 15:48 to 15:55 UTC
+       (``runs/bpu_bank/release_bank_r19.txt``)
+   * - ``bpu_top``
+     - SIGNOFF PASS, 29 groups (``runs/bpu_top/signoff_top_r17.txt``)
+     - SIGNOFF PASS, 30 groups, 15:48 to 16:08 UTC
+       (``runs/bpu_top/release_top_r17.txt``)
+
+The project's own checks ran in the same ``make signoff`` and pass: flat
+timing in both modes at the slow and fast corners on both levels' extracted
+parasitics, the clock report, scan shift through all 24 chains, the
+four-state run, the cell and outline checks and the IR split, each with its
+bad-input run (``runs/bpu_top/flat_top_r17.txt``). The stage times and the
+comparison with the earlier builds are in ``runs/clean_build_signoff.txt``.
+
+Figures of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Partition (bank-r19)
+     - Top (top-r17)
+   * - Setup at SS
+     - >= 0
+     - +1.2 ps
+     - +40.2 ps
+   * - Hold at FF
+     - >= 0
+     - +4.2 ps
+     - +8.1 ps
+   * - Slew at SS
+     - 0.32 ns
+     - 0.256 ns
+     - 0.310 ns
+   * - Clock slew at TT
+     - 60 ps
+     - 36.4 ps
+     - 48.2 ps
+   * - Static IR drop (VDD, VSS)
+     - 0.5% and 2.5%, 3% summed
+     - 0.424%, 0.490%
+     - 1.542%, 2.398%; 2.888% summed
+   * - Power at TT on the workload
+     -
+     - 40.4 mW
+     - 207.3 mW in all
+   * - Flat timing of both levels, both modes, slow and fast
+     - >= 0
+     -
+     - setup +7.0 ps, hold +4.2 ps, S2 loop +52.6 ps
+   * - Insertion and flat skew across both levels
+     - 595 ps, 100 ps
+     -
+     - 390.4 ps, 67.2 ps
+   * - Loop skew after the intended offsets (the plan's budget)
+     - 30 ps
+     -
+     - -19.2 ps slow, -15.6 ps fast
+   * - Hold-buffer area
+     - under 10%
+     - 3.76%
+     - 8.41%
+   * - SLVT share of cells
+     - 32%
+     - 11.7%
+     - 11.6%
+   * - Die area
+     - 7,450 and 68,120 um2
+     - 7,362.7 um2
+     - 67,021.9 um2
+
+Delivered in 1.1
+~~~~~~~~~~~~~~~~
+
+The views of release 1.0's list below, built by the same targets from this
+build. The partition's committed views in ``handoff/`` equal the rebuilt
+ones but for their header line, which sign-off's ``rebuilt`` group checks.
+
+Open in 1.1
+~~~~~~~~~~~
+
+- The top's ECO cannot reroute only the touched nets with the installed
+  router (``eco_reroute``, a tool item in ``signoff/pending``), and routes
+  the whole database again after its cell round (37 min on 8 threads in
+  top-r17). Rerouting a set of nets without new cells works at the top
+  (``runs/bpu_top/eco_reroute_top_r16.txt``); with new or resized cells the
+  router starts over, for a reason not found.
+- The top's build is repeatable within one checkout but not bit for bit
+  across checkout paths: top-r17 differs from top-r15 from the place
+  stage's detailed placement on, with the same netlist but for the checkout
+  path in its source attributes (``runs/clean_build_signoff.txt``).
+- Scan paths take the largest share of hold buffers at both levels (1,010
+  of 1,166 in the partition, 1,852 of 3,234 at the top).
+
+Release 1.0
+-----------
 
 Release 1.0 is the branch predictor ``bpu_top`` with four instances of the
 hardened partition ``bpu_bank``, in ASAP7 at 900 MHz, from the RTL frozen
@@ -10,8 +132,8 @@ checks, the top's hold-buffer area, misses by 0.62 points. The release is
 tagged ``v1.0`` with these items open; they are named below and in the
 README. Figures are those of runs bank-r9 and top-r12.
 
-Release runs
-------------
+Release 1.0 runs
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +162,8 @@ folder. The partition was rebuilt from an empty folder, and the top from an
 empty top folder against the committed partition views, which the
 partition's rebuild reproduced byte for byte.
 
-Delivered
----------
+Delivered in 1.0
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +184,8 @@ Delivered
    * - Published clock latency of the partition
      - ``make bank-views``; committed in ``handoff/``
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +227,8 @@ Figures
      - 4.80%
      - **10.62%**
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
 - The top's IR drop, 4.779% on VDD and 2.683% on VSS against 2.5%. The
   sign-off analysis joins each partition's current to its 0.12 um M5

@@ -11,49 +11,44 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
-The picture is drawn by `make pictures` from the top's final database (run
-top-r15, whose layout top-r16 keeps); `runs/bpu_bank.png` shows the partition's final database
-(bank-r18), with its SRAM row along the north edge and the routing strip
-below it.
+The picture is drawn by `make pictures` from the top's final database of
+run top-r17, the release build; `runs/bpu_bank.png` shows the partition's
+final database (bank-r19, identical to bank-r18), with its SRAM row along
+the north edge and the routing strip below it.
 
-State for the build of commit `26d54bd` (figures from runs bank-r18 and
-top-r16, see `runs/runs.rst`; the commits after it change records and
-documents only):
+State for the build of commit `f0b9062`, made by one `make signoff` from an
+empty build folder in a fresh clone (runs bank-r19 and top-r17, 221 min 53
+s, exit status 0, `runs/clean_build_signoff.txt`; the commits after it
+change records and documents only). It is release 1.1 (tag `v1.1`, see
+`doc/release.rst`):
 
-- The partition `bpu_bank` is **signed off**: `make bank-signoff` on
-  bank-r18 ends SIGNOFF PASS with 29 groups, setup +1.2 ps at SS, hold
-  +4.2 ps at FF, IR drop 0.424% on VDD and 0.490% on VSS against its 0.5%
-  share (`runs/bpu_bank/signoff_bank_r18.txt`).
-- The top `bpu_top` is **signed off**: its whole sign-off run on top-r16
-  ends SIGNOFF PASS with 29 groups, setup +29.1 ps at SS, hold +9.2 ps at
-  FF, +16.3 ps at TT and +23.7 ps at SS, slew 0.312 ns at worst, clock slew
-  48.2 ps, IR drop 1.542% on VDD and 2.398% on VSS against the top's 2.5%
-  share (`runs/bpu_top/signoff_top_r16.txt`). The IR split of the two
-  levels is 2.888% against 3% (`make check-ir`).
-- Flat timing of top-r16 with bank-r18 meets setup and hold in both modes
+- The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups,
+  setup +1.2 ps at SS, hold +4.2 ps at FF, IR drop 0.424% on VDD and 0.490%
+  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r19.txt`); its
+  release run ends SIGNOFF PASS with 30 groups
+  (`runs/bpu_bank/release_bank_r19.txt`). Every figure equals bank-r18's,
+  and the rebuilt views equal the committed ones.
+- The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups, setup
+  +40.2 ps at SS, hold +8.1 ps at FF, +16.0 ps at TT and +24.2 ps at SS,
+  slew 0.310 ns at worst, clock slew 48.2 ps, IR drop 1.542% on VDD and
+  2.398% on VSS against the top's 2.5% share
+  (`runs/bpu_top/signoff_top_r17.txt`); its release run ends SIGNOFF PASS
+  with 30 groups (`runs/bpu_top/release_top_r17.txt`). The IR split of the
+  two levels is 2.888% against 3%.
+- Flat timing of top-r17 with bank-r19 meets setup and hold in both modes
   at both corners (setup +7.0 ps slow, hold +4.2 ps fast), and the S2 loop
-  has 55.5 ps to spare. The clock report meets insertion (390.8 ps), flat
-  skew (65.6 ps), each instance's published insertion, the loop skew
-  (-21.0 ps against the plan's 30 ps) and the hold-buffer area
-  (`runs/bpu_top/flat_top_r16.txt`).
-- Scan shift passes through all 24 chains, and the four-state run passes.
+  has 52.6 ps to spare. The clock report meets insertion (390.4 ps), flat
+  skew (67.2 ps), each instance's published insertion, the loop skew
+  (-19.2 ps slow, -15.6 ps fast, against the plan's 30 ps) and the
+  hold-buffer area (`runs/bpu_top/flat_top_r17.txt`).
+- Scan shift passes through all 24 chains, and the four-state run passes,
+  on top-r17's and bank-r19's netlists.
 
-The IR drop was closed in the partition: its VDD straps are 0.408 um wide
-south of the SRAM row, and 20 ps more of the S2 loop moved from the top's
-share into the partition's lookup budget (lookup inputs at 846 ps), so that
-the lookup address still meets timing across the wider straps. A marker
-repair stage after the partition's detailed route reroutes the nets around
-any marker that the router left at an SRAM's pin edge
-(`runs/bpu_bank/vdd_strap_width.txt`). Bank-r18 is bank-r16's routed
-database with that stage and the stages after it run by `make`; the
-partition's stages before it ran in the branch build of bank-r16 with the
-same scripts. Top-r15 was built by `make top-final` in this checkout from
-the floorplan on, against bank-r18's views, with the synthesis of top-r12,
-and top-r16 is its ECO database with the ECO's last stage run again.
-Neither level is a run from an empty build folder in one go. Release 1.0
-(tag `v1.0` on commit `62b48be`, build of `d227467`, run top-r12) predates
-these runs and still describes the top with its IR drop open. The RTL is that of commit
-`4828ad5` (frozen, see below).
+The top's build repeats within one checkout but not bit for bit across
+checkout paths: top-r17's netlist equals top-r15's but for the checkout path
+in Yosys's source attributes, yet its placement mirrored one cell more and
+the layouts differ from there. Both builds pass every check. The RTL is that
+of commit `4828ad5` (frozen, see below).
 
 ## Targets and results
 
@@ -68,29 +63,29 @@ placement or global route are estimates.
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
-| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r18); top 100% lines, 99.3% branches (top-r15) | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r18); top 29/30 and 20/20 (top-r15), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | +1.2 ps at SS in func (`lookup_pc[13]` into `u_way0`'s read address), +5.2 ps at the outputs | sign-off, bank-r18 |
-| Partition hold | slack >= 0 | +4.2 ps at FF, both modes | sign-off, bank-r18 |
-| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.256 ns worst at SS; clock 36.4 ps at TT | sign-off `electrical`, `clocks`, bank-r18 |
-| Top setup at 900 MHz | slack >= 0 | +29.1 ps at SS in func (`u_next/bank[2]` into `u_bank0/lookup_pc[42]`, through the partition's view), met at every corner and mode | sign-off, top-r15 |
-| Top hold | slack >= 0 | +9.2 ps at FF (`u_fetch_bus/station2_q[157]` into `station2_q[152]/SI`), +16.3 ps at TT, +23.7 ps at SS, both modes | sign-off, top-r15 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.312 ns worst at SS (`u_fetch_bus/_1669_/A`), no pin over; clock slew 48.2 ps at TT | sign-off `electrical`, `clocks`, top-r15 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +7.0 ps (slow), +281.3 ps (fast); hold +23.7 ps (slow), +4.2 ps (fast); shift: setup met, hold +23.7 and +4.2 ps | `make flat-timing`, top-r16 and bank-r18 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +55.5 ps worst (slow, into `u_bank2`), +427.9 ps (fast); loop hold +119.0 ps (fast) | `make flat-timing`, top-r16 and bank-r18 |
-| Insertion delay | at most 595 ps | 390.8 ps | `make clock-report`, top-r16 and bank-r18 |
-| Flat flop skew | at most 100 ps | 65.6 ps | `make clock-report`, top-r16 and bank-r18 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -21.0 ps worst after the offsets (slow), -23.6 ps (fast), SRAM read clock minus result register clock (top-r15 read -32.4 ps before the clock balance swaps) | `make flat-timing`, top-r16 and bank-r18 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 216.5 to 217.5 ps, SRAMs 223.1 to 224.1 ps flat, against 216.0 and 222.4 ps published) | `make clock-report`, top-r16 and bank-r18 |
-| Hold buffers | under 10% of cell area | partition 3.76% (1,166 buffers, bank-r18); top 8.44% (3,249 buffers, 331.6 of 3,929.5 um2, top-r15); scan paths are the largest group at both levels | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.7% (bank-r18), top 11.5% (top-r15) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.86%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r18 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r15 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r18 and top-r15 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r18 and top-r15 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.490% VSS; top 1.542% VDD, 2.398% VSS with the bumps as sources; summed 2.888% on VSS | sign-off `ir`, `make check-ir`, bank-r18 and top-r15 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,433 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,720 placed and routed (of which 3,249 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r18, top-r15) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups, bank-r18); top: **SIGNOFF PASS** (29 groups, top-r16, and top-r15 before it); partition release run SIGNOFF PASS, 30 groups (`runs/bpu_bank/release_bank_r18.txt`); no top release run on this build | bank-r18 and top-r16, sign-off runs |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r19); top 100% lines, 99.3% branches (top-r17) | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r19); top 29/30 and 20/20 (top-r17), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
+| Partition setup at 900 MHz | slack >= 0 | +1.2 ps at SS in func (`lookup_pc[13]` into `u_way0`'s read address), +5.2 ps at the outputs | sign-off, bank-r18 and bank-r19 |
+| Partition hold | slack >= 0 | +4.2 ps at FF, both modes | sign-off, bank-r19 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.256 ns worst at SS; clock 36.4 ps at TT | sign-off `electrical`, `clocks`, bank-r19 |
+| Top setup at 900 MHz | slack >= 0 | +40.2 ps at SS in func (`u_next/bank[0]` into `u_bank0/lookup_pc[42]`, through the partition's view), met at every corner and mode | sign-off, top-r17 |
+| Top hold | slack >= 0 | +8.1 ps at FF (`u_fetch_bus/station2_q[45]` into `station2_q[40]/SI`), +16.0 ps at TT, +24.2 ps at SS, both modes | sign-off, top-r17 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.310 ns worst at SS (`u_fetch_bus/_1669_/A`), no pin over; clock slew 48.2 ps at TT | sign-off `electrical`, `clocks`, top-r17 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +7.0 ps (slow), +290.3 ps (fast); hold +24.2 ps (slow), +4.2 ps (fast); shift: setup met, hold +24.2 and +4.2 ps | `make flat-timing`, top-r17 and bank-r19 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +52.6 ps worst (slow, into `u_bank2`), +435.2 ps (fast); loop hold +113.2 ps (fast) | `make flat-timing`, top-r17 and bank-r19 |
+| Insertion delay | at most 595 ps | 390.4 ps | `make clock-report`, top-r17 and bank-r19 |
+| Flat flop skew | at most 100 ps | 67.2 ps | `make clock-report`, top-r17 and bank-r19 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -19.2 ps worst after the offsets (slow), -15.6 ps (fast), SRAM read clock minus result register clock (top-r15 read -32.4 ps before the clock balance swaps existed) | `make flat-timing`, top-r17 and bank-r19 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 217.0 to 217.6 ps, SRAMs 223.6 to 224.2 ps flat, against 216.0 and 222.4 ps published) | `make clock-report`, top-r17 and bank-r19 |
+| Hold buffers | under 10% of cell area | partition 3.76% (1,166 buffers, bank-r19); top 8.41% (3,234 buffers, 330.1 of 3,926.2 um2, top-r17); scan paths are the largest group at both levels (1,852 buffers at the top) | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.7% (bank-r19), top 11.6% (top-r17) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.86%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r19 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r17 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r19 and top-r17 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r19 and top-r17 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.490% VSS; top 1.542% VDD, 2.398% VSS with the bumps as sources; summed 2.888% on VSS | sign-off `ir`, `make check-ir`, bank-r19 and top-r17 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,433 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,710 placed and routed (of which 3,234 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r19, top-r17) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); top: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); both from one `make signoff` in an empty build folder at `f0b9062` | bank-r19 and top-r17 (`runs/clean_build_signoff.txt`, `runs/bpu_bank/release_bank_r19.txt`, `runs/bpu_top/release_top_r17.txt`) |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -122,23 +117,29 @@ Closed:
 - Synthesis of both levels at full size, with `MERGE_ENTRIES` at 20, the top
   of its range. The partition still comes in below the plan's estimate,
   because a merge entry holds 77 bits (see the plan, "Units").
-- The partition `bpu_bank`, signed off: bank-r18 reaches GDS and hand-off
-  views with no overflow and no marker left after its marker repair, and
-  its whole sign-off run ends SIGNOFF PASS with 29 groups
-  (`runs/bpu_bank/signoff_bank_r18.txt`, figures in `runs/signoff.csv`).
+- One `make signoff` from an empty build folder in a fresh clone of
+  `f0b9062` builds both levels to GDS, runs the sign-off command at both
+  levels and the project's own checks, and ends with status 0 in 221 min
+  53 s (bank-r19 and top-r17, `runs/clean_build_signoff.txt`). The release
+  runs of that build end SIGNOFF PASS at both levels (30 groups each).
+- The partition `bpu_bank`, signed off: bank-r19 (equal to bank-r18)
+  reaches GDS and hand-off views with no overflow and no marker left after
+  its marker repair, and its whole sign-off run ends SIGNOFF PASS with 29
+  groups (`runs/bpu_bank/signoff_bank_r19.txt`, figures in
+  `runs/signoff.csv`).
   Its hand-off views are committed in `handoff/` and held to the build by
   sign-off's `rebuilt` group. Bank-r9 (lookup inputs at 866 ps, 0.12 um
   VDD straps) was signed off before it and rebuilt from an empty build
   folder on 2026-12-22 (`runs/bpu_bank/clean_build_bank.txt`).
-- The top `bpu_top`, signed off: top-r15 to GDS and hand-off views on
-  bank-r18, with the denser mesh (M8 every 6.072 um with a VSS strap on
+- The top `bpu_top`, signed off: top-r17 to GDS and hand-off views on
+  bank-r19, with the denser mesh (M8 every 6.072 um with a VSS strap on
   each partition row, M9 every 6.25 um), each bump feeding the three M9
   straps under its pad, CUGR as the global router, hold repair with the
-  LVT delay cells, detailed route 0 violations in 43 min, and an ECO
-  round of 325 slew buffers that routes every net again (0 violations in
-  38 min) and times its new nets on estimated parasitics. Its whole
-  sign-off run ends SIGNOFF PASS with 29 groups (top-r15 and top-r16,
-  `runs/bpu_top/signoff_top_r16.txt`, `runs/bpu_top/top_back_end.rst`).
+  LVT delay cells, detailed route 0 violations, and an ECO round of 349
+  slew and 4 hold buffers that routes every net again (0 violations in 37
+  min) and times its new nets on estimated parasitics. Its whole sign-off
+  run ends SIGNOFF PASS with 29 groups (`runs/bpu_top/signoff_top_r17.txt`;
+  top-r15 and top-r16 before it, `runs/bpu_top/top_back_end.rst`).
 - Static IR drop at both levels and in sum. The analysis joins each
   partition's current to its M5 VDD pins on the row through its centre,
   where the top's VSS M8 strap lies, and with 0.12 um pins about 20 mV fell
@@ -159,17 +160,19 @@ Closed:
   (`flow/route_repair.tcl`) destroys the wires of the marked nets and of
   every net on a cell within 1.5 um, keeps the guides and routes them
   again; on bank-r16's route it reached 0 violations in 29 minutes.
-- Flat timing of top-r16 with bank-r18 (`make flat-timing`, both levels'
+- Flat timing of top-r17 with bank-r19 (`make flat-timing`, both levels'
   sign-off netlists and extracted parasitics): setup and hold met in both
-  modes at both corners, the S2 loop +55.5 ps at its worst. The clock
-  report meets insertion (390.8 ps), flat skew (65.6 ps), every instance
-  within 1.5 ps of its published insertion, the loop skew (-21.0 ps slow,
-  -23.6 ps fast) and the hold-buffer area. Top-r15 had read the loop skew
-  -32.4 ps, since the east partitions' clock pins came 14.4 ps after the
-  west ones; the top's ECO stage now swaps the later pair's three clock
-  buffers to SLVT (`runs/bpu_top/top_back_end.rst`, "Run top-r16"). Scan
-  shift passes through all 24 chains of bank-r18 and top-r15, whose
-  netlist top-r16 keeps, and the four-state run passes.
+  modes at both corners, the S2 loop +52.6 ps at its worst. The clock
+  report meets insertion (390.4 ps), flat skew (67.2 ps), every instance
+  within 1.8 ps of its published insertion, the loop skew (-19.2 ps slow,
+  -15.6 ps fast) and the hold-buffer area (`runs/bpu_top/flat_top_r17.txt`).
+  Top-r15 had read the loop skew -32.4 ps, since the east partitions'
+  clock pins came 14.4 ps after the west ones; the top's ECO stage now
+  swaps the later pair's three clock buffers to SLVT when the pairs differ
+  by more than 5 ps (`runs/bpu_top/top_back_end.rst`, "Run top-r16"); in
+  top-r17 they differed by 1.2 ps and nothing was swapped. Scan shift
+  passes through all 24 chains of bank-r19 and top-r17, and the four-state
+  run passes.
 - The partition's timing views: `write_timing_model` wrote each input's
   setup and hold arc without the SDC's derates and at one sharp input
   slew, and the top's sign-off read the lookup address 34 ps better than
@@ -199,13 +202,17 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`),
   as did the marker repair's 20 nets on bank-r16's. The top's ECO stage
   therefore routes the whole database again from the global router's
-  guides after its cell round (top-r15: 38 min on 8 threads).
-- Neither level has been built from an empty build folder in one run of
-  `make signoff` at this state, no top release run was made on it, and
-  release 1.0 (top-r12) predates it.
+  guides after its cell round (top-r17: 37 min on 8 threads). Tried again
+  on 2026-12-23 on top-r16's routed database without the edits: the wires
+  of 1,674 nets in a 20 um square, destroyed with or without every other
+  step of the round, routed down from 2,064 to 465 and 403 violations, so
+  the router starts over only when cells are added or resized; why was
+  not found (`runs/bpu_top/eco_reroute_top_r16.txt`).
+- The top's build is repeatable within one checkout but not bit for bit
+  across checkout paths (top-r17 against top-r15, `runs/clean_build_signoff.txt`).
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,010 of 1,166 in the partition, bank-r18;
-  1,860 of 3,249 at the top, top-r15); stitching chains along the clock
+  buffers at both levels (1,010 of 1,166 in the partition, bank-r19;
+  1,852 of 3,234 at the top, top-r17); stitching chains along the clock
   tree's leaves would cut that, and is not done.
 
 ## RTL freeze
@@ -266,5 +273,5 @@ Build products go to `build/`, which is not part of the repository.
 - `doc/interface.rst`: ports, registers and behaviour, cycle by cycle.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/release.rst`: the state of release 1.0, its release runs and what is open.
+- `doc/release.rst`: releases 1.1 and 1.0, their release runs and what is open.
 - `runs/`: the runs table and a record of each run that decided something.
