@@ -113,10 +113,10 @@ Open in 1.1
   top-r17). Rerouting a set of nets without new cells works at the top
   (``runs/bpu_top/eco_reroute_top_r16.txt``); with new or resized cells the
   router starts over, for a reason not found.
-- The top's build is repeatable within one checkout but not bit for bit
-  across checkout paths: top-r17 differs from top-r15 from the place
-  stage's detailed placement on, with the same netlist but for the checkout
-  path in its source attributes (``runs/clean_build_signoff.txt``).
+- The top's build is not bit for bit repeatable: the mirroring step of
+  its place stage gives 7,679 or 7,680 mirrored cells from run to run on
+  the same input database, and top-r17 differs from top-r15 from there on
+  (``runs/bpu_top/place_repeat.txt``).
 - Scan paths take the largest share of hold buffers at both levels (1,010
   of 1,166 in the partition, 1,852 of 3,234 at the top).
 

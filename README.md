@@ -44,10 +44,11 @@ change records and documents only). It is release 1.1 (tag `v1.1`, see
 - Scan shift passes through all 24 chains, and the four-state run passes,
   on top-r17's and bank-r19's netlists.
 
-The top's build repeats within one checkout but not bit for bit across
-checkout paths: top-r17's netlist equals top-r15's but for the checkout path
-in Yosys's source attributes, yet its placement mirrored one cell more and
-the layouts differ from there. Both builds pass every check. The RTL is that
+The top's build is not bit for bit repeatable: the detailed placer's
+mirroring step in the top's place stage gave 7,679 and 7,680 mirrored cells
+on the same input database in two runs (`runs/bpu_top/place_repeat.txt`),
+and top-r17's layout differs from top-r15's from there on. Both builds pass
+every check. The RTL is that
 of commit `4828ad5` (frozen, see below).
 
 ## Targets and results
@@ -208,8 +209,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   step of the round, routed down from 2,064 to 465 and 403 violations, so
   the router starts over only when cells are added or resized; why was
   not found (`runs/bpu_top/eco_reroute_top_r16.txt`).
-- The top's build is repeatable within one checkout but not bit for bit
-  across checkout paths (top-r17 against top-r15, `runs/clean_build_signoff.txt`).
+- The top's build is not bit for bit repeatable: the mirroring step of its
+  place stage gives a different count from run to run on the same input
+  database (7,679 or 7,680 cells), and the layout differs from there on
+  (`runs/bpu_top/place_repeat.txt`). Whether one thread for that step
+  would fix it was not tried.
 - Scan enable and scan chains: scan paths take the largest share of hold
   buffers at both levels (1,010 of 1,166 in the partition, bank-r19;
   1,852 of 3,234 at the top, top-r17); stitching chains along the clock
