@@ -540,8 +540,9 @@ open-items list of the sign-off configuration or in the README.
   after adding cells (37 min on 8 threads in top-r17), and the partition's
   ECO swaps threshold voltage only. The partition's marker repair, which
   reroutes a few nets on its routed database, does route clean, and so
-  does a reroute of 1,674 nets on the top's routed database when no cell
-  is added (``runs/bpu_top/eco_reroute_top_r16.txt``).
+  does a reroute of 1,674 nets on the top's routed database, also with
+  new buffers, as long as no extraction ran in the same session
+  (``runs/bpu_top/eco_reroute_top_r16.txt``).
 * In ``shift`` OpenSTA takes the kit's clock gates as stopped while
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of

@@ -110,9 +110,11 @@ Open in 1.1
 - The top's ECO cannot reroute only the touched nets with the installed
   router (``eco_reroute``, a tool item in ``signoff/pending``), and routes
   the whole database again after its cell round (37 min on 8 threads in
-  top-r17). Rerouting a set of nets without new cells works at the top
-  (``runs/bpu_top/eco_reroute_top_r16.txt``); with new or resized cells the
-  router starts over, for a reason not found.
+  top-r17). Traced after the release build: rerouting a set of nets,
+  also with new buffers, works at the top, but an extraction in the same
+  session leaves the router reading the wires as broken
+  (``runs/bpu_top/eco_reroute_top_r16.txt``); extracting in a session of
+  its own should fix the stage, and is not made.
 - The top's build is not bit for bit repeatable: the mirroring step of
   its place stage gives 7,679 or 7,680 mirrored cells from run to run on
   the same input database, and top-r17 differs from top-r15 from there on

@@ -203,12 +203,16 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`),
   as did the marker repair's 20 nets on bank-r16's. The top's ECO stage
   therefore routes the whole database again from the global router's
-  guides after its cell round (top-r17: 37 min on 8 threads). Tried again
-  on 2026-12-23 on top-r16's routed database without the edits: the wires
-  of 1,674 nets in a 20 um square, destroyed with or without every other
-  step of the round, routed down from 2,064 to 465 and 403 violations, so
-  the router starts over only when cells are added or resized; why was
-  not found (`runs/bpu_top/eco_reroute_top_r16.txt`).
+  guides after its cell round (top-r17: 37 min on 8 threads). Traced
+  on 2026-12-23 on top-r16's routed database, step by step: the wires of
+  1,674 nets in a 20 um square reroute around the others' wires with
+  every other step of the round and with 4 new buffers (2,064 then 465
+  violations; 2,445 then falling), but after `extract_parasitics` in the
+  same session, which the ECO stage runs before its round, the router
+  reads 276 nets' wires as broken and crashes, as on top-r8
+  (`runs/bpu_top/eco_reroute_top_r16.txt`). Extracting in a session of its
+  own and reading the SPEF should let the stage reroute only the touched
+  nets; that change is not made or run.
 - The top's build is not bit for bit repeatable: the mirroring step of its
   place stage gives a different count from run to run on the same input
   database (7,679 or 7,680 cells), and the layout differs from there on
