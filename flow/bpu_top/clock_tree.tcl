@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# MIRRORING
+# The place stage's legalized cells are mirrored here, on its database read
+# afresh, so that the result repeats run to run (flow/bpu_top/place.tcl).
+optimize_mirroring
+check_placement -verbose
+
 # CLOCK WIRES
 # The tree is routed on M4 and M5, and M5 has about 19 ohm/um against the
 # platform's clock estimate of 51.

@@ -18,8 +18,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # repair finish, and the hold buffer area is reported below.
 repair_hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement -max_displacement {2500 500}
-optimize_mirroring
 check_placement -verbose
+# Mirroring runs at the start of the global-route stage, on this database
+# read afresh, as for the place stage (flow/bpu_top/place.tcl).
 
 # REPORTS
 estimate_parasitics -placement

@@ -3,6 +3,13 @@ source flow/bpu_top/open.tcl
 source flow/bpu_top/clock_report.tcl
 set block [ord::get_db_block]
 
+# MIRRORING
+# The tree-repair stage's legalized cells are mirrored here, on its
+# database read afresh, so that the result repeats run to run
+# (flow/bpu_top/place.tcl).
+optimize_mirroring
+check_placement -verbose
+
 # CONSTRAINTS AFTER THE TREE
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

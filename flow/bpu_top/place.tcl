@@ -105,7 +105,11 @@ repair_design
 # rows, so the legalizer may move a cell by a partition's width.
 detailed_placement -max_displacement {2500 500}
 check_placement -verbose
-optimize_mirroring
+# Mirroring runs at the start of the clock-tree stage, on this database
+# read afresh: run here, after repair in the same session, it mirrored
+# 7,679 or 7,680 cells run to run on the same input (runs/bpu_top/
+# place_repeat.txt), and on the database read afresh 7,679 in each of nine
+# runs at 1, 4 and 8 threads.
 source flow/flow_checks.tcl
 
 # REPORTS
