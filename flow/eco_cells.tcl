@@ -1,8 +1,8 @@
 # ECO ROUND WITH NEW AND RESIZED CELLS
-# Used by the top's ECO stage (flow/bpu_top/eco.tcl) with every wire
-# rerouted, and by the reproduction script runs/bpu_top/eco_cell_round.tcl
-# with only the touched nets rerouted. The partition's ECO stage swaps
-# threshold voltage only (flow/eco_procs.tcl).
+# Used by the top's ECO stage (flow/bpu_top/eco.tcl), which reroutes only
+# the touched nets, and by the reproduction script runs/bpu_top/
+# eco_cell_round.tcl. The partition's ECO stage swaps threshold voltage
+# only (flow/eco_procs.tcl).
 #
 # Rerouting only the touched nets failed on bank-r8: the detailed router,
 # run on the routed database, assigned tracks to every net again and had
@@ -11,8 +11,12 @@
 # pass, 0 after the eighth, 44 minutes on 6 threads
 # (runs/bpu_bank/eco_reroute.rst). On top-r8 it failed again: 1,659,534
 # violations after the first pass and a crash
-# (runs/bpu_top/eco_cell_round_top_r8.txt). The top therefore reroutes
-# every net of the patched database from the global router's guides.
+# (runs/bpu_top/eco_cell_round_top_r8.txt). The cause at the top was an
+# extraction run in the round's own session before it
+# (runs/bpu_top/eco_reroute_top_r16.txt); the top's stage now reads its
+# parasitics from a session of their own (flow/bpu_top/eco_extract.tcl).
+# Up to top-r17 the top rerouted every net of the patched database from
+# the global router's guides, which reroute "all" still does.
 
 # Pins over a slew limit at any corner, output ports left out: their slew
 # comes from the wire beyond the last cell, which no cell change reaches.

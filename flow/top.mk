@@ -106,7 +106,15 @@ $(eval $(call top_stage,clock_tree,$(TOP)/place.odb,flow/bpu_top/clock_report.tc
 $(eval $(call top_stage,cts_repair,$(TOP)/clock_tree.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,global_route,$(TOP)/cts_repair.odb,flow/bpu_top/clock_report.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,detail_route,$(TOP)/global_route.odb,,$(EARLY_VIEWS)))
-$(eval $(call top_stage,eco,$(TOP)/detail_route.odb,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
+# The ECO stage reads the routed database's parasitics from a session of
+# its own (flow/bpu_top/eco_extract.tcl).
+$(TOP)/eco_extract.hash: $(call views_files,$(BANK_VIEWS)) FORCE
+	$(call stamp,flow/bpu_top/eco_extract.tcl $(TOP_COMMON) $(call views_files,$(BANK_VIEWS)),eco_extract)
+
+$(TOP)/eco.spef: $(TOP)/eco_extract.hash $(TOP)/detail_route.odb
+	$(call views_env,$(BANK_VIEWS)) $(TOP_RUN) -log $(TOP)/eco_extract.log flow/bpu_top/eco_extract.tcl </dev/null
+
+$(eval $(call top_stage,eco,$(TOP)/detail_route.odb $(TOP)/eco.spef,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
 # Slew that extraction still finds after the cell round is mended by
 # threshold swaps on the rerouted database.
 $(eval $(call top_stage,eco_slew,$(TOP)/eco.odb,flow/eco_procs.tcl flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))

@@ -6,22 +6,27 @@ source flow/eco_cells.tcl
 # ECO STAGE
 # Timing, slew and hold on the routed database's own extracted parasitics,
 # with the routed partition's views. A round with new and resized cells
-# repairs what detailed route left (eco_cell_round), and the whole
-# database is then routed again from the global router's guides: the
-# installed router could not reroute only the touched nets here (top-r8,
-# runs/bpu_top/eco_cell_round_top_r8.txt). Setup is then repaired by
-# threshold swaps where it misses, as in the partition's ECO
+# repairs what detailed route left (eco_cell_round), and the detailed
+# router then routes only the nets whose pins changed, around the wires of
+# every other net. The parasitics come from a session of their own
+# (flow/bpu_top/eco_extract.tcl): with extract_parasitics run in this
+# session before the round, the router read the routed wires of hundreds
+# of nets as broken and crashed (top-r8; runs/bpu_top/
+# eco_reroute_top_r16.txt), and up to top-r17 this stage therefore routed
+# every net again from the global router's guides. Setup is then repaired
+# by threshold swaps where it misses, as in the partition's ECO
 # (flow/eco.tcl). The final stage extracts and reports the database again.
-# The round and its reroute took 2 h 10 min on 8 threads (top-r9), so it
-# runs only for what the threshold swaps after it cannot mend: hold under
-# 2 ps, or a cell pin over sign-off's 320 ps slew limit. Pins between the
-# flow's 280 ps and 320 ps are left to the slew-swap stage, which in top-r9
-# took 74 such pins down to 9, one of them (a constant net, since fixed at
-# placement) over 320 ps; the flow's extraction read top-r8's slew as
-# sign-off did. Without a round the routed wires are kept.
+# The round runs only for what the threshold swaps after it cannot mend:
+# hold under 2 ps, or a cell pin over sign-off's 320 ps slew limit. Pins
+# between the flow's 280 ps and 320 ps are left to the slew-swap stage,
+# which in top-r9 took 74 such pins down to 9, one of them (a constant
+# net, since fixed at placement) over 320 ps; the flow's extraction read
+# top-r8's slew as sign-off did. Without a round the routed wires are kept.
 set block [ord::get_db_block]
 
-eco_extract $::env(PLATFORM_DIR)/rcx_patterns.rules $top_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/eco.spef
+}
 set ::clock_tree_built 1
 source constraints/bpu_top.flow.sdc
 lassign [eco_slack before] setup hold
@@ -87,7 +92,7 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
     }
     file delete $top_dir/eco_drc.rpt
     set changed [eco_cell_round $block $fill 12 5 \
-        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all $top_dir/eco.spef]
+        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] touched $top_dir/eco.spef]
     if {[file exists $top_dir/eco_drc.rpt]} {
         set report [open $top_dir/eco_drc.rpt]
         set markers [regexp -all -line {^\s*violation type:} [read $report]]
@@ -98,7 +103,7 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
     write_db $top_dir/eco_cells.odb
 
     # TIMING OF THE REROUTED DATABASE
-    # The process corner was defined by the first extraction of this session.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $top_dir/eco_after.spef
     foreach corner {slow fast} {
