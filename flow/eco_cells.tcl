@@ -1,8 +1,8 @@
 # ECO ROUND WITH NEW AND RESIZED CELLS
-# Used by the top's ECO stage (flow/bpu_top/eco.tcl), which reroutes only
-# the touched nets, and by the reproduction script runs/bpu_top/
-# eco_cell_round.tcl. The partition's ECO stage swaps threshold voltage
-# only (flow/eco_procs.tcl).
+# Used by the top's ECO stage (flow/bpu_top/eco.tcl) with every wire
+# rerouted, and by the reproduction script runs/bpu_top/eco_cell_round.tcl
+# with only the touched nets rerouted. The partition's ECO stage swaps
+# threshold voltage only (flow/eco_procs.tcl).
 #
 # Rerouting only the touched nets failed on bank-r8: the detailed router,
 # run on the routed database, assigned tracks to every net again and had
@@ -11,12 +11,13 @@
 # pass, 0 after the eighth, 44 minutes on 6 threads
 # (runs/bpu_bank/eco_reroute.rst). On top-r8 it failed again: 1,659,534
 # violations after the first pass and a crash
-# (runs/bpu_top/eco_cell_round_top_r8.txt). The cause at the top was an
-# extraction run in the round's own session before it
-# (runs/bpu_top/eco_reroute_top_r16.txt); the top's stage now reads its
-# parasitics from a session of their own (flow/bpu_top/eco_extract.tcl).
-# Up to top-r17 the top rerouted every net of the patched database from
-# the global router's guides, which reroute "all" still does.
+# (runs/bpu_top/eco_cell_round_top_r8.txt). That failure came from an
+# extraction in the round's own session, which the top's stage now runs in
+# a session of its own (flow/bpu_top/eco_extract.tcl); without it, the
+# router rerouted top-r17's 929 touched nets through two passes and then
+# stopped on DRT-1231 at a pin of an untouched net
+# (runs/bpu_top/eco_touched_top_r17.txt). The top therefore still reroutes
+# every net of the patched database from the global router's guides.
 
 # Pins over a slew limit at any corner, output ports left out: their slew
 # comes from the wire beyond the last cell, which no cell change reaches.

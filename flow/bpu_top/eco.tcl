@@ -6,16 +6,19 @@ source flow/eco_cells.tcl
 # ECO STAGE
 # Timing, slew and hold on the routed database's own extracted parasitics,
 # with the routed partition's views. A round with new and resized cells
-# repairs what detailed route left (eco_cell_round), and the detailed
-# router then routes only the nets whose pins changed, around the wires of
-# every other net. The parasitics come from a session of their own
-# (flow/bpu_top/eco_extract.tcl): with extract_parasitics run in this
-# session before the round, the router read the routed wires of hundreds
-# of nets as broken and crashed (top-r8; runs/bpu_top/
-# eco_reroute_top_r16.txt), and up to top-r17 this stage therefore routed
-# every net again from the global router's guides. Setup is then repaired
-# by threshold swaps where it misses, as in the partition's ECO
-# (flow/eco.tcl). The final stage extracts and reports the database again.
+# repairs what detailed route left (eco_cell_round), and the whole
+# database is then routed again from the global router's guides. The
+# parasitics come from a session of their own (flow/bpu_top/
+# eco_extract.tcl): with extract_parasitics run in this session before the
+# round, the router read the routed wires of hundreds of nets as broken and
+# crashed (top-r8; runs/bpu_top/eco_reroute_top_r16.txt). With that fixed,
+# a reroute of only the touched nets (929 in top-r17's round) ran two
+# passes (1,563 then 344 violations) and then stopped on DRT-1231, a pin
+# of an untouched net without an access point, twice in two runs
+# (runs/bpu_top/eco_touched_top_r17.txt), so every net is still routed
+# again. Setup is then repaired by threshold swaps where it misses, as in
+# the partition's ECO (flow/eco.tcl). The final stage extracts and reports
+# the database again.
 # The round runs only for what the threshold swaps after it cannot mend:
 # hold under 2 ps, or a cell pin over sign-off's 320 ps slew limit. Pins
 # between the flow's 280 ps and 320 ps are left to the slew-swap stage,
@@ -92,7 +95,7 @@ if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
     }
     file delete $top_dir/eco_drc.rpt
     set changed [eco_cell_round $block $fill 12 5 \
-        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] touched $top_dir/eco.spef]
+        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all $top_dir/eco.spef]
     if {[file exists $top_dir/eco_drc.rpt]} {
         set report [open $top_dir/eco_drc.rpt]
         set markers [regexp -all -line {^\s*violation type:} [read $report]]
