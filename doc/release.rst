@@ -1,6 +1,20 @@
 Muskingum-BPU releases
 ======================
 
+After release 1.1
+-----------------
+
+No release has been cut since 1.1. A later ``make signoff`` from an empty
+build folder (clone of ``be719e8``, moved to ``895739f`` before the top's
+stages; runs bank-r20 and top-r18, ``runs/clean_build_signoff_r20_r18.txt``)
+built both levels with a top place stage that repeats run to run and with
+the top's ECO extraction in a session of its own. Both levels end SIGNOFF
+PASS with 29 groups (top setup +24.8 ps at SS, hold +9.2 ps at FF), and
+flat timing and the project's own checks pass; no release run was made on
+it. The top's ECO still routes every net again after its cell round: a
+reroute of only the touched nets now gets through two passes and then
+stops on DRT-1231 (``runs/bpu_top/eco_touched_top_r17.txt``).
+
 Release 1.1
 -----------
 

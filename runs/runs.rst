@@ -282,6 +282,16 @@ stage did not produce the figure.
      - 3 after detailed route, 0 after the marker repair
      - 2,260.5
      - `clean_build_signoff.txt <clean_build_signoff.txt>`_, `signoff_bank_r19.txt <bpu_bank/signoff_bank_r19.txt>`_, `release_bank_r19.txt <bpu_bank/release_bank_r19.txt>`_
+   * - bank-r20
+     - bpu_bank
+     - ``make signoff`` from an empty build folder in a fresh clone of commit be719e8, moved to 895739f before the top's stages (runs/clean_build_signoff_r20_r18.txt): every stage from synthesis, whole sign-off run SIGNOFF PASS (29 groups); every figure equal to bank-r19's, views byte-equal to the committed ones
+     - +1.2 (sign-off)
+     - 0
+     - +4.2 fast (sign-off)
+     - 0
+     - 3 after detailed route, 0 after the marker repair
+     - 2,260.5
+     - `clean_build_signoff_r20_r18.txt <clean_build_signoff_r20_r18.txt>`_, `signoff_bank_r20.txt <bpu_bank/signoff_bank_r20.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
@@ -442,3 +452,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,926.2 (sign-off ``placement``)
      - `clean_build_signoff.txt <clean_build_signoff.txt>`_, `signoff_top_r17.txt <bpu_top/signoff_top_r17.txt>`_, `flat_top_r17.txt <bpu_top/flat_top_r17.txt>`_, `release_top_r17.txt <bpu_top/release_top_r17.txt>`_
+   * - top-r18
+     - bpu_top
+     - the same ``make signoff`` as bank-r20, on bank-r20: repeatable place stage (mirroring on the database read afresh, 7,679 cells, global route slow WNS -10.9 ps as top-r15), ECO extraction in a session of its own, ECO round (325 slew buffers, 17 resized cells, no hold buffer, 980 nets with changed pins, whole reroute to 0 violations in 54 min), balance swap of the east clock buffers (pins 14.5 ps apart, then 3.3 ps), whole sign-off run SIGNOFF PASS (29 groups), flat timing, clock report, scan shift, four-state run and IR split pass; loop skew -21.0 ps slow, -23.6 ps fast; hold buffers 8.44% of cell area
+     - +24.8 (sign-off)
+     - 0
+     - +9.2 fast (sign-off)
+     - as top-r15
+     - 0 after detailed route and after the ECO's reroute
+     - 3,929.5 (sign-off ``placement``)
+     - `clean_build_signoff_r20_r18.txt <clean_build_signoff_r20_r18.txt>`_, `signoff_top_r18.txt <bpu_top/signoff_top_r18.txt>`_, `flat_top_r18.txt <bpu_top/flat_top_r18.txt>`_

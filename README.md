@@ -12,46 +12,52 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r17, the release build; `runs/bpu_bank.png` shows the partition's
-final database (bank-r19, identical to bank-r18), with its SRAM row along
-the north edge and the routing strip below it.
+run top-r17, the release 1.1 build; `runs/bpu_bank.png` shows the
+partition's final database (bank-r19, identical to bank-r18), with its SRAM
+row along the north edge and the routing strip below it.
 
-State for the build of commit `f0b9062`, made by one `make signoff` from an
-empty build folder in a fresh clone (runs bank-r19 and top-r17, 221 min 53
-s, exit status 0, `runs/clean_build_signoff.txt`; the commits after it
-change records and documents only). It is release 1.1 (tag `v1.1`, see
-`doc/release.rst`):
+State for the build of commit `895739f`, made by one `make signoff` from an
+empty build folder in a fresh clone (runs bank-r20 and top-r18,
+`runs/clean_build_signoff_r20_r18.txt`). The clone was made at `be719e8`
+and moved to `895739f` before any stage of the top ran; the two commits
+differ only in the top's ECO stage, which reroutes every net again at
+`895739f`. The commits after it change records and documents only.
+Release 1.1 (tag `v1.1`, `doc/release.rst`) is the earlier build of
+`f0b9062` (bank-r19, top-r17); the figures below name their run.
 
 - The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups,
   setup +1.2 ps at SS, hold +4.2 ps at FF, IR drop 0.424% on VDD and 0.490%
-  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r19.txt`); its
-  release run ends SIGNOFF PASS with 30 groups
-  (`runs/bpu_bank/release_bank_r19.txt`). Every figure equals bank-r18's,
-  and the rebuilt views equal the committed ones.
+  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r20.txt`).
+  Every figure equals bank-r19's and bank-r18's, and the rebuilt views
+  equal the committed ones.
 - The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups, setup
-  +40.2 ps at SS, hold +8.1 ps at FF, +16.0 ps at TT and +24.2 ps at SS,
-  slew 0.310 ns at worst, clock slew 48.2 ps, IR drop 1.542% on VDD and
-  2.398% on VSS against the top's 2.5% share
-  (`runs/bpu_top/signoff_top_r17.txt`); its release run ends SIGNOFF PASS
-  with 30 groups (`runs/bpu_top/release_top_r17.txt`). The IR split of the
-  two levels is 2.888% against 3%.
-- Flat timing of top-r17 with bank-r19 meets setup and hold in both modes
+  +24.8 ps at SS, hold +9.2 ps at FF, +15.5 ps at TT and +22.6 ps at SS,
+  slew 0.312 ns at worst, clock slew 48.2 ps, IR drop 1.542% on VDD and
+  2.398% on VSS against the top's 2.5% share, 207.2 mW
+  (`runs/bpu_top/signoff_top_r18.txt`). The IR split of the two levels is
+  2.888% against 3%. No release run was made on this build.
+- Flat timing of top-r18 with bank-r20 meets setup and hold in both modes
   at both corners (setup +7.0 ps slow, hold +4.2 ps fast), and the S2 loop
-  has 52.6 ps to spare. The clock report meets insertion (390.4 ps), flat
-  skew (67.2 ps), each instance's published insertion, the loop skew
-  (-19.2 ps slow, -15.6 ps fast, against the plan's 30 ps) and the
-  hold-buffer area (`runs/bpu_top/flat_top_r17.txt`).
+  has 49.4 ps to spare. The clock report meets insertion (390.3 ps), flat
+  skew (64.9 ps), each instance's published insertion, the loop skew
+  (-21.0 ps slow, -23.6 ps fast, against the plan's 30 ps) and the
+  hold-buffer area (3.76% and 8.44%) (`runs/bpu_top/flat_top_r18.txt`).
 - Scan shift passes through all 24 chains, and the four-state run passes,
-  on top-r17's and bank-r19's netlists.
+  on top-r18's and bank-r20's netlists.
 
-The top's build is not bit for bit repeatable: the detailed placer's
-mirroring step in the top's place stage gave 7,679 and 7,680 mirrored cells
-on the same input database in two runs (`runs/bpu_top/place_repeat.txt`),
-and top-r17's layout differs from top-r15's from there on. Both builds pass
-every check. The RTL is that
+The top's place stage now repeats: its mirroring steps run at the start of
+the next stage on the database read afresh, and two runs from place to
+global route gave byte-equal databases at every stage
+(`runs/bpu_top/place_repeat.txt`). Top-r18 took the same placement path as
+top-r15 and top-r16 (7,679 mirrored cells, global route slow WNS
+-10.9 ps), and its figures are within 4.3 ps of top-r16's. The RTL is that
 of commit `4828ad5` (frozen, see below).
 
 ## Targets and results
+
+The table gives the figures of release 1.1 (bank-r19 and top-r17, built
+at `f0b9062`, with release runs); those of the later build bank-r20 and
+top-r18 are in the list above and in their records under `runs/`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
@@ -123,6 +129,14 @@ Closed:
   levels and the project's own checks, and ends with status 0 in 221 min
   53 s (bank-r19 and top-r17, `runs/clean_build_signoff.txt`). The release
   runs of that build end SIGNOFF PASS at both levels (30 groups each).
+- One `make signoff` from an empty build folder in a fresh clone of
+  `be719e8`, moved to `895739f` before the top's stages, builds both levels
+  again with the repeatable top place stage and the ECO stage's extraction
+  in a session of its own: bank-r20 (equal to bank-r19) and top-r18, both
+  SIGNOFF PASS with 29 groups, flat timing and every own check passing
+  (`runs/clean_build_signoff_r20_r18.txt`).
+- The top's place stage repeats run to run: the mirroring steps run on the
+  database read afresh (`runs/bpu_top/place_repeat.txt`).
 - The partition `bpu_bank`, signed off: bank-r19 (equal to bank-r18)
   reaches GDS and hand-off views with no overflow and no marker left after
   its marker repair, and its whole sign-off run ends SIGNOFF PASS with 29
@@ -195,29 +209,21 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
   1,659,534 violations and a crash (`runs/bpu_top/eco_cell_round_top_r8.txt`,
-  reproduced by `runs/bpu_top/eco_cell_round.tcl`, and again on
-  2026-12-22 with the same figures and crash,
-  `runs/bpu_top/eco_cell_round_retry.txt`, and on 2026-12-23 on top-r13's
-  routed database, 671,631 violations at 60% of the first pass,
+  again on 2026-12-22 and on top-r13's database,
+  `runs/bpu_top/eco_cell_round_retry.txt`,
   `runs/bpu_top/eco_cell_round_retry_top_r13.txt`), while 16 hold buffers on
-  bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`),
-  as did the marker repair's 20 nets on bank-r16's. The top's ECO stage
-  therefore routes the whole database again from the global router's
-  guides after its cell round (top-r17: 37 min on 8 threads). Traced
-  on 2026-12-23 on top-r16's routed database, step by step: the wires of
-  1,674 nets in a 20 um square reroute around the others' wires with
-  every other step of the round and with 4 new buffers (2,064 then 465
-  violations; 2,445 then falling), but after `extract_parasitics` in the
-  same session, which the ECO stage runs before its round, the router
-  reads 276 nets' wires as broken and crashes, as on top-r8
-  (`runs/bpu_top/eco_reroute_top_r16.txt`). Extracting in a session of its
-  own and reading the SPEF should let the stage reroute only the touched
-  nets; that change is not made or run.
-- The top's build is not bit for bit repeatable: the mirroring step of its
-  place stage gives a different count from run to run on the same input
-  database (7,679 or 7,680 cells), and the layout differs from there on
-  (`runs/bpu_top/place_repeat.txt`). Whether one thread for that step
-  would fix it was not tried.
+  bank-r9's routed database routed clean (`runs/bpu_bank/eco_reroute.rst`).
+  The cause at the top was an `extract_parasitics` in the round's own
+  session, after which the router read the routed wires of hundreds of
+  nets as broken (`runs/bpu_top/eco_reroute_top_r16.txt`); the ECO stage
+  now extracts in a session of its own (`flow/bpu_top/eco_extract.tcl`).
+  With that, top-r17's round of 929 touched nets rerouted through two
+  passes (1,563 then 344 violations) and then stopped on DRT-1231, at the
+  scan input of an untouched flop that the router had ripped up, the same
+  in two runs (`runs/bpu_top/eco_touched_top_r17.txt`). A retry that
+  destroys the wires around such a pin and routes again has not been run
+  at the top. The stage therefore still routes every net again after its
+  cell round.
 - Scan enable and scan chains: scan paths take the largest share of hold
   buffers at both levels (1,010 of 1,166 in the partition, bank-r19;
   1,852 of 3,234 at the top, top-r17); stitching chains along the clock
@@ -256,9 +262,10 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 5
-min 9 s at commit `f0b9062` on this machine, beside a partition route on
-six threads and a top route trial on eight (6 min 56 s at `6b6233f`;
+fresh clone with an empty build folder and an empty HOME it passed in 6
+min 33 s at commit `f61fbc3` on this machine, beside the last checks of a
+`make signoff` (5 min 9 s at `f0b9062`, beside a partition route on
+six threads and a top route trial on eight; 6 min 56 s at `6b6233f`;
 12 min 4 s at `07de00d` on a slower machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
