@@ -21,7 +21,8 @@ empty build folder in a fresh clone (runs bank-r20 and top-r18,
 `runs/clean_build_signoff_r20_r18.txt`). The clone was made at `be719e8`
 and moved to `895739f` before any stage of the top ran; the two commits
 differ only in the top's ECO stage, which reroutes every net again at
-`895739f`. The commits after it change records and documents only.
+`895739f`. The commits after it change records, documents and the text of
+a pending row only.
 Release 1.1 (tag `v1.1`, `doc/release.rst`) is the earlier build of
 `f0b9062` (bank-r19, top-r17); the figures below name their run.
 
