@@ -1,7 +1,9 @@
 # ECO ROUND WITH NEW AND RESIZED CELLS
-# Used by the top's ECO stage (flow/bpu_top/eco.tcl) with every wire
-# rerouted, and by the reproduction script runs/bpu_top/eco_cell_round.tcl
-# with only the touched nets rerouted. The partition's ECO stage swaps
+# eco_cell_patch is used by the top's ECO round (flow/bpu_top/
+# eco_round.tcl), whose database flow/bpu_top/eco_route.sh then routes in
+# sessions of their own, the touched nets first. eco_cell_round, the patch
+# and its detailed route in one session, is used by the reproduction
+# script runs/bpu_top/eco_cell_round.tcl. The partition's ECO stage swaps
 # threshold voltage only (flow/eco_procs.tcl).
 #
 # Rerouting only the touched nets failed on bank-r8: the detailed router,
@@ -16,8 +18,9 @@
 # a session of its own (flow/bpu_top/eco_extract.tcl); without it, the
 # router rerouted top-r17's 929 touched nets through two passes and then
 # stopped on DRT-1231 at a pin of an untouched net
-# (runs/bpu_top/eco_touched_top_r17.txt). The top therefore still reroutes
-# every net of the patched database from the global router's guides.
+# (runs/bpu_top/eco_touched_top_r17.txt). The top's route step therefore
+# destroys the wires around such a pin too and routes again, and routes
+# every net from the global router's guides only where that fails.
 
 # Pins over a slew limit at any corner, output ports left out: their slew
 # comes from the wire beyond the last cell, which no cell change reaches.
@@ -116,6 +119,24 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     if {$reroute ni {touched all}} {
         error "ECO: reroute is touched or all, not $reroute"
     }
+    set touched [eco_cell_patch $block $fill $hold_margin $setup_margin $spef]
+    if {$reroute eq "all"} {
+        eco_destroy_all_wires $block
+    }
+    detailed_route {*}$route_args
+    if {![design_is_routed]} {
+        error "ECO: unrouted nets remain after the cell round"
+    }
+    return [llength $touched]
+}
+
+# The round of eco_cell_round up to its detailed route: the repairs, the
+# legalization, the touched nets' wires destroyed, the incremental global
+# route ended, fill and supply connections. The top's ECO stage writes the
+# database here and routes it in sessions of their own
+# (flow/bpu_top/eco_route.sh). Returns the names of the nets whose pins
+# changed.
+proc eco_cell_patch {block fill hold_margin setup_margin {spef {}}} {
     set before [eco_net_pins $block]
     remove_fillers
     set locked {}
@@ -172,7 +193,7 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set touched 0
+    set touched {}
     dict for {name list} [eco_net_pins $block] {
         if {[dict exists $before $name] && [dict get $before $name] eq $list} {
             continue
@@ -181,30 +202,30 @@ proc eco_cell_round {block fill hold_margin setup_margin route_args {reroute tou
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr touched
+        lappend touched $name
     }
-    puts "ECO: $touched nets with changed pins"
+    puts "ECO: [llength $touched] nets with changed pins"
     global_route -end_incremental
-    if {$reroute eq "all"} {
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        puts "ECO: wires of all $destroyed routed nets destroyed, guides kept"
-    }
     filler_placement -prefix FILL_ $fill
     check_placement -verbose
     global_connect
-    detailed_route {*}$route_args
-    if {![design_is_routed]} {
-        error "ECO: unrouted nets remain after the cell round"
-    }
     return $touched
+}
+
+# Every signal and clock net loses its wires; the global router's guides
+# stay, and the detailed router routes the whole database from them.
+proc eco_destroy_all_wires {block} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: wires of all $destroyed routed nets destroyed, guides kept"
+    return $destroyed
 }

@@ -114,7 +114,22 @@ $(TOP)/eco_extract.hash: $(call views_files,$(BANK_VIEWS)) FORCE
 $(TOP)/eco.spef: $(TOP)/eco_extract.hash $(TOP)/detail_route.odb
 	$(call views_env,$(BANK_VIEWS)) $(TOP_RUN) -log $(TOP)/eco_extract.log flow/bpu_top/eco_extract.tcl </dev/null
 
-$(eval $(call top_stage,eco,$(TOP)/detail_route.odb $(TOP)/eco.spef,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
+# The ECO runs in three steps: the cell round up to its detailed route
+# (eco_round), the route of that database in sessions of their own
+# (eco_route, flow/bpu_top/eco_route.sh: the touched nets first, in up to
+# ECO_TOUCHED_ATTEMPTS attempts, every net as the last resort), and the
+# extraction and threshold swaps (eco).
+$(eval $(call top_stage,eco_round,$(TOP)/detail_route.odb $(TOP)/eco.spef,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
+ECO_TOUCHED_ATTEMPTS := 2
+ECO_NEIGHBOUR_UM     := 2
+$(TOP)/eco_route.hash: $(call views_files,$(BANK_VIEWS)) FORCE
+	$(call stamp,flow/bpu_top/eco_route.tcl flow/bpu_top/eco_route.sh flow/eco_cells.tcl $(TOP_COMMON) $(call views_files,$(BANK_VIEWS)),eco_route $(ECO_TOUCHED_ATTEMPTS) $(ECO_NEIGHBOUR_UM) $(TOP_THREADS))
+
+$(TOP)/eco_route.odb: $(TOP)/eco_route.hash $(TOP)/eco_round.odb
+	$(call views_env,$(BANK_VIEWS)) TOP_DIR=$(TOP) flow/bpu_top/eco_route.sh $(TOP) $(ECO_TOUCHED_ATTEMPTS) $(ECO_NEIGHBOUR_UM) \
+		openroad -no_init -exit -threads $(TOP_THREADS)
+
+$(eval $(call top_stage,eco,$(TOP)/eco_route.odb,flow/eco_procs.tcl,$(BANK_VIEWS)))
 # Slew that extraction still finds after the cell round is mended by
 # threshold swaps on the rerouted database.
 $(eval $(call top_stage,eco_slew,$(TOP)/eco.odb,flow/eco_procs.tcl flow/bpu_top/clock_report.tcl,$(BANK_VIEWS)))

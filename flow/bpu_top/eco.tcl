@@ -1,122 +1,41 @@
-set previous detail_route
+set previous eco_route
 source flow/bpu_top/open.tcl
 source flow/eco_procs.tcl
-source flow/eco_cells.tcl
 
 # ECO STAGE
-# Timing, slew and hold on the routed database's own extracted parasitics,
-# with the routed partition's views. A round with new and resized cells
-# repairs what detailed route left (eco_cell_round), and the whole
-# database is then routed again from the global router's guides. The
-# parasitics come from a session of their own (flow/bpu_top/
-# eco_extract.tcl): with extract_parasitics run in this session before the
-# round, the router read the routed wires of hundreds of nets as broken and
-# crashed (top-r8; runs/bpu_top/eco_reroute_top_r16.txt). With that fixed,
-# a reroute of only the touched nets (929 in top-r17's round) ran two
-# passes (1,563 then 344 violations) and then stopped on DRT-1231, a pin
-# of an untouched net without an access point, twice in two runs
-# (runs/bpu_top/eco_touched_top_r17.txt), so every net is still routed
-# again. Setup is then repaired by threshold swaps where it misses, as in
-# the partition's ECO (flow/eco.tcl). The final stage extracts and reports
-# the database again.
-# The round runs only for what the threshold swaps after it cannot mend:
-# hold under 2 ps, or a cell pin over sign-off's 320 ps slew limit. Pins
-# between the flow's 280 ps and 320 ps are left to the slew-swap stage,
-# which in top-r9 took 74 such pins down to 9, one of them (a constant
-# net, since fixed at placement) over 320 ps; the flow's extraction read
-# top-r8's slew as sign-off did. Without a round the routed wires are kept.
+# The last of the ECO's three steps: the round (flow/bpu_top/
+# eco_round.tcl) repaired slew and hold with new and resized cells and the
+# route (flow/bpu_top/eco_route.sh) routed the touched nets, or every
+# net, again. Here the rerouted database is extracted and timed, and
+# setup is repaired by threshold swaps where it misses, as in the
+# partition's ECO (flow/eco.tcl). Without a round the routed database is
+# timed on the ECO's own extraction (eco.spef). The final stage extracts
+# and reports the database again.
 set block [ord::get_db_block]
-
-foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/eco.spef
-}
-set ::clock_tree_built 1
-source constraints/bpu_top.flow.sdc
-lassign [eco_slack before] setup hold
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
-set slew_pins [eco_slew_pins $top_dir/eco_slew_before.rpt]
-puts "ECO: [llength $slew_pins] cell pins over the flow's slew limit before the round"
-# The worst slew, in ps, of those pins, from the same report. A pin whose
-# net no cell drives (a west input's wire from its port to the column-edge
-# buffer) is left out: only the driving cell of the SDC and the wire set
-# its slew, and no cell round can change either; such pins are listed.
-set signoff_slew 320.0
-set worst_slew 0.0
-set read 0
-set report [open $top_dir/eco_slew_before.rpt]
-foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} [read $report]] {
-    if {[lsearch -exact $slew_pins $name] < 0} {
-        continue
-    }
-    incr read
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]] == 0} {
-        puts [format "ECO: %s at %.1f ps is on a net that a port drives" $name $slew]
-    } elseif {$slew > $worst_slew} {
-        set worst_slew $slew
-    }
-}
-close $report
-if {$read < [llength $slew_pins]} {
-    error "ECO: slew read for $read of the [llength $slew_pins] pins over the limit"
-}
-puts [format "ECO: worst slew of a cell-driven pin %.1f ps, hold %.1f ps" $worst_slew $hold]
-
-set markers 0
-if {$worst_slew <= $signoff_slew && $hold >= 2.0} {
-    puts "ECO: no cell round, since no cell pin is over $signoff_slew ps and hold is [format %.1f $hold] ps"
-    write_db $top_dir/eco_cells.odb
-} else {
-    set_routing_layers -signal M2-M7 -clock M4-M5
-    set_global_routing_layer_adjustment M2-M7 0.25
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M6 0.0
-
-    # CELL ROUND
-    # Slew is repaired to the flow's 280 ps less 10%: extraction of the routed
-    # database read the long update-bus and fetch-bus wires at least 76 ps
-    # slower than global route had (top-r8, 21 pins over sign-off's 320 ps at
-    # SS, worst 0.356 ns), and this round reads them extracted. Hold is
-    # repaired with 12 ps of margin, since the new route moves every wire,
-    # the clock's too: with 8 ps, one scan shift path in station 1 read
-    # +1.9 ps or better before the round and -13.7 ps at FF at sign-off
-    # (top-r10). Keeping the clock nets' wires through the reroute was
-    # tried in top-r12: the router then ended with 53,781 violations and
-    # stopped on a connectivity error at those clock nets (DRT-0206). With
-    # 20 ps, 2,506 endpoints were under the margin and the pass stopped at
-    # its limit of 2% new buffers (658, hold at +10.9 ps; top-r12), about
-    # 1.2 points of the 10% hold-buffer area.
-    set fill {}
-    foreach vt {L SL} {
-        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-            lappend fill ${cell}_ASAP7_75t_$vt
-        }
-    }
-    file delete $top_dir/eco_drc.rpt
-    set changed [eco_cell_round $block $fill 12 5 \
-        [list -output_drc $top_dir/eco_drc.rpt -droute_end_iter 24 -verbose 1] all $top_dir/eco.spef]
-    if {[file exists $top_dir/eco_drc.rpt]} {
-        set report [open $top_dir/eco_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $report]]
-        close $report
-    }
-    puts "ECO detailed route: $markers violations"
-    report_design_area
-    write_db $top_dir/eco_cells.odb
-
-    # TIMING OF THE REROUTED DATABASE
+set round [open $top_dir/eco_round.nets]
+set first [gets $round]
+close $round
+if {$first eq "# round"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $top_dir/eco_after.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $top_dir/eco_after.spef
-    }
-    lassign [eco_slack "after the cell round, extracted"] setup hold
-    report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
-    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set spef $top_dir/eco_after.spef
+    set label "after the cell round, extracted"
+} elseif {$first eq "# no round"} {
+    set spef $top_dir/eco.spef
+    set label "without a round, extracted"
+} else {
+    error "ECO: eco_round.nets starts with '$first'"
 }
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source constraints/bpu_top.flow.sdc
+lassign [eco_slack $label] setup hold
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # SETUP BY THRESHOLD SWAPS
 set swaps {}
@@ -124,7 +43,12 @@ if {$setup < 5} {
     set swaps [eco_vt_swaps $block]
     eco_slack "after the swaps, estimate"
 }
-eco_apply $top_dir/eco_cells.odb $top_dir/eco.odb $swaps
-if {$markers} {
-    puts "WARNING: the ECO's detailed route left $markers violations, see $top_dir/eco_drc.rpt"
+eco_apply $top_dir/eco_route.odb $top_dir/eco.odb $swaps
+if {[file exists $top_dir/eco_drc.rpt]} {
+    set report [open $top_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$markers} {
+        puts "WARNING: the ECO's detailed route left $markers violations, see $top_dir/eco_drc.rpt"
+    }
 }
