@@ -32,12 +32,13 @@ while [ "$attempt" -le "$attempts" ]; do
         cat "$summary"
         exit 0
     fi
-    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | head -1)
+    # The workers of one pass may each stop on such a pin: all are taken.
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | sort -u)
     if [ -z "$pin" ]; then
         echo "touched attempt $attempt: failed without DRT-1231: $(grep -h 'ERROR\|Signal\|signal' "$log" | tail -2 | tr '\n' ' ')" >> "$summary"
         break
     fi
-    echo "touched attempt $attempt: DRT-1231 at $pin" >> "$summary"
+    echo "touched attempt $attempt: DRT-1231 at $(echo $pin)" >> "$summary"
     echo "$pin" >> "$pins"
     attempt=$((attempt + 1))
 done
