@@ -15,6 +15,17 @@ it. The top's ECO still routes every net again after its cell round: a
 reroute of only the touched nets now gets through two passes and then
 stops on DRT-1231 (``runs/bpu_top/eco_touched_top_r17.txt``).
 
+A build of ``7f41ecb`` from an empty build folder on a machine with empty
+caches (runs bank-r21 and top-r19, ``runs/build_r21_r19.txt``) split the
+top's ECO into a round, a route in sessions of its own and an extraction
+with threshold swaps. Its route tried the touched nets twice, the second
+time with the wires around the pins of the first stop destroyed too; both
+attempts stopped on DRT-1231 at untouched flops
+(``runs/bpu_top/eco_touched_top_r19.txt``), and the route of every net
+followed. Both levels end SIGNOFF PASS with 29 groups, and every sign-off,
+flat and clock figure equals that of bank-r20 and top-r18. No release run
+was made on it.
+
 Release 1.1
 -----------
 

@@ -292,6 +292,16 @@ stage did not produce the figure.
      - 3 after detailed route, 0 after the marker repair
      - 2,260.5
      - `clean_build_signoff_r20_r18.txt <clean_build_signoff_r20_r18.txt>`_, `signoff_bank_r20.txt <bpu_bank/signoff_bank_r20.txt>`_
+   * - bank-r21
+     - bpu_bank
+     - the partition's stages of a build from an empty build folder in a fresh clone of commit 26fa432 on a machine with empty caches (runs/build_r21_r19.txt), then ``make bank-signoff``: whole sign-off run SIGNOFF PASS (29 groups); group lines and figures equal to bank-r20's, views byte-equal to the committed ones
+     - +1.2 (sign-off)
+     - 0
+     - +4.2 fast (sign-off)
+     - 0
+     - 3 after detailed route, 0 after the marker repair
+     - 2,260.5
+     - `build_r21_r19.txt <build_r21_r19.txt>`_, `signoff_bank_r21.txt <bpu_bank/signoff_bank_r21.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
@@ -462,3 +472,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,929.5 (sign-off ``placement``)
      - `clean_build_signoff_r20_r18.txt <clean_build_signoff_r20_r18.txt>`_, `signoff_top_r18.txt <bpu_top/signoff_top_r18.txt>`_, `flat_top_r18.txt <bpu_top/flat_top_r18.txt>`_
+   * - top-r19
+     - bpu_top
+     - the build of bank-r21 (runs/build_r21_r19.txt), on bank-r21, with the ECO in three steps (round, route in sessions of their own, extraction and swaps): ECO round as top-r18's (325 slew buffers, 17 resized cells, 980 nets with changed pins); two route attempts on the touched nets stopped on DRT-1231 at untouched flops (runs/bpu_top/eco_touched_top_r19.txt), then every net from the guides to 0 violations in 47 min, pass for pass as top-r18; whole sign-off run SIGNOFF PASS (29 groups), flat timing, clock report, scan shift, four-state run and IR split pass; every figure equal to top-r18's
+     - +24.8 (sign-off)
+     - 0
+     - +9.2 fast (sign-off)
+     - as top-r15
+     - 0 after detailed route and after the ECO's reroute
+     - 3,929.5 (sign-off ``placement``)
+     - `build_r21_r19.txt <build_r21_r19.txt>`_, `signoff_top_r19.txt <bpu_top/signoff_top_r19.txt>`_, `eco_touched_top_r19.txt <bpu_top/eco_touched_top_r19.txt>`_

@@ -12,53 +12,66 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r17, the release 1.1 build; `runs/bpu_bank.png` shows the
-partition's final database (bank-r19, identical to bank-r18), with its SRAM
-row along the north edge and the routing strip below it.
+run top-r19; `runs/bpu_bank.png` shows the partition's final database
+(drawn again from bank-r21, byte-equal to the picture of bank-r19), with
+its SRAM row along the north edge and the routing strip below it.
 
-State for the build of commit `895739f`, made by one `make signoff` from an
-empty build folder in a fresh clone (runs bank-r20 and top-r18,
-`runs/clean_build_signoff_r20_r18.txt`). The clone was made at `be719e8`
-and moved to `895739f` before any stage of the top ran; the two commits
-differ only in the top's ECO stage, which reroutes every net again at
-`895739f`. The commits after it change records, documents and the text of
-a pending row only.
+State for the build of commit `7f41ecb` (runs bank-r21 and top-r19,
+`runs/build_r21_r19.txt`), made from an empty build folder in a fresh clone
+on a machine with empty caches, by the steps of `make signoff` in four
+commands so that the partition's sign-off run went beside the top's
+stages. The clone was made at `26fa432`, moved to `ed2ed6d` before any
+stage of the top and to `7f41ecb` during the top's ECO route; those
+commits change the top's ECO stage only. The commits after `7f41ecb`
+change records, documents and the text of a pending row only.
 Release 1.1 (tag `v1.1`, `doc/release.rst`) is the earlier build of
 `f0b9062` (bank-r19, top-r17); the figures below name their run.
 
 - The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups,
   setup +1.2 ps at SS, hold +4.2 ps at FF, IR drop 0.424% on VDD and 0.490%
-  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r20.txt`).
-  Every figure equals bank-r19's and bank-r18's, and the rebuilt views
-  equal the committed ones.
+  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r21.txt`).
+  Every figure equals bank-r20's, bank-r19's and bank-r18's, and the
+  rebuilt views equal the committed ones.
 - The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups, setup
   +24.8 ps at SS, hold +9.2 ps at FF, +15.5 ps at TT and +22.6 ps at SS,
   slew 0.312 ns at worst, clock slew 48.2 ps, IR drop 1.542% on VDD and
   2.398% on VSS against the top's 2.5% share, 207.2 mW
-  (`runs/bpu_top/signoff_top_r18.txt`). The IR split of the two levels is
-  2.888% against 3%. No release run was made on this build.
-- Flat timing of top-r18 with bank-r20 meets setup and hold in both modes
+  (`runs/bpu_top/signoff_top_r19.txt`). The IR split of the two levels is
+  2.888% against 3%. Every figure equals top-r18's. No release run was
+  made on this build.
+- Flat timing of top-r19 with bank-r21 meets setup and hold in both modes
   at both corners (setup +7.0 ps slow, hold +4.2 ps fast), and the S2 loop
   has 49.4 ps to spare. The clock report meets insertion (390.3 ps), flat
   skew (64.9 ps), each instance's published insertion, the loop skew
   (-21.0 ps slow, -23.6 ps fast, against the plan's 30 ps) and the
-  hold-buffer area (3.76% and 8.44%) (`runs/bpu_top/flat_top_r18.txt`).
+  hold-buffer area (3.76% and 8.44%), all equal to top-r18's
+  (`runs/build_r21_r19.txt`, `runs/bpu_top/flat_top_r18.txt`).
 - Scan shift passes through all 24 chains, and the four-state run passes,
-  on top-r18's and bank-r20's netlists.
+  on top-r19's and bank-r21's netlists.
+- The top's ECO now runs as a round, a route in sessions of its own and an
+  extraction with threshold swaps. The route tries the touched nets first
+  and, where the router stops on DRT-1231, destroys the wires at the
+  named pins' cells and their neighbours and tries again; on top-r19 both
+  attempts stopped on DRT-1231 at untouched flops (31 and 34 min), and the
+  route of every net from the guides then gave 0 violations, pass for pass
+  as in top-r18 (`runs/bpu_top/eco_touched_top_r19.txt`).
 
 The top's place stage now repeats: its mirroring steps run at the start of
 the next stage on the database read afresh, and two runs from place to
 global route gave byte-equal databases at every stage
-(`runs/bpu_top/place_repeat.txt`). Top-r18 took the same placement path as
-top-r15 and top-r16 (7,679 mirrored cells, global route slow WNS
--10.9 ps), and its figures are within 4.3 ps of top-r16's. The RTL is that
+(`runs/bpu_top/place_repeat.txt`). Top-r19, built on a machine with empty
+caches, repeated top-r18 at every figure that both builds print, from the
+mirrored cells and the detailed route's violations pass by pass to the
+sign-off, flat and clock figures; the databases were not compared byte for
+byte. The RTL is that
 of commit `4828ad5` (frozen, see below).
 
 ## Targets and results
 
 The table gives the figures of release 1.1 (bank-r19 and top-r17, built
-at `f0b9062`, with release runs); those of the later build bank-r20 and
-top-r18 are in the list above and in their records under `runs/`.
+at `f0b9062`, with release runs); those of the later builds bank-r20 and
+top-r18, and bank-r21 and top-r19 (equal to them), are in the list above
+and in their records under `runs/`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
@@ -138,6 +151,10 @@ Closed:
   (`runs/clean_build_signoff_r20_r18.txt`).
 - The top's place stage repeats run to run: the mirroring steps run on the
   database read afresh (`runs/bpu_top/place_repeat.txt`).
+- A build of `7f41ecb` from an empty build folder on a machine with empty
+  caches (bank-r21 and top-r19, `runs/build_r21_r19.txt`): both levels
+  SIGNOFF PASS with 29 groups, flat timing and every own check passing,
+  every figure equal to bank-r20's and top-r18's.
 - The partition `bpu_bank`, signed off: bank-r19 (equal to bank-r18)
   reaches GDS and hand-off views with no overflow and no marker left after
   its marker repair, and its whole sign-off run ends SIGNOFF PASS with 29
@@ -221,10 +238,15 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   With that, top-r17's round of 929 touched nets rerouted through two
   passes (1,563 then 344 violations) and then stopped on DRT-1231, at the
   scan input of an untouched flop that the router had ripped up, the same
-  in two runs (`runs/bpu_top/eco_touched_top_r17.txt`). A retry that
-  destroys the wires around such a pin and routes again has not been run
-  at the top. The stage therefore still routes every net again after its
-  cell round.
+  in two runs (`runs/bpu_top/eco_touched_top_r17.txt`). The ECO's route
+  step now runs each attempt in a session of its own and, after a stop on
+  DRT-1231, destroys the wires at the named pins' cells and their
+  neighbours within 2 um and routes again. On top-r19's round (980
+  touched nets) the first attempt stopped in its third pass on two
+  untouched flops' D pins, the second on a third flop 4.3 um from the
+  first, 31 and 34 minutes each (`runs/bpu_top/eco_touched_top_r19.txt`);
+  the step then routes every net from the guides, which costs a build
+  those 65 minutes too.
 - Scan enable and scan chains: scan paths take the largest share of hold
   buffers at both levels (1,010 of 1,166 in the partition, bank-r19;
   1,852 of 3,234 at the top, top-r17); stitching chains along the clock
@@ -263,9 +285,9 @@ bash .ci/run
 It runs `make ci`: the testbench, coverage and mutants at both levels, the
 partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 6
-min 33 s at commit `f61fbc3` on this machine, beside the last checks of a
-`make signoff` (5 min 9 s at `f0b9062`, beside a partition route on
+fresh clone with an empty build folder and an empty HOME it passed in 5
+min 30 s at commit `ed2ed6d` on this machine, beside the top's ECO route on
+eight threads (6 min 33 s at `f61fbc3`; 5 min 9 s at `f0b9062`, beside a partition route on
 six threads and a top route trial on eight; 6 min 56 s at `6b6233f`;
 12 min 4 s at `07de00d` on a slower machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
