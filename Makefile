@@ -1,7 +1,7 @@
 FLOW_ROOT := $(CURDIR)
 BANK_RTL  ?= $(FLOW_ROOT)/rtl
 BANK      := build/bpu_bank
-NUM_CORES := 6
+NUM_CORES := 8
 OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all bank-synth bank-floorplan bank-global bank-place bank-check bank-early ci FORCE \
@@ -68,9 +68,9 @@ $(eval $(call layout_stage,clock_tree,$(BANK)/detail_place.odb,flow/clock_tree.t
 $(eval $(call layout_stage,global_route,$(BANK)/clock_tree.odb,flow/global_route.tcl,flow/clock_report.tcl))
 $(eval $(call layout_stage,detail_route,$(BANK)/global_route.odb,flow/detail_route.tcl))
 # The marker repair routes again the nets around any marker that detailed
-# route left. It keeps the four threads that it was first run with, since
-# the router's result follows its thread count.
-REPAIR_THREADS := 4
+# route left. Its thread count is pinned apart from NUM_CORES, since the
+# router's result follows it.
+REPAIR_THREADS := 8
 $(BANK)/route_repair.hash: $(BANK)/detail_route.odb FORCE
 	$(call stamp,$(BANK)/detail_route.odb flow/route_repair.tcl $(COMMON_INPUTS),$(STAGE_ENV) $(REPAIR_THREADS))
 

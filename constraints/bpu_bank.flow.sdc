@@ -54,7 +54,7 @@ set half_period 555.5
 # no hold buffers on the loop.
 #
 #   other ports                    max       min   reason
-#   update_ready out               784       0     from flops and rst_n, 300 inside the partition
+#   update_ready out               784       0     from registers alone, 300 inside the partition
 #   update_ in                     650       60    the top waits for every bank's ready, 350 after it
 #   lookup_free, lookup_redirect   300       60    top register, 60 clock to Q and 200 of wire
 #   rst_n                          200       60    top reset register and its buffered net

@@ -314,7 +314,10 @@ For lookup address ``pc`` with start offset ``pc[5:0]`` the bank reads set
 equals ``pc[24:15]`` and ``off1 >= pc[5:0]``. Branch 1 is the hit with the
 lowest ``off1``; among equal offsets the lowest way wins. The tree
 pseudo-LRU of the set is touched with that way at the end of S1 (also when
-the lookup is later killed).
+the lookup is killed in S1 or later). Apart from the clear, no entry is
+invalidated, so a hit whose branch is not there (another line with the same
+``pc[24:6]``, or changed code) is predicted on every lookup until the entry
+is replaced.
 
 With the selected entry, ``br1 = {pc[47:6], off1}`` and
 ``target1 = {pc[47:18], tgt1}``. Branch 2 is usable (``valid2``) when
@@ -451,6 +454,11 @@ checkpoint ``{p, h}``, the core gives:
   for a call or indirect call, ``p - 1`` for a return, else ``p``;
 * B resolved not taken: ``h' = h``, ``p' = p``.
 
+A branch that ended no block is restored in the same way from the checkpoint
+of the block that holds it. After a predicted branch that is not there, the
+core redirects to the byte after the block's end with the block's checkpoint,
+as for a branch resolved not taken, and retires no record for it.
+
 A redirect restores the pointer only. Return-stack entries overwritten on
 the wrong path are not repaired, and a call that was not predicted pushes
 nothing.
@@ -472,7 +480,11 @@ Retire queue
 The queue holds four record pairs. ``retire_ready`` is high when ``rst_q``
 is high, the clear is done and fewer than four pairs are queued, counted at
 the start of the cycle. One record is processed per cycle, record0 then
-record1 of the head pair. A record that needs update ports of partitions
+record1 of the head pair. Training therefore sustains at most one record per
+cycle, and fewer while the records keep one partition probing, because a
+partition takes no request while one waits out a probe compare. Predictions
+do not wait for training, and a core that retires faster sees
+``retire_ready`` low. A record that needs update ports of partitions
 waits until all of them are ready, and is then processed in full in one
 cycle. A record that is invalid or has type 0 or 7 is processed with no
 action. The pair leaves the queue when its second record is processed; a pair
@@ -556,7 +568,8 @@ the start of its cycle:
    the full target.
 
 When steps 1 and 2 go to the same bank they form one update request, else
-two requests to two banks in the same cycle.
+two requests to two banks in the same cycle. The base and indirect writes
+reach their SRAMs at the end of the record's processing cycle.
 
 Partition update path
 ~~~~~~~~~~~~~~~~~~~~~
@@ -574,33 +587,41 @@ register is empty or will be emptied in this cycle. It comes from registers
 only, so it can be high in the first cycle of a reset; the top offers no
 update in a cycle in which ``rst_q`` is low.
 
-Each cycle, in this order:
+A branch is its set, tag and ``off1``. The buffer holds at most one entry of
+a branch at the start of any cycle, and an entry that is not pending is
+written to its SRAM in the cycle after it settles, so no later write can
+merge into it. Each cycle, in this order:
 
-1. Drain: for each macro, the lowest-numbered entry that is not pending is
-   written to its SRAM and freed at the end of the cycle.
+1. Drain: each entry that is not pending is written to its SRAM and freed at
+   the end of the cycle. At most one BTB entry and one direction entry drain
+   in a cycle.
 2. Probe compare, in the cycle after a probe read of pending entry P. The
-   way is the lowest way whose entry is valid with P's tag and ``off1``;
-   else the macro of a non-pending BTB entry of the buffer with P's row,
-   tag and ``off1`` (also one that drains in this cycle); else the
-   pseudo-LRU victim of the set, which is then touched. If another
-   non-pending entry has that macro and row and does not drain in this cycle,
-   P's data is merged into it and P is freed; else P is no longer pending.
+   way is the lowest way whose entry, as read, is valid with P's tag and
+   ``off1``, else the pseudo-LRU victim of the set, which is then touched.
+   P is no longer pending.
 3. Insertion of the input register, in a cycle without a probe compare. A BTB
-   write with its way given, and a direction write, merge into the
-   non-pending entry with the same macro and row that does not drain in this
-   cycle, else take a new entry. A BTB write whose way is to be found
-   replaces the data of a pending entry with the same row, tag and ``off1``;
-   else merges into a non-pending BTB entry with the same row, tag and
-   ``off1`` that does not drain; else takes a new pending entry. New entries
-   take the lowest-numbered free entries, the BTB write first.
+   write whose branch has a pending entry replaces that entry's data, which
+   then waits for its probe, whether its own way was given or not.
+   Otherwise, a BTB write whose branch has the BTB entry that drains in this
+   cycle takes a new entry with that entry's way. Otherwise, a BTB write
+   with its way given takes a new entry with that way, and one whose way is
+   to be found takes a new pending entry. A direction write takes a new
+   entry. New entries take the lowest-numbered free entries, the BTB write
+   first.
 4. Probe read: when the slot is free, no probe compare is in this cycle, and
    an entry was pending at the start of the cycle, the lowest-numbered such
    entry's set is read from the four way SRAMs. An entry inserted in this
    cycle can be probed from the next cycle on.
 
-A merge keeps the old data where the new mask is clear and takes the new
-data where it is set, and ORs the masks, so the later write wins on common
-bits. A lookup does not search the buffer. An update becomes visible from the
+So writes of one branch land in arrival order, and the last one's data is
+what lookups read. A probe read never misses a write of its own branch,
+because no other entry of that branch is in the buffer while it waits. A
+write with its way given is written without a read of the set. If its
+branch left that way after the prediction and an earlier write that has
+already drained placed it in another way, the set holds the branch twice
+until one of them is replaced, and a lookup reads the lower way.
+
+A lookup does not search the buffer. An update becomes visible from the
 first lookup whose SRAM read is in a later cycle than its SRAM write.
 
 The pseudo-LRU of a set is three bits: ``b0`` chooses the pair (0 for ways 0
@@ -712,7 +733,12 @@ and the APB side's synchronizers, so STATUS reads 0 and a core access fails
 with ``apb_pslverr`` until the core-ready bit has passed the two flops again.
 
 A core read returns the register as it was at the start of the cycle in which
-the core domain acts; an event in that cycle is still counted. When the
+the core domain acts; an event in that cycle is still counted. The read data
+is not reset. A read that the core domain has performed therefore completes
+with its value even when a core reset follows, provided that the APB side has
+sampled the acknowledge high before the reset clears it. Otherwise the
+synchronized core-ready bit falls first and the access completes with
+``apb_pslverr``. When the
 synchronized acknowledge is high in a waiting cycle, the access completes with
 its data even if the synchronized core-ready bit is low in the same cycle.
 ``apb_prdata`` is zero when a write completes and when an access completes
@@ -838,6 +864,7 @@ budgets are derived in the plan.
      - the way's 16 bits and their write mask
 
 The result registers load at the end of every S1 of this bank and hold
-otherwise. On a miss, ``result_type1`` is 0, ``result_end1`` is 63 and
+otherwise. A reset clears ``result_hit``, ``result_type1``, ``result_valid2``,
+``result_type2`` and ``result_dir_hit`` only. On a miss, ``result_type1`` is 0, ``result_end1`` is 63 and
 ``result_next1`` is the next line; the other result fields are then don't
 care, and the top ignores them.

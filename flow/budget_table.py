@@ -25,7 +25,7 @@ GROUPS = [
     ("update", "input", ["update_valid", "update_btb_*", "update_dir_*"],
      "The top waits for the ready of every bank it writes and offers the request 350 ps after it."),
     ("update ready", "output", ["update_ready"],
-     "From flops and rst_n, with 300 ps inside the partition."),
+     "From registers alone, with 300 ps inside the partition."),
     ("reset", "input", ["rst_n"],
      "Top reset register and its buffered net."),
     ("scan enable", "input", ["scan_en"],

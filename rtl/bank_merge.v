@@ -25,8 +25,6 @@ module bank_merge #(
     output [6:0]   pending_row,      // set to read for the lowest pending entry
     output [6:0]   probe_row,        // set of the probed entry
     output [15:0]  probe_key,        // off1 and tag of the probed entry
-    output         buffer_match,
-    output [1:0]   buffer_way,
 
     // SPACE
     output         free_two,
@@ -66,11 +64,10 @@ module bank_merge #(
     // DRAIN
     // Every macro drains one entry in every cycle and gains at most one, so
     // each entry that is not pending drains in the cycle after it settles.
-    // No entry is left for a later write to merge into, and the merge cases
-    // of the drain, probe and insertion rules never arise. A BTB entry
-    // settles only by an insertion or a probe compare, which never share a
-    // cycle, so at most one BTB entry and one direction entry drain at a time
-    // and the four way macros share one write bus.
+    // No entry is left for a later write to merge into. A BTB entry settles
+    // only by an insertion or a probe compare, which never share a cycle, so
+    // at most one BTB entry and one direction entry drain at a time and the
+    // four way macros share one write bus.
     wire [N-1:0] drains = valid & ~pending;
     wire [N-1:0] is_dir;
 
@@ -153,10 +150,6 @@ module bank_merge #(
     end
 
     // PROBE COMPARE
-    // The BTB entry that drains is the only one that is not pending.
-    assign buffer_match = way_write && (way_row_or == probed_row) && (way_data_or[15:0] == probed_key);
-    assign buffer_way   = way_or;
-
     wire [N-1:0] resolve = {N{probe_compare}} & probe_entry;
 
     // INSERTION
@@ -172,8 +165,14 @@ module bank_merge #(
         end
     endgenerate
 
-    wire [N-1:0] replace = {N{insert_btb && insert_btb_find}} & pending & same_branch;
-    wire         btb_new = insert_btb && !(|replace);
+    // A branch has at most one entry. A later write of it takes over its
+    // pending entry, or the way of its entry that drains now, so that writes
+    // of one branch land in arrival order and in one way.
+    wire [N-1:0] replace    = {N{insert_btb}} & pending & same_branch;
+    wire         drain_same = way_write && (way_row_or == insert_btb_row) && (way_data_or[15:0] == insert_btb_data[15:0]);
+    wire         btb_new    = insert_btb && !(|replace);
+    wire [1:0]   new_way    = drain_same ? way_or : insert_btb_way;
+    wire         new_find   = insert_btb_find && !drain_same;
     wire [N-1:0] new_btb = {N{btb_new}} & free_first;
     wire [N-1:0] new_dir = {N{insert_dir}} & (btb_new ? free_second : free_first);
 
@@ -240,12 +239,12 @@ module bank_merge #(
 
             always @(posedge clk) begin
                 if (!rst_n || allocate || resolve[j])
-                    pending[j] <= rst_n && new_btb[j] && insert_btb_find;
+                    pending[j] <= rst_n && new_btb[j] && new_find;
             end
 
             always @(posedge clk) begin
                 if (allocate || resolve[j])
-                    macro[3*j +: 3] <= new_btb[j] ? {1'b0, insert_btb_way} : new_dir[j] ? 3'd4 : {1'b0, probe_way};
+                    macro[3*j +: 3] <= new_btb[j] ? {1'b0, new_way} : new_dir[j] ? 3'd4 : {1'b0, probe_way};
             end
 
             always @(posedge clk) begin

@@ -28,8 +28,6 @@ module bank_update (
     // PROBE COMPARE
     input  [75:0] probe_data,      // bits [18:0] of ways 0 to 3
     input  [15:0] probe_key,       // off1 and tag of the probed entry
-    input         buffer_match,
-    input  [1:0]  buffer_way,
     input  [1:0]  victim_way,
     output        probe_read,
     output reg    probe_compare,
@@ -129,7 +127,7 @@ module bank_update (
     wire       sram_match = |way_match;
     wire [1:0] sram_way   = way_match[0] ? 2'd0 : way_match[1] ? 2'd1 : way_match[2] ? 2'd2 : 2'd3;
 
-    assign probe_way    = sram_match ? sram_way : buffer_match ? buffer_way : victim_way;
-    assign victim_touch = probe_compare && !sram_match && !buffer_match;
+    assign probe_way    = sram_match ? sram_way : victim_way;
+    assign victim_touch = probe_compare && !sram_match;
 
 endmodule

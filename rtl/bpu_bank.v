@@ -209,8 +209,6 @@ module bpu_bank #(
     wire        free_four;
     wire        pending_any;
     wire [15:0] probe_key;
-    wire        buffer_match;
-    wire [1:0]  buffer_way;
     wire        probe_compare;
     wire [1:0]  probe_way;
     wire        insert_btb;
@@ -247,8 +245,6 @@ module bpu_bank #(
         .pending_any          (pending_any),
         .probe_data           ({way_data[210:192], way_data[146:128], way_data[82:64], way_data[18:0]}),
         .probe_key            (probe_key),
-        .buffer_match         (buffer_match),
-        .buffer_way           (buffer_way),
         .victim_way           (victim_way),
         .probe_read           (probe_read),
         .probe_compare        (probe_compare),
@@ -289,8 +285,6 @@ module bpu_bank #(
         .pending_row     (pending_row),
         .probe_row       (probe_row),
         .probe_key       (probe_key),
-        .buffer_match    (buffer_match),
-        .buffer_way      (buffer_way),
         .free_two        (free_two),
         .free_four       (free_four),
         .drain_enable    (drain_enable),
