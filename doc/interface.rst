@@ -733,16 +733,15 @@ and the APB side's synchronizers, so STATUS reads 0 and a core access fails
 with ``apb_pslverr`` until the core-ready bit has passed the two flops again.
 
 A core read returns the register as it was at the start of the cycle in which
-the core domain acts; an event in that cycle is still counted. The read data
-is not reset. A read that the core domain has performed therefore completes
-with its value even when a core reset follows, provided that the APB side has
-sampled the acknowledge high before the reset clears it. Otherwise the
-synchronized core-ready bit falls first and the access completes with
-``apb_pslverr``. When the
-synchronized acknowledge is high in a waiting cycle, the access completes with
-its data even if the synchronized core-ready bit is low in the same cycle.
-``apb_prdata`` is zero when a write completes and when an access completes
-with ``apb_pslverr``.
+the core domain acts; an event in that cycle is still counted. A core reset
+does not clear the read data. A read that the core domain has performed
+therefore completes with its value even when a core reset follows, provided
+that the APB side has sampled the acknowledge high before the reset clears
+it. Otherwise the synchronized core-ready bit falls first and the access
+completes with ``apb_pslverr``. When the synchronized acknowledge is high in
+a waiting cycle, the access completes with its data even if the synchronized
+core-ready bit is low in the same cycle. ``apb_prdata`` is zero when a write
+completes and when an access completes with ``apb_pslverr``.
 
 Fetch data bus
 --------------
@@ -865,6 +864,6 @@ budgets are derived in the plan.
 
 The result registers load at the end of every S1 of this bank and hold
 otherwise. A reset clears ``result_hit``, ``result_type1``, ``result_valid2``,
-``result_type2`` and ``result_dir_hit`` only. On a miss, ``result_type1`` is 0, ``result_end1`` is 63 and
-``result_next1`` is the next line; the other result fields are then don't
-care, and the top ignores them.
+``result_type2`` and ``result_dir_hit`` only. On a miss, ``result_type1`` is
+0, ``result_end1`` is 63 and ``result_next1`` is the next line; the other
+result fields are then don't care, and the top ignores them.

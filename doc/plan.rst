@@ -84,7 +84,8 @@ each holding a 64-bit mask beside its data. A BTB write is always a whole
 entry, though, so only direction writes need a mask, and they need only 16
 bits of it. Every macro also drains one settled entry per cycle and gains at
 most one, so a settled entry always drains in the cycle after it settles and
-no later write can merge into it; only writes still waiting for a probe merge.
+no later write can merge into it. A later write of a branch whose entry still
+waits for its probe replaces that entry's data.
 An entry is therefore 77 flops. With the parameter at its top value of 20 the
 partition synthesizes to 13,238 standard cells and five SRAMs (2,347 flops),
 still below the planned 19,000 cells; we set it to 20 and report the real
@@ -236,9 +237,11 @@ Every retired taken branch trains its own entry as branch 1, whether or not
 it was predicted as branch 2 of another entry. An entry whose way is not known
 is placed by a tag probe. The partition reads the set through the way SRAMs'
 read port in a cycle that the top marks free one cycle ahead (``lookup_free``,
-registered in the top), and also searches its merge buffer for a pending
-allocation of the same branch. When nothing matches, the pseudo-LRU gives the
-victim.
+registered in the top). A later write of the same branch, whatever its way,
+takes over the waiting entry, and one that arrives as the branch's entry
+drains takes that entry's way. The buffer so holds one entry of a branch, and
+the probe compares only the set as read. When nothing matches, the
+pseudo-LRU gives the victim.
 
 All writes pass through the merge buffer. Two writes to one row merge in
 arrival order and the later one wins on common bits. The buffer drains one
@@ -638,8 +641,8 @@ rounding.
    * - ``lookup_enable``, ``lookup_pc``, ``lookup_dir_index``,
        ``lookup_dir_tag``
      - 846
-     - 60
-     - loop share above
+     - 100
+     - loop share above, the top's measured minimum less 8 ps
    * - ``lookup_free``, ``lookup_redirect``
      - 300
      - 60
@@ -648,20 +651,34 @@ rounding.
      - 949 (output)
      - 0
      - loop share above
-   * - ``update_*`` in, ``update_ready`` out
-     - 556
-     - 60 in, 0 out
-     - registered on both sides, half the period each
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``update_ready``
+     - 784 (output)
+     - 0
+     - from registers only, 300 ps inside the partition
+   * - ``update_*`` in
+     - 650
+     - 60
+     - formed in the top from the partitions' ``update_ready`` in 350 ps
+   * - ``rst_n``
+     - 200
+     - 60
+     - top reset register and its buffered net
+   * - ``scan_en``, ``scan_in``
      - 556
      - 60
-     - top register or chain flop
+     - top port or chain flop
    * - ``scan_out``
      - 556 (output)
      - 0
      - next chain flop in the top
 
-The ``lookup_`` minimum of 60 ps stands for one top flop and a short wire. It
-stands in for the top's real minimum and is replaced by the measured figure
-once the top is placed, so that hold into the SRAMs is repaired in the top
-and not inside the partition.
+The ``lookup_`` minimum is the top's measured minimum, 108 ps at the fast
+corner in flat timing of the placed top after its clock tree, less 8 ps, so
+that hold into the SRAMs is repaired in the top and not inside the partition.
+
+The top forms ``update_valid`` in the same cycle from the ``update_ready`` of
+all four partitions, because a record goes to every partition that it writes
+at once. ``update_ready`` comes from registers only and must reach the pin
+within 300 ps (1,111 - 784 - 27). The top then has 350 ps to offer the
+request, and the partition has 434 ps (1,111 - 650 - 27) from its
+``update_*`` pins to its input register.
