@@ -5,10 +5,12 @@ TOP            ?= build/bpu_top
 .PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-bad-inputs check-bad-model-arcs
 
 # SCAN SHIFT
-# The top is simulated from its stitched database, with the partition's
-# stitched netlist in each instance.
-BANK_SCAN_DB ?= $(BANK)/scan_stitch.odb
-TOP_SCAN_DB  ?= $(TOP)/scan_stitch.odb
+# Both levels shift through their final netlists, the top with the
+# partition's final netlist in each instance. Repair, routing and the ECO
+# edit the chains after stitching, so the stitched databases would not show
+# a break there. The stitch logs give each chain's length.
+BANK_SCAN_DB ?= $(BANK)/final.odb
+TOP_SCAN_DB  ?= $(TOP)/final.odb
 TOP_SCAN_LOG ?= $(TOP)/scan_stitch.log
 BANK_SCAN    = --bank-db $(BANK_SCAN_DB) --bank-log $(BANK)/scan_stitch.log
 
