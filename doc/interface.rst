@@ -760,7 +760,9 @@ Where requests meet
    * - SRAM read and write of one row in one cycle
      - the read returns the old row
    * - two updates to one row in the merge buffer
-     - merged in arrival order, the later wins on common bits
+     - written in arrival order, the later wins on common bits; a BTB write
+       that waits for its probe is written once its way is found, and a
+       later write of its branch replaces its data
    * - an update against a lookup of its row
      - the lookup sees the update only when its read is after the write
    * - lookup against probe on the way SRAMs

@@ -260,13 +260,9 @@ module bpu_model #(
         return bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
     endfunction
 
-    // MERGE
-    function automatic merge_t merge_into(input merge_t old, input logic [63:0] data, input logic [63:0] mask);
-        merge_t next;
-        next = old;
-        next.data = (old.data & ~mask) | (data & mask);
-        next.mask = old.mask | mask;
-        return next;
+    // BRANCH MATCH
+    function automatic logic same_branch(input merge_t entry, input logic [6:0] set, input logic [63:0] btb_entry);
+        return entry.valid && entry.macro < 3'd4 && entry.row == set && entry.data[15:0] == btb_entry[15:0];
     endfunction
 
     // BANK LOOKUP IN S1
@@ -523,7 +519,6 @@ module bpu_model #(
         logic        slot_free;
         logic        drain [MERGE_ENTRIES];
         logic        pending_at_start [MERGE_ENTRIES];
-        logic        drain_found [5];
         logic        drain_write [4][5];
         logic [6:0]  drain_row [4][5];
         logic [63:0] drain_data [4][5];
@@ -534,9 +529,9 @@ module bpu_model #(
         merge_t      pending_entry;
         logic        found;
         logic [1:0]  found_way;
-        integer      target_entry;
         integer      free_entries;
         integer      replace_entry;
+        integer      drain_entry;
         request_t    request;
         logic [63:0] shifted_data;
         logic [63:0] shifted_mask;
@@ -816,19 +811,15 @@ module bpu_model #(
 
                 // Drain
                 for (int m = 0; m < 5; m++) begin
-                    drain_found[m] = 1'b0;
                     drain_write[b][m] = 1'b0;
                     drain_row[b][m] = '0;
                     drain_data[b][m] = '0;
                     drain_mask[b][m] = '0;
                 end
                 for (int e = 0; e < MERGE_ENTRIES; e++) begin
-                    drain[e] = 1'b0;
                     pending_at_start[e] = merge_buffer[b][e].valid && merge_buffer[b][e].pending;
-                    if (merge_buffer[b][e].valid && !merge_buffer[b][e].pending
-                            && !drain_found[merge_buffer[b][e].macro]) begin
-                        drain[e] = 1'b1;
-                        drain_found[merge_buffer[b][e].macro] = 1'b1;
+                    drain[e] = merge_buffer[b][e].valid && !merge_buffer[b][e].pending;
+                    if (drain[e]) begin
                         drain_write[b][merge_buffer[b][e].macro] = 1'b1;
                         drain_row[b][merge_buffer[b][e].macro] = merge_buffer[b][e].row;
                         drain_data[b][merge_buffer[b][e].macro] = merge_buffer[b][e].data;
@@ -848,38 +839,14 @@ module bpu_model #(
                             found_way = 2'(w);
                         end
                     end
-                    // Among several matching buffer entries the lowest-numbered one gives the way.
-                    for (int e = 0; e < MERGE_ENTRIES; e++) begin
-                        if (!found && merge_buffer[b][e].valid && !merge_buffer[b][e].pending
-                                && merge_buffer[b][e].macro < 3'd4 && merge_buffer[b][e].row == pending_entry.row
-                                && merge_buffer[b][e].data[15:0] == pending_entry.data[15:0]) begin
-                            found = 1'b1;
-                            found_way = merge_buffer[b][e].macro[1:0];
-                        end
-                    end
                     if (!found) begin
                         found_way = plru_victim(plru[b][pending_entry.row]);
                         touch_victim[b] = 1'b1;
                         touch_victim_set[b] = pending_entry.row;
                         touch_victim_way[b] = found_way;
                     end
-                    target_entry = -1;
-                    for (int e = 0; e < MERGE_ENTRIES; e++) begin
-                        if (target_entry < 0 && e != int'(probe_entry[b]) && merge_buffer[b][e].valid
-                                && !merge_buffer[b][e].pending && !drain[e]
-                                && merge_buffer[b][e].macro == {1'b0, found_way}
-                                && merge_buffer[b][e].row == pending_entry.row)
-                            target_entry = e;
-                    end
-                    // The pending data is merged as the newer write, so it wins even over a later arrival.
-                    if (target_entry >= 0) begin
-                        merge_buffer[b][target_entry] = merge_into(merge_buffer[b][target_entry],
-                                                                   pending_entry.data, pending_entry.mask);
-                        merge_buffer[b][probe_entry[b]] = '0;
-                    end else begin
-                        merge_buffer[b][probe_entry[b]].pending = 1'b0;
-                        merge_buffer[b][probe_entry[b]].macro = {1'b0, found_way};
-                    end
+                    merge_buffer[b][probe_entry[b]].pending = 1'b0;
+                    merge_buffer[b][probe_entry[b]].macro = {1'b0, found_way};
                 end
 
                 // Insertion
@@ -887,25 +854,22 @@ module bpu_model #(
                 if (request.valid && !probe_valid[b]) begin
                     if (request.btb_valid) begin
                         replace_entry = -1;
-                        target_entry = -1;
+                        drain_entry = -1;
                         for (int e = 0; e < MERGE_ENTRIES; e++) begin
-                            if (!request.btb_way_known && replace_entry < 0 && merge_buffer[b][e].valid
-                                    && merge_buffer[b][e].pending && merge_buffer[b][e].row == request.btb_set
-                                    && merge_buffer[b][e].data[15:0] == request.btb_entry[15:0])
+                            if (replace_entry < 0 && merge_buffer[b][e].pending
+                                    && same_branch(merge_buffer[b][e], request.btb_set, request.btb_entry))
                                 replace_entry = e;
-                            if (target_entry < 0 && merge_buffer[b][e].valid && !merge_buffer[b][e].pending
-                                    && !drain[e] && merge_buffer[b][e].row == request.btb_set
-                                    && (request.btb_way_known
-                                        ? merge_buffer[b][e].macro == {1'b0, request.btb_way}
-                                        : merge_buffer[b][e].macro < 3'd4
-                                          && merge_buffer[b][e].data[15:0] == request.btb_entry[15:0]))
-                                target_entry = e;
+                            if (drain_entry < 0 && drain[e]
+                                    && same_branch(merge_buffer[b][e], request.btb_set, request.btb_entry))
+                                drain_entry = e;
                         end
+                        // A given way yields to the way of the branch's pending or draining entry. This
+                        // keeps every write of one branch in one way.
                         if (replace_entry >= 0)
                             merge_buffer[b][replace_entry].data = request.btb_entry;
-                        else if (target_entry >= 0)
-                            merge_buffer[b][target_entry] = merge_into(merge_buffer[b][target_entry],
-                                                                       request.btb_entry, '1);
+                        else if (drain_entry >= 0)
+                            merge_buffer[b][first_free(b)] = '{1'b1, 1'b0, merge_buffer[b][drain_entry].macro,
+                                                               request.btb_set, request.btb_entry, '1};
                         else
                             merge_buffer[b][first_free(b)] = '{1'b1, !request.btb_way_known,
                                                                {1'b0, request.btb_way},
@@ -914,18 +878,8 @@ module bpu_model #(
                     if (request.dir_valid) begin
                         shifted_data = {48'h0, request.dir_data} << (16 * request.dir_way);
                         shifted_mask = {48'h0, request.dir_mask} << (16 * request.dir_way);
-                        target_entry = -1;
-                        for (int e = 0; e < MERGE_ENTRIES; e++)
-                            if (target_entry < 0 && merge_buffer[b][e].valid && !merge_buffer[b][e].pending
-                                    && !drain[e] && merge_buffer[b][e].macro == 3'd4
-                                    && merge_buffer[b][e].row == request.dir_row)
-                                target_entry = e;
-                        if (target_entry >= 0)
-                            merge_buffer[b][target_entry] = merge_into(merge_buffer[b][target_entry],
-                                                                       shifted_data, shifted_mask);
-                        else
-                            merge_buffer[b][first_free(b)] = '{1'b1, 1'b0, 3'd4, request.dir_row,
-                                                               shifted_data, shifted_mask};
+                        merge_buffer[b][first_free(b)] = '{1'b1, 1'b0, 3'd4, request.dir_row,
+                                                           shifted_data, shifted_mask};
                     end
                     input_request[b] = '0;
                 end
