@@ -20,6 +20,27 @@ bench: $(BENCH_OBJ)/bpu_bench
 		! grep -q 'BENCH FAIL' build/bench_run.log || exit 1; \
 	done
 
+# Partition bench, at the ports of bpu_bank
+BANK_BENCH_DIR   := build/bank_bench
+BANK_BENCH_OBJ   := $(BANK_BENCH_DIR)/obj
+BANK_BENCH_FILES := rtl/bpu_bank.v $(sort $(wildcard rtl/bank_*.v)) rtl/bpu_sram_128x64.v \
+	macros/fakeregfile_128x64.v tb/bank_tb.sv
+BANK_BENCH_RUNS  := "+test=cases" "+test=spacing" "+test=slot"
+
+$(BANK_BENCH_OBJ)/bank_bench: $(BANK_BENCH_FILES)
+	mkdir -p $(BANK_BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module bank_tb -Mdir $(BANK_BENCH_OBJ) -o bank_bench \
+		$(BANK_BENCH_FILES) > $(BANK_BENCH_DIR)/build.log 2>&1
+
+bank-bench: $(BANK_BENCH_OBJ)/bank_bench
+	@for run in $(BANK_BENCH_RUNS); do \
+		$(BANK_BENCH_OBJ)/bank_bench +verilator+quiet $$run +period_ns=1.111 > $(BANK_BENCH_DIR)/run.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BANK_BENCH_DIR)/run.log | tail -1); \
+		echo "$$run: $$verdict"; \
+		test "$$verdict" = "BENCH PASS" || exit 1; \
+		! grep -q 'BENCH FAIL' $(BANK_BENCH_DIR)/run.log || exit 1; \
+	done
+
 function-top:
 	signoff run signoff/bpu_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bpu_top --only lock,design,bench,coverage,mutants
 
@@ -69,4 +90,4 @@ pictures:
 # floorplan check, and the constraints of both levels before routing.
 ci: function-top function-bank bank-check bank-early top-early check-bad-model-arcs
 
-.PHONY: bench function-top function-bank top-early top-signoff signoff pictures ci
+.PHONY: bench bank-bench function-top function-bank top-early top-signoff signoff pictures ci

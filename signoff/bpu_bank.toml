@@ -18,6 +18,11 @@ sdc = ["constraints/bpu_bank.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+[[extra_bench]]
+top = "bank_tb"
+files = ["tb/bank_tb.sv"]
+plusargs = ["+test=cases", "+test=spacing", "+test=slot"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1649,6 +1649,61 @@ module bpu_tb;
             fail("set walk did not complete");
     endtask
 
+    // WRITES OF ONE BRANCH
+    // Cycles of redirects before the first pair, between the pairs and after the second
+    localparam integer ORDER_ROUNDS = 8;
+    localparam integer ORDER_BEFORE [0:ORDER_ROUNDS-1] = '{2, 0, 3, 1, 2, 0, 1, 2};
+    localparam integer ORDER_APART [0:ORDER_ROUNDS-1] = '{0, 1, 2, 0, 3, 5, 6, 4};
+    localparam integer ORDER_AFTER [0:ORDER_ROUNDS-1] = '{12, 10, 8, 6, 14, 9, 0, 5};
+
+    // X ends block 1 of one prediction and block 0 of the next, so that its first write has the way
+    // to be found and its second the way given. Redirects in the cycles around the records keep the
+    // first write waiting for its probe, and branch 2 of X must still come from the second write.
+    task automatic retrain_branch2();
+        reg [47:0] x_line;
+        reg [47:0] x_jump;
+        reg [47:0] target;
+        reg [47:0] far;
+        reg [47:0] jump_y;
+        reg [47:0] jump_z;
+        reg [1:0]  way;
+        block_t    b1;
+        integer    round;
+        x_line = line_at(2, 7'h48, 1) + 3 * REGION_SIZE;
+        x_jump = x_line + 48'h20;
+        target = line_at(2, 7'h49, 2) + 3 * REGION_SIZE + 48'h04;
+        far = line_at(2, 7'h4A, 3) + 3 * REGION_SIZE;
+        emit_jump(x_jump, target);
+        emit_flush_jump();
+        wait_retired(30);
+        probe(x_line, 36'h0, 1);
+        expect_block("branch X", probe_result[0].b0, x_line, 6'h20, 3'd2, 1);
+        way = probe_result[0].b0.way;
+
+        for (round = 0; round < ORDER_ROUNDS; round = round + 1) begin
+            jump_y = {target[47:6], 6'(8'h10 + 2 * round)};
+            jump_z = {target[47:6], 6'(8'h30 + 2 * round)};
+            repeat (ORDER_BEFORE[round])
+                redirect_to(x_line, 36'h0);
+            emit(make_record(1'b1, 3'd2, x_jump, target, 1'b1, 1'b1, 2'd1, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0));
+            emit(make_record(1'b1, 3'd2, jump_y, far, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+            repeat (ORDER_APART[round])
+                redirect_to(x_line, 36'h0);
+            emit(make_record(1'b1, 3'd2, x_jump, target, 1'b0, 1'b1, way, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0));
+            emit(make_record(1'b1, 3'd2, jump_z, far, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
+            repeat (ORDER_AFTER[round])
+                redirect_to(x_line, 36'h0);
+            wait_retired(12);
+
+            probe(x_line, 36'h0, 1);
+            expect_block($sformatf("round %0d: branch X", round), probe_result[0].b0, x_line, 6'h20, 3'd2, 1);
+            b1 = probe_result[0].b1;
+            if (probe_result[0].count != 2'd2 || b1.start != target || b1.endo != jump_z[5:0] || b1.kind != 3'd2)
+                fail($sformatf("round %0d: block 1 after X is %0h..%0h type %0d, expected %0h..%0h (the older write ends at %0h)",
+                               round, b1.start, b1.endo, b1.kind, target, jump_z[5:0], jump_y[5:0]));
+        end
+    endtask
+
     task automatic test_update();
         reg [47:0] sink;
         reg [47:0] lines [0:3];
@@ -1759,6 +1814,9 @@ module bpu_tb;
         wait_cycles(40);
         expect_way("pending jump at offset 11", pair_line + 48'h11, 2'd0);
         expect_way("pending jump at offset 10", pair_line + 48'h10, 2'd2);
+
+        // Writes of one branch in arrival order, with the probes held back
+        retrain_branch2();
 
         // Pseudo-LRU bit b2 in every set of bank 0, from a core reset. The sets fill as ways 0, 2, 1
         // and 3. Then hits in ways 2 and 3, in one order for even sets and the other for odd ones,
