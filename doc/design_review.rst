@@ -236,10 +236,18 @@ These cases were found in a later reading of the plan.
      - One branch could be allocated in two ways of a set, and hits with equal
        offsets had no winner.
      - serious
-     - The probe compare searches the merge buffer, including the entry that
-       drains in that cycle, and an insertion searches pending and
-       non-pending entries for the same branch. Among equal offsets the
-       lowest way wins (interface, "Partition update path").
+     - The buffer holds one entry of a branch. A later BTB write of the
+       branch, whatever its way, replaces the data of its pending entry, and
+       one that arrives as the branch's entry drains takes that entry's way,
+       so the probe compare reads only the set. A write with its way given
+       whose branch was placed in another way by a write that drained before
+       it arrived still leaves two copies, and the lowest way wins among
+       equal offsets (interface, "Partition update path").
      - ``test=update`` (one branch allocated twice before the first write
        drains, a second copy in another way, an allocation to the lowest
-       way), ``test=training``, ``test=random``; pass
+       way, and eight rounds of a branch trained as branch 2 and then as
+       branch 1 with its way), the partition bench's ``test=cases``,
+       ``test=spacing`` and ``test=slot`` (every order and spacing of two
+       writes of one branch with the probe slot free or held back, each
+       result field of the last write and the branch in one way),
+       ``test=training``, ``test=random``; pass
