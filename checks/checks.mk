@@ -114,9 +114,12 @@ check-bad-ir:
 		> $(CHECKS)/bad/ir_missing.out
 	grep '^FAIL ir_drop_sum none ' $(CHECKS)/bad/ir_missing.out
 
-# The partition's timing model: its constraint arcs are rewritten only when
-# the model's own arcs agree with the slacks that the views session timed.
+# The timing models of both levels: their constraint arcs are rewritten only
+# when the model's own arcs agree with the slacks that the views session
+# timed, against the constant of each related clock at the top.
 check-bad-model-arcs: flow/model_arcs.tcl tests/cases/model_arcs.tcl
 	@mkdir -p $(CHECKS)/bad
 	tclsh tests/cases/model_arcs.tcl $(CHECKS)/bad/model_arcs > $(CHECKS)/bad/model_arcs.out
 	grep '^PASS model_arcs_bad_input: model arcs: a setup rise arc plus slack 1086.00 ps' $(CHECKS)/bad/model_arcs.out
+	grep '^PASS model_arcs_bad_top_input: model arcs: d setup rise arc plus slack 9975.00 ps, against 9973.00 ps on the other ports related to pclk' \
+		$(CHECKS)/bad/model_arcs.out

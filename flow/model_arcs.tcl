@@ -2,30 +2,40 @@
 # write_timing_model wrote, each as a table over the data pin's and the
 # clock pin's transition (see CONSTRAINT ARCS in views.tcl). nominal holds
 # each port's slacks as the model was timed, derated holds them for each
-# pair {data_slew clock_slew} with every derate, both as dicts of port name to {setup_rise setup_fall hold_rise
-# hold_fall}. The model's arc plus the port's nominal slack must be one
-# constant for each check (the period less the setup uncertainty, or the
-# hold uncertainty negated); the new arc is that constant less the derated
-# slack.
+# pair {data_slew clock_slew} with every derate, both as dicts of port name
+# to {setup_rise setup_fall hold_rise hold_fall}. The model's arc plus the
+# port's nominal slack must be one constant for each check and related pin
+# (the period less the setup uncertainty, or the hold uncertainty negated);
+# the new arc is that constant less the derated slack. The arcs of each
+# {port related_pin} pair in kept are left as the model wrote them.
 
 proc finite_slack {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
-proc rewrite_constraint_arcs {file slews clock_slews nominal derated} {
+proc rewrite_constraint_arcs {file slews clock_slews nominal derated {kept {}}} {
     set in [open $file]
     set lines [split [read $in] \n]
     close $in
 
-    # Model arcs: {pin check edge} -> value, and the line that holds it.
+    # Model arcs: {pin related check edge} -> value, and the line that holds it.
     set arcs [dict create]
+    set kept_pairs [dict create]
+    foreach pair $kept {
+        dict set kept_pairs {*}$pair 0
+    }
     set pin ""
+    set related ""
     set check ""
     set edge ""
     set index 0
     foreach line $lines {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
             set pin $name
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+        } elseif {[regexp {related_pin : "([^"]+)";} $line -> name]} {
+            set related $name
         } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> kind]} {
             set check $kind
         } elseif {[regexp {timing_type :} $line]} {
@@ -33,7 +43,11 @@ proc rewrite_constraint_arcs {file slews clock_slews nominal derated} {
         } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> side]} {
             set edge $side
         } elseif {$check ne "" && $edge ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
-            dict set arcs [list $pin $check $edge] [list $value $index]
+            if {[dict exists $kept_pairs $pin $related]} {
+                dict set kept_pairs $pin $related [expr {[dict get $kept_pairs $pin $related] + 1}]
+            } else {
+                dict set arcs [list $pin $related $check $edge] [list $value $index]
+            }
             set edge ""
         }
         incr index
@@ -42,12 +56,20 @@ proc rewrite_constraint_arcs {file slews clock_slews nominal derated} {
         error "model arcs: no setup or hold arc in $file"
     }
 
-    # One constant for each check.
-    foreach check {setup hold} {
+    # One constant for each check and related pin.
+    set groups {}
+    dict for {key entry} $arcs {
+        lassign $key pin related check edge
+        if {[list $related $check] ni $groups} {
+            lappend groups [list $related $check]
+        }
+    }
+    foreach group [lsort -index 1 -decreasing [lsort -index 0 $groups]] {
+        lassign $group related check
         set sums {}
         dict for {key entry} $arcs {
-            lassign $key pin kind edge
-            if {$kind ne $check} {
+            lassign $key pin arc_related kind edge
+            if {$arc_related ne $related || $kind ne $check} {
                 continue
             }
             if {![dict exists $nominal $pin]} {
@@ -63,22 +85,27 @@ proc rewrite_constraint_arcs {file slews clock_slews nominal derated} {
         set constant [lindex $sums [expr {[llength $sums] / 2}] 0]
         foreach sum $sums {
             if {abs([lindex $sum 0] - $constant) > 0.5} {
-                error [format "model arcs: %s %s %s arc plus slack %.2f ps, against %.2f ps on the other ports" \
-                    [lindex $sum 1] $check [lindex $sum 2] [lindex $sum 0] $constant]
+                error [format "model arcs: %s %s %s arc plus slack %.2f ps, against %.2f ps on the other ports related to %s" \
+                    [lindex $sum 1] $check [lindex $sum 2] [lindex $sum 0] $constant $related]
             }
         }
-        set constants($check) $constant
-        puts [format "Model arcs: %d %s arcs, arc plus nominal slack %.2f ps within 0.5 ps" \
-            [llength $sums] $check $constant]
+        set constants($related,$check) $constant
+        puts [format "Model arcs: %d %s arcs related to %s, arc plus nominal slack %.2f ps within 0.5 ps" \
+            [llength $sums] $check $related $constant]
+    }
+    dict for {pin clocks} $kept_pairs {
+        dict for {related count} $clocks {
+            puts "Model arcs: $count arcs of $pin related to $related kept as the model wrote them"
+        }
     }
 
     # Tables.
     set index_text [join [lmap slew $slews {format %.5f $slew}] ", "]
     set clock_index_text [join [lmap slew $clock_slews {format %.5f $slew}] ", "]
     set replacement [dict create]
-    set largest {setup 0 hold 0}
+    set largest [dict create]
     dict for {key entry} $arcs {
-        lassign $key pin check edge
+        lassign $key pin related check edge
         lassign $entry value line_index
         set rows {}
         foreach slew $slews {
@@ -88,16 +115,25 @@ proc rewrite_constraint_arcs {file slews clock_slews nominal derated} {
                 if {![finite_slack $slack]} {
                     error "model arcs: $pin has no timed $edge path at $slew ps and a $clock_slew ps clock"
                 }
-                set arc [expr {$constants($check) - $slack}]
+                set arc [expr {$constants($related,$check) - $slack}]
                 lappend row [format %.5f $arc]
-                dict set largest $check [expr {max([dict get $largest $check], abs($arc - $value))}]
+                set change [expr {abs($arc - $value)}]
+                if {![dict exists $largest $related $check] || $change > [dict get $largest $related $check]} {
+                    dict set largest $related $check $change
+                }
             }
             lappend rows "\"[join $row ", "]\""
         }
         dict set replacement $line_index [list $index_text $clock_index_text [join $rows ", "]]
     }
-    puts [format "Model arcs: largest change from the model's arcs, setup %.1f ps, hold %.1f ps" \
-        [dict get $largest setup] [dict get $largest hold]]
+    dict for {related changes} $largest {
+        foreach check {setup hold} {
+            if {[dict exists $changes $check]} {
+                puts [format "Model arcs: largest change from the model's %s arcs related to %s, %.1f ps" \
+                    $check $related [dict get $changes $check]]
+            }
+        }
+    }
 
     # Write: each scalar constraint becomes a table on constraint_template.
     set out {}

@@ -173,7 +173,7 @@ BANK_HANDOFF := $(BANK)/views/bpu_bank.lef $(BANK)/views/bpu_bank.v $(BANK)/view
 	$(foreach corner,$(HANDOFF_CORNERS),$(BANK)/views/bpu_bank_$(corner).lib $(BANK)/views/bpu_bank_$(corner).spef)
 
 $(HANDOFF)/views.hash: $(TOP)/final.odb $(call views_files,$(BANK_VIEWS)) FORCE
-	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl $(TOP_SDC) $(call views_files,$(BANK_VIEWS)),$(HANDOFF_CORNERS))
+	$(call stamp,$(TOP)/final.odb flow/bpu_top/views.tcl flow/model_arcs.tcl $(TOP_SDC) $(call views_files,$(BANK_VIEWS)),$(HANDOFF_CORNERS))
 
 $(HANDOFF)/bpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/bpu_top_$(corner).lib) &: $(HANDOFF)/views.hash
 	$(foreach corner,$(HANDOFF_CORNERS),VIEW_CORNER=$(corner) HANDOFF=$(HANDOFF) TOP_DIR=$(TOP) $(call views_env,$(BANK_VIEWS)) \
