@@ -43,8 +43,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
 # A row along the north edge near the east side, west to east. Mirrored
-# pairs face their pins across a shared channel, which leaves room for the
-# hold buffers on each input; u_dir faces the compare logic to the east.
+# pairs face their pins across a shared channel; u_dir faces the compare
+# logic to the east.
 # The u_way2/u_way3 channel is 3.24 um wider than the other, because the
 # read data of every way passes its mouth on the way to the compare logic.
 set macro_order {
@@ -136,15 +136,20 @@ set row_south [[[dict get $sram_insts u_way0] getBBox] yMin]
 cut_rows [expr {$row_west - $halo_dbu}] [expr {$row_south - $strip_height}] \
     [expr {$row_east + $halo_dbu}] [expr {$row_south - $halo_dbu}]
 
-# CHANNEL KEEP-OUT
-# The compare logic reads all five SRAMs, and the placer packs it into the
-# u_way2/u_way3 channel, whose mouth then carries the read data of u_way0
-# and u_way1 as well. The channel gets a placement blockage and loses its
-# rows, so that its mouth carries only the wires of its own SRAM pins.
-set west_box [[dict get $sram_insts u_way2] getBBox]
-set east_box [[dict get $sram_insts u_way3] getBBox]
-cut_rows [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
-    [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]
+# CHANNEL KEEP-OUTS
+# The compare logic reads all five SRAMs, and the placer packs it into an
+# open pin channel. In the u_way2/u_way3 channel (bank-r1) its mouth then
+# carried the read data of u_way0 and u_way1 as well. In the u_way0/u_way1
+# channel (bank-r22) its results ran to the east over the SRAM row, through
+# the strip north of it, and global route kept 76 units of overflow there.
+# Both channels get a placement blockage and lose their rows, so that each
+# mouth carries only the wires of its own SRAM pins.
+foreach {west east} {u_way0 u_way1 u_way2 u_way3} {
+    set west_box [[dict get $sram_insts $west] getBBox]
+    set east_box [[dict get $sram_insts $east] getBBox]
+    cut_rows [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
+        [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]
+}
 
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
