@@ -139,17 +139,23 @@ cut_rows [expr {$row_west - $halo_dbu}] [expr {$row_south - $strip_height}] \
 # CHANNEL KEEP-OUTS
 # The compare logic reads all five SRAMs, and the placer packs it into an
 # open pin channel. In the u_way2/u_way3 channel (bank-r1) its mouth then
-# carried the read data of u_way0 and u_way1 as well. In the u_way0/u_way1
-# channel (bank-r22) its results ran to the east over the SRAM row, through
-# the strip north of it, and global route kept 76 units of overflow there.
-# Both channels get a placement blockage and lose their rows, so that each
-# mouth carries only the wires of its own SRAM pins.
-foreach {west east} {u_way0 u_way1 u_way2 u_way3} {
-    set west_box [[dict get $sram_insts $west] getBBox]
-    set east_box [[dict get $sram_insts $east] getBBox]
-    cut_rows [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
-        [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]
-}
+# carried the read data of u_way0 and u_way1 as well, so that channel gets
+# a placement blockage and loses its rows. In the u_way0/u_way1 channel
+# (bank-r22) its results ran to the east over the SRAM row, through the
+# strip north of it, and global route kept 76 units of overflow there. That
+# channel gets a soft blockage and keeps its rows: global placement leaves
+# it empty, and the hold buffers on the two SRAMs' inputs are legalized into
+# it beside their pins (kept out of it, they exceeded the 10% buffer limit of
+# hold repair after the tree).
+set west_box [[dict get $sram_insts u_way2] getBBox]
+set east_box [[dict get $sram_insts u_way3] getBBox]
+cut_rows [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
+    [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]
+set west_box [[dict get $sram_insts u_way0] getBBox]
+set east_box [[dict get $sram_insts u_way1] getBBox]
+set channel [odb::dbBlockage_create $block [expr {[$west_box xMax] + $halo_dbu}] [expr {[$west_box yMin] - $halo_dbu}] \
+    [expr {[$east_box xMin] - $halo_dbu}] [[$block getCoreArea] yMax]]
+$channel setSoft
 
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
