@@ -87,7 +87,7 @@ most one, so a settled entry always drains in the cycle after it settles and
 no later write can merge into it. A later write of a branch whose entry still
 waits for its probe replaces that entry's data.
 An entry is therefore 77 flops. With the parameter at its top value of 20 the
-partition synthesizes to 13,238 standard cells and five SRAMs (2,347 flops),
+partition synthesizes to 13,386 standard cells and five SRAMs (2,349 flops),
 still below the planned 19,000 cells; we set it to 20 and report the real
 count rather than pad the design.
 
@@ -369,13 +369,17 @@ flops alone move the side to about 83 or 90 um (estimate). The floorplan script 
 side from the scan-swapped netlist at the chosen ``MERGE_ENTRIES`` once
 synthesis gives it, and keeps the aspect ratio between 1.0 and 1.2.
 
-As built at ``MERGE_ENTRIES`` = 20, the scan-swapped netlist has 1,987 um2
+As built at ``MERGE_ENTRIES`` = 20, the scan-swapped netlist has 2,018 um2
 of standard cells. Adding 12% for the clock tree and repair, the five SRAMs
-and 52% utilization gives a core of 83.6 x 83.7 um inside a die of about
-86 x 86 um, smaller than the estimate above because the partition has
-13,238 cells rather than 19,000. The channel between ``u_way2`` and
-``u_way3`` is 14 um wide and kept free of cells, because logic placed there
-overflowed global routing at its mouth (run record "Partition back end").
+and 52% utilization gives a core of about 84 x 84 um, and we keep the
+83.6 x 83.7 um core, inside a die of about 86 x 86 um, on which the
+partition was first laid out. It is smaller than the estimate above because
+the partition has 13,386 cells rather than 19,000. The placer packs the compare logic into
+an open pin channel, and global routing then overflowed at its mouth or
+north of the SRAM row (run record "Partition back end"). The 14 um channel
+between ``u_way2`` and ``u_way3`` is therefore kept free of cells, and the
+10.8 um channel between ``u_way0`` and ``u_way1`` has a soft blockage, so
+that only the hold buffers of its SRAMs' inputs are placed in it.
 
 The five SRAMs form a row along the north edge near the east side. They stand
 in mirrored pairs so that their pins (west edge, M4) face shared channels.
