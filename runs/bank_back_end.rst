@@ -440,3 +440,70 @@ The final stage's slew report still lists the SRAMs' write-mask pins on the
 design's single tie cell (about 1 ns), because the flow's 280 ps target
 reaches every pin; a tie net does not switch, and sign-off holds only the
 library's limits, which these pins do not carry.
+
+bank-r22 to bank-r24: the way-select logic in the u_way0/u_way1 channel
+------------------------------------------------------------------------
+
+The partition update path now keeps one merge-buffer entry per branch
+(commit ``a5099c1``), and synthesis gives 13,386 standard cells and five
+SRAMs where it gave 13,238. These runs used 8 threads throughout.
+
+With that netlist and the old floorplan (bank-r22), global placement packed
+the way-select logic into the 10.8 um pin channel between ``u_way0`` and
+``u_way1``, which had no keep-out: 640 cells, whose inputs are the read data
+of all four ways (``runs/bpu_bank/bank_r22_placement.png``; earlier runs had
+flops there). Their results go to the result registers at the east edge, so
+they ran over the SRAM row and through the 1.2 um strip north of it. The
+stage's global route did not converge: after each set of 50 rounds it took
+the non-default rule off one more clock net (GRT-0273) and began again, 13
+times in 35 minutes, and the run was stopped. A separate route of the same
+database, with every non-default rule taken off and 30 rounds, ended with
+76 units of overflow, at the strip north of ``u_dir`` and at the foot of
+its pin edge::
+
+    M2              155588         73963           47.54%             1 /  0 / 39
+    M3              206228        100638           48.80%             0 /  2 / 20
+    M4              157849         52069           32.99%             1 /  0 /  4
+    M5              144443         29099           20.15%             0 /  3 / 13
+    Total           664108        255769           38.51%             2 /  5 / 76
+
+Closing the channel as the ``u_way2``/``u_way3`` channel is closed (rows
+cut, bank-r23) moved the logic south of the row, but hold repair after the
+tree then reached its cap of 10% of the instances (1,520 buffers, the
+worst endpoint the write data of ``u_way0``, -60.0 ps before repair) and
+stopped the stage: the hold buffers of the two SRAMs' inputs had sat in the
+channel beside their pins. Bank-r24 gives the channel a soft blockage and
+keeps its rows. Global placement leaves it empty, and the legalizer puts
+hold buffers there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of bank-r24
+     - Setup WNS, slow (ps)
+     - Hold WNS, fast (ps)
+     - Other
+   * - placement
+     - +5.1
+     -
+     - ideal clocks
+   * - clock tree
+     - +11.6
+     - +6.8
+     - 1,340 hold buffers
+   * - global route
+     - +0.8
+     - +10.0
+     - no overflow after 5 extra rounds, 161,364 um of wire, 115 more hold buffers
+   * - detailed route
+     -
+     -
+     - 0 violations after 31 min (5,225, 824, 686, 36, 2, 0); the marker repair found none
+   * - ECO (1 slew driver to SLVT) and final, extracted
+     - +8.7
+     - +6.7
+     - 53% utilization
+
+The published insertion at the slow corner is 207.9 ps at the flops and
+227.0 ps at the SRAMs (216.0 and 222.4 ps in bank-r21), so the SRAMs are
+clocked 19 ps after the flops' mean where bank-r21 had 6 ps.

@@ -302,6 +302,36 @@ stage did not produce the figure.
      - 3 after detailed route, 0 after the marker repair
      - 2,260.5
      - `build_r21_r19.txt <build_r21_r19.txt>`_, `signoff_bank_r21.txt <bpu_bank/signoff_bank_r21.txt>`_
+   * - bank-r22
+     - bpu_bank
+     - the new partition update path's netlist (a5099c1, 13,386 cells) on the old floorplan, 8 threads: the way-select logic placed in the u_way0/u_way1 channel, and global route took the non-default rule off one clock net after each 50 rounds, 13 times in 35 min; stopped in global route
+     - +9.3 (clock tree)
+     - 0
+     - +7.2 fast (clock tree)
+     - 76 after 30 rounds with every non-default rule taken off (a separate route of the tree's database)
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r23
+     - bpu_bank
+     - bank-r22 with the u_way0/u_way1 channel's rows cut (494a05d): hold repair after the tree reached its cap of 1,520 buffers and stopped the stage
+     - -
+     - -
+     - -60.0 fast before hold repair
+     - -
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r24
+     - bpu_bank
+     - the u_way0/u_way1 channel under a soft blockage with its rows kept (c9c4381), every stage from the floorplan to views, hand-off views committed, ``make bank-signoff``: whole sign-off run SIGNOFF PASS (29 groups)
+     - +8.7 (sign-off)
+     - 0
+     - +6.7 fast (sign-off)
+     - 0 after 5 extra rounds
+     - 0 after detailed route (31 min), none for the marker repair
+     - 2,279.5 (sign-off; 15,752 cells)
+     - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r24.txt <bpu_bank/signoff_bank_r24.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
