@@ -11,8 +11,8 @@ Testbench runs are named by their plusarg (``test=NAME``, with
 ``test=random`` at seeds 1 to 3). Every one of them passes against the
 reference model in the sign-off ``bench`` group and, on the synthesized and
 final netlists, in the ``gatesim`` group, in the whole sign-off runs of
-bank-r19 and top-r17, made by one ``make signoff`` from an empty build
-folder at commit ``f0b9062`` (release 1.1). A row marked "pass"
+bank-r24 and top-r20, made from an empty build folder
+(``runs/build_r24_r20.txt``). A row marked "pass"
 for a testbench run rests on those two runs. Flow checks are named by their make target and the run
 they were made on, and a figure that misses its limit is open.
 
@@ -137,10 +137,10 @@ Plan review
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        modes hold it.
      - ``make flat-timing`` in shift mode on both levels' sign-off
-       netlists (top-r17 with bank-r19): hold +24.2 ps slow and +4.2 ps
+       netlists (top-r20 with bank-r24): hold +25.6 ps slow and +6.8 ps
        fast, pass. Shift-mode hold at sign-off: the partition passes at
-       every corner (+4.2 ps at FF, bank-r19), and so does the top (+8.1 ps
-       at FF, top-r17; top-r13 missed by 6.3 ps on two scan shift endpoints
+       every corner (+6.7 ps at FF, bank-r24), and so does the top (+9.6 ps
+       at FF, top-r20; top-r13 missed by 6.3 ps on two scan shift endpoints
        behind buffers of its ECO round), pass
    * - R14
      - With 970 ps of path, 27 ps of uncertainty and 33 ps of clock OCV, a
@@ -152,10 +152,12 @@ Plan review
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
      - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r17 with bank-r19): S2 loop +52.6 ps at its
-       worst (slow), pass; loop skew -19.2 ps (slow) and -15.6 ps (fast)
-       after the way SRAMs' intended 17 ps offset, within 30 ps, pass
-       (top-r15 read -32.4 ps before the partition clock balance swaps)
+       sign-off netlists (top-r20 with bank-r24): S2 loop +83.3 ps at its
+       worst (slow), pass; loop skew +42.0 ps (slow) and +44.4 ps (fast)
+       after the way SRAMs' intended 17 ps offset, against 30 ps,
+       **open**, because bank-r24 clocks its SRAMs 19.1 ps after its flops
+       and the top's east partition clock pins come 11.5 ps after the west
+       ones (release 1.1, top-r17 with bank-r19, read -19.2 and -15.6 ps)
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above
@@ -164,9 +166,9 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - IR drop at sign-off: partition 0.424% on VDD and 0.490% on VSS
-       against 0.5% (bank-r19), pass; top 1.542% on VDD and 2.398% on VSS
-       against 2.5% (top-r17), pass, and 2.888% summed against 3% (``make
+     - IR drop at sign-off: partition 0.473% on VDD and 0.375% on VSS
+       against 0.5% (bank-r24), pass; top 1.538% on VDD and 2.390% on VSS
+       against 2.5% (top-r20), pass, and 2.863% summed against 3% (``make
        check-ir``), pass. The top's VDD share was met only once the
        partition's VDD straps were widened south of its SRAM row (4.531%
        in top-r14 on bank-r9)
@@ -177,7 +179,7 @@ Plan review
      - The partition is sized from the scan-swapped netlist at the chosen
        ``MERGE_ENTRIES``, and the top from the partition heights.
      - sizing from the scan-swapped netlist by the floorplan script;
-       ``make check-cells`` on bank-r19: utilization 52.86%, aspect 1.001,
+       ``make check-cells`` on bank-r24: utilization 52.55%, aspect 1.003,
        pass
    * - R17
      - The ``lookup_`` inputs had no minimum input delay, and hold into the
@@ -187,9 +189,9 @@ Plan review
        replaced by the measured figure, and hold into the SRAMs is repaired
        in the top.
      - ``make flat-timing`` at the fast corner on both levels' sign-off
-       netlists (top-r17 with bank-r19): S2 loop hold +113.2 ps and hold
-       +4.2 ps over all endpoints, pass; the partition at sign-off with the
-       100 ps minimum: hold +4.2 ps at FF (bank-r19), pass
+       netlists (top-r20 with bank-r24): S2 loop hold +128.4 ps and hold
+       +6.8 ps over all endpoints, pass; the partition at sign-off with the
+       100 ps minimum: hold +6.7 ps at FF (bank-r24), pass
 
 Later reading
 -------------

@@ -2,18 +2,18 @@ Muskingum-BPU integration notes
 ===============================
 
 Muskingum-BPU (``bpu_top``) is the branch predictor of one core. It is a hard
-block of 366.12 x 183.06 um, long east-west, that contains four copies of the
+block of 367.2 x 183.6 um, long east-west, that contains four copies of the
 hardened bank partition ``bpu_bank``. Each core of the chip carries one
 instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block of release 1.1, as built in run top-r17,
-with the partition of run bank-r19 (equal to bank-r18) inside it, both by
-one ``make signoff`` from an empty build folder at commit ``f0b9062`` (see
-the runs table). Both levels are signed off (SIGNOFF PASS), their release
-runs pass, and flat timing of both levels meets setup and hold in both
-modes at both corners.
+These notes describe the block as built in run top-r20, with the partition
+of run bank-r24 inside it, from an empty build folder (see the runs table
+and ``runs/build_r24_r20.txt``). Both levels are signed off (SIGNOFF PASS),
+and flat timing of both levels meets setup and hold in both modes at both
+corners. The plan's loop skew budget is missed (see the open items).
+Release 1.1 (top-r17 with bank-r19) is described in the release notes.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
 section that names no run still rests on them where it says so.
@@ -29,18 +29,18 @@ Outline and placement
      - Area (um2)
      - Source
    * - ``bpu_top``
-     - 366.12 x 183.06
-     - 67,021.9
-     - sign-off figures and ``make check-cells``, top-r17
+     - 367.2 x 183.6
+     - 67,417.9
+     - sign-off figures and ``make check-cells``, top-r20
    * - ``bpu_bank``
-     - 85.752 x 85.860
-     - 7,362.7
-     - sign-off figures and ``make check-cells``, bank-r19
+     - 86.13 x 86.4
+     - 7,441.6
+     - sign-off figures and ``make check-cells``, bank-r24
 
 The block is placed as one macro. The four partitions stand in its corners
 with their pin edges toward the center column, which holds the top logic,
 its four SRAMs and the two fetch-bus stations. The channels between the
-north and south partitions are 11.30 um wide. The origins below are the
+north and south partitions are 10.78 um wide. The origins below are the
 placed locations in the top's final DEF.
 
 .. list-table::
@@ -57,15 +57,15 @@ placed locations in the top's final DEF.
    * - ``u_bank1``
      - south-west
      - MX
-     - (0, 0.036)
+     - (0, 0.024)
    * - ``u_bank2``
      - north-east
      - MY
-     - (280.368, 97.200)
+     - (281.070, 97.200)
    * - ``u_bank3``
      - south-east
      - R180
-     - (280.368, 0.036)
+     - (281.070, 0.024)
 
 The block routes its signals on M2 to M7 and its grid on M1, M2, M5, M8 and
 M9. Its abstract LEF obstructs M1 to M9 over the whole outline, so the chip
@@ -162,19 +162,19 @@ partitions' pins. The power figures come from the sustained workload run
      - Run
    * - ``bpu_bank``
      - 0.5%
-     - 0.424% on VDD (2.97 mV), 0.490% on VSS (3.43 mV), with ideal
+     - 0.473% on VDD (3.31 mV), 0.375% on VSS (2.62 mV), with ideal
        supplies on its M5 straps
-     - 40.4 mW each
-     - bank-r19
+     - 40.2 mW each
+     - bank-r24
    * - ``bpu_top``
      - 2.5%
-     - 1.542% on VDD (10.8 mV), 2.398% on VSS (16.8 mV), with the bumps
+     - 1.538% on VDD (10.8 mV), 2.390% on VSS (16.7 mV), with the bumps
        as sources
-     - 207.3 mW in all, each partition counted at its own 40.4 mW
-     - top-r17
+     - 206.5 mW in all, each partition counted at its own 40.2 mW
+     - top-r20
 
-The summed drop is 2.888% on VSS against 3% (``make check-ir`` on the
-sign-off reports of bank-r19 and top-r17).
+The summed drop is 2.863% against 3% (``make check-ir`` on the
+sign-off reports of bank-r24 and top-r20).
 
 Clocks and resets
 -----------------
@@ -196,34 +196,34 @@ with the block's insertion delay.
    * - ``clk``, mean arrival at the registers (ps)
      -
      - 348.6
-     - 256.6
-     - 204.7
-     - sign-off figures, top-r6
+     - 256.5
+     - 204.6
+     - sign-off figures, top-r20
    * - ``pclk``, mean arrival at the registers (ps)
      -
-     - 124.8
-     - 92.0
-     - 73.5
-     - sign-off figures, top-r6
+     - 123.4
+     - 91.2
+     - 72.9
+     - sign-off figures, top-r20
    * - ``clk``, insertion to any flop, both levels (ps)
      - 595
-     - 390.4
+     - 409.3
      -
      -
-     - ``make clock-report``, top-r17
+     - ``make clock-report``, top-r20
    * - ``clk``, flat skew across both levels (ps)
      - 100
-     - 67.2
+     - 65.8
      -
      -
-     - ``make clock-report``, top-r17
+     - ``make clock-report``, top-r20
 
 Each partition publishes its insertion delay from its ``clk`` pin, flops and
 SRAM clock pins apart, at each corner. The top's tree balances the four
 instances against these figures, and flat timing holds each instance within
-20 ps of them. In top-r17 the instances' insertion at the slow corner is
-217.0 to 217.6 ps to their flops and 223.6 to 224.2 ps to their SRAMs,
-against 216.0 and 222.4 ps published by bank-r19 (``make clock-report``).
+20 ps of them. In top-r20 the instances' insertion at the slow corner is
+210.6 to 211.1 ps to their flops and 230.0 to 230.5 ps to their SRAMs,
+against 207.9 and 227.0 ps published by bank-r24 (``make clock-report``).
 Each partition clock pin has a BUFx12 of its own beside it in the center
 column (``partition_clock_u_bank0`` to ``3``): with one buffer driving two
 partitions' clock nets (top-r7), which run far inside each partition, the
@@ -233,21 +233,21 @@ worse in flat timing than in its own sign-off.
 .. list-table::
    :header-rows: 1
 
-   * - Partition insertion (ps), bank-r19 (equal to bank-r18)
+   * - Partition insertion (ps), bank-r24
      - Pins
      - Slow min / mean / max
      - Typical min / mean / max
      - Fast min / mean / max
    * - flops
      - 2,349
-     - 191.6 / 216.0 / 232.4
-     - 146.5 / 163.6 / 178.7
-     - 121.2 / 133.7 / 148.1
+     - 186.4 / 207.9 / 221.7
+     - 138.8 / 156.2 / 169.2
+     - 111.7 / 126.9 / 139.9
    * - SRAM clock pins
      - 10
-     - 204.0 / 222.4 / 232.7
-     - 155.8 / 170.9 / 180.6
-     - 128.4 / 141.7 / 151.3
+     - 200.8 / 227.0 / 239.9
+     - 154.0 / 176.6 / 188.9
+     - 128.1 / 148.4 / 160.7
 
 Both resets are active low and synchronous to their clock (``rst_n`` to
 ``clk``, ``presetn`` to ``pclk``). Each is registered at the pin, and its
@@ -389,8 +389,8 @@ both directions, and ``apb_prdata`` from the core domain to one APB period.
 The partition's own port budgets, and the split of the S2 loop between the
 partition and the top, are given in "bpu_bank port budgets" in the hand-off
 folder. That table is written from the partition's hand-off SDC. The loop
-itself lies inside the block, and flat timing of top-r17 with bank-r19 meets
-it with +52.6 ps at the slow corner (``make flat-timing``). Since bank-r15
+itself lies inside the block, and flat timing of top-r20 with bank-r24 meets
+it with +83.3 ps at the slow corner (``make flat-timing``). Since bank-r15
 the partition keeps 265 ps of the loop on its lookup side (inputs at 846
 ps) and the top 520 ps from pin to pin.
 
@@ -428,7 +428,8 @@ chain.
      - 588, 588, 588, 585 in each partition
 
 Scan shift passes through all 24 chains (the partition's 4 and the top's 20)
-on bank-r19 and top-r17 (``make check-scan``).
+in simulation of the final databases of bank-r24 and top-r20 (``make
+check-scan``).
 
 SRAM timing view
 ----------------
@@ -471,8 +472,10 @@ that the model's own arcs equal the slacks timed without derates and with
 an ideal clock pin; on bank-r9 all 386 setup and 386 hold arcs of each
 corner agree with the constants 1,084.00 ps and -8.00 ps, and a model one
 arc of which is 2 ps off is refused (``make check-bad-model-arcs``). The
-largest change from the old arcs is 78.4 ps for setup and 43.6 ps for hold,
-at the slow corner with an 80 ps clock.
+rewrite finds one constant for each check and related clock pin, and the
+partition's only related pin is ``clk``, so its constants are the two above.
+The largest change from the old arcs is 78.4 ps for setup and 43.6 ps for
+hold, at the slow corner with an 80 ps clock.
 
 The clock-to-output arcs are left as ``write_timing_model`` writes them,
 without derates; the top's SDC derates every cell's delay, these arcs
@@ -505,7 +508,8 @@ also copies the project's constraint files there under the same names, so
      - ``bpu_top`` and ``bpu_bank``, pins and blockages
    * - Liberty
      - ``bpu_top`` and ``bpu_bank``, one file per corner (slow, fast,
-       typical)
+       typical), the data inputs' setup and hold arcs of both levels with
+       the SDC's derates
    * - netlist
      - Verilog of both levels after scan stitching
    * - SPEF
@@ -514,6 +518,43 @@ also copies the project's constraint files there under the same names, so
    * - SDC
      - both levels in the ``func`` and ``shift`` modes, with every port
        delay as a number
+
+The top's Liberty views are written like the partition's (see "Partition
+timing model"). ``flow/bpu_top/views.tcl`` times each data input's setup and
+hold arcs from the port with the SDC's derates, over the same data and clock
+pin transitions, and writes them as tables. Because ``clk`` and ``pclk``
+differ in period, the constant of each check is found for each related
+clock, and the model's own arcs are checked against it before they are
+rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Related clock
+     - Setup constant (ps)
+     - Hold constant (ps)
+   * - ``clk``
+     - 1,084.00
+     - -8.00
+   * - ``pclk``
+     - 9,973.00
+     - -8.00
+
+No port of the top is read with its driving cell. On the clock pins the
+model would add the cell's delay to every arc, and on a data input the cell
+would override the transition by which the table is indexed.
+
+The four arcs of ``scan_en`` related to ``pclk`` are the exception. They are
+left as ``write_timing_model`` wrote them, without derates, because the SDC
+bounds those paths by a max delay without clock latency while the model
+credits the latency, so there is no constant to check them against. The
+arcs of ``scan_en`` related to ``clk`` are rewritten with the others.
+
+``write_timing_model`` writes the ``clk`` and ``pclk`` timing groups of a pin
+with arcs from both clocks (the ``apb_prdata`` outputs and ``scan_en``) in an
+order that changed between runs of the view script on one clock-tree
+database, with equal arcs. The top's Liberty files of two builds can
+therefore differ byte for byte while their arcs are equal.
 
 The project's own constraint files take their port delays from a procedure
 of the sign-off command and cannot be read without it. The hand-off SDC is
@@ -527,17 +568,26 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r18; bank-r19 rebuilt them equal.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r24.
 
 Open items
 ----------
 
-As of runs bank-r19 and top-r17, these items are open. Each stands in the
-open-items list of the sign-off configuration or in the README.
+As of runs bank-r24 and top-r20, these items are open. The first two also
+stand in the open-items list of the sign-off configuration.
+
+* The plan's loop skew budget: flat timing of top-r20 with bank-r24 reads
+  the SRAM read clock 42.0 ps (slow) and 44.4 ps (fast) beyond the way
+  SRAMs' intended 17 ps offset after the result registers, against 30 ps
+  (``u_bank1``'s results to ``u_bank3``'s ``u_way2``). Bank-r24 clocks its
+  SRAMs 19.1 ps after its flops' mean at the slow corner, and the top's
+  ECO left the east partitions' clock pins 11.5 ps after the west ones.
+  The S2 loop meets setup with 83.3 ps to spare.
 
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
-  after adding cells (37 min on 8 threads in top-r17), and the partition's
+  after adding cells (0 violations after the touched-net attempt stopped on
+  DRT-1231 in top-r20, ``runs/bpu_top/eco_touched_top_r20.txt``), and the partition's
   ECO swaps threshold voltage only. The partition's marker repair, which
   reroutes a few nets on its routed database, does route clean, and so
   does a reroute of 1,674 nets on the top's routed database, also with
@@ -547,5 +597,16 @@ open-items list of the sign-off configuration or in the README.
   ``scan_en`` is held high, so the registers behind them have no clock and
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
-  through every chain passes in simulation of the routed databases of
-  bank-r19 and top-r17.
+  through every chain passes in simulation of the final databases of
+  bank-r24 and top-r20.
+* A BTB write with its way given is written without a read of the set. If
+  its branch left that way after the prediction and an earlier write that
+  has already drained placed it in another way, the set holds the branch
+  twice until one of the two is replaced, and a lookup reads the lower way
+  ("Muskingum-BPU interface and behaviour", section "Partition update
+  path"). The partition bench's ``test=slot`` reaches this case at 10
+  points and checks that behaviour.
+* The top's Liberty keeps the four arcs of ``scan_en`` related to ``pclk``
+  as ``write_timing_model`` wrote them, without the SDC's derates, because
+  the SDC bounds those paths by a max delay without clock latency and no
+  constant checks them (see "Hand-off views").

@@ -512,3 +512,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,929.5 (sign-off ``placement``)
      - `build_r21_r19.txt <build_r21_r19.txt>`_, `signoff_top_r19.txt <bpu_top/signoff_top_r19.txt>`_, `eco_touched_top_r19.txt <bpu_top/eco_touched_top_r19.txt>`_
+   * - top-r20
+     - bpu_top
+     - every stage from synthesis against bank-r24's views (runs/build_r24_r20.txt): ECO round of 352 slew buffers and 25 resized cells (876 nets with changed pins); the one touched-net attempt stopped on DRT-1231 at an untouched flop (runs/bpu_top/eco_touched_top_r20.txt), then every net from the guides to 0 violations; whole sign-off run SIGNOFF PASS (29 groups); flat timing meets setup and hold, the loop skew misses the plan's budget (+42.0 ps slow, +44.4 ps fast, against 30 ps); scan shift on the final databases, four-state run and IR split pass
+     - +30.9 (sign-off); +10.4 flat
+     - 0
+     - +9.6 fast (sign-off); +6.8 flat
+     - 53 after global route, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,904.9 (sign-off; 25,531 cells)
+     - `build_r24_r20.txt <build_r24_r20.txt>`_, `signoff_top_r20.txt <bpu_top/signoff_top_r20.txt>`_, `eco_touched_top_r20.txt <bpu_top/eco_touched_top_r20.txt>`_
