@@ -26,6 +26,16 @@ followed. Both levels end SIGNOFF PASS with 29 groups, and every sign-off,
 flat and clock figure equals that of bank-r20 and top-r18. No release run
 was made on it.
 
+A build from an empty build folder after the RTL change of ``a5099c1``
+(runs bank-r24 and top-r20, ``runs/build_r24_r20.txt``), in which writes
+of one branch in the partition's merge buffer land in arrival order and in
+one way, ends SIGNOFF PASS with 29 groups at both levels (top setup +30.9
+ps at SS, hold +9.6 ps at FF), and both release runs pass with 30 groups
+(``runs/bpu_bank/release_bank_r24.txt``, ``runs/bpu_top/release_top_r20.txt``). Flat timing meets setup
+and hold, but the plan's loop skew budget is missed (+42.0 ps slow, +44.4
+ps fast, against 30 ps), so the design as a whole is not signed off and no
+release was cut from this build.
+
 Release 1.1
 -----------
 

@@ -12,66 +12,82 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r19; `runs/bpu_bank.png` shows the partition's final database
-(drawn again from bank-r21, byte-equal to the picture of bank-r19), with
-its SRAM row along the north edge and the routing strip below it.
+run top-r20; `runs/bpu_bank.png` shows the partition's final database of
+bank-r24, with its SRAM row along the north edge, the routing strip below
+it and the two pin channels between the SRAM pairs.
 
-State for the build of commit `7f41ecb` (runs bank-r21 and top-r19,
-`runs/build_r21_r19.txt`), made from an empty build folder in a fresh clone
-on a machine with empty caches, by the steps of `make signoff` in four
-commands so that the partition's sign-off run went beside the top's
-stages. The clone was made at `26fa432`, moved to `ed2ed6d` before any
-stage of the top and to `7f41ecb` during the top's ECO route; those
-commits change the top's ECO stage only. The commits after `7f41ecb`
-change records, documents and the text of a pending row only.
-Release 1.1 (tag `v1.1`, `doc/release.rst`) is the earlier build of
-`f0b9062` (bank-r19, top-r17); the figures below name their run.
+State for the build of runs bank-r24 and top-r20 (`runs/build_r24_r20.txt`),
+made from an empty build folder in a clone on this machine by the steps of
+`make signoff`, in several commands so that the partition's sign-off and
+release runs went beside the top's stages. The partition was built at
+`c9c4381` and the top's stages ran from `97a9758`, the clone moving to
+`b50801b`, `ab7b265` and `4b97c95` during them; the commits after
+`c9c4381` change documents, records, the committed hand-off views (equal
+to the built ones) and the text of pending rows only. Release 1.1 (tag `v1.1`, `doc/release.rst`)
+is the earlier build of `f0b9062` (bank-r19, top-r17), before the RTL
+change below. Both levels of this build end SIGNOFF PASS, but **the design
+as a whole is not signed off**: the project's flat timing check misses the
+plan's loop skew budget (below), so no release was cut from it.
 
-- The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups,
-  setup +1.2 ps at SS, hold +4.2 ps at FF, IR drop 0.424% on VDD and 0.490%
-  on VSS against its 0.5% share (`runs/bpu_bank/signoff_bank_r21.txt`).
-  Every figure equals bank-r20's, bank-r19's and bank-r18's, and the
-  rebuilt views equal the committed ones.
-- The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups, setup
-  +24.8 ps at SS, hold +9.2 ps at FF, +15.5 ps at TT and +22.6 ps at SS,
-  slew 0.312 ns at worst, clock slew 48.2 ps, IR drop 1.542% on VDD and
-  2.398% on VSS against the top's 2.5% share, 207.2 mW
-  (`runs/bpu_top/signoff_top_r19.txt`). The IR split of the two levels is
-  2.888% against 3%. Every figure equals top-r18's. No release run was
-  made on this build.
-- Flat timing of top-r19 with bank-r21 meets setup and hold in both modes
-  at both corners (setup +7.0 ps slow, hold +4.2 ps fast), and the S2 loop
-  has 49.4 ps to spare. The clock report meets insertion (390.3 ps), flat
-  skew (64.9 ps), each instance's published insertion, the loop skew
-  (-21.0 ps slow, -23.6 ps fast, against the plan's 30 ps) and the
-  hold-buffer area (3.76% and 8.44%), all equal to top-r18's
-  (`runs/build_r21_r19.txt`, `runs/bpu_top/flat_top_r18.txt`).
-- Scan shift passes through all 24 chains, and the four-state run passes,
-  on top-r19's and bank-r21's netlists.
-- The top's ECO now runs as a round, a route in sessions of its own and an
-  extraction with threshold swaps. The route tries the touched nets first
-  and, where the router stops on DRT-1231, destroys the wires at the
-  named pins' cells and their neighbours and tries again; on top-r19 both
-  attempts stopped on DRT-1231 at untouched flops (31 and 34 min), and the
-  route of every net from the guides then gave 0 violations, pass for pass
-  as in top-r18 (`runs/bpu_top/eco_touched_top_r19.txt`).
+- The RTL changed once since its freeze, to mend a design bug: two BTB
+  writes of one branch could land out of order, the older data last, or in
+  two ways of a set. The partition's merge buffer now holds one entry of a
+  branch: a later write of it replaces the data of its entry that waits for
+  a probe, whatever its way, and one that arrives as the branch's entry
+  drains takes that entry's way ("Muskingum-BPU interface and behaviour",
+  "Partition update path"; `rtl/bank_merge.v`, `rtl/bank_update.v`). The
+  reference model follows the same rules. New tests fail on the old RTL and
+  pass on the new: the partition bench `tb/bank_tb.sv` (cases, spacing and
+  probe-slot sweeps, every result field of the last write and the branch
+  in one way; 2 of 2, 38 of 160 and 54 of 128 points fail before) and eight
+  rounds at the top in `test=update`. The prediction rate (1.0 block per
+  cycle), the redirect latency (5 cycles) and `update_ready` are unchanged.
+- The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups
+  and its release run SIGNOFF PASS with 30, setup +8.7 ps at SS, hold
+  +6.7 ps at FF, IR drop 0.473% on VDD and 0.375% on VSS against its 0.5%
+  share, 40.2 mW (`runs/bpu_bank/signoff_bank_r24.txt`,
+  `runs/bpu_bank/release_bank_r24.txt`). Its new netlist pulled the
+  way-select logic into the open pin channel between `u_way0` and `u_way1`,
+  and global route did not converge (bank-r22); that channel now has a soft
+  blockage (`runs/bank_back_end.rst`). Its views are committed in
+  `handoff/` from bank-r24.
+- The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups and its
+  release run SIGNOFF PASS with 30 (`runs/bpu_top/release_top_r20.txt`), setup
+  +30.9 ps at SS, hold +9.6 ps at FF, +17.9 ps at TT and +26.7 ps at SS,
+  slew 0.283 ns at worst, clock slew 32.5 ps, IR drop 1.538% on VDD and
+  2.390% on VSS against the top's 2.5% share, 206.5 mW
+  (`runs/bpu_top/signoff_top_r20.txt`).
+- Flat timing of top-r20 with bank-r24 meets setup and hold in both modes
+  at both corners (setup +10.4 ps slow, hold +6.8 ps fast), and the S2 loop
+  has 83.3 ps to spare. The clock report meets insertion (409.3 ps), flat
+  skew (65.8 ps), each instance's published insertion and the hold-buffer
+  area (4.65% and 7.82%). The plan's **loop skew budget is missed**: +42.0
+  ps at the slow corner and +44.4 ps at the fast one beyond the way SRAMs'
+  intended 17 ps offset, against 30 ps, from `u_bank1`'s result registers
+  to `u_bank3`'s `u_way2`. Bank-r24's tree clocks its SRAMs 19.1 ps after
+  its flops' mean (bank-r21: 6.4 ps), and the top's ECO left the east
+  partitions' clock pins 11.5 ps after the west ones. It stands in
+  `signoff/pending` as `loop_skew` (`runs/build_r24_r20.txt`).
+- Scan shift now runs on the final databases of both levels, with the
+  partition's final netlist in each of the top's instances, and passes
+  through all 24 chains of bank-r24 and top-r20; the four-state run passes.
+- The top's hand-off Liberty now carries the SDC's derates on every data
+  input's setup and hold arcs, as the partition's does (integration notes,
+  "Hand-off views"); `scan_en`'s four arcs to `pclk` are the exception.
+- The top's ECO route tried the touched nets once more: on top-r20's round
+  (352 slew buffers, 25 resized cells, 876 touched nets) it stopped in its
+  third pass on DRT-1231 at an untouched flop's scan input (35 min,
+  `runs/bpu_top/eco_touched_top_r20.txt`), and the route of every net from
+  the guides gave 0 violations.
 
-The top's place stage now repeats: its mirroring steps run at the start of
-the next stage on the database read afresh, and two runs from place to
-global route gave byte-equal databases at every stage
-(`runs/bpu_top/place_repeat.txt`). Top-r19, built on a machine with empty
-caches, repeated top-r18 at every figure that both builds print, from the
-mirrored cells and the detailed route's violations pass by pass to the
-sign-off, flat and clock figures; the databases were not compared byte for
-byte. The RTL is that
-of commit `4828ad5` (frozen, see below).
+The top's place stage repeats run to run: its mirroring steps run at the
+start of the next stage on the database read afresh
+(`runs/bpu_top/place_repeat.txt`).
 
 ## Targets and results
 
-The table gives the figures of release 1.1 (bank-r19 and top-r17, built
-at `f0b9062`, with release runs); those of the later builds bank-r20 and
-top-r18, and bank-r21 and top-r19 (equal to them), are in the list above
-and in their records under `runs/`.
+The table gives the figures of the build of bank-r24 and top-r20; release
+1.1's are in `doc/release.rst`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
@@ -83,30 +99,30 @@ placement or global route are estimates.
 | Sustained throughput, pred_ready high | 1.0 block per cycle | 1.000 | sign-off `bench` at both levels (`bench_blocks_per_cycle`) |
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
-| Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch | `make bench` |
-| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r19); top 100% lines, 99.3% branches (top-r17) | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r19); top 29/30 and 20/20 (top-r17), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | +1.2 ps at SS in func (`lookup_pc[13]` into `u_way0`'s read address), +5.2 ps at the outputs | sign-off, bank-r18 and bank-r19 |
-| Partition hold | slack >= 0 | +4.2 ps at FF, both modes | sign-off, bank-r19 |
-| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.256 ns worst at SS; clock 36.4 ps at TT | sign-off `electrical`, `clocks`, bank-r19 |
-| Top setup at 900 MHz | slack >= 0 | +40.2 ps at SS in func (`u_next/bank[0]` into `u_bank0/lookup_pc[42]`, through the partition's view), met at every corner and mode | sign-off, top-r17 |
-| Top hold | slack >= 0 | +8.1 ps at FF (`u_fetch_bus/station2_q[45]` into `station2_q[40]/SI`), +16.0 ps at TT, +24.2 ps at SS, both modes | sign-off, top-r17 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.310 ns worst at SS (`u_fetch_bus/_1669_/A`), no pin over; clock slew 48.2 ps at TT | sign-off `electrical`, `clocks`, top-r17 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +7.0 ps (slow), +290.3 ps (fast); hold +24.2 ps (slow), +4.2 ps (fast); shift: setup met, hold +24.2 and +4.2 ps | `make flat-timing`, top-r17 and bank-r19 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +52.6 ps worst (slow, into `u_bank2`), +435.2 ps (fast); loop hold +113.2 ps (fast) | `make flat-timing`, top-r17 and bank-r19 |
-| Insertion delay | at most 595 ps | 390.4 ps | `make clock-report`, top-r17 and bank-r19 |
-| Flat flop skew | at most 100 ps | 67.2 ps | `make clock-report`, top-r17 and bank-r19 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -19.2 ps worst after the offsets (slow), -15.6 ps (fast), SRAM read clock minus result register clock (top-r15 read -32.4 ps before the clock balance swaps existed) | `make flat-timing`, top-r17 and bank-r19 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 217.0 to 217.6 ps, SRAMs 223.6 to 224.2 ps flat, against 216.0 and 222.4 ps published) | `make clock-report`, top-r17 and bank-r19 |
-| Hold buffers | under 10% of cell area | partition 3.76% (1,166 buffers, bank-r19); top 8.41% (3,234 buffers, 330.1 of 3,926.2 um2, top-r17); scan paths are the largest group at both levels (1,852 buffers at the top) | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.7% (bank-r19), top 11.6% (top-r17) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.86%, aspect 1.001 (final, fill and decap left out) | `make check-cells`, bank-r19 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 11.30 um between the partitions' outlines | `make check-cells`, top-r17 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,362.7 um2 and 67,021.9 um2 | sign-off `goals` and `placement`, bank-r19 and top-r17 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r19 and top-r17 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.424% VDD, 0.490% VSS; top 1.542% VDD, 2.398% VSS with the bumps as sources; summed 2.888% on VSS | sign-off `ir`, `make check-ir`, bank-r19 and top-r17 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,111 cells after synthesis, 15,433 placed and routed (of which 1,166 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,710 placed and routed (of which 3,234 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r19, top-r17) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); top: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); both from one `make signoff` in an empty build folder at `f0b9062` | bank-r19 and top-r17 (`runs/clean_build_signoff.txt`, `runs/bpu_bank/release_bank_r19.txt`, `runs/bpu_top/release_top_r17.txt`) |
+| Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch; the partition bench's 3 runs pass at its ports | `make bench`, `make bank-bench` |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r24); top 100% lines, 99.3% branches (top-r20) | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r24); top 29/30 and 20/20 (top-r20), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
+| Partition setup at 900 MHz | slack >= 0 | +8.7 ps at SS in func (`u_merge.probe_entry[14]` into `u_plru.high[49]`), +12.9 ps at the outputs | sign-off, bank-r24 |
+| Partition hold | slack >= 0 | +6.7 ps at FF, both modes | sign-off, bank-r24 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.249 ns worst at SS; clock 26.1 ps at TT | sign-off `electrical`, `clocks`, bank-r24 |
+| Top setup at 900 MHz | slack >= 0 | +30.9 ps at SS in func (`u_next/bank[2]` into `u_bank2/lookup_dir_index[2]`, through the partition's view), met at every corner and mode | sign-off, top-r20 |
+| Top hold | slack >= 0 | +9.6 ps at FF (`u_next/s1_valid` into `s2_valid`), +17.9 ps at TT, +26.7 ps at SS, both modes | sign-off, top-r20 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.283 ns worst at FF (`u_ras/_7778_/C`), no pin over; clock slew 32.5 ps at TT | sign-off `electrical`, `clocks`, top-r20 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +10.4 ps (slow), +305.7 ps (fast); hold +25.6 ps (slow), +6.8 ps (fast); shift: setup met, hold +25.6 and +6.8 ps | `make flat-timing`, top-r20 and bank-r24 (both levels extracted) |
+| S2 loop across the partitions | slack >= 0 | +83.3 ps worst (slow, into `u_bank2`), +443.9 ps (fast); loop hold +128.4 ps (fast) | `make flat-timing`, top-r20 and bank-r24 |
+| Insertion delay | at most 595 ps | 409.3 ps | `make clock-report`, top-r20 and bank-r24 |
+| Flat flop skew | at most 100 ps | 65.8 ps | `make clock-report`, top-r20 and bank-r24 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | **missed**: +42.0 ps after the offsets (slow), +44.4 ps (fast), SRAM read clock minus result register clock, `u_bank1` results to `u_bank3/u_way2` (pending `loop_skew`; release 1.1 read -19.2 and -15.6 ps) | `make flat-timing`, top-r20 and bank-r24 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.6 to 211.1 ps, SRAMs 230.0 to 230.5 ps flat, against 207.9 and 227.0 ps published) | `make clock-report`, top-r20 and bank-r24 |
+| Hold buffers | under 10% of cell area | partition 4.65% (1,455 buffers, 106.1 um2, bank-r24); top 7.82% (2,991 buffers, 305.2 of 3,904.9 um2, top-r20); scan paths are the largest group at both levels (1,039 buffers in the partition, 1,792 at the top) | `make check-cells`, `make check-hold-groups` |
+| SLVT share | at most 32% of cells | partition 11.2% (bank-r24), top 11.6% (top-r20) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.55%, aspect 1.003 (final, fill and decap left out) | `make check-cells`, bank-r24 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r20 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,441.6 um2 (86.13 x 86.40 um) and 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r24 and top-r20 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r24 and top-r20 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.473% VDD, 0.375% VSS; top 1.538% VDD, 2.390% VSS with the bumps as sources; summed 2.863% | sign-off `ir`, `make check-ir`, bank-r24 and top-r20 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,386 cells after synthesis, 15,752 placed and routed (of which 1,455 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,531 placed and routed (of which 2,991 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r24, top-r20) |
+| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); top: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups) | bank-r24 and top-r20 (`runs/build_r24_r20.txt`, `runs/bpu_bank/release_bank_r24.txt`, `runs/bpu_top/release_top_r20.txt`) |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -135,6 +151,20 @@ Closed:
   the testbench. Every bench run passes against the model cycle for cycle,
   and the sign-off command's function groups (lock, design, bench, coverage,
   mutants) pass at both levels.
+- Writes of one branch in the partition's merge buffer land in arrival
+  order and in one way (RTL, specification and reference model at
+  `a5099c1` and `eb5c029`), with tests that fail on the RTL before
+  (`tb/bank_tb.sv`, `make bank-bench`, an extra bench of the partition's
+  sign-off; eight rounds in the top's `test=update`).
+- The build of bank-r24 and top-r20 (`runs/build_r24_r20.txt`): both levels
+  SIGNOFF PASS with 29 groups, the partition's release run SIGNOFF PASS
+  with 30, and every project check passing but the loop skew (open below).
+- Scan shift is simulated on the final databases of both levels
+  (`make check-scan`); before, it ran on the databases right after
+  stitching, which the later repair, routing and ECO edit.
+- The top's hand-off Liberty carries the derates on its data inputs' setup
+  and hold arcs (`flow/bpu_top/views.tcl`, one constant per related clock,
+  `make check-bad-model-arcs` with a two-clock bad input).
 - Synthesis of both levels at full size, with `MERGE_ENTRIES` at 20, the top
   of its range. The partition still comes in below the plan's estimate,
   because a merge entry holds 77 bits (see the plan, "Units").
@@ -155,7 +185,7 @@ Closed:
   caches (bank-r21 and top-r19, `runs/build_r21_r19.txt`): both levels
   SIGNOFF PASS with 29 groups, flat timing and every own check passing,
   every figure equal to bank-r20's and top-r18's.
-- The partition `bpu_bank`, signed off: bank-r19 (equal to bank-r18)
+- Release 1.1's partition `bpu_bank`, signed off: bank-r19 (equal to bank-r18)
   reaches GDS and hand-off views with no overflow and no marker left after
   its marker repair, and its whole sign-off run ends SIGNOFF PASS with 29
   groups (`runs/bpu_bank/signoff_bank_r19.txt`, figures in
@@ -164,7 +194,7 @@ Closed:
   sign-off's `rebuilt` group. Bank-r9 (lookup inputs at 866 ps, 0.12 um
   VDD straps) was signed off before it and rebuilt from an empty build
   folder on 2026-12-22 (`runs/bpu_bank/clean_build_bank.txt`).
-- The top `bpu_top`, signed off: top-r17 to GDS and hand-off views on
+- Release 1.1's top `bpu_top`, signed off: top-r17 to GDS and hand-off views on
   bank-r19, with the denser mesh (M8 every 6.072 um with a VSS strap on
   each partition row, M9 every 6.25 um), each bump feeding the three M9
   straps under its pad, CUGR as the global router, hold repair with the
@@ -193,7 +223,7 @@ Closed:
   (`flow/route_repair.tcl`) destroys the wires of the marked nets and of
   every net on a cell within 1.5 um, keeps the guides and routes them
   again; on bank-r16's route it reached 0 violations in 29 minutes.
-- Flat timing of top-r17 with bank-r19 (`make flat-timing`, both levels'
+- Release 1.1's flat timing, top-r17 with bank-r19 (`make flat-timing`, both levels'
   sign-off netlists and extracted parasitics): setup and hold met in both
   modes at both corners, the S2 loop +52.6 ps at its worst. The clock
   report meets insertion (390.4 ps), flat skew (67.2 ps), every instance
@@ -223,6 +253,15 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
+- The plan's loop skew budget (`loop_skew`, an own check): +42.0 ps at
+  the slow corner and +44.4 ps at the fast one beyond the way SRAMs'
+  intended offset, against 30 ps, in flat timing of top-r20 with bank-r24.
+  The partition's new tree clocks its SRAMs 19.1 ps after its flops' mean
+  at the slow corner where bank-r21's clocked them 6.4 ps after, and the
+  top's ECO left the east partitions' clock pins 11.5 ps after the west
+  ones. The S2 loop itself meets setup by 83.3 ps. No attempt at it has
+  been made yet; the partition's SRAM clock branches are the place to start.
+
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -245,18 +284,34 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   touched nets) the first attempt stopped in its third pass on two
   untouched flops' D pins, the second on a third flop 4.3 um from the
   first, 31 and 34 minutes each (`runs/bpu_top/eco_touched_top_r19.txt`);
-  the step then routes every net from the guides, which costs a build
-  those 65 minutes too.
+  the step then routes every net from the guides. The step now makes one
+  attempt; on top-r20's round (876 touched nets) it stopped on DRT-1231
+  at the scan input of an untouched flop after 35 minutes
+  (`runs/bpu_top/eco_touched_top_r20.txt`).
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,010 of 1,166 in the partition, bank-r19;
-  1,852 of 3,234 at the top, top-r17); stitching chains along the clock
+  buffers at both levels (1,039 of 1,455 in the partition, bank-r24;
+  1,792 of 2,991 at the top, top-r20); stitching chains along the clock
   tree's leaves would cut that, and is not done.
+- A BTB write with its way given is written without a read of the set. If
+  its branch left that way after the prediction and an earlier write that
+  has already drained placed it in another way, the set holds the branch
+  twice until one is replaced, and a lookup reads the lower way
+  ("Muskingum-BPU interface and behaviour", "Partition update path"). The
+  partition bench reaches this at 10 points of `test=slot` and checks the
+  stated behaviour. A read for every such write would cost probe slots and
+  lower the training rate, so the design keeps it.
+- The top's Liberty keeps `scan_en`'s four arcs to `pclk` without derates
+  (integration notes, "Hand-off views").
 
 ## RTL freeze
 
-The RTL is frozen at commit `4828ad5`: `rtl/` has not changed since, and no
-report, review finding or failing test of the runs since then calls for a
-change. A later RTL change needs such a reason. The outlines at the freeze:
+The RTL was frozen at commit `4828ad5`. It has changed once since, at
+`a5099c1`, for a design bug: a BTB write whose way was to be found could
+land after a later write of its branch with the way given, or in a second
+way of the set. Only `rtl/bank_merge.v`, `rtl/bank_update.v` and
+`rtl/bpu_bank.v` changed, and the partition's tests above fail on the RTL
+before it. A later RTL change needs such a reason. The outlines at the
+freeze:
 
 | Level | Die (um) | Utilization | Run |
 |---|---|---|---|
@@ -282,14 +337,14 @@ The project needs these tools, all on the build machine:
 bash .ci/run
 ```
 
-It runs `make ci`: the testbench, coverage and mutants at both levels, the
-partition through global placement with its floorplan check, and the
+It runs `make ci`: the testbench (with the partition bench as an extra
+bench of the partition's sign-off), coverage and mutants at both levels,
+the partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 5
-min 30 s at commit `ed2ed6d` on this machine, beside the top's ECO route on
-eight threads (6 min 33 s at `f61fbc3`; 5 min 9 s at `f0b9062`, beside a partition route on
-six threads and a top route trial on eight; 6 min 56 s at `6b6233f`;
-12 min 4 s at `07de00d` on a slower machine); it aims at 20. It
+fresh clone with an empty build folder and an empty HOME it passed in 6
+min 57 s at commit `ab7b265` on this machine, beside the top's detailed
+route on eight threads (5 min 30 s at `ed2ed6d`; 12 min 4 s at `07de00d`
+on a slower machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
 
@@ -298,6 +353,7 @@ environment.
 | Command | Result |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bank-bench` | builds the partition bench (`tb/bank_tb.sv`) and runs its three runs at the partition's ports |
 | `make bank-place`, `make bank-route`, `make bank-eco`, `make bank-final` | the partition through placement, routing and its marker repair, its ECO, GDS |
 | `make bank-views` | the partition's abstract LEF, Liberty per corner and published clock latency |
 | `make top-place` and following (`top-cts`, `top-route`, `top-eco`, `top-final`, `handoff`) | the top level, every stage against the routed partition's hand-off views |
