@@ -157,8 +157,8 @@ Closed:
   (`tb/bank_tb.sv`, `make bank-bench`, an extra bench of the partition's
   sign-off; eight rounds in the top's `test=update`).
 - The build of bank-r24 and top-r20 (`runs/build_r24_r20.txt`): both levels
-  SIGNOFF PASS with 29 groups, the partition's release run SIGNOFF PASS
-  with 30, and every project check passing but the loop skew (open below).
+  SIGNOFF PASS with 29 groups, both release runs SIGNOFF PASS with 30,
+  and every project check passing but the loop skew (open below).
 - Scan shift is simulated on the final databases of both levels
   (`make check-scan`); before, it ran on the databases right after
   stitching, which the later repair, routing and ECO edit.
