@@ -238,13 +238,12 @@ These cases were found in a later reading of the plan.
      - One branch could be allocated in two ways of a set, and hits with equal
        offsets had no winner.
      - serious
-     - The buffer holds one entry of a branch. A later BTB write of the
-       branch, whatever its way, replaces the data of its pending entry, and
-       one that arrives as the branch's entry drains takes that entry's way,
-       so the probe compare reads only the set. A write with its way given
-       whose branch was placed in another way by a write that drained before
-       it arrived still leaves two copies, and the lowest way wins among
-       equal offsets (interface, "Partition update path").
+     - Every BTB write waits for a probe of its set, whatever way its record
+       gives. The buffer holds one entry of a branch. A later BTB write of
+       the branch replaces the data of its pending entry, and one that
+       arrives as the branch's entry drains takes that entry's way, so the
+       probe compare reads only the set and a branch is held in one way
+       (interface, "Partition update path").
      - ``test=update`` (one branch allocated twice before the first write
        drains, a second copy in another way, an allocation to the lowest
        way, and eight rounds of a branch trained as branch 2 and then as

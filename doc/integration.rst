@@ -599,13 +599,6 @@ stand in the open-items list of the sign-off configuration.
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the final databases of
   bank-r24 and top-r20.
-* A BTB write with its way given is written without a read of the set. If
-  its branch left that way after the prediction and an earlier write that
-  has already drained placed it in another way, the set holds the branch
-  twice until one of the two is replaced, and a lookup reads the lower way
-  ("Muskingum-BPU interface and behaviour", section "Partition update
-  path"). The partition bench's ``test=slot`` reaches this case at 10
-  points and checks that behaviour.
 * The top's Liberty keeps the four arcs of ``scan_en`` related to ``pclk``
   as ``write_timing_model`` wrote them, without the SDC's derates, because
   the SDC bounds those paths by a max delay without clock latency and no

@@ -481,10 +481,14 @@ The queue holds four record pairs. ``retire_ready`` is high when ``rst_q``
 is high, the clear is done and fewer than four pairs are queued, counted at
 the start of the cycle. One record is processed per cycle, record0 then
 record1 of the head pair. Training therefore sustains at most one record per
-cycle, and fewer while the records keep one partition probing, because a
-partition takes no request while one waits out a probe compare. Predictions
-do not wait for training, and a core that retires faster sees
-``retire_ready`` low. A record that needs update ports of partitions
+cycle. Every BTB write waits for a probe of its set in its partition (a
+write that meets its branch's pending or draining entry aside). A probe
+takes a free read slot and then a compare cycle, in which the partition
+inserts no request, so one partition probes at most every other cycle, and
+less often while lookups take its read slots. Records whose BTB writes keep
+going to one partition fill its merge buffer, which then holds
+``update_ready`` low, and training slows to that partition's probe rate. Predictions do not
+wait for training, and a core that retires faster sees ``retire_ready`` low. A record that needs update ports of partitions
 waits until all of them are ready, and is then processed in full in one
 cycle. A record that is invalid or has type 0 or 7 is processed with no
 action. The pair leaves the queue when its second record is processed; a pair
@@ -555,8 +559,9 @@ the start of its cycle:
    (``R.pc[47:6] = W.target[47:6]`` and ``R.pc[5:0] >= W.target[5:0]``),
    with ``off2 = R.pc[5:0]``, R's trained type and ``tgt2 = R.target[17:0]``.
    Otherwise the branch 2 fields are zero. The update goes to bank
-   ``W.pc[7:6]``, set ``W.pc[14:8]``, with its way given when W was branch 1
-   of its prediction with a BTB hit, and to be found otherwise.
+   ``W.pc[7:6]``, set ``W.pc[14:8]``. The request gives W's way when W was
+   branch 1 of its prediction with a BTB hit. The partition does not use it
+   (see "Partition update path").
 3. When R is taken, W becomes R (with ``hr`` before R) if R can have an
    entry, else W is emptied. ``hr`` becomes ``push(hr, R.pc, R.target)``.
 4. Base update, for a conditional R: the counter at R's base bank, row and
@@ -576,7 +581,7 @@ Partition update path
 
 A partition registers an accepted request in its input register. Each write
 is held in a merge buffer of ``MERGE_ENTRIES`` entries (macro, row, data,
-mask, and a pending flag for a BTB write whose way is still to be found).
+mask, and a pending flag for a BTB write that waits for its probe).
 Macros 0 to 3 are the BTB ways and macro 4 the direction table. A BTB write
 is a whole entry (mask all ones); a direction write carries its 16 bits and
 mask shifted to its way.
@@ -601,25 +606,21 @@ merge into it. Each cycle, in this order:
    P is no longer pending.
 3. Insertion of the input register, in a cycle without a probe compare. A BTB
    write whose branch has a pending entry replaces that entry's data, which
-   then waits for its probe, whether its own way was given or not.
-   Otherwise, a BTB write whose branch has the BTB entry that drains in this
-   cycle takes a new entry with that entry's way. Otherwise, a BTB write
-   with its way given takes a new entry with that way, and one whose way is
-   to be found takes a new pending entry. A direction write takes a new
-   entry. New entries take the lowest-numbered free entries, the BTB write
-   first.
+   then waits for its probe. Otherwise, a BTB write whose branch has the BTB
+   entry that drains in this cycle takes a new entry with that entry's way.
+   Any other BTB write takes a new pending entry. The way given with the
+   request plays no part. A direction write takes a new entry. New entries
+   take the lowest-numbered free entries, the BTB write first.
 4. Probe read: when the slot is free, no probe compare is in this cycle, and
    an entry was pending at the start of the cycle, the lowest-numbered such
    entry's set is read from the four way SRAMs. An entry inserted in this
    cycle can be probed from the next cycle on.
 
-So writes of one branch land in arrival order, and the last one's data is
-what lookups read. A probe read never misses a write of its own branch,
-because no other entry of that branch is in the buffer while it waits. A
-write with its way given is written without a read of the set. If its
-branch left that way after the prediction and an earlier write that has
-already drained placed it in another way, the set holds the branch twice
-until one of them is replaced, and a lookup reads the lower way.
+So writes of one branch land in arrival order and in one way, and the last
+one's data is what lookups read. A probe read never misses a write of its
+own branch: no other entry of that branch is in the buffer while it waits,
+and an entry of the branch that drained earlier was written before the read.
+A branch is therefore held in at most one way of its set.
 
 A lookup does not search the buffer. An update becomes visible from the
 first lookup whose SRAM read is in a later cycle than its SRAM write.
@@ -760,8 +761,8 @@ Where requests meet
    * - SRAM read and write of one row in one cycle
      - the read returns the old row
    * - two updates to one row in the merge buffer
-     - written in arrival order, the later wins on common bits; a BTB write
-       that waits for its probe is written once its way is found, and a
+     - written in arrival order, the later wins on common bits; every BTB
+       write waits for its probe and is written once its way is found, and a
        later write of its branch replaces its data
    * - an update against a lookup of its row
      - the lookup sees the update only when its read is after the write
@@ -854,7 +855,7 @@ budgets are derived in the plan.
    * - ``update_btb_way_known``, ``update_btb_way``
      - in
      - 1, 2
-     - way given, or to be found by a probe
+     - the prediction's way, not read by the partition
    * - ``update_dir_valid``, ``update_dir_row``, ``update_dir_way``
      - in
      - 1, 7, 2

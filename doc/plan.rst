@@ -227,21 +227,23 @@ Training
 
 The core returns two retired branch records per transfer. Each record carries
 the prediction-time slot, BTB hit, way and counters that the prediction gave
-it. With them the top writes a way that hit without searching for it. The top
-queues four record pairs and processes one record per cycle. The taken branch
+it. The top queues four record pairs and processes one record per cycle. The taken branch
 that waits for the next taken branch (to fill in its branch 2) is held in a
 register outside the queue, and the queue keeps draining through long runs of
 not-taken branches.
 
 Every retired taken branch trains its own entry as branch 1, whether or not
-it was predicted as branch 2 of another entry. An entry whose way is not known
-is placed by a tag probe. The partition reads the set through the way SRAMs'
-read port in a cycle that the top marks free one cycle ahead (``lookup_free``,
-registered in the top). A later write of the same branch, whatever its way,
-takes over the waiting entry, and one that arrives as the branch's entry
-drains takes that entry's way. The buffer so holds one entry of a branch, and
-the probe compares only the set as read. When nothing matches, the
-pseudo-LRU gives the victim.
+it was predicted as branch 2 of another entry. Every BTB write is placed by a
+tag probe, even when its record gives the way that hit, because the branch
+can have left that way since the prediction while an earlier write placed it
+in another. The partition reads the set through the way SRAMs' read port in a
+cycle that the top marks free one cycle ahead (``lookup_free``, registered in
+the top). A later write of the same branch takes over the waiting entry, and
+one that arrives as the branch's entry drains takes that entry's way. The
+buffer so holds one entry of a branch, the probe compares only the set as
+read, and a branch is held in one way. When nothing matches, the pseudo-LRU
+gives the victim. The probes cost training rate, which is no requirement
+(see "Muskingum-BPU interface and behaviour", section "Retire queue").
 
 All writes pass through the merge buffer. Two writes to one row merge in
 arrival order and the later one wins on common bits. The buffer drains one

@@ -863,16 +863,16 @@ module bpu_model #(
                                     && same_branch(merge_buffer[b][e], request.btb_set, request.btb_entry))
                                 drain_entry = e;
                         end
-                        // A given way yields to the way of the branch's pending or draining entry. This
-                        // keeps every write of one branch in one way.
+                        // A write takes over its branch's pending entry, or the way of its branch's
+                        // draining entry; any other waits for a probe of its set, whatever way it
+                        // was given. This keeps every write of one branch in one way.
                         if (replace_entry >= 0)
                             merge_buffer[b][replace_entry].data = request.btb_entry;
                         else if (drain_entry >= 0)
                             merge_buffer[b][first_free(b)] = '{1'b1, 1'b0, merge_buffer[b][drain_entry].macro,
                                                                request.btb_set, request.btb_entry, '1};
                         else
-                            merge_buffer[b][first_free(b)] = '{1'b1, !request.btb_way_known,
-                                                               {1'b0, request.btb_way},
+                            merge_buffer[b][first_free(b)] = '{1'b1, 1'b1, 3'd0,
                                                                request.btb_set, request.btb_entry, '1};
                     end
                     if (request.dir_valid) begin

@@ -7,8 +7,6 @@ module bank_merge #(
 
     // INSERTION
     input          insert_btb,
-    input          insert_btb_find,
-    input  [1:0]   insert_btb_way,
     input  [6:0]   insert_btb_row,
     input  [63:0]  insert_btb_data,
     input          insert_dir,
@@ -55,7 +53,7 @@ module bank_merge #(
     // A direction entry keeps its 16 data bits at [15:0], their mask at
     // [31:16] and the way at [33:32], and is widened at the drain.
     reg [N-1:0]    valid;
-    reg [N-1:0]    pending;          // BTB write whose way is still to be found
+    reg [N-1:0]    pending;          // BTB write that waits for its probe
     reg [3*N-1:0]  macro;            // ways 0 to 3, direction table 4
     reg [7*N-1:0]  row;
     reg [64*N-1:0] data;
@@ -166,13 +164,14 @@ module bank_merge #(
     endgenerate
 
     // A branch has at most one entry. A later write of it takes over its
-    // pending entry, or the way of its entry that drains now, so that writes
-    // of one branch land in arrival order and in one way.
+    // pending entry, or the way of its entry that drains now. Any other BTB
+    // write waits for a probe of its set, which finds the way that holds its
+    // branch, so that writes of one branch land in arrival order and in one
+    // way.
     wire [N-1:0] replace    = {N{insert_btb}} & pending & same_branch;
     wire         drain_same = way_write && (way_row_or == insert_btb_row) && (way_data_or[15:0] == insert_btb_data[15:0]);
     wire         btb_new    = insert_btb && !(|replace);
-    wire [1:0]   new_way    = drain_same ? way_or : insert_btb_way;
-    wire         new_find   = insert_btb_find && !drain_same;
+    wire         new_find   = !drain_same;
     wire [N-1:0] new_btb = {N{btb_new}} & free_first;
     wire [N-1:0] new_dir = {N{insert_dir}} & (btb_new ? free_second : free_first);
 
@@ -244,7 +243,7 @@ module bank_merge #(
 
             always @(posedge clk) begin
                 if (allocate || resolve[j])
-                    macro[3*j +: 3] <= new_btb[j] ? {1'b0, new_way} : new_dir[j] ? 3'd4 : {1'b0, probe_way};
+                    macro[3*j +: 3] <= new_btb[j] ? {1'b0, way_or} : new_dir[j] ? 3'd4 : {1'b0, probe_way};
             end
 
             always @(posedge clk) begin

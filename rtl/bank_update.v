@@ -9,8 +9,6 @@ module bank_update (
     input         update_btb_valid,
     input  [6:0]  update_btb_set,
     input  [63:0] update_btb_entry,
-    input         update_btb_way_known,
-    input  [1:0]  update_btb_way,
     input         update_dir_valid,
     input  [6:0]  update_dir_row,
     input  [1:0]  update_dir_way,
@@ -36,8 +34,6 @@ module bank_update (
 
     // INSERTION
     output        insert_btb,
-    output        insert_btb_find,
-    output [1:0]  insert_btb_way,
     output [6:0]  insert_btb_row,
     output [63:0] insert_btb_data,
     output        insert_dir,
@@ -52,8 +48,6 @@ module bank_update (
     reg        btb_valid;
     reg [6:0]  btb_set;
     reg [63:0] btb_entry;
-    reg        btb_way_known;
-    reg [1:0]  btb_way;
     reg        dir_valid;
     reg [6:0]  dir_row;
     reg [1:0]  dir_way;
@@ -81,8 +75,6 @@ module bank_update (
             btb_valid     <= update_btb_valid;
             btb_set       <= update_btb_set;
             btb_entry     <= update_btb_entry;
-            btb_way_known <= update_btb_way_known;
-            btb_way       <= update_btb_way;
             dir_valid     <= update_dir_valid;
             dir_row       <= update_dir_row;
             dir_way       <= update_dir_way;
@@ -93,8 +85,6 @@ module bank_update (
 
     // WRITE DECODE
     assign insert_btb      = insert && btb_valid;
-    assign insert_btb_find = !btb_way_known;
-    assign insert_btb_way  = btb_way;
     assign insert_btb_row  = btb_set;
     assign insert_btb_data = btb_entry;
 

@@ -40,6 +40,8 @@ module bpu_bank #(
     input         update_btb_valid,
     input  [6:0]  update_btb_set,
     input  [63:0] update_btb_entry,
+    // The way that the core's prediction gave. The partition does not read
+    // it: every BTB write finds its way by a probe of its set.
     input         update_btb_way_known,
     input  [1:0]  update_btb_way,
     input         update_dir_valid,
@@ -212,8 +214,6 @@ module bpu_bank #(
     wire        probe_compare;
     wire [1:0]  probe_way;
     wire        insert_btb;
-    wire        insert_btb_find;
-    wire [1:0]  insert_btb_way;
     wire [6:0]  insert_btb_row;
     wire [63:0] insert_btb_data;
     wire        insert_dir;
@@ -230,8 +230,6 @@ module bpu_bank #(
         .update_btb_valid     (update_btb_valid),
         .update_btb_set       (update_btb_set),
         .update_btb_entry     (update_btb_entry),
-        .update_btb_way_known (update_btb_way_known),
-        .update_btb_way       (update_btb_way),
         .update_dir_valid     (update_dir_valid),
         .update_dir_row       (update_dir_row),
         .update_dir_way       (update_dir_way),
@@ -251,8 +249,6 @@ module bpu_bank #(
         .probe_way            (probe_way),
         .victim_touch         (victim_touch),
         .insert_btb           (insert_btb),
-        .insert_btb_find      (insert_btb_find),
-        .insert_btb_way       (insert_btb_way),
         .insert_btb_row       (insert_btb_row),
         .insert_btb_data      (insert_btb_data),
         .insert_dir           (insert_dir),
@@ -269,8 +265,6 @@ module bpu_bank #(
         .clk             (clk),
         .rst_n           (rst_n),
         .insert_btb      (insert_btb),
-        .insert_btb_find (insert_btb_find),
-        .insert_btb_way  (insert_btb_way),
         .insert_btb_row  (insert_btb_row),
         .insert_btb_data (insert_btb_data),
         .insert_dir      (insert_dir),

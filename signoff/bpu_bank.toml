@@ -29,6 +29,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["update_btb_way_known", "update_btb_way"]
+reason = "every BTB write finds its way by a probe of its set, so the way that the prediction gave is not read (Muskingum-BPU interface and behaviour, Partition update path)"
+
 # PORT BUDGETS
 # The named budgets come first, because the first entry that matches binds.
 [[timing.port]]

@@ -97,7 +97,6 @@ module bank_tb;
     integer failed_scenarios = 0;
     integer older_data = 0;
     integer second_copies = 0;
-    integer two_copy_points = 0;
     reg     finished = 1'b0;
     string  scenario = "";
     string  first_failure = "";
@@ -109,8 +108,8 @@ module bank_tb;
     task automatic finish_run();
         if (!finished) begin
             finished = 1'b1;
-            $display("STAT %0d scenarios, %0d failed, %0d read older data, %0d left a second copy, %0d reach the two-copy rule",
-                     scenarios, failed_scenarios, older_data, second_copies, two_copy_points);
+            $display("STAT %0d scenarios, %0d failed, %0d read older data, %0d left a second copy",
+                     scenarios, failed_scenarios, older_data, second_copies);
             if (errors == 0)
                 $display("BENCH PASS");
             else
@@ -170,13 +169,19 @@ module bank_tb;
     endfunction
 
     // PORT DRIVERS
-    // Inputs change on the falling edge and the partition samples them on the rising one.
-    reg slot_open = 1'b0;
-    reg hold_by_redirect = 1'b0;
+    // Inputs change on the falling edge and the partition samples them on the rising one. A closed
+    // slot has lookup_free low (HOLD_IDLE), or lookup_redirect high with lookup_free high
+    // (HOLD_FREE) or low (HOLD_BUSY).
+    localparam integer HOLD_IDLE = 0;
+    localparam integer HOLD_FREE = 1;
+    localparam integer HOLD_BUSY = 2;
+
+    reg     slot_open = 1'b0;
+    integer hold_mode = HOLD_IDLE;
 
     task automatic drive_slot();
-        lookup_free = slot_open || hold_by_redirect;
-        lookup_redirect = !slot_open && hold_by_redirect;
+        lookup_free = slot_open || hold_mode == HOLD_FREE;
+        lookup_redirect = !slot_open && hold_mode != HOLD_IDLE;
     endtask
 
     task automatic step();
@@ -205,12 +210,59 @@ module bank_tb;
         update_btb_way_known = 1'b0;
     endtask
 
-    // A write with its way given, taken and then drained with the slot closed
-    task automatic write_way(input [63:0] entry, input [1:0] way);
+    // EXPECTED SET
+    // The ways of the set and its pseudo-LRU bits, kept by the rules of "Partition update path".
+    // Every BTB write goes to the way that holds its branch, else to the victim, which is touched.
+    // A lookup hit touches its way.
+    reg        held [0:3];
+    reg [15:0] held_key [0:3];
+    reg [2:0]  plru = 3'd0;
+
+    function automatic [1:0] victim();
+        victim = plru[0] ? {1'b1, plru[2]} : {1'b0, plru[1]};
+    endfunction
+
+    task automatic touch(input [1:0] way);
+        if (way < 2) begin
+            plru[0] = 1'b1;
+            plru[1] = way == 2'd0;
+        end else begin
+            plru[0] = 1'b0;
+            plru[2] = way == 2'd2;
+        end
+    endtask
+
+    task automatic clear_expected();
+        for (int w = 0; w < 4; w++)
+            held[w] = 1'b0;
+        plru = 3'd0;
+    endtask
+
+    function automatic integer holding(input [63:0] entry);
+        holding = -1;
+        for (int w = 0; w < 4; w++)
+            if (held[w] && held_key[w] == entry[15:0] && holding < 0)
+                holding = w;
+    endfunction
+
+    task automatic place(input [63:0] entry, output [1:0] way);
+        if (holding(entry) >= 0) begin
+            way = 2'(holding(entry));
+        end else begin
+            way = victim();
+            touch(way);
+            held[way] = 1'b1;
+            held_key[way] = entry[15:0];
+        end
+    endtask
+
+    // A BTB write, taken and then drained with the slot open. The given way, if any, is not
+    // where the write must land.
+    task automatic write_entry(input [63:0] entry, input known, input [1:0] given, output [1:0] way);
         integer limit;
         slot_open = 1'b0;
         drive_slot();
-        offer(entry, 1'b1, way);
+        offer(entry, known, given);
         limit = 0;
         while (!update_ready && limit < 50) begin
             step();
@@ -220,7 +272,28 @@ module bank_tb;
             fail("update_ready stays low");
         step();
         withdraw();
-        wait_cycles(4);
+        slot_open = 1'b1;
+        wait_cycles(8);
+        slot_open = 1'b0;
+        drive_slot();
+        place(entry, way);
+    endtask
+
+    // Other branches are written until one of them replaces the given way.
+    integer other_count = 0;
+
+    task automatic replace_way(input [1:0] way);
+        reg [1:0] placed;
+        integer   count;
+        placed = ~way;
+        count = 0;
+        while (placed != way && count < 4) begin
+            write_entry(other_entry(other_count), 1'b1, 2'(other_count), placed);
+            other_count = other_count + 1;
+            count = count + 1;
+        end
+        if (placed != way)
+            fail($sformatf("four allocations did not reach way %0d", way));
     endtask
 
     // S0 in this cycle with the slot closed, the result two falling edges later
@@ -250,6 +323,7 @@ module bank_tb;
         if (!result_hit) begin
             fail($sformatf("%s: the branch misses", what));
         end else begin
+            touch(way);
             if (result_target1 == {pc[47:18], X_FIRST[36:19]} && entry == X_SECOND) begin
                 older_data = older_data + 1;
                 fail($sformatf("%s: way %0d holds the older write, target1 %0h", what, result_way, result_target1));
@@ -278,6 +352,8 @@ module bank_tb;
     // Each scenario starts from a reset, so that the pseudo-LRU of the set is at its reset value.
     task automatic restart();
         integer count;
+        clear_expected();
+        other_count = 0;
         slot_open = 1'b0;
         withdraw();
         lookup_enable = 1'b0;
@@ -296,13 +372,18 @@ module bank_tb;
 
     // SCENARIO
     // Two writes of branch X, the first offered in cycle FIRST_AT and the second gap + 1 cycles
-    // later, with the probe slot open from cycle open_at on. X is in way 2 before them, or, with
-    // replaced set, it was there and another branch has since been written to way 2.
+    // later, with the probe slot open from cycle open_at on. Before them, X is written alone
+    // (SETUP_HELD), or written and then replaced by other branches (SETUP_REPLACED), or written
+    // and followed by another branch, both with way 2 given (SETUP_GIVEN_PAIR). Whatever the
+    // order, spacing and given way, X must end in one way with the second write's data.
     localparam integer FIRST_AT = 3;
+    localparam integer SETUP_HELD = 0;
+    localparam integer SETUP_REPLACED = 1;
+    localparam integer SETUP_GIVEN_PAIR = 2;
     localparam string  ORDER_NAMES [0:1] = '{"found-given", "given-found"};
 
-    task automatic run_scenario(input string name, input bit replaced, input bit given_first, input integer gap,
-                                input integer open_at, input bit by_redirect);
+    task automatic run_scenario(input string name, input integer setup, input bit given_first, input integer gap,
+                                input integer open_at, input integer hold);
         integer    second_at;
         integer    at [0:1];
         integer    taken [0:1];
@@ -311,23 +392,26 @@ module bank_tb;
         integer    base;
         integer    next;
         integer    t;
-        integer    read_at;
-        bit        two_copies;
         reg [1:0]  way;
-        reg [47:0] pc;
+        reg [1:0]  placed;
 
         scenario = name;
         scenario_failed = 1'b0;
         scenarios = scenarios + 1;
-        hold_by_redirect = by_redirect;
+        hold_mode = HOLD_IDLE;
         restart();
 
         // SET UP
-        write_way(X_SETUP, 2'd2);
-        if (replaced)
-            write_way(other_entry(0), 2'd2);
+        write_entry(X_SETUP, 1'b1, 2'd2, placed);
+        if (setup == SETUP_REPLACED)
+            replace_way(placed);
+        if (setup == SETUP_GIVEN_PAIR) begin
+            write_entry(other_entry(other_count), 1'b1, 2'd2, placed);
+            other_count = other_count + 1;
+        end
 
         // TIMELINE
+        hold_mode = hold;
         second_at = FIRST_AT + 1 + gap;
         at[0] = FIRST_AT;
         at[1] = second_at;
@@ -358,51 +442,37 @@ module bank_tb;
                 fail("timeline lost a cycle");
         end
         withdraw();
+        hold_mode = HOLD_IDLE;
+        slot_open = 1'b0;
+        drive_slot();
         if (next < 2) begin
             fail("a write of the branch was never taken");
             return;
         end
 
-        // EXPECTED PLACE
-        // A pending first write is inserted in the cycle after it is taken, read in the first open
-        // slot from the next cycle on, compared in the cycle after and drained in the cycle after
-        // that. A way-given write taken in that drain cycle or later is inserted after the drain,
-        // so it goes to way 2 while the first write's copy stays in the victim, way 0.
-        read_at = (taken[0] + 2 > open_at) ? taken[0] + 2 : open_at;
-        two_copies = replaced && !given_first && taken[1] >= read_at + 2;
-        way = (replaced && !given_first) ? 2'd0 : 2'd2;
-        pc = branch_pc(X_SECOND);
-        if (two_copies) begin
-            two_copy_points = two_copy_points + 1;
-            $display("NOTE %s: the way-given write arrives after the first write drained to way 0, so X is allowed in ways 0 and 2",
-                     name);
-        end
-
         // ONE WAY AND THE LAST DATA
-        if (two_copies) begin
-            expect_hit("lookup reads the lower of two copies", X_FIRST, 2'd0);
-            write_way(other_entry(1), 2'd0);
-            expect_hit("copy in way 2 after way 0 is replaced", X_SECOND, 2'd2);
-            write_way(other_entry(2), 2'd2);
-            expect_miss("after both ways are replaced", pc);
-        end else begin
-            expect_hit("last write", X_SECOND, way);
-            write_way(other_entry(1), result_hit ? result_way : way);
-            expect_miss("after its way is replaced", pc);
-        end
+        // Once its way is replaced, X must miss: a second copy would still hit.
+        place(X_SECOND, way);
+        expect_hit("last write", X_SECOND, way);
+        replace_way(way);
+        expect_miss("after its way is replaced", branch_pc(X_SECOND));
     endtask
 
     // TESTS
-    // Case A: X in way 2, the way-to-be-found write first, the slot held back by a redirect for six
+    // Case A: X held, the way-to-be-found write first, the slot held back by a redirect for six
     // cycles, and the way-given write two cycles after the first.
-    // Case B: X replaced in way 2, the slot open from the cycle after the first write's insertion,
-    // and the way-given write three cycles after the first.
+    // Case B: X replaced, the slot open from the cycle after the first write's insertion, and the
+    // way-given write three cycles after the first.
+    // Case C: X and then another branch written with way 2 given, the way-to-be-found write of X
+    // with lookup_redirect high and lookup_free low for two cycles, and the way-given write of X
+    // (way 2) five cycles after it, once the first has drained.
     task automatic test_cases();
-        run_scenario("case A", 1'b0, 1'b0, 1, FIRST_AT + 6, 1'b1);
-        run_scenario("case B", 1'b1, 1'b0, 2, FIRST_AT + 2, 1'b0);
+        run_scenario("case A", SETUP_HELD, 1'b0, 1, FIRST_AT + 6, HOLD_FREE);
+        run_scenario("case B", SETUP_REPLACED, 1'b0, 2, FIRST_AT + 2, HOLD_IDLE);
+        run_scenario("case C", SETUP_GIVEN_PAIR, 1'b0, 4, FIRST_AT + 2, HOLD_BUSY);
     endtask
 
-    // X in way 2: the writes 0 to 7 cycles apart, the slot open from the first write or held back
+    // X held: the writes 0 to 7 cycles apart, the slot open from the first write or held back
     // for up to 9 cycles, in both orders
     task automatic test_spacing();
         integer order;
@@ -412,23 +482,28 @@ module bank_tb;
             for (gap = 0; gap < 8; gap = gap + 1)
                 for (hold = 0; hold < 10; hold = hold + 1)
                     run_scenario($sformatf("spacing %s gap %0d hold %0d", ORDER_NAMES[order], gap, hold),
-                                 1'b0, order == 1, gap, FIRST_AT + hold, (gap + hold) % 2 == 1);
+                                 SETUP_HELD, order == 1, gap, FIRST_AT + hold,
+                                 (gap + hold) % 2 == 1 ? HOLD_FREE : HOLD_IDLE);
     endtask
 
-    // X replaced in way 2: the slot opening from 3 cycles before to 4 cycles after the way-given
-    // write is offered, for each spacing, in both orders
+    // X replaced, or X and another branch written with way 2 given: the slot opening from 3 cycles
+    // before to 4 cycles after the way-given write is offered, for each spacing, in both orders
     task automatic test_slot();
+        integer setup;
         integer order;
         integer gap;
         integer offset;
         integer given_at;
-        for (order = 0; order < 2; order = order + 1)
-            for (gap = 0; gap < 8; gap = gap + 1)
-                for (offset = -3; offset <= 4; offset = offset + 1) begin
-                    given_at = (order == 1) ? FIRST_AT : FIRST_AT + 1 + gap;
-                    run_scenario($sformatf("slot %s gap %0d offset %0d", ORDER_NAMES[order], gap, offset),
-                                 1'b1, order == 1, gap, given_at + offset, (gap + offset + 8) % 2 == 1);
-                end
+        for (setup = SETUP_REPLACED; setup <= SETUP_GIVEN_PAIR; setup = setup + 1)
+            for (order = 0; order < 2; order = order + 1)
+                for (gap = 0; gap < 8; gap = gap + 1)
+                    for (offset = -3; offset <= 4; offset = offset + 1) begin
+                        given_at = (order == 1) ? FIRST_AT : FIRST_AT + 1 + gap;
+                        run_scenario($sformatf("slot %s %s gap %0d offset %0d",
+                                               setup == SETUP_REPLACED ? "replaced" : "given-pair", ORDER_NAMES[order],
+                                               gap, offset),
+                                     setup, order == 1, gap, given_at + offset, (gap + offset + 8) % 3);
+                    end
     endtask
 
     // MAIN

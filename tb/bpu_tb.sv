@@ -1704,11 +1704,161 @@ module bpu_tb;
         end
     endtask
 
+    // A BRANCH THAT LEFT ITS WAY
+    // The set under test, as the pseudo-LRU rule fills it. A write that finds no copy of its branch
+    // takes the victim, and a lookup that hits touches its way.
+    reg [2:0]  moved_lru = 3'd0;        // b0 at bit 0, b1 at bit 1, b2 at bit 2
+    reg [47:0] moved_held [0:3];
+
+    function automatic [1:0] plru_victim(input [2:0] bits);
+        plru_victim = bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
+    endfunction
+
+    function automatic [2:0] plru_touch(input [2:0] bits, input [1:0] way);
+        plru_touch = bits;
+        plru_touch[0] = !way[1];
+        if (way[1])
+            plru_touch[2] = way == 2'd2;
+        else
+            plru_touch[1] = way == 2'd0;
+    endfunction
+
+    task automatic place(input [47:0] branch, input [47:0] target, output [1:0] way);
+        emit_jump(branch, target);
+        emit_flush_jump();
+        wait_retired(30);
+        way = plru_victim(moved_lru);
+        moved_held[way] = branch;
+        moved_lru = plru_touch(moved_lru, way);
+    endtask
+
+    // X is placed in way w and hit there by a lookup. Other branches of its set then take way w, an
+    // older instance of X ends block 1 (way to be found) with Y as branch 2 and places X again in
+    // way v, and the younger instance from the lookup ends block 0 in way w with Z as branch 2. That
+    // last write must go to way v, so that X is held once and ends block 1 of its next lookup at Z.
+    localparam integer MOVED_ROUNDS = 8;
+
+    task automatic moved_branch();
+        reg [47:0] region;
+        reg [47:0] x_line;
+        reg [47:0] x_jump;
+        reg [47:0] x_target;
+        reg [47:0] jump_y;
+        reg [47:0] jump_z;
+        reg [47:0] other [0:7];
+        reg [1:0]  way_w;
+        reg [1:0]  way_v;
+        reg [1:0]  way;
+        reg [1:0]  across;
+        block_t    b0;
+        block_t    b1;
+        integer    round;
+        integer    set;
+        integer    bank;
+        integer    used;
+        integer    i;
+        integer    lower_victims;
+        integer    at_z;
+        integer    one_way;
+        core_reset();
+        lower_victims = 0;
+        at_z = 0;
+        one_way = 0;
+        for (round = 0; round < MOVED_ROUNDS; round = round + 1) begin
+            // X and its target line in one region, the other branches of its set in the next. Each
+            // round has a set of its own, untouched since the core reset. The other branches jump
+            // forward in their own line, so that the lookup after each of them misses in the set.
+            region = 48'(8 + 2 * round) * REGION_SIZE;
+            set = 'h18 + 11 * round;
+            bank = (3 * round) % 4;
+            x_line = line_at(0, set, bank) + region;
+            x_jump = x_line + 48'(20 + 5 * round);
+            x_target = line_at(1, (set + 32) % 128, (bank + 1) % 4) + region + 48'h04;
+            jump_y = {x_target[47:6], 6'(8 + 2 * round)};
+            jump_z = {x_target[47:6], 6'(40 + 2 * round)};
+            for (i = 0; i < 8; i = i + 1)
+                other[i] = line_at(i, set, bank) + region + REGION_SIZE + 48'(16 + 2 * i);
+            moved_lru = 3'd0;
+            for (i = 0; i < 4; i = i + 1)
+                moved_held[i] = 48'h0;
+            used = 0;
+
+            // X placed after up to three other branches
+            for (i = 0; i < round % 4; i = i + 1) begin
+                place(other[used], {other[used][47:6], 6'h3C}, way);
+                used = used + 1;
+            end
+            place(x_jump, x_target, way_w);
+
+            // Lookup that hits X in way w
+            probe(x_line, 36'h0, 1);
+            expect_block($sformatf("round %0d: X", round), probe_result[0].b0, x_line, x_jump[5:0], 3'd2, 1);
+            if (probe_result[0].b0.way != way_w)
+                fail($sformatf("round %0d: X placed in way %0d, expected %0d", round, probe_result[0].b0.way, way_w));
+            moved_lru = plru_touch(moved_lru, way_w);
+
+            // Other branches until one takes way w
+            while (moved_held[way_w] == x_jump) begin
+                place(other[used], {other[used][47:6], 6'h3C}, way);
+                used = used + 1;
+            end
+
+            // Older instance of X, then Y, with no copy of X left in the set
+            emit(make_record(1'b1, 3'd2, x_jump, x_target, 1'b1, 1'b1, way_w, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0));
+            emit_jump(jump_y, line_at(2, 0, 0) + region);
+            wait_retired(30);
+            way_v = plru_victim(moved_lru);
+            moved_held[way_v] = x_jump;
+            moved_lru = plru_touch(moved_lru, way_v);
+            if (way_v < way_w)
+                lower_victims = lower_victims + 1;
+
+            // Younger instance of X in way w, then Z
+            emit(make_record(1'b1, 3'd2, x_jump, x_target, 1'b0, 1'b1, way_w, 1'b0, 2'd0, 2'd0, 1'b0, 1'b0));
+            emit_jump(jump_z, line_at(2, 0, 1) + region);
+            emit_flush_jump();
+            wait_retired(30);
+
+            // Next lookup from X's line
+            probe(x_line, 36'h0, 1);
+            b0 = probe_result[0].b0;
+            b1 = probe_result[0].b1;
+            expect_block($sformatf("round %0d: X after its last write", round), b0, x_line, x_jump[5:0], 3'd2, 1);
+            if (b0.way != way_v)
+                fail($sformatf("round %0d: X read from way %0d, expected way %0d (way %0d before it moved)",
+                               round, b0.way, way_v, way_w));
+            if (probe_result[0].count == 2'd2 && b1.start == x_target && b1.endo == jump_z[5:0] && b1.kind == 3'd2)
+                at_z = at_z + 1;
+            else
+                fail($sformatf("round %0d: block 1 after X is %0h..%0h type %0d, expected %0h..%0h (Y ends at %0h)",
+                               round, b1.start, b1.endo, b1.kind, x_target, jump_z[5:0], jump_y[5:0]));
+            moved_lru = plru_touch(moved_lru, way_v);
+
+            // Hits beside way v leave v as the victim, and one more branch replaces it. The hit in the
+            // other pair avoids way w, so that a second copy of X there would survive and still hit.
+            across = {!way_v[1], 1'b0};
+            if (across == way_w)
+                across = across ^ 2'd1;
+            touch(moved_held[way_v ^ 2'd1]);
+            touch(moved_held[across]);
+            moved_lru = plru_touch(plru_touch(moved_lru, way_v ^ 2'd1), across);
+            place(other[used], {other[used][47:6], 6'h3C}, way);
+            probe(x_line, 36'h0, 1);
+            if (probe_result[0].b0.kind == 3'd0)
+                one_way = one_way + 1;
+            else
+                fail($sformatf("round %0d: X still hits in way %0d after way %0d was replaced",
+                               round, probe_result[0].b0.way, way));
+            expect_way($sformatf("round %0d: branch that replaced X", round), other[used], way);
+        end
+        $display("STAT update moved_branch rounds=%0d lower_victim=%0d ends_at_z=%0d one_way=%0d",
+                 MOVED_ROUNDS, lower_victims, at_z, one_way);
+    endtask
+
     task automatic test_update();
         reg [47:0] sink;
         reg [47:0] lines [0:3];
         reg [1:0]  ways [0:3];
-        reg [1:0]  low;
         reg [47:0] zero_jump;
         reg [47:0] pair_line;
         integer    tag;
@@ -1750,24 +1900,23 @@ module bpu_tb;
                     fail($sformatf("branches %0d and %0d share way %0d", j, i, ways[i]));
         end
 
-        // A second copy of branch 0 in the way of branch 1: equal offsets pick the lowest way
+        // A write of branch 0 that gives the way of branch 1 goes to the way of branch 0
         emit(make_record(1'b1, 3'd2, lines[0] + 48'h10, sink, 1'b0, 1'b1, ways[1], 1'b0, 2'd0, 2'd0, 1'b0, 1'b0));
         emit(make_record(1'b1, 3'd2, sink + 48'h0C, line_at(7, 7'h07, 0), 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
         wait_retired(30);
-        low = (ways[0] < ways[1]) ? ways[0] : ways[1];
         probe(lines[0], 36'h0, 1);
-        if (probe_result[0].b0.way != low)
-            fail($sformatf("two ways hold one branch and way %0d was picked, not %0d", probe_result[0].b0.way, low));
-        if (probe_result[0].count != 2'd2 || probe_result[0].b1.endo != ((low == ways[0]) ? 6'h08 : 6'h0C))
-            fail("block 1 does not come from the lowest way");
+        if (probe_result[0].b0.way != ways[0] || probe_result[0].count != 2'd2 || probe_result[0].b1.endo != 6'h0C)
+            fail($sformatf("branch 0 written with the way of branch 1: way %0d, block 1 ends at %0h, expected way %0d and c",
+                           probe_result[0].b0.way, probe_result[0].b1.endo, ways[0]));
+        expect_way("branch 1 after a write that gave its way", lines[1] + 48'h10, ways[1]);
 
-        // An allocation of that branch goes to the lowest way
+        // An allocation of that branch finds it in its way
         emit(make_record(1'b1, 3'd2, lines[0] + 48'h10, sink, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
         emit(make_record(1'b1, 3'd2, sink + 48'h10, line_at(7, 7'h07, 0), 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 2'd0, 1'b0, 1'b1));
         wait_retired(30);
         probe(lines[0], 36'h0, 1);
-        if (probe_result[0].b0.way != low || probe_result[0].b1.endo != 6'h10)
-            fail($sformatf("allocation of a duplicated branch went to way %0d", probe_result[0].b0.way));
+        if (probe_result[0].b0.way != ways[0] || probe_result[0].b1.endo != 6'h10)
+            fail($sformatf("allocation of an allocated branch went to way %0d", probe_result[0].b0.way));
 
         // Two records to one direction row: slot 0 and slot 1 of one lookup, back to back
         for (i = 0; i < 6; i = i + 1) begin
@@ -1786,11 +1935,10 @@ module bpu_tb;
         end
         wait_retired(40);
         ready_mode = 0;
-        // Branch 1 gave its way to the second copy of branch 0
+        // All four branches still held
         for (i = 0; i < 4; i = i + 1) begin
-            if (i != 1)
-                probe(lines[i], 36'h0, 2);
-            if (i != 1 && probe_result[0].b0.kind == 3'd0)
+            probe(lines[i], 36'h0, 2);
+            if (probe_result[0].b0.kind == 3'd0)
                 fail($sformatf("branch %0d lost after the updates", i));
         end
 
@@ -1817,6 +1965,9 @@ module bpu_tb;
 
         // Writes of one branch in arrival order, with the probes held back
         retrain_branch2();
+
+        // A write that gives a way its branch has left
+        moved_branch();
 
         // Pseudo-LRU bit b2 in every set of bank 0, from a core reset. The sets fill as ways 0, 2, 1
         // and 3. Then hits in ways 2 and 3, in one order for even sets and the other for odd ones,
