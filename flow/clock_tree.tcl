@@ -107,63 +107,130 @@ foreach {term net} $sram_pins {
     puts "SRAM branch: [$inst getName] from [$nearest getName], [format %.1f [expr {double($best) / $dbu}]] um away"
 }
 
-# A branch whose SRAM is clocked more than 20 ps after the flops' mean
-# moves up one level of the tree, since the branch buffer drives the two
-# large clock pins from a long wire.
+# LOOP SKEW
+# The S2 loop runs from the result registers of one partition into the
+# SRAMs of every partition. The plan allows 30 ps of loop skew beyond each
+# SRAM's intended offset: 17 ps on the ways, whose late read clock serves
+# the lookup address from the east pins, and none on u_dir. The result
+# registers sit behind their clock gate, about 20 ps ahead of the flops'
+# mean, and with each way branch one level below the root and its skew
+# buffer the ways read 33 to 42 ps after them in flat timing (bank-r24).
+# Each branch is therefore fed from the level of the tree above its nearest
+# leaf, and through the skew buffer, if any, that brings its SRAM's read
+# clock nearest to the result registers' mean plus the offset at the slow
+# corner.
 source [file join [file dirname [info script]] clock_report.tcl]
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    set flop_mean [lindex [lsearch -inline -index 0 [insertion_delay slow] flops] 3]
-    set moved 0
-    dict for {name net} $branches {
-        set branch [$block findInst $name]
-        set sram [string range $name 0 end-6]
-        set late [expr {[clock_arrival [get_pins $sram/rclk] slow] - $flop_mean}]
-        set source_net [[$branch findITerm A] getNet]
-        set driver [$source_net getFirstOutput]
-        if {$late < 20 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
+set result_clocks [get_fanin -to [get_ports result_*] -startpoints_only -flat]
+proc result_mean {} {
+    set times {}
+    foreach pin $::result_clocks {
+        set time [clock_arrival $pin slow]
+        if {$time ne ""} {
+            lappend times $time
         }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        [$branch findITerm A] disconnect
-        [$branch findITerm A] connect $upper
-        puts [format "SRAM branch: %s %.1f ps after the flops, moved to %s" $sram $late [$upper getName]]
-        incr moved
     }
-    if {!$moved} {
-        break
+    if {![llength $times]} {
+        error "loop skew: no clocked result register"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc sram_arrival {sram} {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    return [clock_arrival [get_pins $sram/rclk] slow]
+}
+
+set skew_masters {none BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L}
+proc feed {name source master} {
+    set block [ord::get_db_block]
+    set branch [$block findInst $name]
+    set skew_buffer [$block findInst ${name}_skew]
+    [$branch findITerm A] disconnect
+    [$skew_buffer findITerm A] disconnect
+    [$skew_buffer findITerm Y] disconnect
+    if {$master eq "none"} {
+        [$branch findITerm A] connect $source
+    } else {
+        $skew_buffer swapMaster [[ord::get_db] findMaster $master]
+        [$skew_buffer findITerm A] connect $source
+        [$skew_buffer findITerm Y] connect [$block findNet ${name}_skew_net]
+        [$branch findITerm A] connect [$block findNet ${name}_skew_net]
     }
 }
-# USEFUL SKEW
-# The lookup address reaches the way SRAMs from the east pins over up to
-# 80 um of wire. At global route it missed setup into u_way0 by 45 ps,
-# while the ways' read data had 29 to 47 ps to spare (bank-r6). Each way's
-# branch therefore gets a buffer ahead of it, which clocks the SRAM about
-# 20 ps after the flops' mean.
-foreach name [dict keys $branches] {
-    if {![string match u_way* $name]} {
-        continue
-    }
+
+set choices {}
+dict for {name net} $branches {
     set branch [$block findInst $name]
-    set input [$branch findITerm A]
-    set source_net [$input getNet]
+    set sources {}
+    set source [[$branch findITerm A] getNet]
+    while {$source ne "NULL"} {
+        lappend sources $source
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    dict set choices $name [list [lindex $sources 0] none $sources]
     set skew_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_skew]
     set skew_net [odb::dbNet_create $block ${name}_skew_net]
     $skew_net setSigType CLOCK
-    $input disconnect
-    $input connect $skew_net
-    [$skew_buffer findITerm A] connect $source_net
-    [$skew_buffer findITerm Y] connect $skew_net
     $skew_buffer setLocation {*}[$branch getLocation]
     $skew_buffer setPlacementStatus PLACED
 }
-estimate_parasitics -placement
-set flop_mean [lindex [lsearch -inline -index 0 [insertion_delay slow] flops] 3]
+
+# The branches load the nets that they choose, so each choice is made again
+# with the others in place until none changes.
+for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    dict for {name choice} $choices {
+        lassign $choice chosen_source chosen_master sources
+        set sram [string range $name 0 end-6]
+        set offset [expr {[string match u_way* $sram] ? 17.0 : 0.0}]
+        # Levels further up only come earlier, so the search stops at the
+        # first level whose every choice is early.
+        set best {}
+        foreach source $sources {
+            set latest {}
+            foreach master $skew_masters {
+                feed $name $source $master
+                set miss [expr {[sram_arrival $sram] - [result_mean] - $offset}]
+                if {![llength $best] || abs($miss) < abs([lindex $best 0])} {
+                    set best [list $miss $source $master]
+                }
+                if {$latest eq "" || $miss > $latest} {
+                    set latest $miss
+                }
+            }
+            if {$latest < 0} {
+                break
+            }
+        }
+        lassign $best miss source master
+        feed $name $source $master
+        if {$source ne $chosen_source || $master ne $chosen_master} {
+            incr changed
+        }
+        dict set choices $name [list $source $master $sources]
+        puts [format "Loop skew, pass %d: %s fed from %s through %s, %+.1f ps from its target" \
+            $pass $sram [$source getName] $master $miss]
+    }
+    if {!$changed} {
+        break
+    }
+}
+dict for {name choice} $choices {
+    if {[lindex $choice 1] eq "none"} {
+        odb::dbInst_destroy [$block findInst ${name}_skew]
+        odb::dbNet_destroy [$block findNet ${name}_skew_net]
+    }
+}
+set result_time [result_mean]
 dict for {name net} $branches {
     set sram [string range $name 0 end-6]
-    puts [format "SRAM branch: %s %.1f ps after the flops" $sram \
-        [expr {[clock_arrival [get_pins $sram/rclk] slow] - $flop_mean}]]
+    puts [format "Loop skew: %s read clock %.1f ps after the result registers' mean" $sram \
+        [expr {[sram_arrival $sram] - $result_time}]]
 }
 detailed_placement
 check_placement -verbose

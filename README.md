@@ -292,25 +292,21 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   buffers at both levels (1,039 of 1,455 in the partition, bank-r24;
   1,792 of 2,991 at the top, top-r20); stitching chains along the clock
   tree's leaves would cut that, and is not done.
-- A BTB write with its way given is written without a read of the set. If
-  its branch left that way after the prediction and an earlier write that
-  has already drained placed it in another way, the set holds the branch
-  twice until one is replaced, and a lookup reads the lower way
-  ("Muskingum-BPU interface and behaviour", "Partition update path"). The
-  partition bench reaches this at 10 points of `test=slot` and checks the
-  stated behaviour. A read for every such write would cost probe slots and
-  lower the training rate, so the design keeps it.
 - The top's Liberty keeps `scan_en`'s four arcs to `pclk` without derates
   (integration notes, "Hand-off views").
 
 ## RTL freeze
 
-The RTL was frozen at commit `4828ad5`. It has changed once since, at
-`a5099c1`, for a design bug: a BTB write whose way was to be found could
-land after a later write of its branch with the way given, or in a second
-way of the set. Only `rtl/bank_merge.v`, `rtl/bank_update.v` and
-`rtl/bpu_bank.v` changed, and the partition's tests above fail on the RTL
-before it. A later RTL change needs such a reason. The outlines at the
+The RTL was frozen at commit `4828ad5`. It has changed twice since, both
+times for design bugs in the partition's update path. At `a5099c1`, a BTB
+write whose way was to be found could land after a later write of its
+branch with the way given, or in a second way of the set. At `fe77dc0`, a
+BTB write with its way given could still leave its branch in two ways,
+when the branch had left that way and an earlier write had placed it in
+another: every BTB write now waits for a probe of its set. Only
+`rtl/bank_merge.v`, `rtl/bank_update.v` and `rtl/bpu_bank.v` changed, and
+the tests named above fail on the RTL before each change. A later RTL
+change needs such a reason. The outlines at the
 freeze:
 
 | Level | Die (um) | Utilization | Run |
