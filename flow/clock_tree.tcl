@@ -117,15 +117,15 @@ foreach {term net} $sram_pins {
 # buffer the ways read 33 to 42 ps after them in flat timing (bank-r24).
 # Each branch is therefore fed from the level of the tree above its nearest
 # leaf, and through the skew buffer, if any, that brings its SRAM's read
-# clock nearest to the result registers' mean plus the offset at the slow
-# corner.
+# clock nearest to the result registers' mean plus the offset, at the worse
+# of the two corners.
 source [file join [file dirname [info script]] clock_report.tcl]
 set_propagated_clock [all_clocks]
 set result_clocks [get_fanin -to [get_ports result_*] -startpoints_only -flat]
-proc result_mean {} {
+proc result_mean {corner} {
     set times {}
     foreach pin $::result_clocks {
-        set time [clock_arrival $pin slow]
+        set time [clock_arrival $pin $corner]
         if {$time ne ""} {
             lappend times $time
         }
@@ -135,10 +135,23 @@ proc result_mean {} {
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc sram_arrival {sram} {
+proc sram_arrival {sram corner} {
+    return [clock_arrival [get_pins $sram/rclk] $corner]
+}
+
+# The larger miss of the two corners, each against its own result register
+# mean plus the offset, with its sign.
+proc sram_miss {sram offset} {
     estimate_parasitics -placement
     sta::worst_slack -max
-    return [clock_arrival [get_pins $sram/rclk] slow]
+    set worst {}
+    foreach corner {slow fast} {
+        set miss [expr {[sram_arrival $sram $corner] - [result_mean $corner] - $offset}]
+        if {$worst eq "" || abs($miss) > abs($worst)} {
+            set worst $miss
+        }
+    }
+    return $worst
 }
 
 set skew_masters {none BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L}
@@ -189,13 +202,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set sram [string range $name 0 end-6]
         set offset [expr {[string match u_way* $sram] ? 17.0 : 0.0}]
         # Levels further up only come earlier, so the search stops at the
-        # first level whose every choice is early.
+        # first level whose every choice is early. Later passes try only the
+        # chosen level and its neighbours.
+        set levels $sources
+        if {$pass > 0} {
+            set at [lsearch -exact $sources $chosen_source]
+            set levels [lrange $sources [expr {max(0, $at - 1)}] [expr {$at + 1}]]
+        }
         set best {}
-        foreach source $sources {
+        foreach source $levels {
             set latest {}
             foreach master $skew_masters {
                 feed $name $source $master
-                set miss [expr {[sram_arrival $sram] - [result_mean] - $offset}]
+                set miss [sram_miss $sram $offset]
                 if {![llength $best] || abs($miss) < abs([lindex $best 0])} {
                     set best [list $miss $source $master]
                 }
@@ -226,11 +245,15 @@ dict for {name choice} $choices {
         odb::dbNet_destroy [$block findNet ${name}_skew_net]
     }
 }
-set result_time [result_mean]
-dict for {name net} $branches {
-    set sram [string range $name 0 end-6]
-    puts [format "Loop skew: %s read clock %.1f ps after the result registers' mean" $sram \
-        [expr {[sram_arrival $sram] - $result_time}]]
+estimate_parasitics -placement
+sta::worst_slack -max
+foreach corner {slow fast} {
+    set result_time [result_mean $corner]
+    dict for {name net} $branches {
+        set sram [string range $name 0 end-6]
+        puts [format "Loop skew at %s: %s read clock %.1f ps after the result registers' mean" $corner $sram \
+            [expr {[sram_arrival $sram $corner] - $result_time}]]
+    }
 }
 detailed_placement
 check_placement -verbose

@@ -147,6 +147,108 @@ set_global_routing_layer_adjustment M6 0.0
 # the default router on the nets that repair changes.
 global_route -use_cugr -allow_congestion -verbose
 
+# PARTITION CLOCK BALANCE
+# The tree stage balances the two partition pairs on placement estimates.
+# Global route can then send one of the two long trunks from the centre
+# buffer around congestion in the centre column: in top-r20 the east trunk
+# went 38 um north and back, the four partition pins read 36 ps apart at
+# this stage, and the east pair came 24 ps after the west one once routed,
+# 11.5 ps after the ECO's threshold swaps, which cost the S2 loop's skew
+# as much. The earlier pair's branch buffer now gets up to three delay
+# cells after it, each one the cell that leaves the smaller difference
+# between the pairs at the worse corner, before any repair reads the
+# clock. The centre buffer's net is left as it is, since any change to
+# its pins routes both trunks again.
+proc pair_difference {corner} {
+    set times {}
+    foreach pair {{u_bank0 u_bank1} {u_bank2 u_bank3}} {
+        set sum 0.0
+        foreach bank $pair {
+            set sum [expr {$sum + [clock_arrival [get_pins $bank/clk] $corner]}]
+        }
+        lappend times [expr {$sum / 2.0}]
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+proc worse_difference {} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set difference [pair_difference $corner]
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+        }
+    }
+    return $worst
+}
+estimate_parasitics -global_routing
+set difference [worse_difference]
+puts [format "Partition clock pairs after global route: east minus west %+.1f ps at slow, %+.1f ps at fast" \
+    [pair_difference slow] [pair_difference fast]]
+# A cell's delay is about 1.6 times larger at the slow corner than at the
+# fast one, and a detour's is nearly the same at both, so the choice is
+# wide and a second or third cell can split the difference.
+set delay_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12} {
+    foreach vt {L SL} {
+        lappend delay_masters ${size}_ASAP7_75t_$vt
+    }
+}
+lappend delay_masters HB1xp67_ASAP7_75t_L
+set early [expr {$difference > 0 ? "west" : "east"}]
+set branch [$block findInst partition_clock_$early]
+for {set stage 0} {$stage < 3 && abs($difference) > 3.0} {incr stage} {
+    # The router's incremental round must be open before any net changes.
+    global_route -start_incremental
+    set name partition_clock_${early}_delay_$stage
+    set branch_output [$branch findITerm Y]
+    set load_net [$branch_output getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] $name]
+    set input_net [odb::dbNet_create $block ${name}_net]
+    $input_net setSigType CLOCK
+    $input_net setNonDefaultRule $root_rule
+    $branch_output disconnect
+    $branch_output connect $input_net
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm Y] connect $load_net
+    lassign [$branch getLocation] x y
+    $cell setLocation $x [expr {$y + round(0.27 * $dbu) * ($stage + 1)}]
+    $cell setPlacementStatus PLACED
+    # The new nets are routed before the trials, so that every net is timed
+    # on its route. A trial only swaps the cell.
+    detailed_placement -max_displacement {2500 500}
+    global_route -end_incremental -congestion_report_file $top_dir/congestion_clock_balance.rpt
+    estimate_parasitics -global_routing
+    set best {}
+    foreach master $delay_masters {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set trial [worse_difference]
+        puts [format "Partition clock balance: %s as %s leaves %+.1f ps" $name $master $trial]
+        if {![llength $best] || abs($trial) < abs([lindex $best 0])} {
+            set best [list $trial $master]
+        }
+    }
+    lassign $best trial master
+    if {abs($trial) >= abs($difference) - 2.0} {
+        global_route -start_incremental
+        odb::dbInst_destroy $cell
+        $branch_output disconnect
+        odb::dbNet_destroy $input_net
+        $branch_output connect $load_net
+        global_route -end_incremental
+        puts "Partition clock balance: $name left out"
+        break
+    }
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set difference $trial
+    puts [format "Partition clock balance: %s is a %s, %+.1f ps left" $name $master $difference]
+}
+global_route -start_incremental
+detailed_placement -max_displacement {2500 500}
+global_route -end_incremental -congestion_report_file $top_dir/congestion_clock_balance.rpt
+estimate_parasitics -global_routing
+puts [format "Partition clock pairs after the balance: east minus west %+.1f ps at slow, %+.1f ps at fast" \
+    [pair_difference slow] [pair_difference fast]]
+
 # REPAIR ON ROUTED ESTIMATES
 # The port delays follow the registers nearest the mean arrival of each
 # clock, which the routed estimate can change, so the constraints are read
