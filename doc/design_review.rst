@@ -245,10 +245,13 @@ These cases were found in a later reading of the plan.
        probe compare reads only the set and a branch is held in one way
        (interface, "Partition update path").
      - ``test=update`` (one branch allocated twice before the first write
-       drains, a second copy in another way, an allocation to the lowest
-       way, and eight rounds of a branch trained as branch 2 and then as
-       branch 1 with its way), the partition bench's ``test=cases``,
-       ``test=spacing`` and ``test=slot`` (every order and spacing of two
-       writes of one branch with the probe slot free or held back, each
-       result field of the last write and the branch in one way),
-       ``test=training``, ``test=random``; pass
+       drains, a write that gives another branch's way, eight rounds of a
+       branch trained as branch 2 and then as branch 1 with its way, and
+       eight rounds of a branch that left its predicted way and was placed
+       again by a slot 1 write before its slot 0 write arrived), the
+       partition bench's ``test=cases``, ``test=spacing`` and ``test=slot``
+       (every order and spacing of two writes of one branch with the probe
+       slot free or held back, after the branch was held, replaced, or
+       followed by another branch with the same way given; each result
+       field of the last write, and a miss once the branch's way is
+       replaced), ``test=training``, ``test=random``; pass

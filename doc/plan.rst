@@ -507,6 +507,23 @@ timing script measures it, because it eats directly into the S2 loop. Below
 the fork each side of the loop carries about 330 ps of clock path
 (estimate), which sets the clock OCV term of the loop budget.
 
+The budget counts from each SRAM's intended offset: the way SRAMs are
+clocked 17 ps after the result registers on purpose, which serves the
+lookup address from the partition's pins, and ``u_dir`` with them. Both
+levels hold it:
+
+* In the partition, the result registers sit behind their clock gate,
+  about 20 ps ahead of the other flops. The tree stage feeds each SRAM's
+  branch from the level of the tree, and through the skew buffer, that
+  brings its read clock nearest to the result registers' mean plus its
+  offset at the worse corner.
+* At the top, the two partition pairs hang on two long trunks from one
+  centre buffer. The global-route stage puts delay cells after the earlier
+  pair's branch buffer until the pairs agree at the worse corner, since a
+  detour of one trunk does not show in the tree stage's placement
+  estimates. The ECO swaps the later pair's clock buffers to SLVT where
+  the routed pairs still differ by more than 5 ps at the slow corner.
+
 The partitions' insertion differs from the internal clock latency of the
 top's SRAMs. Short paths into the top's macros and out of the bus stations
 are therefore hold-critical at the fast corner, and they are repaired in the
