@@ -194,7 +194,12 @@ dict for {name net} $branches {
 }
 
 # The branches load the nets that they choose, so each choice is made again
-# with the others in place until none changes.
+# with the others in place until none changes. Every pass reads the buffers
+# where legalization put them: the rows in the u_way2/u_way3 channel are
+# cut, and those two branches stand about 20 um from their SRAMs' clock
+# pins, which cost u_way2 25 ps of wire in bank-r25's first route, unseen
+# by a search on the unlegalized places.
+detailed_placement
 for {set pass 0} {$pass < 4} {incr pass} {
     set changed 0
     dict for {name choice} $choices {
@@ -235,6 +240,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         puts [format "Loop skew, pass %d: %s fed from %s through %s, %+.1f ps from its target" \
             $pass $sram [$source getName] $master $miss]
     }
+    detailed_placement
     if {!$changed} {
         break
     }
