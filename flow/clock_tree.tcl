@@ -140,13 +140,17 @@ proc sram_arrival {sram corner} {
 }
 
 # The larger miss of the two corners, each against its own result register
-# mean plus the offset, with its sign.
+# mean plus the offset, with its sign. Routed and extracted, bank-r25's
+# read clocks came 6 to 10 ps (slow) and 10 to 12 ps (fast) later against
+# the result registers than this search had read, at the three SRAMs whose
+# branches stood by their pins, so the search aims 8 ps early.
+set routing_allowance 8.0
 proc sram_miss {sram offset} {
     estimate_parasitics -placement
     sta::worst_slack -max
     set worst {}
     foreach corner {slow fast} {
-        set miss [expr {[sram_arrival $sram $corner] - [result_mean $corner] - $offset}]
+        set miss [expr {[sram_arrival $sram $corner] - [result_mean $corner] - $offset + $::routing_allowance}]
         if {$worst eq "" || abs($miss) > abs($worst)} {
             set worst $miss
         }
