@@ -158,7 +158,10 @@ proc sram_miss {sram offset} {
     return $worst
 }
 
-set skew_masters {none BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L}
+# Levels of the tree lie about 30 ps apart, and the delay cells fill the
+# steps between them.
+set skew_masters {none BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc feed {name source master} {
     set block [ord::get_db_block]
     set branch [$block findInst $name]
@@ -211,27 +214,26 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set sram [string range $name 0 end-6]
         set offset [expr {[string match u_way* $sram] ? 17.0 : 0.0}]
         # Levels further up only come earlier, so the search stops at the
-        # first level whose every choice is early. Later passes try only the
-        # chosen level and its neighbours.
+        # first level that is early without a cell, where the cells can make
+        # up the rest. Later passes try only the chosen level.
         set levels $sources
         if {$pass > 0} {
-            set at [lsearch -exact $sources $chosen_source]
-            set levels [lrange $sources [expr {max(0, $at - 1)}] [expr {$at + 1}]]
+            set levels [list $chosen_source]
         }
         set best {}
         foreach source $levels {
-            set latest {}
+            set unbuffered {}
             foreach master $skew_masters {
                 feed $name $source $master
                 set miss [sram_miss $sram $offset]
                 if {![llength $best] || abs($miss) < abs([lindex $best 0])} {
                     set best [list $miss $source $master]
                 }
-                if {$latest eq "" || $miss > $latest} {
-                    set latest $miss
+                if {$master eq "none"} {
+                    set unbuffered $miss
                 }
             }
-            if {$latest < 0} {
+            if {$unbuffered < 0} {
                 break
             }
         }

@@ -120,7 +120,11 @@ $(TOP)/eco.spef: $(TOP)/eco_extract.hash $(TOP)/detail_route.odb
 # ECO_TOUCHED_ATTEMPTS attempts, every net as the last resort), and the
 # extraction and threshold swaps (eco).
 $(eval $(call top_stage,eco_round,$(TOP)/detail_route.odb $(TOP)/eco.spef,flow/eco_procs.tcl flow/eco_cells.tcl,$(BANK_VIEWS)))
-ECO_TOUCHED_ATTEMPTS := 1
+# The touched-net attempt stopped on DRT-1231 in top-r17, top-r19 and
+# top-r20, 31 to 35 minutes each, before the route of every net that
+# followed. It is left out (0) where the build must end in time, and set
+# to 1 to try the router again.
+ECO_TOUCHED_ATTEMPTS := 0
 ECO_NEIGHBOUR_UM     := 2
 $(TOP)/eco_route.hash: $(call views_files,$(BANK_VIEWS)) FORCE
 	$(call stamp,flow/bpu_top/eco_route.tcl flow/bpu_top/eco_route.sh flow/eco_cells.tcl $(TOP_COMMON) $(call views_files,$(BANK_VIEWS)),eco_route $(ECO_TOUCHED_ATTEMPTS) $(ECO_NEIGHBOUR_UM) $(TOP_THREADS))

@@ -507,3 +507,62 @@ hold buffers there.
 The published insertion at the slow corner is 207.9 ps at the flops and
 227.0 ps at the SRAMs (216.0 and 222.4 ps in bank-r21), so the SRAMs are
 clocked 19 ps after the flops' mean where bank-r21 had 6 ps.
+
+Loop skew at the SRAM branches (bank-r25, bank-r26)
+---------------------------------------------------
+
+Every BTB write now waits for a probe (commit ``fe77dc0``), and synthesis
+gives 13,339 cells. Flat timing of top-r20 with bank-r24 had missed the
+plan's loop skew budget, and the partition's share of it was read from that
+build with the top's netlist and parasitics held (slow corner, ps after the
+partition's result registers' mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - bank-r24
+     - bank-r25
+   * - ``u_dir`` (offset 0)
+     - +3.5
+     - +5.8
+   * - ``u_way0`` (offset 17)
+     - +33.6
+     - +22.1
+   * - ``u_way1``
+     - +33.4
+     - +29.2
+   * - ``u_way2``
+     - +42.5
+     - +40.1
+   * - ``u_way3``
+     - +35.5
+     - +31.6
+
+The result registers sit behind their clock gate, about 20 ps ahead of the
+other flops' mean, while the tree stage had tuned the SRAM branches against
+that mean. Bank-r25's tree stage feeds each SRAM's branch from the level of
+the tree, and through the skew buffer, that brings its read clock nearest to
+the result registers' mean plus its offset at the worse corner, and makes
+the choices again with the others in place until none changes (three
+passes). After the tree it read the ways 14.6 to 19.1 ps (slow) and 15.4 to
+18.4 ps (fast) after the result registers and ``u_dir`` at -0.2 and +6.4 ps.
+Routed and extracted, the ways came 22.1 to 40.1 ps after them (slow) and
+26.7 to 44.3 ps (fast):
+
+* ``u_way2`` and ``u_way3`` have their clock pins in the channel whose rows
+  are cut, and legalization, after the search, had put their branch buffers
+  19 and 20 um from the pins. ``u_way2``'s rclk read 72 ps of slew and 25.5
+  ps of wire delay, against 4.9 ps at ``u_way0``.
+* The three branches that stood by their pins came 6 to 10 ps (slow) and
+  10 to 12 ps (fast) later than the search had read.
+
+Bank-r25 was stopped after its views. Bank-r26 legalized the buffers before
+the search and after each pass, and aimed 8 ps early. With the branches
+where legalization puts them, even the root net without a skew buffer left
+the ways 12 to 21 ps late, and the next level up was about 50 ps earlier:
+``u_way2`` took it with a BUFx2, and read -18.3 ps against the result
+registers at the slow corner and -0.1 ps at the fast one, while ``u_way3``
+read +21.4 and +29.7 ps. It was stopped after the tree. Bank-r27 adds the
+LVT delay cells and a BUFx12 to the skew buffer's choices, and stops
+climbing at the first level that is early without a cell.
