@@ -64,58 +64,108 @@ foreach inst $drivers {
 puts "ECO: [llength $swaps] slew swaps"
 
 # PARTITION CLOCK BALANCE
-# The branches from partition_clock_center to the west and east partition
-# pairs are balanced on placement estimates by the tree stage. Extracted,
-# the east pair's clock pins came 14.4 ps after the west pair's at the slow
-# corner in top-r15, since the east branch has the longer wire from the
-# centre buffer, and the S2 loop's skew from an east partition's result
-# registers to a west partition's way SRAMs missed the plan's 30 ps by 2.4
-# ps in flat timing. Where one pair is later by more than 5 ps, its branch
-# buffer and its two partition buffers become their SLVT twins, which have
-# the same outline and pins, so no wire moves.
+# The global-route stage balances the west and east partition pairs on its
+# own estimates, and the routed wires differ from them: the east pair's
+# clock pins came 14.4 ps after the west pair's at the slow corner in
+# top-r15 and 24.3 ps in top-r20. The S2 loop's skew counts the four pins'
+# spread in full. Here the later pair's clock cells (the branch buffer with
+# any delay cells after it as one group, and each partition buffer) may
+# become their SLVT twins, which have the same outline and pins, so no wire
+# moves: of the eight ways to swap the three, the one that leaves the
+# smallest spread of the four pins at the worse corner is kept.
 source flow/bpu_top/clock_report.tcl
 set_propagated_clock [all_clocks]
-proc pair_arrival {banks} {
-    set times {}
-    foreach bank $banks {
-        lappend times [clock_arrival [get_pins $bank/clk] slow]
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+proc pin_spread {} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set times {}
+        foreach bank $::banks {
+            lappend times [clock_arrival [get_pins $bank/clk] $corner]
+        }
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        set worst [expr {max($worst, $spread)}]
     }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return $worst
 }
-set west [pair_arrival {u_bank0 u_bank1}]
-set east [pair_arrival {u_bank2 u_bank3}]
-puts [format "ECO: partition clock pins at the slow corner, west %.1f ps, east %.1f ps" $west $east]
-if {abs($east - $west) > 5.0} {
-    set late [expr {$east > $west ? {u_bank2 u_bank3} : {u_bank0 u_bank1}}]
-    set buffers {}
-    foreach bank $late {
-        set term [[$block findInst $bank] findITerm clk]
-        for {set level 0} {$level < 2} {incr level} {
-            set driver [[$term getNet] getFirstOutput]
-            if {$driver eq "NULL"} {
-                error "ECO: no driver on the clock of $bank"
+proc pair_arrival {pair corner} {
+    set sum 0.0
+    foreach bank $pair {
+        set sum [expr {$sum + [clock_arrival [get_pins $bank/clk] $corner]}]
+    }
+    return [expr {$sum / [llength $pair]}]
+}
+foreach corner {slow fast} {
+    puts [format "ECO: partition clock pins at the %s corner, west %.1f ps, east %.1f ps" $corner \
+        [pair_arrival {u_bank0 u_bank1} $corner] [pair_arrival {u_bank2 u_bank3} $corner]]
+}
+set west [pair_arrival {u_bank0 u_bank1} slow]
+set east [pair_arrival {u_bank2 u_bank3} slow]
+set late [expr {$east > $west ? {u_bank2 u_bank3} : {u_bank0 u_bank1}}]
+set groups {}
+set chain {}
+foreach bank $late {
+    set driver [[[[$block findInst $bank] findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match partition_clock_u_bank* [[$driver getInst] getName]]} {
+        error "ECO: no partition clock buffer drives the clock of $bank"
+    }
+    lappend groups [list [$driver getInst]]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^partition_clock_(west|east)} [[$driver getInst] getName]]} {
+        if {[lsearch -exact $chain [$driver getInst]] < 0} {
+            lappend chain [$driver getInst]
+        }
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+}
+if {![llength $chain]} {
+    error "ECO: no branch buffer above the partition buffers of $late"
+}
+set groups [linsert $groups 0 $chain]
+set original [dict create]
+foreach group $groups {
+    foreach inst $group {
+        dict set original [$inst getName] [[$inst getMaster] getName]
+    }
+}
+proc swap_groups {groups mask} {
+    set index 0
+    foreach group $groups {
+        foreach inst $group {
+            set name [dict get $::original [$inst getName]]
+            if {($mask >> $index) & 1} {
+                regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} name
             }
-            set inst [$driver getInst]
-            if {![string match partition_clock_* [$inst getName]]} {
-                error "ECO: [$inst getName] drives the clock of $bank, expected a partition clock buffer"
-            }
-            if {[lsearch -exact $buffers $inst] < 0} {
-                lappend buffers $inst
-            }
-            set term [$inst findITerm A]
+            $inst swapMaster [[ord::get_db] findMaster $name]
+        }
+        incr index
+    }
+}
+set best {}
+for {set mask 0} {$mask < (1 << [llength $groups])} {incr mask} {
+    swap_groups $groups $mask
+    set spread [pin_spread]
+    puts [format "ECO: clock swap set %d leaves the partition pins %.1f ps apart" $mask $spread]
+    if {![llength $best] || $spread < [lindex $best 0] - 0.5} {
+        set best [list $spread $mask]
+    }
+}
+lassign $best spread mask
+swap_groups $groups $mask
+set index 0
+foreach group $groups {
+    foreach inst $group {
+        set master [[$inst getMaster] getName]
+        if {$master ne [dict get $original [$inst getName]]} {
+            lappend swaps [list [$inst getName] $master]
+            puts "ECO: [$inst getName] to $master"
         }
     }
-    foreach inst $buffers {
-        set master [$inst getMaster]
-        if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} {
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster $twin]
-        lappend swaps [list [$inst getName] $twin]
-        puts "ECO: [$inst getName] to $twin"
-    }
-    puts [format "ECO: partition clock pins at the slow corner after the swaps, west %.1f ps, east %.1f ps" \
-        [pair_arrival {u_bank0 u_bank1}] [pair_arrival {u_bank2 u_bank3}]]
+    incr index
+}
+foreach corner {slow fast} {
+    puts [format "ECO: partition clock pins at the %s corner after the swaps, west %.1f ps, east %.1f ps" $corner \
+        [pair_arrival {u_bank0 u_bank1} $corner] [pair_arrival {u_bank2 u_bank3} $corner]]
 }
 eco_slack "after the slew swaps"
 report_check_types -max_slew -max_capacitance -violators
