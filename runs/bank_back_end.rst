@@ -523,21 +523,33 @@ partition's result registers' mean):
    * - SRAM
      - bank-r24
      - bank-r25
+     - bank-r27
+     - bank-r27, fast
    * - ``u_dir`` (offset 0)
      - +3.5
      - +5.8
+     - -0.6
+     - +8.4
    * - ``u_way0`` (offset 17)
      - +33.6
      - +22.1
+     - +10.0
+     - +18.4
    * - ``u_way1``
      - +33.4
      - +29.2
+     - +10.6
+     - +18.9
    * - ``u_way2``
      - +42.5
      - +40.1
+     - -6.2
+     - +4.3
    * - ``u_way3``
      - +35.5
      - +31.6
+     - +0.7
+     - +7.4
 
 The result registers sit behind their clock gate, about 20 ps ahead of the
 other flops' mean, while the tree stage had tuned the SRAM branches against
@@ -566,3 +578,20 @@ registers at the slow corner and -0.1 ps at the fast one, while ``u_way3``
 read +21.4 and +29.7 ps. It was stopped after the tree. Bank-r27 adds the
 LVT delay cells and a BUFx12 to the skew buffer's choices, and stops
 climbing at the first level that is early without a cell.
+
+Bank-r27 took three passes and fed ``u_dir``, ``u_way0`` and ``u_way1``
+from the root net without a skew buffer, and ``u_way2`` and ``u_way3`` from
+the net above it through an HB1xp67 and an HB2xp67. Routed and extracted
+(last two columns of the table, read with top-r20's netlist), its read
+clocks came 2 to 10 ps earlier than the search had read, where bank-r25's
+had come later, so the 8 ps aim is wrong by about its own size: the ways lie
+6 to 23 ps short of their 17 ps offset at the slow corner, and from 2 ps
+over to 13 ps short at the fast one. Held
+against top-r20's pins this leaves -24.4 ps at the slow corner before the
+top's east-west difference is added (``u_way2`` against the latest result
+register), inside the 30 ps budget only if the top's partition pairs agree
+within 5.6 ps. There was no time for a further partition run; the next one
+should drop the aim (``routing_allowance`` in ``flow/clock_tree.tcl``) or
+take the measure after global route. Bank-r27 went on to views, hand-off
+and sign-off.
+

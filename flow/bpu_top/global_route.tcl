@@ -195,6 +195,7 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12} {
 }
 lappend delay_masters HB1xp67_ASAP7_75t_L
 set early [expr {$difference > 0 ? "west" : "east"}]
+set inserted 0
 set branch [$block findInst partition_clock_$early]
 for {set stage 0} {$stage < 3 && abs($difference) > 3.0} {incr stage} {
     # The router's incremental round must be open before any net changes.
@@ -240,12 +241,17 @@ for {set stage 0} {$stage < 3 && abs($difference) > 3.0} {incr stage} {
     }
     $cell swapMaster [[ord::get_db] findMaster $master]
     set difference $trial
+    incr inserted
     puts [format "Partition clock balance: %s is a %s, %+.1f ps left" $name $master $difference]
 }
-global_route -start_incremental
-detailed_placement -max_displacement {2500 500}
-global_route -end_incremental -congestion_report_file $top_dir/congestion_clock_balance.rpt
-estimate_parasitics -global_routing
+# An incremental round with nothing to place left one net's route short of
+# a pin, and the repair below stopped on it (RSZ-0074, top-r21).
+if {$inserted} {
+    global_route -start_incremental
+    detailed_placement -max_displacement {2500 500}
+    global_route -end_incremental -congestion_report_file $top_dir/congestion_clock_balance.rpt
+    estimate_parasitics -global_routing
+}
 puts [format "Partition clock pairs after the balance: east minus west %+.1f ps at slow, %+.1f ps at fast" \
     [pair_difference slow] [pair_difference fast]]
 
