@@ -140,11 +140,11 @@ proc sram_arrival {sram corner} {
 }
 
 # The larger miss of the two corners, each against its own result register
-# mean plus the offset, with its sign. Routed and extracted, bank-r25's
-# read clocks came 6 to 10 ps (slow) and 10 to 12 ps (fast) later against
-# the result registers than this search had read, at the three SRAMs whose
-# branches stood by their pins, so the search aims 8 ps early.
-set routing_allowance 8.0
+# mean plus the offset, with its sign. Bank-r27 aimed 8 ps early, after
+# bank-r25's routed read clocks had come 6 to 12 ps later than its search
+# (without legalization) had read; bank-r27's came 2 to 10 ps earlier than
+# its own search, so the search aims at the offset itself.
+set routing_allowance 0.0
 proc sram_miss {sram offset} {
     estimate_parasitics -placement
     sta::worst_slack -max

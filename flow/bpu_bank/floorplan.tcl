@@ -29,11 +29,18 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect / $row_height / 2) * 2 * $row_height}]
+# The specification's goal for the partition's die is 7,450 um2, and the
+# sized core gave 7,451 um2 in bank-r27: a core that would exceed it is
+# narrowed a site at a time.
+set margin 1.08
+set die_goal 7450.0
+while {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $die_goal} {
+    set core_width [expr {$core_width - $site_width}]
+}
 puts [format "Floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
 
 # DIE AND ROWS
-set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
