@@ -267,13 +267,14 @@ global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_design.rpt
 
+# The repairs run inside an incremental round, so that their nets are
+# routed before repair_design reads the routes: on top-r21's netlist it
+# stopped on a net that repair_timing had given a seventh pin (RSZ-0074,
+# found route to 6 pins, expected 7).
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_hold -hold_margin 10 -max_buffer_percent 15
-# The repairs' new nets are routed before repair_design reads the routes:
-# on top-r21's netlist it stopped on a net that repair_timing had given a
-# seventh pin (RSZ-0074, found route to 6 pins, expected 7).
-global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_hold.rpt
 estimate_parasitics -global_routing
