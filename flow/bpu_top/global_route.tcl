@@ -281,7 +281,11 @@ estimate_parasitics -global_routing
 # Repeaters that the first repair put over the partitions, where the top
 # has no rows, are legalized into the center column or the channels, and
 # their wires came out long again: 100 slew violations over 320 ps and
-# -36 ps at fetch_out[7] in a run without this second repair.
+# -36 ps at fetch_out[7] in a run without this second repair. It reads
+# placement estimates: on top-r21's netlist the incremental rounds left
+# one net's route short of a pin, and repair_design stopped on it from the
+# routes (RSZ-0074), which the estimate from routes reads past.
+estimate_parasitics -placement
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2500 500}
