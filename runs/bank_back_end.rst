@@ -579,7 +579,7 @@ read +21.4 and +29.7 ps. It was stopped after the tree. Bank-r27 adds the
 LVT delay cells and a BUFx12 to the skew buffer's choices, and stops
 climbing at the first level that is early without a cell.
 
-Bank-r27 took three passes and fed ``u_dir``, ``u_way0`` and ``u_way1``
+Bank-r27 ran the search as committed in ``e800b0e`` with the 8 ps aim of ``ade2d36`` (that commit sets the aim to 0 for the next run). It took three passes and fed ``u_dir``, ``u_way0`` and ``u_way1``
 from the root net without a skew buffer, and ``u_way2`` and ``u_way3`` from
 the net above it through an HB1xp67 and an HB2xp67. Routed and extracted
 (last two columns of the table, read with top-r20's netlist), its read
@@ -595,3 +595,38 @@ should drop the aim (``routing_allowance`` in ``flow/clock_tree.tcl``) or
 take the measure after global route. Bank-r27 went on to views, hand-off
 and sign-off.
 
+
+Bank-r28 was built beside the top's run, in a clone at ``e800b0e``: the
+search aiming at the offset itself, and the floorplan holding the die
+within the goal (core 84.02 x 84.24 um, die 86.18 x 86.40 um, 7,445.9
+um2). Its search settled on ``u_dir`` at +24.1 ps after the tree, since
+later passes try only the level that the first chose. Routed and extracted
+(read with top-r20's netlist, ps after the result registers' mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - slow
+     - fast
+   * - ``u_dir`` (offset 0)
+     - +15.5
+     - +13.4
+   * - ``u_way0`` (offset 17)
+     - +21.0
+     - +18.5
+   * - ``u_way1``
+     - +21.7
+     - +24.6
+   * - ``u_way2``
+     - +16.9
+     - +29.0
+   * - ``u_way3``
+     - +16.2
+     - +24.2
+
+That leaves about 20 ps of the 30 ps budget to the partition's own spread
+at the slow corner (``u_dir`` against the earliest result register), so
+the top's pairs must agree within about 10 ps. The flow read setup +7.0
+ps at the slow corner after the ECO. Bank-r28 is not in the top's run,
+which had started on bank-r27's views.

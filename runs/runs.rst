@@ -332,6 +332,36 @@ stage did not produce the figure.
      - 0 after detailed route (31 min), none for the marker repair
      - 2,279.5 (sign-off; 15,752 cells)
      - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r24.txt <bpu_bank/signoff_bank_r24.txt>`_
+   * - bank-r25
+     - bpu_bank
+     - every BTB write probed (fe77dc0), 13,339 synthesized cells; SRAM branches fed by a search against the result registers' mean (de309e3), to views; routed and extracted the way SRAMs read 22.1 to 40.1 ps (slow) after the result registers, u_way2 and u_way3 with their branch buffers legalized about 20 um from their pins after the search; stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0 after detailed route
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r26
+     - bpu_bank
+     - the search on legalized buffers, aiming 8 ps early (09a03f7, ade2d36): the levels of the tree about 50 ps apart, u_way2 -18.3 ps and u_way3 +21.4 ps after the tree; stopped after the tree
+     - +8.0 (tree)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r27
+     - bpu_bank
+     - delay cells added to the search's choices, with the 8 ps aim (the search of e800b0e with the aim of ade2d36: this pair was run before it was committed, and e800b0e commits the aim at 0); to views, hand-off views committed (df7f244); whole sign-off run SIGNOFF OPEN with 28 groups passing: setup -6.9 ps at SS into u_way2's read address and die 7,451 um2 against the 7,450 goal, both pending; ways 6 to 23 ps short of their 17 ps offset at the slow corner
+     - -6.9 (sign-off)
+     - -21.1
+     - +2.9 fast (sign-off)
+     - 0
+     - 0 after detailed route, none for the marker repair
+     - 2,310.1 (sign-off; 15,932 cells)
+     - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r27.txt <bpu_bank/signoff_bank_r27.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged

@@ -13,72 +13,86 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 
 The picture is drawn by `make pictures` from the top's final database of
 run top-r20; `runs/bpu_bank.png` shows the partition's final database of
-bank-r24, with its SRAM row along the north edge, the routing strip below
+bank-r24 (the pictures were not drawn again for the build below), with its SRAM row along the north edge, the routing strip below
 it and the two pin channels between the SRAM pairs.
 
-State for the build of runs bank-r24 and top-r20 (`runs/build_r24_r20.txt`),
-made from an empty build folder in a clone on this machine by the steps of
-`make signoff`, in several commands so that the partition's sign-off and
-release runs went beside the top's stages. The partition was built at
-`c9c4381` and the top's stages ran from `97a9758`, the clone moving to
-`b50801b`, `ab7b265` and `4b97c95` during them; the commits after
-`c9c4381` change documents, records, the committed hand-off views (equal
-to the built ones) and the text of pending rows only. Release 1.1 (tag `v1.1`, `doc/release.rst`)
-is the earlier build of `f0b9062` (bank-r19, top-r17), before the RTL
-change below. Both levels of this build end SIGNOFF PASS, but **the design
-as a whole is not signed off**: the project's flat timing check misses the
-plan's loop skew budget (below), so no release was cut from it.
+State for the build of runs bank-r27 and top-r21 (`runs/build_r27_r21.txt`),
+made in this checkout from an empty build folder; the commits of each
+stage are in that record (the partition's tree stage ran the search of
+`e800b0e` with the 8 ps aim of `ade2d36`, and the top's stages ran the
+flow of `d66ec0b`). **The design is not signed off**:
+the partition misses setup by 6.9 ps into one SRAM's read address and its
+die goal by 1 um2, so its sign-off run ends SIGNOFF OPEN, and the top, which
+needs a signed-off partition, ends SIGNOFF OPEN on that alone. The last build that signed
+off at both levels is bank-r24 with top-r20 (`runs/build_r24_r20.txt`), on
+the RTL before `fe77dc0`; release 1.1 (tag `v1.1`, `doc/release.rst`) is
+the build of `f0b9062`.
 
-- The RTL changed once since its freeze, to mend a design bug: two BTB
-  writes of one branch could land out of order, the older data last, or in
-  two ways of a set. The partition's merge buffer now holds one entry of a
-  branch: a later write of it replaces the data of its entry that waits for
-  a probe, whatever its way, and one that arrives as the branch's entry
-  drains takes that entry's way ("Muskingum-BPU interface and behaviour",
-  "Partition update path"; `rtl/bank_merge.v`, `rtl/bank_update.v`). The
-  reference model follows the same rules. New tests fail on the old RTL and
-  pass on the new: the partition bench `tb/bank_tb.sv` (cases, spacing and
-  probe-slot sweeps, every result field of the last write and the branch
-  in one way; 2 of 2, 38 of 160 and 54 of 128 points fail before) and eight
-  rounds at the top in `test=update`. The prediction rate (1.0 block per
-  cycle), the redirect latency (5 cycles) and `update_ready` are unchanged.
-- The partition `bpu_bank` is **signed off**: SIGNOFF PASS with 29 groups
-  and its release run SIGNOFF PASS with 30, setup +8.7 ps at SS, hold
-  +6.7 ps at FF, IR drop 0.473% on VDD and 0.375% on VSS against its 0.5%
-  share, 40.2 mW (`runs/bpu_bank/signoff_bank_r24.txt`,
-  `runs/bpu_bank/release_bank_r24.txt`). Its new netlist pulled the
-  way-select logic into the open pin channel between `u_way0` and `u_way1`,
-  and global route did not converge (bank-r22); that channel now has a soft
-  blockage (`runs/bank_back_end.rst`). Its views are committed in
-  `handoff/` from bank-r24.
-- The top `bpu_top` is **signed off**: SIGNOFF PASS with 29 groups and its
-  release run SIGNOFF PASS with 30 (`runs/bpu_top/release_top_r20.txt`), setup
-  +30.9 ps at SS, hold +9.6 ps at FF, +17.9 ps at TT and +26.7 ps at SS,
-  slew 0.283 ns at worst, clock slew 32.5 ps, IR drop 1.538% on VDD and
-  2.390% on VSS against the top's 2.5% share, 206.5 mW
-  (`runs/bpu_top/signoff_top_r20.txt`).
-- Flat timing of top-r20 with bank-r24 meets setup and hold in both modes
-  at both corners (setup +10.4 ps slow, hold +6.8 ps fast), and the S2 loop
-  has 83.3 ps to spare. The clock report meets insertion (409.3 ps), flat
-  skew (65.8 ps), each instance's published insertion and the hold-buffer
-  area (4.65% and 7.82%). The plan's **loop skew budget is missed**: +42.0
-  ps at the slow corner and +44.4 ps at the fast one beyond the way SRAMs'
-  intended 17 ps offset, against 30 ps, from `u_bank1`'s result registers
-  to `u_bank3`'s `u_way2`. Bank-r24's tree clocks its SRAMs 19.1 ps after
-  its flops' mean (bank-r21: 6.4 ps), and the top's ECO left the east
-  partitions' clock pins 11.5 ps after the west ones. It stands in
-  `signoff/pending` as `loop_skew` (`runs/build_r24_r20.txt`).
-- Scan shift now runs on the final databases of both levels, with the
-  partition's final netlist in each of the top's instances, and passes
-  through all 24 chains of bank-r24 and top-r20; the four-state run passes.
-- The top's hand-off Liberty now carries the SDC's derates on every data
-  input's setup and hold arcs, as the partition's does (integration notes,
-  "Hand-off views"); `scan_en`'s four arcs to `pclk` are the exception.
-- The top's ECO route tried the touched nets once more: on top-r20's round
-  (352 slew buffers, 25 resized cells, 876 touched nets) it stopped in its
-  third pass on DRT-1231 at an untouched flop's scan input (35 min,
-  `runs/bpu_top/eco_touched_top_r20.txt`), and the route of every net from
-  the guides gave 0 violations.
+- The RTL changed for a second design bug since its freeze: a BTB write
+  whose record gave the way was written there without a read, and could
+  leave its branch in two ways of a set when the branch had left that way
+  and an earlier write had placed it in another. Every BTB write now waits
+  for a probe of its set ("Muskingum-BPU interface and behaviour",
+  "Partition update path"; `rtl/bank_merge.v`, `rtl/bank_update.v`,
+  `fe77dc0`), and the partition no longer reads `update_btb_way_known` or
+  `update_btb_way` (listed as unread inputs in its sign-off configuration).
+  The reference model follows. The partition bench checks one way and the
+  last write's data in every scenario, with the failing input as case C;
+  on the old RTL 3 of 3 cases, 160 of 160 spacing and 138 of 256 slot
+  scenarios fail. The top's `test=update` gains eight rounds of a branch
+  that left its predicted way; 19 checks fail on the old RTL. All 12 top
+  runs and 3 partition runs pass; coverage 100% at the partition, mutants
+  30/30 and 20/20 (partition), 29/30 and 20/20 (top). The prediction rate
+  (1.000, 0.500 with both branches in one base bank) and the redirect
+  latency (5 cycles) are unchanged; training now probes for every BTB
+  write, which "Retire queue" states.
+- The loop skew budget (open since top-r20, +42.0 ps slow and +44.4 ps
+  fast): the cause was read from that build, with the partition's result
+  registers 20 ps ahead of its flops behind their clock gate, its way SRAMs
+  33 to 42 ps after them, and the east partition pair 11.6 ps (slow) and
+  16.7 ps (fast) after the west one, because global route sent one trunk
+  of the top's partition clock around congestion. The partition's tree
+  stage now feeds each SRAM branch from the level of the tree, and through
+  the skew or delay cell, that brings its read clock nearest to the result
+  registers' mean plus its offset; the top balances its two pairs after
+  global route with delay cells, and its ECO picks the set of SLVT swaps
+  that leaves the smallest pin spread. Bank-r25 to bank-r27 are three
+  attempts at the partition's part (`runs/bank_back_end.rst`). In bank-r27
+  the ways came 6 to 23 ps short of their 17 ps offset at the slow corner,
+  because that run aimed 8 ps early for a routed delay that bank-r25 had
+  shown and bank-r27 did not; `u_way2`'s early clock then cost its read
+  address the setup miss. With the top's pairs 0.5 ps apart, flat timing of top-r21 with bank-r27
+  **meets the loop skew budget**: -25.4 ps at the slow corner and -14.5 ps
+  at the fast one (`u_bank2`'s results into `u_bank0`'s `u_way2`, against
+  30 ps), with the S2 loop +44.4 ps at its worst.
+- Bank-r28, built beside the top's run in a clone at `e800b0e` (the aim
+  at the offset itself, the die held within its goal), reaches setup +7.0
+  ps, hold +6.6 ps and a die of 7,446.3 um2 in its sign-off run; only
+  `rebuilt` fails there, since the committed hand-off views are bank-r27's
+  (`runs/bpu_bank/signoff_bank_r28.txt`). Its read clocks lie 16 to 22 ps
+  (slow) and 18 to 29 ps (fast) after the result registers on the ways and
+  13 to 16 ps on `u_dir`. A top on bank-r28 was not run for lack of time.
+- The partition `bpu_bank`, bank-r27: SIGNOFF OPEN with 28 groups
+  passing; setup -6.9 ps at SS (pending), hold +2.9 ps at FF, IR drop
+  0.486% on VDD and 0.359% on VSS against its 0.5% share, 40.2 mW, die
+  7,451 um2 against the 7,450 goal (pending)
+  (`runs/bpu_bank/signoff_bank_r27.txt`). Its views are committed in
+  `handoff/`.
+- The top `bpu_top`, top-r21: SIGNOFF OPEN with 28 groups passing and
+  only `levels` open (the partition's run is OPEN); setup +17.4 ps at SS,
+  hold +7.1 ps at FF and +25.6 ps at SS, slew 0.303 ns at worst, clock
+  slew 51.3 ps, IR drop 1.537% on VDD and 2.389% on VSS, 206.6 mW
+  (`runs/bpu_top/signoff_top_r21.txt`). Its global-route stage stopped
+  three times on RSZ-0074 with the new netlist before its second
+  `repair_design` read placement estimates, and its new pair balance placed
+  no delay cell (`runs/bpu_top/top_back_end.rst`, "Run top-r21").
+- Flat timing of top-r21 with bank-r27 (the top's netlist written from its
+  final database) meets setup and hold in both modes at both corners
+  (+8.8 ps slow, hold +2.9 ps fast); the clock report meets insertion
+  (399.8 ps), flat skew (88.7 ps), each instance's published insertion and
+  the hold-buffer areas (5.08% and 7.94%). Scan shift, the four-state run,
+  the IR split, the bad-input checks and the release runs were not run on
+  this build for lack of time.
 
 The top's place stage repeats run to run: its mirroring steps run at the
 start of the next stage on the database read afresh
@@ -86,7 +100,7 @@ start of the next stage on the database read afresh
 
 ## Targets and results
 
-The table gives the figures of the build of bank-r24 and top-r20; release
+The table gives the figures of the build of bank-r27 and top-r21; release
 1.1's are in `doc/release.rst`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
@@ -100,29 +114,29 @@ placement or global route are estimates.
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch; the partition bench's 3 runs pass at its ports | `make bench`, `make bank-bench` |
-| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r24); top 100% lines, 99.3% branches (top-r20) | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r24); top 29/30 and 20/20 (top-r20), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | +8.7 ps at SS in func (`u_merge.probe_entry[14]` into `u_plru.high[49]`), +12.9 ps at the outputs | sign-off, bank-r24 |
-| Partition hold | slack >= 0 | +6.7 ps at FF, both modes | sign-off, bank-r24 |
-| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.249 ns worst at SS; clock 26.1 ps at TT | sign-off `electrical`, `clocks`, bank-r24 |
-| Top setup at 900 MHz | slack >= 0 | +30.9 ps at SS in func (`u_next/bank[2]` into `u_bank2/lookup_dir_index[2]`, through the partition's view), met at every corner and mode | sign-off, top-r20 |
-| Top hold | slack >= 0 | +9.6 ps at FF (`u_next/s1_valid` into `s2_valid`), +17.9 ps at TT, +26.7 ps at SS, both modes | sign-off, top-r20 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.283 ns worst at FF (`u_ras/_7778_/C`), no pin over; clock slew 32.5 ps at TT | sign-off `electrical`, `clocks`, top-r20 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +10.4 ps (slow), +305.7 ps (fast); hold +25.6 ps (slow), +6.8 ps (fast); shift: setup met, hold +25.6 and +6.8 ps | `make flat-timing`, top-r20 and bank-r24 (both levels extracted) |
-| S2 loop across the partitions | slack >= 0 | +83.3 ps worst (slow, into `u_bank2`), +443.9 ps (fast); loop hold +128.4 ps (fast) | `make flat-timing`, top-r20 and bank-r24 |
-| Insertion delay | at most 595 ps | 409.3 ps | `make clock-report`, top-r20 and bank-r24 |
-| Flat flop skew | at most 100 ps | 65.8 ps | `make clock-report`, top-r20 and bank-r24 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | **missed**: +42.0 ps after the offsets (slow), +44.4 ps (fast), SRAM read clock minus result register clock, `u_bank1` results to `u_bank3/u_way2` (pending `loop_skew`; release 1.1 read -19.2 and -15.6 ps) | `make flat-timing`, top-r20 and bank-r24 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 210.6 to 211.1 ps, SRAMs 230.0 to 230.5 ps flat, against 207.9 and 227.0 ps published) | `make clock-report`, top-r20 and bank-r24 |
-| Hold buffers | under 10% of cell area | partition 4.65% (1,455 buffers, 106.1 um2, bank-r24); top 7.82% (2,991 buffers, 305.2 of 3,904.9 um2, top-r20); scan paths are the largest group at both levels (1,039 buffers in the partition, 1,792 at the top) | `make check-cells`, `make check-hold-groups` |
-| SLVT share | at most 32% of cells | partition 11.2% (bank-r24), top 11.6% (top-r20) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.55%, aspect 1.003 (final, fill and decap left out) | `make check-cells`, bank-r24 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r20 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | 7,441.6 um2 (86.13 x 86.40 um) and 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r24 and top-r20 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r24 and top-r20 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.473% VDD, 0.375% VSS; top 1.538% VDD, 2.390% VSS with the bumps as sources; summed 2.863% | sign-off `ir`, `make check-ir`, bank-r24 and top-r20 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,386 cells after synthesis, 15,752 placed and routed (of which 1,455 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,531 placed and routed (of which 2,991 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r24, top-r20) |
-| Sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups); top: **SIGNOFF PASS** (29 groups), release run SIGNOFF PASS (30 groups) | bank-r24 and top-r20 (`runs/build_r24_r20.txt`, `runs/bpu_bank/release_bank_r24.txt`, `runs/bpu_top/release_top_r20.txt`) |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r27); top 100% lines, 99.3% branches (function groups at `fe77dc0`) | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r27); top 29/30 and 20/20 (function groups at `fe77dc0`), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
+| Partition setup at 900 MHz | slack >= 0 | **missed**: -6.9 ps at SS in func, `lookup_pc[12]` into `u_way2`'s read address, 4 of 5,201 endpoints (pending `bpu_bank:slack:setup/func/SS`); +36.2 ps at TT, +60.9 ps at FF | sign-off, bank-r27 |
+| Partition hold | slack >= 0 | +2.9 ps at FF, both modes | sign-off, bank-r27 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.246 ns worst at SS; clock 33.5 ps at TT | sign-off `electrical`, `clocks`, bank-r27 |
+| Top setup at 900 MHz | slack >= 0 | +17.4 ps at SS in func (`u_next/bank[3]` into `u_bank1/lookup_pc[14]`, through the partition's view), met at every corner and mode | sign-off, top-r21 |
+| Top hold | slack >= 0 | +7.1 ps at FF (`u_fetch_bus/station1_q[194]` into a scan input), +25.6 ps at SS, both modes | sign-off, top-r21 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.303 ns worst at SS, no pin over; clock slew 51.3 ps at TT | sign-off `electrical`, `clocks`, top-r21 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +8.8 ps (slow), +328.2 ps (fast); hold +25.5 ps (slow), +2.9 ps (fast); shift: setup met, hold +25.5 and +2.9 ps | `make flat-timing`, top-r21 (netlist from its final database) and bank-r27 |
+| S2 loop across the partitions | slack >= 0 | +44.4 ps worst (slow, into `u_bank2`), +431.0 ps (fast) | `make flat-timing`, top-r21 and bank-r27 |
+| Insertion delay | at most 595 ps | 399.8 ps | `make clock-report`, top-r21 and bank-r27 |
+| Flat flop skew | at most 100 ps | 88.7 ps | `make clock-report`, top-r21 and bank-r27 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -25.4 ps after the offsets (slow), -14.5 ps (fast), `u_bank2` results to `u_bank0/u_way2`; +7.2 and +13.5 ps on the positive side, into `u_dir` | `make flat-timing`, `make clock-report`, top-r21 and bank-r27 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 204.5 to 205.2 ps, SRAMs 201.6 to 202.2 ps flat) | `make clock-report`, top-r21 and bank-r27 |
+| Hold buffers | under 10% of cell area | partition 5.08% (1,610 buffers, 117.4 um2, bank-r27); top 7.94% (3,021 buffers, 308.3 of 3,884.7 um2, top-r21) | `make check-cells` |
+| SLVT share | at most 32% of cells | partition 11.2% (bank-r27), top 11.5% (top-r21) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.92%, aspect 1.002 (final, fill and decap left out) | `make check-cells`, bank-r27 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r21 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | partition **7,451 um2** (86.238 x 86.40 um; pending `bpu_bank:goals:die_area_um2`; bank-r28 7,446.3 um2), top 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r27 and top-r21 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r27 and top-r21 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.486% VDD, 0.359% VSS; top 1.537% VDD, 2.389% VSS with the bumps as sources; `make check-ir` not run on this build | sign-off `ir`, bank-r27 and top-r21 |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,334 cells after synthesis, 15,932 placed and routed (of which 1,610 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,608 placed and routed (of which 3,021 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r27, top-r21) |
+| Sign-off | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF OPEN (28 groups; slack and goals pending); top SIGNOFF OPEN (28 groups; levels open on the partition); no release run | bank-r27 and top-r21 (`runs/build_r27_r21.txt`) |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -156,7 +170,13 @@ Closed:
   `a5099c1` and `eb5c029`), with tests that fail on the RTL before
   (`tb/bank_tb.sv`, `make bank-bench`, an extra bench of the partition's
   sign-off; eight rounds in the top's `test=update`).
-- The build of bank-r24 and top-r20 (`runs/build_r24_r20.txt`): both levels
+- The plan's loop skew budget, met in flat timing of top-r21 with bank-r27
+  (-25.4 ps slow, -14.5 ps fast against 30 ps), after three partition runs
+  on the SRAM branches and the top's pair balance (`runs/build_r27_r21.txt`).
+- A BTB write with its way given no longer leaves its branch in two ways
+  (`fe77dc0`), with the tests named above.
+- The build of bank-r24 and top-r20 (`runs/build_r24_r20.txt`), on the RTL
+  before `fe77dc0`: both levels
   SIGNOFF PASS with 29 groups, both release runs SIGNOFF PASS with 30,
   and every project check passing but the loop skew (open below).
 - Scan shift is simulated on the final databases of both levels
@@ -253,14 +273,16 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- The plan's loop skew budget (`loop_skew`, an own check): +42.0 ps at
-  the slow corner and +44.4 ps at the fast one beyond the way SRAMs'
-  intended offset, against 30 ps, in flat timing of top-r20 with bank-r24.
-  The partition's new tree clocks its SRAMs 19.1 ps after its flops' mean
-  at the slow corner where bank-r21's clocked them 6.4 ps after, and the
-  top's ECO left the east partitions' clock pins 11.5 ps after the west
-  ones. The S2 loop itself meets setup by 83.3 ps. No attempt at it has
-  been made yet; the partition's SRAM clock branches are the place to start.
+- Partition setup at SS (`bpu_bank:slack:setup/func/SS`): -6.9 ps in
+  bank-r27, `lookup_pc[12]` into `u_way2`'s read address, since that
+  SRAM's read clock came 23 ps short of its offset (`runs/bank_back_end.rst`).
+- Partition die (`bpu_bank:goals:die_area_um2`): 7,451 um2 in bank-r27
+  against the goal of 7,450. The floorplan now holds the die within the goal
+  (`e800b0e`), and bank-r28, built with it in a clone, ends with 7,446.3
+  um2 and setup +7.0 ps; its hand-off and a top on it were not made for
+  lack of time.
+- The design as a whole: both levels end SIGNOFF OPEN on the two items
+  above, so no release was cut from this build.
 
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
