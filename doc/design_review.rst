@@ -151,13 +151,13 @@ Plan review
        fall-through addresses and history terms in the partition, and the
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
-     - ``make flat-timing`` and ``make clock-report`` on both levels'
-       sign-off netlists (top-r20 with bank-r24): S2 loop +83.3 ps at its
-       worst (slow), pass; loop skew +42.0 ps (slow) and +44.4 ps (fast)
-       after the way SRAMs' intended 17 ps offset, against 30 ps,
-       **open**, because bank-r24 clocks its SRAMs 19.1 ps after its flops
-       and the top's east partition clock pins come 11.5 ps after the west
-       ones (release 1.1, top-r17 with bank-r19, read -19.2 and -15.6 ps)
+     - ``make flat-timing`` and ``make clock-report`` of top-r21 (netlist
+       from its final database) with bank-r27: S2 loop +44.4 ps at its
+       worst (slow), pass; loop skew -25.4 ps (slow) and -14.5 ps (fast)
+       after the way SRAMs' intended 17 ps offset, against 30 ps, pass.
+       The partition tunes its SRAM branches against its result registers
+       and the top balances its two partition pairs (plan, "Clock
+       tree"); top-r20 with bank-r24 had read +42.0 and +44.4 ps
    * - R15
      - The 24 SRAMs alone put 60 mW on the top's area, near 1 W/mm2 before
        logic, and the drop through the mesh and bumps leaves the top above

@@ -8,11 +8,16 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU interface and behaviour", and its floorplan and clocking in
 "Muskingum-BPU plan".
 
-These notes describe the block as built in run top-r20, with the partition
-of run bank-r24 inside it, from an empty build folder (see the runs table
-and ``runs/build_r24_r20.txt``). Both levels are signed off (SIGNOFF PASS),
-and flat timing of both levels meets setup and hold in both modes at both
-corners. The plan's loop skew budget is missed (see the open items).
+The current RTL (since ``fe77dc0``, every BTB write probed) is laid out in
+run top-r21 with the partition of run bank-r27 (``runs/build_r27_r21.txt``).
+Flat timing of that build meets setup, hold and the plan's loop skew budget
+(-25.4 ps slow, -14.5 ps fast), but neither level is signed off: the
+partition misses setup by 6.9 ps into ``u_way2``'s read address and its die
+goal by 1 um2, and the top is open on the partition alone (see the open
+items). Unless a row names top-r21 or bank-r27, the figures below describe
+the block as built in run top-r20 with the partition of run bank-r24, on the
+RTL before that change, both signed off (SIGNOFF PASS) from an empty build
+folder (``runs/build_r24_r20.txt``).
 Release 1.1 (top-r17 with bank-r19) is described in the release notes.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
@@ -568,21 +573,20 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r24.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r27.
 
 Open items
 ----------
 
-As of runs bank-r24 and top-r20, these items are open. The first two also
+As of runs bank-r27 and top-r21, these items are open. The first two also
 stand in the open-items list of the sign-off configuration.
 
-* The plan's loop skew budget: flat timing of top-r20 with bank-r24 reads
-  the SRAM read clock 42.0 ps (slow) and 44.4 ps (fast) beyond the way
-  SRAMs' intended 17 ps offset after the result registers, against 30 ps
-  (``u_bank1``'s results to ``u_bank3``'s ``u_way2``). Bank-r24 clocks its
-  SRAMs 19.1 ps after its flops' mean at the slow corner, and the top's
-  ECO left the east partitions' clock pins 11.5 ps after the west ones.
-  The S2 loop meets setup with 83.3 ps to spare.
+* The partition's setup at SS: bank-r27 misses by 6.9 ps from
+  ``lookup_pc[12]`` into ``u_way2``'s read address, since the tree stage
+  clocked that SRAM 23 ps short of its 17 ps offset. Its die is 7,451 um2
+  against the 7,450 goal. Bank-r28, built with the floorplan that holds the
+  die within the goal and the branch search aimed at the offset, reads
+  +7.0 ps and 7,446.3 um2, and is not yet in a top.
 
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again

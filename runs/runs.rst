@@ -552,3 +552,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,904.9 (sign-off; 25,531 cells)
      - `build_r24_r20.txt <build_r24_r20.txt>`_, `signoff_top_r20.txt <bpu_top/signoff_top_r20.txt>`_, `eco_touched_top_r20.txt <bpu_top/eco_touched_top_r20.txt>`_
+   * - top-r21
+     - bpu_top
+     - every stage from floorplan against bank-r27's views (runs/build_r27_r21.txt); global route stopped three times on RSZ-0074 until the second repair_design read placement estimates (d66ec0b); the pair balance placed no delay cell (+1.5 and +1.0 ps); ECO round of 257 slew pins (962 nets with changed pins), every net routed again (ECO_TOUCHED_ATTEMPTS 0), no clock swap (pins 0.5 ps apart); whole sign-off run SIGNOFF OPEN, 28 groups passing, levels open on the partition; flat timing meets setup, hold and the loop skew (-25.4 ps slow, -14.5 ps fast); clock report passes
+     - +17.4 (sign-off); +8.8 flat
+     - 0
+     - +7.1 fast (sign-off); +2.9 flat
+     - 63 after global route, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,884.7 (sign-off; 25,608 cells)
+     - `build_r27_r21.txt <build_r27_r21.txt>`_, `signoff_top_r21.txt <bpu_top/signoff_top_r21.txt>`_, `Top back end <bpu_top/top_back_end.rst>`_
