@@ -36,6 +36,13 @@ and hold, but the plan's loop skew budget is missed (+42.0 ps slow, +44.4
 ps fast, against 30 ps), so the design as a whole is not signed off and no
 release was cut from this build.
 
+The RTL change of ``fe77dc0`` (every BTB write probed) was laid out as
+bank-r27 and top-r21 (``runs/build_r27_r21.txt``). Flat timing meets setup,
+hold and the loop skew budget (-25.4 ps slow, -14.5 ps fast), and the top
+ends SIGNOFF OPEN with 28 groups on the partition alone, which misses setup
+by 6.9 ps into one SRAM's read address and its die goal by 1 um2. No
+release run was made and no release was cut from this build.
+
 Release 1.1
 -----------
 
