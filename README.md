@@ -12,8 +12,8 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r20; `runs/bpu_bank.png` shows the partition's final database of
-bank-r24 (the pictures were not drawn again for the build below), with its SRAM row along the north edge, the routing strip below
+run top-r21; `runs/bpu_bank.png` shows the partition's final database of
+bank-r27, with its SRAM row along the north edge, the routing strip below
 it and the two pin channels between the SRAM pairs.
 
 State for the build of runs bank-r27 and top-r21 (`runs/build_r27_r21.txt`),
