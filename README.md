@@ -90,9 +90,9 @@ the build of `f0b9062`.
   final database) meets setup and hold in both modes at both corners
   (+8.8 ps slow, hold +2.9 ps fast); the clock report meets insertion
   (399.8 ps), flat skew (88.7 ps), each instance's published insertion and
-  the hold-buffer areas (5.08% and 7.94%). Scan shift, the four-state run,
-  the IR split, the bad-input checks and the release runs were not run on
-  this build for lack of time.
+  the hold-buffer areas (5.08% and 7.94%). The four-state run passes, and
+  the IR split sums 2.875% against 3%. Scan shift on the final databases passes on the partition's four chains (the top's chains: see the build record). The flat bad-input checks
+  and the release runs were not run on this build for lack of time.
 
 The top's place stage repeats run to run: its mirroring steps run at the
 start of the next stage on the database read afresh
@@ -360,9 +360,9 @@ bench of the partition's sign-off), coverage and mutants at both levels,
 the partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
 fresh clone with an empty build folder and an empty HOME it passed in 6
-min 57 s at commit `ab7b265` on this machine, beside the top's detailed
-route on eight threads (5 min 30 s at `ed2ed6d`; 12 min 4 s at `07de00d`
-on a slower machine); it aims at 20. It
+min 25 s at commit `9de5025` on this machine (6 min 57 s at `ab7b265`
+beside the top's detailed route; 12 min 4 s at `07de00d` on a slower
+machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
 
