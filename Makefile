@@ -1,5 +1,9 @@
 FLOW_ROOT := $(CURDIR)
-BANK_RTL  ?= $(FLOW_ROOT)/rtl
+# The RTL is read by a path relative to the checkout, so that the netlist's
+# source attributes and generated names (such as u_merge.lowest$func$...)
+# do not depend on where the project is checked out: the same commit then
+# gives the same netlist in any folder.
+BANK_RTL  ?= rtl
 BANK      := build/bpu_bank
 NUM_CORES := 8
 OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)

@@ -1,5 +1,6 @@
 TOP     := build/bpu_top
-TOP_RTL ?= $(FLOW_ROOT)/rtl
+# Read by a relative path, as the partition's RTL is (see the Makefile).
+TOP_RTL ?= rtl
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-global top-place
 
