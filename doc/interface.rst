@@ -486,8 +486,9 @@ write that meets its branch's pending or draining entry aside). A probe
 takes a free read slot and then a compare cycle, in which the partition
 inserts no request, so one partition probes at most every other cycle, and
 less often while lookups take its read slots. Records whose BTB writes keep
-going to one partition fill its merge buffer, which then holds
-``update_ready`` low, and training slows to that partition's probe rate. Predictions do not
+going to one partition are taken at its probe rate, since a request in its
+input register waits out each probe compare, in which ``update_ready`` is
+low. Predictions do not
 wait for training, and a core that retires faster sees ``retire_ready`` low. A record that needs update ports of partitions
 waits until all of them are ready, and is then processed in full in one
 cycle. A record that is invalid or has type 0 or 7 is processed with no

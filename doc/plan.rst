@@ -87,7 +87,7 @@ most one, so a settled entry always drains in the cycle after it settles and
 no later write can merge into it. A later write of a branch whose entry still
 waits for its probe replaces that entry's data.
 An entry is therefore 77 flops. With the parameter at its top value of 20 the
-partition synthesizes to 13,386 standard cells and five SRAMs (2,349 flops),
+partition synthesizes to 13,334 standard cells and five SRAMs (2,346 flops),
 still below the planned 19,000 cells; we set it to 20 and report the real
 count rather than pad the design.
 
@@ -376,7 +376,7 @@ of standard cells. Adding 12% for the clock tree and repair, the five SRAMs
 and 52% utilization gives a core of about 84 x 84 um, and we keep the
 83.6 x 83.7 um core, inside a die of about 86 x 86 um, on which the
 partition was first laid out. It is smaller than the estimate above because
-the partition has 13,386 cells rather than 19,000. The placer packs the compare logic into
+the partition synthesizes to fewer cells than the 19,000 planned. The placer packs the compare logic into
 an open pin channel, and global routing then overflowed at its mouth or
 north of the SRAM row (run record "Partition back end"). The 14 um channel
 between ``u_way2`` and ``u_way3`` is therefore kept free of cells, and the
