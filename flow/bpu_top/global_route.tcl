@@ -236,6 +236,13 @@ for {set stage 0} {$stage < 3 && abs($difference) > 3.0} {incr stage} {
         odb::dbNet_destroy $input_net
         $branch_output connect $load_net
         global_route -end_incremental
+        # The estimate is read again from placement before the routes: read
+        # from the routes alone, it kept a stale state for the removed
+        # cell's nets, and repair_design below stopped on it (EST-0104,
+        # inconsistent parasitics state, on bank-r28's views, where the
+        # pairs read +4.2 ps and every cell overshot by 9.6 ps or more).
+        estimate_parasitics -placement
+        estimate_parasitics -global_routing
         puts "Partition clock balance: $name left out"
         break
     }
