@@ -197,7 +197,14 @@ lappend delay_masters HB1xp67_ASAP7_75t_L
 set early [expr {$difference > 0 ? "west" : "east"}]
 set inserted 0
 set branch [$block findInst partition_clock_$early]
-for {set stage 0} {$stage < 3 && abs($difference) > 3.0} {incr stage} {
+# A cell is tried only where the pairs differ by more than 8 ps. On
+# bank-r28's views they read +4.2 ps after global route, and every cell
+# added 13.8 ps or more at the worse corner, so none could bring the
+# difference below where it was. The step that takes a tried cell out
+# again, below, then left the estimator in a stale state (EST-0104 in
+# repair_design) and, with that mended, the router's incremental round
+# after the second repair_design stopped on signal 11.
+for {set stage 0} {$stage < 3 && abs($difference) > 8.0} {incr stage} {
     # The router's incremental round must be open before any net changes.
     global_route -start_incremental
     set name partition_clock_${early}_delay_$stage
