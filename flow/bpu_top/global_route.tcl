@@ -201,9 +201,8 @@ set branch [$block findInst partition_clock_$early]
 # bank-r28's views they read +4.2 ps after global route, and every cell
 # added 13.8 ps or more at the worse corner, so none could bring the
 # difference below where it was. The step that takes a tried cell out
-# again, below, then left the estimator in a stale state (EST-0104 in
-# repair_design) and, with that mended, the router's incremental round
-# after the second repair_design stopped on signal 11.
+# again, below, left the estimator in a stale state there (EST-0104 in
+# repair_design, mended below).
 for {set stage 0} {$stage < 3 && abs($difference) > 8.0} {incr stage} {
     # The router's incremental round must be open before any net changes.
     global_route -start_incremental
@@ -298,10 +297,13 @@ estimate_parasitics -global_routing
 # -36 ps at fetch_out[7] in a run without this second repair. It reads
 # placement estimates: on top-r21's netlist the incremental rounds left
 # one net's route short of a pin, and repair_design stopped on it from the
-# routes (RSZ-0074), which the estimate from routes reads past.
+# routes (RSZ-0074), which the estimate from routes reads past. It runs
+# inside the router's incremental round: run before the round was opened,
+# its two buffers on bank-r28's views made the round's end stop on signal
+# 11, twice; opened first, the round ended and the slow WNS read -9.5 ps.
 estimate_parasitics -placement
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement -max_displacement {2500 500}
 global_route -end_incremental -congestion_report_file $top_dir/congestion_repair_timing.rpt
 
