@@ -630,3 +630,16 @@ at the slow corner (``u_dir`` against the earliest result register), so
 the top's pairs must agree within about 10 ps. The flow read setup +7.0
 ps at the slow corner after the ECO. Bank-r28 is not in the top's run,
 which had started on bank-r27's views.
+
+Bank-r29 is bank-r28's flow built again in the main checkout's build
+folder, at ``9a5aad3``, where synthesis reads the RTL by a path relative to
+the checkout. A copy of bank-r28's databases could not serve there: its
+netlist carried the clone's folder in its source attributes and in some
+generated net names, so the synthesis stamp differed. Bank-r29's netlist
+equals bank-r28's apart from those paths, every stage log equals bank-r28's
+line for line apart from paths and run times, and its LEF, Liberty views and
+published latency equal bank-r28's byte for byte. Its hand-off views are
+committed (``32f8faf``) and its whole sign-off run ends SIGNOFF PASS with 29
+groups: setup +7.0 ps at SS, hold +6.6 ps at FF, die 7,446.3 um2, IR drop
+0.472% on VDD and 0.359% on VSS, 40.2 mW
+(``runs/bpu_bank/signoff_bank_r29.txt``).

@@ -362,6 +362,26 @@ stage did not produce the figure.
      - 0 after detailed route, none for the marker repair
      - 2,310.1 (sign-off; 15,932 cells)
      - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r27.txt <bpu_bank/signoff_bank_r27.txt>`_
+   * - bank-r28
+     - bpu_bank
+     - the flow of e800b0e (the search aiming at the offset itself, the die held within its goal) in a clone with an empty build folder; to views; sign-off run with bank-r27's hand-off views committed: every group but rebuilt passes; routed read clocks 16 to 22 ps (slow) and 18 to 29 ps (fast) after the result registers on the ways, 13 to 16 ps on u_dir
+     - +7.0 (sign-off)
+     - 0
+     - +6.6 fast (sign-off)
+     - 0
+     - 0 after detailed route
+     - 2,292.6 (sign-off)
+     - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r28.txt <bpu_bank/signoff_bank_r28.txt>`_
+   * - bank-r29
+     - bpu_bank
+     - bank-r28's flow in the main build folder at 9a5aad3, the RTL read by a relative path; every stage log equal to bank-r28's apart from paths and run times, views equal byte for byte; hand-off views committed (32f8faf); whole sign-off run SIGNOFF PASS with 29 groups, die 7,446.3 um2, IR 0.472% VDD
+     - +7.0 (sign-off)
+     - 0
+     - +6.6 fast (sign-off)
+     - 0
+     - 0 after detailed route
+     - 2,292.6 (sign-off; 15,696 cells)
+     - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r29.txt <bpu_bank/signoff_bank_r29.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
