@@ -151,10 +151,10 @@ Plan review
        fall-through addresses and history terms in the partition, and the
        top's share falls from 700 to 560 ps. The margin is 171 ps (plan,
        "Timing budgets").
-     - ``make flat-timing`` and ``make clock-report`` of top-r21 (netlist
-       from its final database) with bank-r27: S2 loop +44.4 ps at its
-       worst (slow), pass; loop skew -25.4 ps (slow) and -14.5 ps (fast)
-       after the way SRAMs' intended 17 ps offset, against 30 ps, pass.
+     - ``make flat-timing`` and ``make clock-report`` of top-r22 with
+       bank-r29 (both sign-off netlists): S2 loop +111.5 ps at its worst
+       (slow), pass; loop skew +21.1 ps (slow) and +19.9 ps (fast) after
+       each SRAM's intended offset, against 30 ps, pass.
        The partition tunes its SRAM branches against its result registers
        and the top balances its two partition pairs (plan, "Clock
        tree"); top-r20 with bank-r24 had read +42.0 and +44.4 ps
@@ -166,9 +166,9 @@ Plan review
      - serious
      - 0.5% in the partition and 2.5% at the top (plan, "Power"), with each
        bump modelled as points across its pad.
-     - IR drop at sign-off: partition 0.473% on VDD and 0.375% on VSS
-       against 0.5% (bank-r24), pass; top 1.538% on VDD and 2.390% on VSS
-       against 2.5% (top-r20), pass, and 2.863% summed against 3% (``make
+     - IR drop at sign-off: partition 0.472% on VDD and 0.359% on VSS
+       against 0.5% (bank-r29), pass; top 1.538% on VDD and 2.390% on VSS
+       against 2.5% (top-r22), pass, and 2.862% summed against 3% (``make
        check-ir``), pass. The top's VDD share was met only once the
        partition's VDD straps were widened south of its SRAM row (4.531%
        in top-r14 on bank-r9)

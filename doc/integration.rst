@@ -9,15 +9,13 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU plan".
 
 The current RTL (since ``fe77dc0``, every BTB write probed) is laid out in
-run top-r21 with the partition of run bank-r27 (``runs/build_r27_r21.txt``).
-Flat timing of that build meets setup, hold and the plan's loop skew budget
-(-25.4 ps slow, -14.5 ps fast), but neither level is signed off: the
-partition misses setup by 6.9 ps into ``u_way2``'s read address and its die
-goal by 1 um2, and the top is open on the partition alone (see the open
-items). Unless a row names top-r21 or bank-r27, the figures below describe
-the block as built in run top-r20 with the partition of run bank-r24, on the
-RTL before that change, both signed off (SIGNOFF PASS) from an empty build
-folder (``runs/build_r24_r20.txt``).
+run top-r22 with the partition of run bank-r29 (``runs/build_r29_r22.txt``).
+Both levels are signed off (SIGNOFF PASS), and flat timing of the two
+sign-off netlists meets setup, hold and the plan's loop skew budget (+21.1
+ps slow, +19.9 ps fast). Unless a row names top-r22 or bank-r29, the
+figures below describe the block as built in run top-r20 with the partition
+of run bank-r24, on the RTL before that change, both signed off (SIGNOFF
+PASS) from an empty build folder (``runs/build_r24_r20.txt``).
 Release 1.1 (top-r17 with bank-r19) is described in the release notes.
 Figures of top-r9 stand where a row names that run. The items that are still open are listed at the end. Figures of
 the earlier runs top-r7, top-r6 and bank-r8 are named as such, and a
@@ -573,25 +571,19 @@ constrained once the case analysis on ``scan_en`` is taken away.
 
 The repository also holds the partition's views in a committed hand-off
 folder: its abstract LEF, its three Liberty files, its published clock
-latency and its port budgets, copied by ``make handoff-commit`` from bank-r27.
+latency and its port budgets, copied by ``make handoff-commit`` from bank-r29.
 
 Open items
 ----------
 
-As of runs bank-r27 and top-r21, these items are open. The first two also
-stand in the open-items list of the sign-off configuration.
-
-* The partition's setup at SS: bank-r27 misses by 6.9 ps from
-  ``lookup_pc[12]`` into ``u_way2``'s read address, since the tree stage
-  clocked that SRAM 23 ps short of its 17 ps offset. Its die is 7,451 um2
-  against the 7,450 goal. Bank-r28, built with the floorplan that holds the
-  die within the goal and the branch search aimed at the offset, reads
-  +7.0 ps and 7,446.3 um2, and is not yet in a top.
+As of runs bank-r29 and top-r22, these items are open. The first also
+stands in the open-items list of the sign-off configuration.
 
 * The installed detailed router cannot reroute only the touched nets of the
   top's routed database, so the top's ECO routes the whole database again
   after adding cells (0 violations after the touched-net attempt stopped on
-  DRT-1231 in top-r20, ``runs/bpu_top/eco_touched_top_r20.txt``), and the partition's
+  DRT-1231 in top-r20 and again on top-r21's round,
+  ``runs/bpu_top/eco_touched_top_r21.txt``), and the partition's
   ECO swaps threshold voltage only. The partition's marker repair, which
   reroutes a few nets on its routed database, does route clean, and so
   does a reroute of 1,674 nets on the top's routed database, also with
@@ -602,7 +594,7 @@ stand in the open-items list of the sign-off configuration.
   are not timed in that mode: 2,045 endpoints of the partition and 3,641 of
   the top's own logic, in the read-back of the hand-off SDC. Scan shift
   through every chain passes in simulation of the final databases of
-  bank-r24 and top-r20.
+  bank-r29 and top-r22.
 * The top's Liberty keeps the four arcs of ``scan_en`` related to ``pclk``
   as ``write_timing_model`` wrote them, without the SDC's derates, because
   the SDC bounds those paths by a max delay without clock latency and no

@@ -1,10 +1,134 @@
 Muskingum-BPU releases
 ======================
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-No release has been cut since 1.1. A later ``make signoff`` from an empty
+Release 1.2 is the branch predictor ``bpu_top`` with four instances of the
+hardened partition ``bpu_bank``, in ASAP7 at 900 MHz, on the RTL of
+``fe77dc0`` (every BTB write waits for a probe of its set; "RTL freeze" in
+the README). It is the build of runs bank-r29 and top-r22
+(``runs/build_r29_r22.txt``), made on 2026-12-25 in the main checkout's
+build folder, every stage of both levels from synthesis, not in a fresh
+clone with an empty build folder: the top's global route was mended three
+times during the build, and a make at the tagged commit finds nothing to
+rebuild. Both levels are signed off and their release runs pass. It is
+tagged ``v1.2``; the commits after the build change records and documents
+only.
+
+Release 1.2 runs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole sign-off run
+     - Release run (``--release``)
+   * - ``bpu_bank``
+     - SIGNOFF PASS, 29 groups, 06:50 to 07:00 UTC
+       (``runs/bpu_bank/signoff_bank_r29.txt``)
+     - SIGNOFF PASS, 30 groups, 07:27 to 07:40 UTC
+       (``runs/bpu_bank/release_bank_r29.txt``)
+   * - ``bpu_top``
+     - SIGNOFF PASS, 29 groups, 08:51 to 09:18 UTC
+       (``runs/bpu_top/signoff_top_r22.txt``)
+     - SIGNOFF PASS, 30 groups, 09:22 to 09:48 UTC
+       (``runs/bpu_top/release_top_r22.txt``)
+
+The project's own checks ran on this build and pass: flat timing in both
+modes at the slow and fast corners on both levels' sign-off netlists and
+extracted parasitics, the clock report, scan shift through all 24 chains
+of the final databases, the four-state run, the cell and outline checks,
+hold buffers by path group and the IR split, and the bad-input runs of
+the flat and own checks (``runs/build_r29_r22.txt``). The test command
+passed in a fresh clone with an empty HOME at ``248f3dd`` in 6 min 13 s.
+
+Figures of 1.2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Partition (bank-r29)
+     - Top (top-r22)
+   * - Setup at SS
+     - >= 0
+     - +7.0 ps
+     - +30.3 ps
+   * - Hold at FF
+     - >= 0
+     - +6.6 ps
+     - +9.7 ps
+   * - Slew at SS
+     - 0.32 ns
+     - 0.259 ns
+     - 0.308 ns
+   * - Clock slew at TT
+     - 60 ps
+     - 33.1 ps
+     - 37.7 ps
+   * - Static IR drop (VDD, VSS)
+     - 0.5% and 2.5%, 3% summed
+     - 0.472%, 0.359%
+     - 1.538%, 2.390%; 2.862% summed
+   * - Power at TT on the workload
+     -
+     - 40.2 mW
+     - 206.8 mW in all
+   * - Flat timing of both levels, both modes, slow and fast
+     - >= 0
+     -
+     - setup +12.4 ps, hold +6.6 ps, S2 loop +111.5 ps
+   * - Insertion and flat skew across both levels
+     - 595 ps, 100 ps
+     -
+     - 405.7 ps, 80.5 ps
+   * - Loop skew after the intended offsets (the plan's budget)
+     - 30 ps
+     -
+     - +21.1 ps slow, +19.9 ps fast
+   * - Hold-buffer area
+     - under 10%
+     - 4.36%
+     - 7.89%
+   * - SLVT share of cells
+     - 32%
+     - 11.2%
+     - 11.4%
+   * - Die area
+     - 7,450 and 68,120 um2
+     - 7,446.3 um2
+     - 67,417.9 um2
+
+Delivered in 1.2
+~~~~~~~~~~~~~~~~
+
+The views of release 1.0's list below, built by the same targets from this
+build. The partition's committed views in ``handoff/`` are bank-r29's
+(``32f8faf``), which sign-off's ``rebuilt`` group checks.
+
+Open in 1.2
+~~~~~~~~~~~
+
+- The top's ECO cannot reroute only the touched nets with the installed
+  router (``eco_reroute``, a tool item in ``signoff/pending``): on top-r21's
+  round the one attempt stopped on DRT-1231 at two untouched flops after
+  60 minutes (``runs/bpu_top/eco_touched_top_r21.txt``). The build routes
+  every net again after the cell round (39 minutes in top-r22).
+- The build was not repeated from an empty build folder in a fresh clone.
+- Scan paths take the largest share of hold buffers at both levels (1,132
+  of 1,370 in the partition, 1,820 of 2,998 at the top).
+- The top's worst data slew at SS, 0.308 ns, lies within 12 ps of the
+  0.32 ns limit (three pins over the flow's own 280 ps limit after the
+  ECO, ``runs/bpu_top/top_back_end.rst``, "Run top-r22").
+
+Between releases 1.1 and 1.2
+----------------------------
+
+A later ``make signoff`` from an empty
 build folder (clone of ``be719e8``, moved to ``895739f`` before the top's
 stages; runs bank-r20 and top-r18, ``runs/clean_build_signoff_r20_r18.txt``)
 built both levels with a top place stage that repeats run to run and with
@@ -34,14 +158,14 @@ ps at SS, hold +9.6 ps at FF), and both release runs pass with 30 groups
 (``runs/bpu_bank/release_bank_r24.txt``, ``runs/bpu_top/release_top_r20.txt``). Flat timing meets setup
 and hold, but the plan's loop skew budget is missed (+42.0 ps slow, +44.4
 ps fast, against 30 ps), so the design as a whole is not signed off and no
-release was cut from this build.
+release was cut from that build.
 
 The RTL change of ``fe77dc0`` (every BTB write probed) was laid out as
 bank-r27 and top-r21 (``runs/build_r27_r21.txt``). Flat timing meets setup,
 hold and the loop skew budget (-25.4 ps slow, -14.5 ps fast), and the top
 ends SIGNOFF OPEN with 28 groups on the partition alone, which misses setup
 by 6.9 ps into one SRAM's read address and its die goal by 1 um2. No
-release run was made and no release was cut from this build.
+release run was made and no release was cut from that build.
 
 Release 1.1
 -----------

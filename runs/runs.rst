@@ -582,3 +582,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,884.7 (sign-off; 25,608 cells)
      - `build_r27_r21.txt <build_r27_r21.txt>`_, `signoff_top_r21.txt <bpu_top/signoff_top_r21.txt>`_, `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r22
+     - bpu_top
+     - every stage from synthesis against bank-r29's views (runs/build_r29_r22.txt); global route stopped three times (EST-0104 after a balance cell was taken out, then signal 11 twice after the second repair_design) and was mended (7dce502, fc36e30, 1029738); the pair balance placed no delay cell (+4.2 and +3.8 ps); ECO round of 313 slew pins (911 nets with changed pins), every net routed again to 0 violations; clock swap set 1 left the pins 3.1 ps apart; whole sign-off run SIGNOFF PASS (29 groups); flat timing on both sign-off netlists meets setup, hold and the loop skew (+21.1 ps slow, +19.9 ps fast); clock report, scan shift, four-state run, IR split and the bad-input runs pass
+     - +30.3 (sign-off); +12.4 flat
+     - 0
+     - +9.7 fast (sign-off); +6.6 flat
+     - 52 after global route, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,879.7 (sign-off; 25,570 cells)
+     - `build_r29_r22.txt <build_r29_r22.txt>`_, `signoff_top_r22.txt <bpu_top/signoff_top_r22.txt>`_, `Top back end <bpu_top/top_back_end.rst>`_

@@ -12,21 +12,19 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r21; `runs/bpu_bank.png` shows the partition's final database of
-bank-r27, with its SRAM row along the north edge, the routing strip below
+run top-r22; `runs/bpu_bank.png` shows the partition's final database of
+bank-r29, with its SRAM row along the north edge, the routing strip below
 it and the two pin channels between the SRAM pairs.
 
-State for the build of runs bank-r27 and top-r21 (`runs/build_r27_r21.txt`),
-made in this checkout from an empty build folder; the commits of each
-stage are in that record (the partition's tree stage ran the search of
-`e800b0e` with the 8 ps aim of `ade2d36`, and the top's stages ran the
-flow of `d66ec0b`). **The design is not signed off**:
-the partition misses setup by 6.9 ps into one SRAM's read address and its
-die goal by 1 um2, so its sign-off run ends SIGNOFF OPEN, and the top, which
-needs a signed-off partition, ends SIGNOFF OPEN on that alone. The last build that signed
-off at both levels is bank-r24 with top-r20 (`runs/build_r24_r20.txt`), on
-the RTL before `fe77dc0`; release 1.1 (tag `v1.1`, `doc/release.rst`) is
-the build of `f0b9062`.
+State for the build of runs bank-r29 and top-r22 (`runs/build_r29_r22.txt`),
+made in this checkout on 2026-12-25 from synthesis on, with the commits of
+each stage in that record. **Both levels are signed off**: the partition's
+and the top's sign-off runs end SIGNOFF PASS with 29 groups, and both
+release runs with 30. Flat timing of the two sign-off netlists meets setup,
+hold, the S2 loop and the plan's loop skew budget, and every project check
+passes (listed below and in the record). This build is release 1.2 (tag
+`v1.2`, `doc/release.rst`); release 1.1 (tag `v1.1`) is the build of
+`f0b9062`, on the RTL before the two changes below.
 
 - The RTL changed for a second design bug since its freeze: a BTB write
   whose record gave the way was written there without a read, and could
@@ -44,8 +42,8 @@ the build of `f0b9062`.
   runs and 3 partition runs pass; coverage 100% at the partition, mutants
   30/30 and 20/20 (partition), 29/30 and 20/20 (top). The prediction rate
   (1.000, 0.500 with both branches in one base bank) and the redirect
-  latency (5 cycles) are unchanged; training now probes for every BTB
-  write, which "Retire queue" states.
+  latency (5 cycles) are unchanged; training is taken at a partition's
+  probe rate while its BTB writes keep going to it ("Retire queue").
 - The loop skew budget (open since top-r20, +42.0 ps slow and +44.4 ps
   fast): the cause was read from that build, with the partition's result
   registers 20 ps ahead of its flops behind their clock gate, its way SRAMs
@@ -56,43 +54,40 @@ the build of `f0b9062`.
   the skew or delay cell, that brings its read clock nearest to the result
   registers' mean plus its offset; the top balances its two pairs after
   global route with delay cells, and its ECO picks the set of SLVT swaps
-  that leaves the smallest pin spread. Bank-r25 to bank-r27 are three
-  attempts at the partition's part (`runs/bank_back_end.rst`). In bank-r27
-  the ways came 6 to 23 ps short of their 17 ps offset at the slow corner,
-  because that run aimed 8 ps early for a routed delay that bank-r25 had
-  shown and bank-r27 did not; `u_way2`'s early clock then cost its read
-  address the setup miss. With the top's pairs 0.5 ps apart, flat timing of top-r21 with bank-r27
-  **meets the loop skew budget**: -25.4 ps at the slow corner and -14.5 ps
-  at the fast one (`u_bank2`'s results into `u_bank0`'s `u_way2`, against
-  30 ps), with the S2 loop +44.4 ps at its worst.
-- Bank-r28, built beside the top's run in a clone at `e800b0e` (the aim
-  at the offset itself, the die held within its goal), reaches setup +7.0
-  ps, hold +6.6 ps and a die of 7,446.3 um2 in its sign-off run; only
-  `rebuilt` fails there, since the committed hand-off views are bank-r27's
-  (`runs/bpu_bank/signoff_bank_r28.txt`). Its read clocks lie 16 to 22 ps
-  (slow) and 18 to 29 ps (fast) after the result registers on the ways and
-  13 to 16 ps on `u_dir`. A top on bank-r28 was not run for lack of time.
-- The partition `bpu_bank`, bank-r27: SIGNOFF OPEN with 28 groups
-  passing; setup -6.9 ps at SS (pending), hold +2.9 ps at FF, IR drop
-  0.486% on VDD and 0.359% on VSS against its 0.5% share, 40.2 mW, die
-  7,451 um2 against the 7,450 goal (pending)
-  (`runs/bpu_bank/signoff_bank_r27.txt`). Its views are committed in
-  `handoff/`.
-- The top `bpu_top`, top-r21: SIGNOFF OPEN with 28 groups passing and
-  only `levels` open (the partition's run is OPEN); setup +17.4 ps at SS,
-  hold +7.1 ps at FF and +25.6 ps at SS, slew 0.303 ns at worst, clock
-  slew 51.3 ps, IR drop 1.537% on VDD and 2.389% on VSS, 206.6 mW
-  (`runs/bpu_top/signoff_top_r21.txt`). Its global-route stage stopped
-  three times on RSZ-0074 with the new netlist before its second
-  `repair_design` read placement estimates, and its new pair balance placed
-  no delay cell (`runs/bpu_top/top_back_end.rst`, "Run top-r21").
-- Flat timing of top-r21 with bank-r27 (the top's netlist written from its
-  final database) meets setup and hold in both modes at both corners
-  (+8.8 ps slow, hold +2.9 ps fast); the clock report meets insertion
-  (399.8 ps), flat skew (88.7 ps), each instance's published insertion and
-  the hold-buffer areas (5.08% and 7.94%). The four-state run passes, and
-  the IR split sums 2.875% against 3%. Scan shift passes through all 24 chains of the final databases. The flat bad-input checks
-  and the release runs were not run on this build for lack of time.
+  that leaves the smallest pin spread. Bank-r25 to bank-r28 are the
+  attempts at the partition's part (`runs/bank_back_end.rst`); bank-r29 is
+  bank-r28's flow in this build folder. In flat timing of top-r22 with
+  bank-r29 the residual loop skew is +21.1 ps at the slow corner and +19.9
+  ps at the fast one (`u_bank3`'s and `u_bank0`'s results into another
+  partition's `u_dir`, against 30 ps), -2.9 and -3.1 ps on the negative
+  side, with the S2 loop +111.5 ps at its worst.
+- The partition `bpu_bank`, bank-r29: SIGNOFF PASS with 29 groups
+  (`runs/bpu_bank/signoff_bank_r29.txt`) and its release run with 30
+  (`runs/bpu_bank/release_bank_r29.txt`); setup +7.0 ps at SS, hold +6.6 ps
+  at FF, IR drop 0.472% on VDD and 0.359% on VSS against its 0.5% share,
+  40.2 mW, die 7,446.3 um2 against the 7,450 goal. Its views are committed
+  in `handoff/` (`32f8faf`).
+- The top `bpu_top`, top-r22: SIGNOFF PASS with 29 groups
+  (`runs/bpu_top/signoff_top_r22.txt`) and its release run with 30
+  (`runs/bpu_top/release_top_r22.txt`); setup +30.3 ps at SS, hold +9.7 ps
+  at FF and +26.2 ps at SS, slew 0.308 ns at worst, clock slew 37.7 ps, IR
+  drop 1.538% on VDD and 2.390% on VSS, 206.8 mW. Its global-route stage
+  needed two mends on this netlist (`runs/bpu_top/top_back_end.rst`, "Run
+  top-r22"), and the pair balance placed no delay cell.
+- Flat timing of top-r22 with bank-r29, on both levels' sign-off netlists
+  and extracted parasitics, meets setup and hold in both modes at both
+  corners (+12.4 ps slow, hold +6.6 ps fast); the clock report meets
+  insertion (405.7 ps), flat skew (80.5 ps), each instance's published
+  insertion (within 2.7 ps) and the hold-buffer areas (4.36% and 7.89%).
+  Scan shift passes through all 24 chains of the final databases; the
+  four-state run, the IR split (2.862% summed against 3%), hold buffers by
+  path group and the bad-input runs of the flat and own checks pass.
+- This build's flow changes: synthesis reads the RTL by a path relative to
+  the checkout, so that one commit gives the same netlist in any folder
+  (`9a5aad3`); the top's global route re-estimates parasitics after a
+  balance cell is taken out again, tries a cell only where the pairs differ
+  by more than 8 ps, and runs its second `repair_design` inside the
+  router's incremental round.
 
 The top's place stage repeats run to run: its mirroring steps run at the
 start of the next stage on the database read afresh
@@ -100,8 +95,9 @@ start of the next stage on the database read afresh
 
 ## Targets and results
 
-The table gives the figures of the build of bank-r27 and top-r21; release
-1.1's are in `doc/release.rst`.
+The table gives the figures of the build of bank-r29 and top-r22
+(`runs/build_r29_r22.txt`, figures from commit `ae102fa`'s build, release
+1.2); release 1.1's are in `doc/release.rst`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
@@ -114,29 +110,29 @@ placement or global route are estimates.
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch; the partition bench's 3 runs pass at its ports | `make bench`, `make bank-bench` |
-| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r27); top 100% lines, 99.3% branches (function groups at `fe77dc0`) | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r27); top 29/30 and 20/20 (function groups at `fe77dc0`), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | **missed**: -6.9 ps at SS in func, `lookup_pc[12]` into `u_way2`'s read address, 4 of 5,201 endpoints (pending `bpu_bank:slack:setup/func/SS`); +36.2 ps at TT, +60.9 ps at FF | sign-off, bank-r27 |
-| Partition hold | slack >= 0 | +2.9 ps at FF, both modes | sign-off, bank-r27 |
-| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.246 ns worst at SS; clock 33.5 ps at TT | sign-off `electrical`, `clocks`, bank-r27 |
-| Top setup at 900 MHz | slack >= 0 | +17.4 ps at SS in func (`u_next/bank[3]` into `u_bank1/lookup_pc[14]`, through the partition's view), met at every corner and mode | sign-off, top-r21 |
-| Top hold | slack >= 0 | +7.1 ps at FF (`u_fetch_bus/station1_q[194]` into a scan input), +25.6 ps at SS, both modes | sign-off, top-r21 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.303 ns worst at SS, no pin over; clock slew 51.3 ps at TT | sign-off `electrical`, `clocks`, top-r21 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +8.8 ps (slow), +328.2 ps (fast); hold +25.5 ps (slow), +2.9 ps (fast); shift: setup met, hold +25.5 and +2.9 ps | `make flat-timing`, top-r21 (netlist from its final database) and bank-r27 |
-| S2 loop across the partitions | slack >= 0 | +44.4 ps worst (slow, into `u_bank2`), +431.0 ps (fast) | `make flat-timing`, top-r21 and bank-r27 |
-| Insertion delay | at most 595 ps | 399.8 ps | `make clock-report`, top-r21 and bank-r27 |
-| Flat flop skew | at most 100 ps | 88.7 ps | `make clock-report`, top-r21 and bank-r27 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | -25.4 ps after the offsets (slow), -14.5 ps (fast), `u_bank2` results to `u_bank0/u_way2`; +7.2 and +13.5 ps on the positive side, into `u_dir` | `make flat-timing`, `make clock-report`, top-r21 and bank-r27 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 204.5 to 205.2 ps, SRAMs 201.6 to 202.2 ps flat) | `make clock-report`, top-r21 and bank-r27 |
-| Hold buffers | under 10% of cell area | partition 5.08% (1,610 buffers, 117.4 um2, bank-r27); top 7.94% (3,021 buffers, 308.3 of 3,884.7 um2, top-r21) | `make check-cells` |
-| SLVT share | at most 32% of cells | partition 11.2% (bank-r27), top 11.5% (top-r21) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.92%, aspect 1.002 (final, fill and decap left out) | `make check-cells`, bank-r27 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r21 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | partition **7,451 um2** (86.238 x 86.40 um; pending `bpu_bank:goals:die_area_um2`; bank-r28 7,446.3 um2), top 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r27 and top-r21 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r27 and top-r21 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.486% VDD, 0.359% VSS; top 1.537% VDD, 2.389% VSS with the bumps as sources; `make check-ir` not run on this build | sign-off `ir`, bank-r27 and top-r21 |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,334 cells after synthesis, 15,932 placed and routed (of which 1,610 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,608 placed and routed (of which 3,021 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r27, top-r21) |
-| Sign-off | SIGNOFF PASS at both levels | **not met**: partition SIGNOFF OPEN (28 groups; slack and goals pending); top SIGNOFF OPEN (28 groups; levels open on the partition); no release run | bank-r27 and top-r21 (`runs/build_r27_r21.txt`) |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r29); top 100% lines, 99.3% branches (top-r22) | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r29); top 29/30 and 20/20 (top-r22), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
+| Partition setup at 900 MHz | slack >= 0 | +7.0 ps at SS in func (`lookup_pc[10]` into `u_way0`'s read address); +47.3 ps at TT, +69.2 ps at FF | sign-off, bank-r29 |
+| Partition hold | slack >= 0 | +6.6 ps at FF, both modes | sign-off, bank-r29 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.259 ns worst at SS; clock 33.1 ps at TT | sign-off `electrical`, `clocks`, bank-r29 |
+| Top setup at 900 MHz | slack >= 0 | +30.3 ps at SS in func (`u_next/bank[3]` into a clock gate's enable in `u_ras`), met at every corner and mode | sign-off, top-r22 |
+| Top hold | slack >= 0 | +9.7 ps at FF (`u_output.pred_type1[0]` into a scan input), +26.2 ps at SS, both modes | sign-off, top-r22 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.308 ns worst at SS, no pin over; clock slew 37.7 ps at TT | sign-off `electrical`, `clocks`, top-r22 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +12.4 ps (slow), +311.9 ps (fast); hold +20.8 ps (slow), +6.6 ps (fast); shift: setup met, hold +20.8 and +6.6 ps | `make flat-timing`, top-r22 and bank-r29 (both sign-off netlists and parasitics) |
+| S2 loop across the partitions | slack >= 0 | +111.5 ps worst (slow, into `u_bank1`), +472.7 ps (fast) | `make flat-timing`, top-r22 and bank-r29 |
+| Insertion delay | at most 595 ps | 405.7 ps | `make clock-report`, top-r22 and bank-r29 |
+| Flat flop skew | at most 100 ps | 80.5 ps | `make clock-report`, top-r22 and bank-r29 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | +21.1 ps after the offsets (slow), +19.9 ps (fast), one partition's results to another's `u_dir`; -2.9 and -3.1 ps on the negative side, into the way SRAMs | `make flat-timing`, `make clock-report`, top-r22 and bank-r29 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 213.4 to 214.1 ps, SRAMs 216.4 to 217.1 ps flat, at most 2.7 ps after the published figures) | `make clock-report`, top-r22 and bank-r29 |
+| Hold buffers | under 10% of cell area | partition 4.36% (1,370 buffers, 99.9 um2, bank-r29); top 7.89% (2,998 buffers, 306.0 of 3,879.7 um2, top-r22) | `make check-cells` |
+| SLVT share | at most 32% of cells | partition 11.2% (bank-r29), top 11.4% (top-r22) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.70%, aspect 1.003 (final, fill and decap left out) | `make check-cells`, bank-r29 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r22 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | partition 7,446.3 um2 (86.184 x 86.40 um), top 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r29 and top-r22 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r29 and top-r22 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.472% VDD, 0.359% VSS; top 1.538% VDD, 2.390% VSS with the bumps as sources; partition and top drop summed 2.862% against 3% | sign-off `ir`, bank-r29 and top-r22; `make check-ir` |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,334 cells after synthesis, 15,696 placed and routed (of which 1,370 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,570 placed and routed (of which 2,998 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r29, top-r22) |
+| Sign-off | SIGNOFF PASS at both levels | met: partition SIGNOFF PASS (29 groups; release run 30); top SIGNOFF PASS (29 groups; release run 30) | bank-r29 and top-r22 (`runs/build_r29_r22.txt`) |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -170,9 +166,16 @@ Closed:
   `a5099c1` and `eb5c029`), with tests that fail on the RTL before
   (`tb/bank_tb.sv`, `make bank-bench`, an extra bench of the partition's
   sign-off; eight rounds in the top's `test=update`).
-- The plan's loop skew budget, met in flat timing of top-r21 with bank-r27
-  (-25.4 ps slow, -14.5 ps fast against 30 ps), after three partition runs
-  on the SRAM branches and the top's pair balance (`runs/build_r27_r21.txt`).
+- The build of bank-r29 and top-r22 (`runs/build_r29_r22.txt`), on the
+  current RTL, release 1.2: both levels SIGNOFF PASS with 29 groups, both
+  release runs SIGNOFF PASS with 30, flat timing of both sign-off netlists
+  (setup, hold, S2 loop) and the clock report pass, and the project's own
+  checks named in the record pass.
+- The plan's loop skew budget, met in flat timing of top-r22 with bank-r29
+  (+21.1 ps slow, +19.9 ps fast against 30 ps), after the partition runs
+  on the SRAM branches and the top's pair balance (`runs/bank_back_end.rst`;
+  top-r21 with bank-r27 had met it at -25.4 and -14.5 ps with the
+  partition open).
 - A BTB write with its way given no longer leaves its branch in two ways
   (`fe77dc0`), with the tests named above.
 - The build of bank-r24 and top-r20 (`runs/build_r24_r20.txt`), on the RTL
@@ -273,17 +276,12 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- Partition setup at SS (`bpu_bank:slack:setup/func/SS`): -6.9 ps in
-  bank-r27, `lookup_pc[12]` into `u_way2`'s read address, since that
-  SRAM's read clock came 23 ps short of its offset (`runs/bank_back_end.rst`).
-- Partition die (`bpu_bank:goals:die_area_um2`): 7,451 um2 in bank-r27
-  against the goal of 7,450. The floorplan now holds the die within the goal
-  (`e800b0e`), and bank-r28, built with it in a clone, ends with 7,446.3
-  um2 and setup +7.0 ps; its hand-off and a top on it were not made for
-  lack of time.
-- The design as a whole: both levels end SIGNOFF OPEN on the two items
-  above, so no release was cut from this build.
-
+- The build of release 1.2 was made in the main checkout's build folder,
+  every stage from synthesis, and not repeated from an empty build folder
+  in a fresh clone.
+- The top's worst data slew at SS, 0.308 ns (top-r22), lies within 12 ps
+  of the 0.32 ns limit; three pins stay over the flow's own 280 ps limit
+  after the ECO's swaps (`runs/bpu_top/top_back_end.rst`, "Run top-r22").
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -309,10 +307,15 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   the step then routes every net from the guides. The step now makes one
   attempt; on top-r20's round (876 touched nets) it stopped on DRT-1231
   at the scan input of an untouched flop after 35 minutes
-  (`runs/bpu_top/eco_touched_top_r20.txt`).
+  (`runs/bpu_top/eco_touched_top_r20.txt`). The build's ECO route now makes
+  no touched-net attempt (`ECO_TOUCHED_ATTEMPTS` 0) and routes every net
+  again. Tried again on 2026-12-25 on top-r21's round (962 touched nets)
+  in a folder of its own: 1,540 then 351 violations, and a stop on
+  DRT-1231 at two untouched flops in the third pass after 60 minutes
+  (`runs/bpu_top/eco_touched_top_r21.txt`).
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,039 of 1,455 in the partition, bank-r24;
-  1,792 of 2,991 at the top, top-r20); stitching chains along the clock
+  buffers at both levels (1,132 of 1,370 in the partition, bank-r29;
+  1,820 of 2,998 at the top, top-r22); stitching chains along the clock
   tree's leaves would cut that, and is not done.
 - The top's Liberty keeps `scan_en`'s four arcs to `pclk` without derates
   (integration notes, "Hand-off views").
@@ -360,8 +363,8 @@ bench of the partition's sign-off), coverage and mutants at both levels,
 the partition through global placement with its floorplan check, and the
 constraints of both levels before routing (`signoff run --early`). In a
 fresh clone with an empty build folder and an empty HOME it passed in 6
-min 25 s at commit `9de5025` on this machine (6 min 57 s at `ab7b265`
-beside the top's detailed route; 12 min 4 s at `07de00d` on a slower
+min 13 s at commit `248f3dd` on this machine, beside the top's detailed
+route (6 min 25 s at `9de5025`; 12 min 4 s at `07de00d` on a slower
 machine); it aims at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
@@ -385,5 +388,5 @@ Build products go to `build/`, which is not part of the repository.
 - `doc/interface.rst`: ports, registers and behaviour, cycle by cycle.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/release.rst`: releases 1.1 and 1.0, their release runs and what is open.
+- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their release runs and what is open.
 - `runs/`: the runs table and a record of each run that decided something.
