@@ -148,7 +148,11 @@ on its centre row, so the drop on the straps between that row and the
 nearest stack of each rail counts at the top. The partition's VDD straps
 are therefore 0.408 um wide south of its SRAM row (0.12 um over it, and
 0.12 um for the VSS straps), which took the top's VDD drop from 4.531%
-(top-r14, on bank-r9) to 1.542%.
+(top-r14, on bank-r9) to 1.542%. M5 may not bend, so each VDD strap that
+crosses the SRAM row is drawn as two rectangles, the wide one ending 48 nm
+below the narrow one at 47.496 um from the partition's south edge. Each is
+a box of the ``VDD`` pin. The narrow part reaches two rail stacks below
+the SRAM row, and the top's M8 stacks over the row land on it directly.
 
 The static IR drop is 3% of the supply on each rail for both levels
 together, split as 0.5% inside a partition and 2.5% from the bumps to the
