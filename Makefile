@@ -84,7 +84,7 @@ $(BANK)/route_repair.odb: $(BANK)/route_repair.hash
 
 # The ECO stage repairs what detailed route left, on its extracted timing.
 $(eval $(call layout_stage,eco,$(BANK)/route_repair.odb,flow/eco.tcl,flow/eco_procs.tcl))
-$(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
+$(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc flow/via_pads.tcl))
 
 bank-floorplan: $(BANK)/floorplan.odb
 bank-global: $(BANK)/scan_stitch.odb

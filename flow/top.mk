@@ -99,7 +99,7 @@ $(TOP)/scan_swap.odb: $(TOP)/scan_swap.hash $(TOP)/floorplan.odb
 	INPUT_DB=$(TOP)/floorplan.odb OUTPUT_DB=$@ SDC=constraints/bpu_top.flow.sdc MAX_ROUTING_LAYER=M7 \
 		$(OPENROAD) -log $(TOP)/scan_swap.log flow/scan_swap.tcl </dev/null
 
-$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb,flow/bpu_top/mesh.tcl,$(EARLY_VIEWS)))
+$(eval $(call top_stage,pdn,$(TOP)/scan_swap.odb,flow/bpu_top/mesh.tcl flow/via_pads.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,global,$(TOP)/pdn.odb,,$(EARLY_VIEWS)))
 $(eval $(call top_stage,scan_stitch,$(TOP)/global.odb,flow/flow_checks.tcl,$(EARLY_VIEWS)))
 $(eval $(call top_stage,place,$(TOP)/scan_stitch.odb,,$(EARLY_VIEWS)))

@@ -74,6 +74,8 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen -dont_add_pins
+source flow/via_pads.tcl
+grow_via_pads $block
 
 # The VSS M8 strap nearest each partition row must cover the row.
 set m8 [$tech findLayer M8]
