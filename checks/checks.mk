@@ -2,7 +2,8 @@ CHECKS         := build/checks
 CHECK_OPENROAD := openroad -no_init -exit -threads 1
 TOP            ?= build/bpu_top
 
-.PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-bad-inputs check-bad-model-arcs
+.PHONY: check-scan check-four-state check-cells check-hold-groups check-ir check-layout-rules check-bad-inputs \
+	check-bad-model-arcs
 
 # SCAN SHIFT
 # Both levels shift through their final netlists, the top with the
@@ -57,12 +58,27 @@ check-hold-groups:
 check-ir:
 	python3 checks/ir_split.py build/signoff/bpu_bank/report.json build/signoff/bpu_top/report.json
 
+# LAYOUT RULES
+# Sign-off's drc reads a sample of the windows of a large die, and the
+# flow's deck does not measure a short edge's gap where the kit's spacing
+# depends on edge length. checks/layout_rules.py measures those gaps and
+# the bends on M4 to M7 over each level's whole GDS.
+check-layout-rules: $(BANK)/final.gds $(TOP)/final.gds
+	@mkdir -p $(CHECKS)
+	status=0; \
+	klayout -zz -rd gds_file=$(BANK)/final.gds -rd design=bpu_bank -r checks/layout_rules.py \
+		> $(CHECKS)/layout_rules_bank.log 2>&1 || status=1; \
+	klayout -zz -rd gds_file=$(TOP)/final.gds -rd design=bpu_top -r checks/layout_rules.py \
+		> $(CHECKS)/layout_rules_top.log 2>&1 || status=1; \
+	cat $(CHECKS)/layout_rules_bank.log $(CHECKS)/layout_rules_top.log; \
+	exit $$status
+
 # BAD INPUTS
 # Each check must fail on an input that breaks it. The cases are separate
 # targets, so that make -k runs them all.
-.PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir
+.PHONY: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir check-bad-layout-rules
 check-bad-inputs: check-bad-scan check-bad-four-state check-bad-cells check-bad-hold-groups check-bad-ir \
-	check-bad-model-arcs
+	check-bad-model-arcs check-bad-layout-rules
 
 check-bad-scan: $(BANK)/scan_stitch.odb
 	@mkdir -p $(CHECKS)/bad
@@ -113,6 +129,18 @@ check-bad-ir:
 	! python3 checks/ir_split.py tests/cases/ir_split/bank_report.json tests/cases/ir_split/no_figure_report.json \
 		> $(CHECKS)/bad/ir_missing.out
 	grep '^FAIL ir_drop_sum none ' $(CHECKS)/bad/ir_missing.out
+
+# A strap that steps in width, a line end 22 nm from a long M2 edge and a
+# 60 nm M8 end 42 nm from a long edge.
+check-bad-layout-rules: checks/layout_rules.py tests/cases/layout_rules_case.py
+	@mkdir -p $(CHECKS)/bad
+	klayout -zz -rd output=$(CHECKS)/bad/layout_rules_case.gds -r tests/cases/layout_rules_case.py
+	! klayout -zz -rd gds_file=$(CHECKS)/bad/layout_rules_case.gds -rd design=case -r checks/layout_rules.py \
+		> $(CHECKS)/bad/layout_rules.out 2>&1
+	grep '^FAIL case_M5_bends 1 concave corners at (1.632, 47.496)' $(CHECKS)/bad/layout_rules.out
+	grep '^FAIL case_M2.S.2 1 22 nm at (12.011, 10.009)' $(CHECKS)/bad/layout_rules.out
+	grep '^FAIL case_M8.S.2 1 42 nm at (22.021, 20.030)' $(CHECKS)/bad/layout_rules.out
+	grep -c '^FAIL ' $(CHECKS)/bad/layout_rules.out | grep -qx 3
 
 # The timing models of both levels: their constraint arcs are rewritten only
 # when the model's own arcs agree with the slacks that the views session

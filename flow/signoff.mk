@@ -64,7 +64,7 @@ top-signoff: $(BANK)/final.gds bank-views top-final handoff
 # The clock report reads the hold-buffer shares that check-cells logs, so
 # check-cells runs before it.
 SIGNOFF_STEPS := bank-signoff top-signoff check-cells flat-timing clock-report flat-bad-inputs \
-	check-scan check-four-state check-ir check-bad-inputs
+	check-scan check-four-state check-ir check-layout-rules check-bad-inputs
 
 signoff:
 	@status=0; \
@@ -88,6 +88,6 @@ pictures:
 # CI
 # Function at both levels, the partition through global placement with its
 # floorplan check, and the constraints of both levels before routing.
-ci: function-top function-bank bank-check bank-early top-early check-bad-model-arcs
+ci: function-top function-bank bank-check bank-early top-early check-bad-model-arcs check-bad-layout-rules
 
 .PHONY: bench bank-bench function-top function-bank top-early top-signoff signoff pictures ci
