@@ -263,6 +263,10 @@ if {$inserted} {
     global_route -start_incremental
     detailed_placement -max_displacement {2500 500}
     global_route -end_incremental -congestion_report_file $top_dir/congestion_clock_balance.rpt
+    # Read from placement first, as where a cell is taken out: after the
+    # trials' master swaps, the estimate from the routes alone left the
+    # same stale state, and the repair below stopped on EST-0104.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
 }
 puts [format "Partition clock pairs after the balance: east minus west %+.1f ps at slow, %+.1f ps at fast" \
