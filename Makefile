@@ -62,7 +62,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(BANK)/synth.v,flow/bpu_bank/floorplan.tcl))
 $(eval $(call layout_stage,scan_swap,$(BANK)/floorplan.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,power,$(BANK)/scan_swap.odb,flow/bpu_bank/power.tcl))
+$(eval $(call layout_stage,power,$(BANK)/scan_swap.odb,flow/bpu_bank/power.tcl,flow/via_pads.tcl))
 $(eval $(call layout_stage,global_place,$(BANK)/power.odb,flow/global_place.tcl))
 $(eval $(call layout_stage,scan_stitch,$(BANK)/global_place.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,place_repair,$(BANK)/scan_stitch.odb,flow/place_repair.tcl))
@@ -84,7 +84,7 @@ $(BANK)/route_repair.odb: $(BANK)/route_repair.hash
 
 # The ECO stage repairs what detailed route left, on its extracted timing.
 $(eval $(call layout_stage,eco,$(BANK)/route_repair.odb,flow/eco.tcl,flow/eco_procs.tcl))
-$(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc flow/via_pads.tcl))
+$(eval $(call layout_stage,final,$(BANK)/eco.odb,flow/final.tcl,flow/clock_report.tcl constraints/bpu_bank.func.sdc))
 
 bank-floorplan: $(BANK)/floorplan.odb
 bank-global: $(BANK)/scan_stitch.odb

@@ -2,13 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 set base [file rootname $::env(OUTPUT_DB)]
 
-# VIA PADS
-# The partition's rail stacks are grown on the routed database, where the
-# gaps to the routed wires are measured (checks/layout_rules.py) and the
-# router's own check runs in sign-off.
-source [file join [file dirname [info script]] via_pads.tcl]
-grow_via_pads [ord::get_db_block]
-
 # FINAL DATABASE
 global_connect
 check_placement -verbose

@@ -164,4 +164,8 @@ if {$orphans > 0} {
 }
 puts "VDD straps widened to $vdd_strap_width um: [llength $straps], $split of them split under the SRAM row"
 
+# RAIL STACK PADS
+source [file join [file dirname [info script]] .. via_pads.tcl]
+grow_via_pads $block
+
 write_db $::env(OUTPUT_DB)
