@@ -138,8 +138,8 @@ check-bad-layout-rules: checks/layout_rules.py tests/cases/layout_rules_case.py
 	! klayout -zz -rd gds_file=$(CHECKS)/bad/layout_rules_case.gds -rd design=case -r checks/layout_rules.py \
 		> $(CHECKS)/bad/layout_rules.out 2>&1
 	grep '^FAIL case_M5_bends 1 concave corners at (1.632, 47.496)' $(CHECKS)/bad/layout_rules.out
-	grep '^FAIL case_M2.S.2 1 22 nm at (12.011, 10.009)' $(CHECKS)/bad/layout_rules.out
-	grep '^FAIL case_M8.S.2 1 42 nm at (22.021, 20.030)' $(CHECKS)/bad/layout_rules.out
+	grep '^FAIL case_M2.S.2 1 22.0 nm at (12.011, 10.009)' $(CHECKS)/bad/layout_rules.out
+	grep '^FAIL case_M8.S.2 1 42.0 nm at (22.021, 20.030)' $(CHECKS)/bad/layout_rules.out
 	grep -c '^FAIL ' $(CHECKS)/bad/layout_rules.out | grep -qx 3
 
 # The timing models of both levels: their constraint arcs are rewritten only

@@ -7,8 +7,10 @@ import pya as db
 # and M9 depends on the lengths of the two facing edges, which the flow's
 # KLayout deck does not tell apart: its M2.S.2, for one, keeps only gaps
 # that touch no edge longer than 36 nm, so a line end facing a long edge
-# is never measured. Here every facing pair is classed by its whole edges.
-# M1 is left out, because its shapes are the cells' own layouts.
+# is never measured. Here every pair of edges that face each other is
+# classed by the whole lengths of both. Corner-to-corner gaps (S.6) are
+# left to the deck, and M1 is left out, because its shapes are the cells'
+# own layouts.
 LAYERS = {"M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 BENDING = ["M4", "M5", "M6", "M7"]
 
