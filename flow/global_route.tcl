@@ -83,6 +83,31 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM pin strips: $blocked M4 blockages between pin rows"
 
+# SRAM ADDRESS NETS
+# Each read address bit runs about 130 um, along the routing strip and up
+# both channels, to the four ways, and its wire delay to the far way set
+# the worst setup path (64 ps of wire on lookup_pc[9] to u_way1 in
+# bank-r30, 77% of the wire's 23.9 fF coupled to its neighbours). The nets
+# into the SRAMs' read address pins are routed at twice the spacing on M4
+# and M5, where they run long. The pins stand three M4 tracks apart.
+create_ndr -name sram_address -spacing {M4:M5 *2}
+set address_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match {raddr_in*} [[$iterm getMTerm] getName]]} {
+            dict set address_nets [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $address_nets] {
+    assign_ndr -ndr sram_address -net $name
+}
+puts "SRAM address nets at twice the spacing: [dict size $address_nets]"
+
 # GLOBAL ROUTE
 # Signals and clock stay at or below M5, the partition's top layer. The
 # lookup address runs from the east pins to SRAMs up to 80 um away, and
