@@ -3,18 +3,18 @@ bpu_bank,bench_blocks_per_cycle,1
 bpu_bank,bench_conflict_blocks_per_cycle,0.5
 bpu_bank,bench_cycles,914
 bpu_bank,bench_redirect_latency_cycles,5
-bpu_bank,cell_area_um2,2292.63
+bpu_bank,cell_area_um2,2290.18
 bpu_bank,core_area_um2,7078.18
 bpu_bank,die_area_um2,7446.3
 bpu_bank,excepted_endpoints,0
 bpu_bank,exceptions,2
-bpu_bank,hold_slack_ns,0.006648
+bpu_bank,hold_slack_ns,0.004075
 bpu_bank,period_ns,1.111
-bpu_bank,power_mw,40.2296
-bpu_bank,setup_slack_ns,0.006986
+bpu_bank,power_mw,40.2282
+bpu_bank,setup_slack_ns,0.004269
 bpu_bank,synth_cells,13334
 bpu_bank,timed_endpoints,10914
-bpu_bank,wire_length_um,132637
+bpu_bank,wire_length_um,132894
 bpu_top,bench_blocks_per_cycle,1
 bpu_top,bench_conflict_blocks_per_cycle,0.5
 bpu_top,bench_cycles,914
