@@ -643,3 +643,68 @@ committed (``32f8faf``) and its whole sign-off run ends SIGNOFF PASS with 29
 groups: setup +7.0 ps at SS, hold +6.6 ps at FF, die 7,446.3 um2, IR drop
 0.472% on VDD and 0.359% on VSS, 40.2 mW
 (``runs/bpu_bank/signoff_bank_r29.txt``).
+
+Layout rules and the read address (bank-r30 to bank-r32)
+--------------------------------------------------------
+
+Measured over the whole GDS (``make check-layout-rules``), the partition
+broke two of the kit's rules that sign-off's sampled drc windows had not
+shown: every VDD strap that crossed the SRAM row stepped from 0.408 to
+0.12 um at the SRAM halo, a concave M5 corner on 13 straps (M5.AUX.3), and
+603 signal wires ran 21 nm from the 34 nm side of a rail stack's M3 pad,
+where the kit asks 25 nm of a short edge. The grid stage now draws each such
+strap as two rectangles, the wide one ending 48 nm below the narrow one at
+the VSS rail between its second and third highest rail stacks, and grows
+every rail stack pad to 38 nm, so that its sides are long edges. Records
+and figures are in ``runs/bpu_bank/layout_rules_bank.txt``.
+
+Bank-r30 grew the pads on the routed database. The measured rules then
+passed, but the router's end-of-line keep-out on M3 broke in 46 places,
+since the router had spaced its wires from the smaller pads, and with the
+new grid the lookup address came 6.4 ps short of the way SRAMs at SS
+(bank-r29's stage logs were not on this machine to show where the two
+builds part). Bank-r31
+grew the pads in the grid stage; its placement, tree and global route
+equalled bank-r30's, so it was stopped in detailed route.
+
+The missing path was ``lookup_pc[9]`` into ``u_way1``'s read address. Its
+last net runs 131 um (65 um on M4 along the routing strip, 64 um on M5 down
+from the driver and up both channels) and took 64 ps of wire to the far
+way, with 77% of its 23.9 fF of wire capacitance coupled to neighbours. A
+larger driver gained at most 3.7 ps on that route (BUFx12f). Bank-r32 routes
+the 14 nets into the SRAMs' read address pins at twice the spacing on M4
+and M5, from global route on bank-r31's tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-r29
+     - bank-r30
+     - bank-r32
+   * - setup WNS after global route, slow (ps), stage figure
+     - -
+     - -1.8
+     - -7.6
+   * - setup WNS before the ECO swaps, slow (ps)
+     - -
+     - -6.4
+     - -9.6
+   * - setup WNS at sign-off, SS (ps)
+     - +7.0
+     - -6.4
+     - +4.3
+   * - hold WNS at sign-off, FF (ps)
+     - +6.6
+     - +4.0
+     - +4.1
+   * - M3 end-of-line keep-out faults (sign-off routing)
+     - 0
+     - 46
+     - 0
+
+The global route estimate does not see the wider spacing and reads the
+address worse. Extracted, the ECO's threshold swaps met setup with 3.9 ps
+left on the flow's report and 4.3 ps at sign-off, so the partition keeps
+less setup margin than bank-r29 did. Its hold at FF (+4.1 ps) is 2.5 ps
+below bank-r29's.

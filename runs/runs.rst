@@ -382,6 +382,36 @@ stage did not produce the figure.
      - 0 after detailed route
      - 2,292.6 (sign-off; 15,696 cells)
      - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r29.txt <bpu_bank/signoff_bank_r29.txt>`_
+   * - bank-r30
+     - bpu_bank
+     - every stage from synthesis with each VDD strap that crosses the SRAM row split into two rectangles (f4bbe85) and the rail stack M3 pads grown to 38 nm on the routed database (bf5c31f); layout rules measured over the whole GDS pass; sign-off SIGNOFF FAIL: routing (46 M3 end-of-line keep-out faults at grown pads) and slack
+     - -6.4 (sign-off)
+     - -6.4
+     - +4.0 fast (sign-off)
+     - 0
+     - 0 after detailed route; 46 in sign-off's routing check
+     - 2,292.9 (sign-off)
+     - `Partition back end <bank_back_end.rst>`_, `layout_rules_bank.txt <bpu_bank/layout_rules_bank.txt>`_
+   * - bank-r31
+     - bpu_bank
+     - the pads grown in the grid stage (bfafe84); placement, tree and global route equal to bank-r30's (-1.8 ps after global route); stopped in detailed route
+     - -1.8 (global route)
+     - -2.9
+     - +9.7 fast (global route)
+     - 0
+     - -
+     - -
+     - `Partition back end <bank_back_end.rst>`_
+   * - bank-r32
+     - bpu_bank
+     - from global route on bank-r31's tree, the SRAM read address nets at twice the spacing on M4 and M5 (0b5ddb5); views, hand-off views committed (fc40d5f); layout rules pass over the whole GDS; whole sign-off run SIGNOFF PASS with 29 groups, release run 30; drc with four more draws of windows passes
+     - +4.3 (sign-off)
+     - 0
+     - +4.1 fast (sign-off)
+     - 0
+     - 0 after detailed route
+     - 2,290.2 (sign-off)
+     - `Partition back end <bank_back_end.rst>`_, `signoff_bank_r32.txt <bpu_bank/signoff_bank_r32.txt>`_, `release_bank_r32.txt <bpu_bank/release_bank_r32.txt>`_, `layout_rules_bank.txt <bpu_bank/layout_rules_bank.txt>`_
    * - top-r3
      - bpu_top
      - global route not converged
