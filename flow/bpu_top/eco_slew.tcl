@@ -23,6 +23,7 @@ set report [open $top_dir/eco_slew_before.rpt]
 set text [read $report]
 close $report
 set drivers {}
+set driver_pins [dict create]
 set pins 0
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
     set pin [get_pins -quiet $name]
@@ -37,20 +38,20 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
         set inst [[sta::sta_to_db_pin $driver] getInst]
         if {[lsearch -exact $drivers $inst] < 0} {
             lappend drivers $inst
+            dict set driver_pins [$inst getName] $driver
         }
     }
 }
 puts "ECO: $pins cell pins over the flow's slew limit, [llength $drivers] drivers"
 
-# Flops keep their flavour, since a faster clock to output eats hold on
-# the paths that they launch.
+# A faster clock to output eats hold on the paths that a flop launches,
+# so a flop takes its SLVT twin only where those paths keep the stages'
+# 10 ps hold margin at the fast corner with it. In top-r23 two scan flops
+# in u_fetch_bus drove three pins to 0.356 ns at sign-off.
+set hold_margin 10.0
 set swaps {}
 foreach inst $drivers {
     set master [$inst getMaster]
-    if {[$master isSequential]} {
-        puts "ECO: [$inst getName] is a [$master getName] and keeps its flavour"
-        continue
-    }
     if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin]} {
         continue
     }
@@ -59,6 +60,17 @@ foreach inst $drivers {
         continue
     }
     $inst swapMaster $new
+    if {[$master isSequential]} {
+        set path [lindex [find_timing_paths -through [dict get $driver_pins [$inst getName]] \
+            -path_delay min -corner fast -group_path_count 1] 0]
+        set hold [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+        if {$hold < $hold_margin} {
+            $inst swapMaster $master
+            puts [format "ECO: %s keeps its flavour, %.1f ps of hold with its SLVT twin" [$inst getName] $hold]
+            continue
+        }
+        puts [format "ECO: %s becomes %s, %.1f ps of hold on its paths at the fast corner" [$inst getName] $twin $hold]
+    }
     lappend swaps [list [$inst getName] $twin]
 }
 puts "ECO: [llength $swaps] slew swaps"
