@@ -9,10 +9,14 @@ instance. The behaviour at its ports is specified cycle by cycle in
 "Muskingum-BPU plan".
 
 The current RTL (since ``fe77dc0``, every BTB write probed) is laid out in
-run top-r22 with the partition of run bank-r29 (``runs/build_r29_r22.txt``).
-Both levels are signed off (SIGNOFF PASS), and flat timing of the two
-sign-off netlists meets setup, hold and the plan's loop skew budget (+21.1
-ps slow, +19.9 ps fast). Unless a row names top-r22 or bank-r29, the
+run top-r23 with the partition of run bank-r32 (``runs/build_r32_r23.txt``,
+release 1.3). Both levels are signed off (SIGNOFF PASS), flat timing of the
+two sign-off netlists meets setup, hold and the plan's loop skew budget
+(+22.4 ps slow, +17.8 ps fast), and the kit's layout rules that the
+project measures over the whole die hold at both levels. Top-r22 with
+bank-r29 (release 1.2) differs in the partition's VDD straps, its rail
+stack pads and its SRAM read address routing. Unless a row names top-r22,
+top-r23, bank-r29 or bank-r32, the
 figures below describe the block as built in run top-r20 with the partition
 of run bank-r24, on the RTL before that change, both signed off (SIGNOFF
 PASS) from an empty build folder (``runs/build_r24_r20.txt``).

@@ -1,6 +1,140 @@
 Muskingum-BPU releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's design, on the same RTL (``fe77dc0``), with
+its layout mended where it broke the kit's rules. It is the build of runs
+bank-r32 and top-r23 (``runs/build_r32_r23.txt``), made on 2026-12-26 in
+the main checkout's build folder, which was empty at the start. Both
+levels are signed off and their release runs pass. It is tagged ``v1.3``.
+
+- Each partition VDD strap that crosses the SRAM row is two rectangles
+  (0.408 um below, 0.12 um over the row), where one polygon had stepped in
+  width, and every rail stack's M3 pad is 38 nm tall at both levels.
+- The 14 nets into the partition SRAMs' read address pins are routed at
+  twice the spacing on M4 and M5.
+- ``make check-layout-rules`` measures the kit's edge-length dependent
+  spacing on M2, M3, M8 and M9 and the bends of M4 to M7 over each level's
+  whole GDS, and passes on this build.
+
+Release 1.3 runs
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole sign-off run
+     - Release run (``--release``)
+   * - ``bpu_bank``
+     - SIGNOFF PASS, 29 groups, 08:19 to 08:27 UTC
+       (``runs/bpu_bank/signoff_bank_r32.txt``)
+     - SIGNOFF PASS, 30 groups, 08:30 to 08:40 UTC
+       (``runs/bpu_bank/release_bank_r32.txt``)
+   * - ``bpu_top``
+     - SIGNOFF PASS, 29 groups, 10:41 to 11:01 UTC
+       (``runs/bpu_top/signoff_top_r23.txt``)
+     - SIGNOFF PASS, 30 groups, 10:41 to 11:18 UTC
+       (``runs/bpu_top/release_top_r23.txt``)
+
+The project's own checks ran on this build and pass: flat timing in both
+modes at the slow and fast corners on both levels' sign-off netlists and
+extracted parasitics, the clock report, the layout rules over both GDS
+files, scan shift through all 24 chains of the final databases, the
+four-state run, the cell and outline checks, hold buffers by path group
+and the IR split, and the bad-input runs of the flat and own checks
+(``runs/build_r32_r23.txt``). The test command passed in a fresh clone
+with an empty HOME at ``af3d0c7`` in 9 min 4 s, beside the top's sign-off
+runs.
+
+Figures of 1.3
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Partition (bank-r32)
+     - Top (top-r23)
+   * - Setup at SS
+     - >= 0
+     - +4.3 ps
+     - +22.0 ps
+   * - Hold at FF
+     - >= 0
+     - +4.1 ps
+     - +11.0 ps
+   * - Slew at SS
+     - 0.32 ns
+     - 0.245 ns
+     - 0.312 ns
+   * - Clock slew at TT
+     - 60 ps
+     - 35.6 ps
+     - 38.5 ps
+   * - Static IR drop (VDD, VSS)
+     - 0.5% and 2.5%, 3% summed
+     - 0.472%, 0.359%
+     - 1.470%, 2.390%; 2.862% summed
+   * - Power at TT on the workload
+     -
+     - 40.2 mW
+     - 206.8 mW in all
+   * - Flat timing of both levels, both modes, slow and fast
+     - >= 0
+     -
+     - setup +5.7 ps, hold +4.1 ps, S2 loop +112.2 ps
+   * - Insertion and flat skew across both levels
+     - 595 ps, 100 ps
+     -
+     - 408.5 ps, 80.1 ps
+   * - Loop skew after the intended offsets (the plan's budget)
+     - 30 ps
+     -
+     - +22.4 ps slow, +17.8 ps fast
+   * - Layout rules measured over the whole die
+     - no gap or bend
+     - 0
+     - 0
+   * - Hold-buffer area
+     - under 10%
+     - 4.20%
+     - 8.29%
+   * - SLVT share of cells
+     - 32%
+     - 11.3%
+     - 11.5%
+   * - Die area
+     - 7,450 and 68,120 um2
+     - 7,446.3 um2
+     - 67,417.9 um2
+
+Open in 1.3
+~~~~~~~~~~~
+
+- Sign-off's drc reads a sample of a large die's windows, and the deck it
+  runs does not class gaps by edge length (``drc_coverage``, a tool item in
+  ``signoff/pending``). ``make check-layout-rules`` stands in for the rules
+  it measures; M1, corner-to-corner gaps and the deck's other rules outside
+  the sampled windows are not measured over the whole die.
+- The top's ECO cannot reroute only the touched nets with the installed
+  router (``eco_reroute``, a tool item), and the build routes every net
+  again after the cell round. It was not tried again for this release.
+- The partition's margins are thinner than in 1.2: setup +4.3 ps at SS
+  and hold +4.1 ps at FF, against +7.0 and +6.6 ps; flat hold at FF is
+  +4.1 ps.
+- The top's worst data slew at SS, 0.312 ns, lies within 8 ps of the
+  limit.
+- The build was made in the main checkout's build folder, with the
+  partition's stages at three commits of its flow and the top's ECO stages
+  run again after a mend; it was not repeated from an empty build folder
+  in a fresh clone.
+- Scan paths take the largest share of hold buffers at both levels (1,110
+  of 1,318 in the partition, 1,830 of 3,168 at the top).
+
 Release 1.2
 -----------
 
@@ -113,6 +247,13 @@ build. The partition's committed views in ``handoff/`` are bank-r29's
 Open in 1.2
 ~~~~~~~~~~~
 
+- The partition's layout breaks two of the kit's rules that sign-off's
+  sampled drc windows do not cover. Its 13 VDD straps over the SRAM row
+  step in width at the SRAM halo (M5.AUX.3, M5 may not bend), and its rail
+  stacks' M3 pads are 34 nm tall: in bank-r30, whose flow differs only in
+  the straps, 603 signal wires ran 21 nm from their sides, where the kit
+  asks 25 nm. Release 1.2's GDS itself was not measured again
+  (``runs/bpu_bank/layout_rules_bank.txt``). Both are mended in 1.3.
 - The top's ECO cannot reroute only the touched nets with the installed
   router (``eco_reroute``, a tool item in ``signoff/pending``): on top-r21's
   round the one attempt stopped on DRT-1231 at two untouched flops after

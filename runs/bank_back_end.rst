@@ -647,12 +647,13 @@ groups: setup +7.0 ps at SS, hold +6.6 ps at FF, die 7,446.3 um2, IR drop
 Layout rules and the read address (bank-r30 to bank-r32)
 --------------------------------------------------------
 
-Measured over the whole GDS (``make check-layout-rules``), the partition
-broke two of the kit's rules that sign-off's sampled drc windows had not
-shown: every VDD strap that crossed the SRAM row stepped from 0.408 to
-0.12 um at the SRAM halo, a concave M5 corner on 13 straps (M5.AUX.3), and
-603 signal wires ran 21 nm from the 34 nm side of a rail stack's M3 pad,
-where the kit asks 25 nm of a short edge. The grid stage now draws each such
+The partition broke two of the kit's rules that sign-off's sampled drc
+windows had not shown. Every VDD strap that crossed the SRAM row stepped
+from 0.408 to 0.12 um at the SRAM halo, a concave M5 corner on 13 straps
+(M5.AUX.3, read from the grid stage's database), and in bank-r30, measured
+over the whole GDS (``make check-layout-rules``), 603 signal wires ran 21
+nm from the 34 nm side of a rail stack's M3 pad, where the kit asks 25 nm
+of a short edge. The grid stage now draws each such
 strap as two rectangles, the wide one ending 48 nm below the narrow one at
 the VSS rail between its second and third highest rail stacks, and grows
 every rail stack pad to 38 nm, so that its sides are long edges. Records

@@ -622,3 +622,13 @@ stage did not produce the figure.
      - 0 after detailed route and after the ECO's reroute
      - 3,879.7 (sign-off; 25,570 cells)
      - `build_r29_r22.txt <build_r29_r22.txt>`_, `signoff_top_r22.txt <bpu_top/signoff_top_r22.txt>`_, `Top back end <bpu_top/top_back_end.rst>`_
+   * - top-r23
+     - bpu_top
+     - every stage from floorplan against bank-r32's views (runs/build_r32_r23.txt), rail stack M3 pads 38 nm tall in the grid stage; a trial on bank-r30's views had stopped in global route on EST-0104 after a kept balance cell (mended in 6e70fad); here the pair balance placed no cell (+0.9 and +0.6 ps); ECO round of 314 slew pins (957 nets with changed pins), every net routed again to 0 violations; first sign-off run SIGNOFF FAIL on slew (0.356 ns at two scan flops' outputs), ECO slew stage run again with the flops' SLVT swaps (af3d0c7); whole sign-off run SIGNOFF PASS (29 groups), release run 30; layout rules over the whole GDS pass; flat timing on both sign-off netlists meets setup, hold and the loop skew (+22.4 ps slow, +17.8 ps fast); clock report, scan shift, four-state run, IR split and the bad-input runs pass
+     - +22.0 (sign-off); +5.7 flat
+     - 0
+     - +11.0 fast (sign-off); +4.1 flat
+     - 41 after global route, cleared by detailed route
+     - 0 after detailed route and after the ECO's reroute
+     - 3,898.3 (sign-off; 25,707 cells)
+     - `build_r32_r23.txt <build_r32_r23.txt>`_, `signoff_top_r23.txt <bpu_top/signoff_top_r23.txt>`_, `release_top_r23.txt <bpu_top/release_top_r23.txt>`_, `Top back end <bpu_top/top_back_end.rst>`_

@@ -19,16 +19,16 @@ bpu_top,bench_blocks_per_cycle,1
 bpu_top,bench_conflict_blocks_per_cycle,0.5
 bpu_top,bench_cycles,914
 bpu_top,bench_redirect_latency_cycles,5
-bpu_top,cell_area_um2,3879.67
+bpu_top,cell_area_um2,3898.31
 bpu_top,core_area_um2,67417.9
 bpu_top,die_area_um2,67417.9
 bpu_top,excepted_endpoints,1000
 bpu_top,exceptions,7
-bpu_top,hold_slack_ns,0.009653
+bpu_top,hold_slack_ns,0.010959
 bpu_top,max_delays_ns,11.111
 bpu_top,period_ns,1.111
-bpu_top,power_mw,206.807
-bpu_top,setup_slack_ns,0.030302
+bpu_top,power_mw,206.75
+bpu_top,setup_slack_ns,0.022001
 bpu_top,synth_cells,16413
 bpu_top,timed_endpoints,19848
-bpu_top,wire_length_um,713451
+bpu_top,wire_length_um,713099

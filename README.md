@@ -12,82 +12,71 @@ ways and a tagged direction table. The design uses 24 SRAMs of 128 x 64 bits.
 ![bpu_top, final database: partitions in the corners (yellow), the four top SRAMs (blue), flops (green) and other cells (grey) on the hatched die](runs/bpu_top.png)
 
 The picture is drawn by `make pictures` from the top's final database of
-run top-r22; `runs/bpu_bank.png` shows the partition's final database of
-bank-r29, with its SRAM row along the north edge, the routing strip below
+run top-r23; `runs/bpu_bank.png` shows the partition's final database of
+bank-r32, with its SRAM row along the north edge, the routing strip below
 it and the two pin channels between the SRAM pairs.
 
-State for the build of runs bank-r29 and top-r22 (`runs/build_r29_r22.txt`),
-made in this checkout on 2026-12-25 from synthesis on, with the commits of
-each stage in that record. **Both levels are signed off**: the partition's
-and the top's sign-off runs end SIGNOFF PASS with 29 groups, and both
-release runs with 30. Flat timing of the two sign-off netlists meets setup,
-hold, the S2 loop and the plan's loop skew budget, and every project check
-passes (listed below and in the record). This build is release 1.2 (tag
-`v1.2`, `doc/release.rst`); release 1.1 (tag `v1.1`) is the build of
-`f0b9062`, on the RTL before the two changes below.
+State for the build of runs bank-r32 and top-r23 (`runs/build_r32_r23.txt`),
+made in this checkout on 2026-12-26, with the commits of each stage in that
+record. **Both levels are signed off**: the partition's and the top's
+sign-off runs end SIGNOFF PASS with 29 groups, and both release runs with
+30. Flat timing of the two sign-off netlists meets setup, hold, the S2 loop
+and the plan's loop skew budget, and every project check passes (listed
+below and in the record). This build is release 1.3 (tag `v1.3`, `doc/release.rst`).
+Release 1.2 (tag `v1.2`, bank-r29 and top-r22) was signed off, but its
+partition layout breaks two of the kit's rules that sign-off's sampled drc
+did not show (below); release 1.1 (tag `v1.1`) is the build of `f0b9062`.
 
-- The RTL changed for a second design bug since its freeze: a BTB write
-  whose record gave the way was written there without a read, and could
-  leave its branch in two ways of a set when the branch had left that way
-  and an earlier write had placed it in another. Every BTB write now waits
-  for a probe of its set ("Muskingum-BPU interface and behaviour",
-  "Partition update path"; `rtl/bank_merge.v`, `rtl/bank_update.v`,
-  `fe77dc0`), and the partition no longer reads `update_btb_way_known` or
-  `update_btb_way` (listed as unread inputs in its sign-off configuration).
-  The reference model follows. The partition bench checks one way and the
-  last write's data in every scenario, with the failing input as case C;
-  on the old RTL 3 of 3 cases, 160 of 160 spacing and 138 of 256 slot
-  scenarios fail. The top's `test=update` gains eight rounds of a branch
-  that left its predicted way; 19 checks fail on the old RTL. All 12 top
-  runs and 3 partition runs pass; coverage 100% at the partition, mutants
-  30/30 and 20/20 (partition), 29/30 and 20/20 (top). The prediction rate
-  (1.000, 0.500 with both branches in one base bank) and the redirect
-  latency (5 cycles) are unchanged; training is taken at a partition's
-  probe rate while its BTB writes keep going to it ("Retire queue").
-- The loop skew budget (open since top-r20, +42.0 ps slow and +44.4 ps
-  fast): the cause was read from that build, with the partition's result
-  registers 20 ps ahead of its flops behind their clock gate, its way SRAMs
-  33 to 42 ps after them, and the east partition pair 11.6 ps (slow) and
-  16.7 ps (fast) after the west one, because global route sent one trunk
-  of the top's partition clock around congestion. The partition's tree
-  stage now feeds each SRAM branch from the level of the tree, and through
-  the skew or delay cell, that brings its read clock nearest to the result
-  registers' mean plus its offset; the top balances its two pairs after
-  global route with delay cells, and its ECO picks the set of SLVT swaps
-  that leaves the smallest pin spread. Bank-r25 to bank-r28 are the
-  attempts at the partition's part (`runs/bank_back_end.rst`); bank-r29 is
-  bank-r28's flow in this build folder. In flat timing of top-r22 with
-  bank-r29 the residual loop skew is +21.1 ps at the slow corner and +19.9
-  ps at the fast one (`u_bank3`'s and `u_bank0`'s results into another
-  partition's `u_dir`, against 30 ps), -2.9 and -3.1 ps on the negative
-  side, with the S2 loop +111.5 ps at its worst.
-- The partition `bpu_bank`, bank-r29: SIGNOFF PASS with 29 groups
-  (`runs/bpu_bank/signoff_bank_r29.txt`) and its release run with 30
-  (`runs/bpu_bank/release_bank_r29.txt`); setup +7.0 ps at SS, hold +6.6 ps
+- Layout rules over the whole die. Sign-off's drc reads a sample of a
+  large die's 10 um windows (36 of the partition's 81), and the flow's deck
+  that it runs does not class a gap by the lengths of its two edges, where
+  the kit's M2, M3, M8 and M9 spacing depends on them. `make
+  check-layout-rules` measures those gaps and the bends of M4 to M7 over
+  each level's whole GDS (`checks/layout_rules.py`), and fails on a small
+  bad layout (`make check-bad-layout-rules`, in CI). In release 1.2's
+  partition every VDD strap that crossed the SRAM row stepped in width at
+  the SRAM halo, a concave M5 corner on 13 straps (M5.AUX.3, M5 may not
+  bend), and in bank-r30, which differs from it only in the straps, 603
+  signal wires ran 21 nm from the 34 nm side of a rail stack's M3 pad,
+  where the kit asks 25 nm. Each such strap is now two rectangles, and
+  every rail stack pad is drawn 38 nm tall at both levels, ahead of routing
+  (`runs/bpu_bank/layout_rules_bank.txt`). The item stays open as a tool
+  row (`drc_coverage` in `signoff/pending`).
+- The partition's read address. With the new grid the lookup address
+  reached the way SRAMs 6.4 ps late at SS (bank-r30), on a 131 um net with
+  77% of its wire capacitance coupled to neighbours. The 14 nets into the
+  SRAMs' read address pins are now routed at twice the spacing on M4 and
+  M5 (bank-r32, `runs/bank_back_end.rst`).
+- The partition `bpu_bank`, bank-r32: SIGNOFF PASS with 29 groups
+  (`runs/bpu_bank/signoff_bank_r32.txt`) and its release run with 30
+  (`runs/bpu_bank/release_bank_r32.txt`); setup +4.3 ps at SS, hold +4.1 ps
   at FF, IR drop 0.472% on VDD and 0.359% on VSS against its 0.5% share,
-  40.2 mW, die 7,446.3 um2 against the 7,450 goal. Its views are committed
-  in `handoff/` (`32f8faf`).
-- The top `bpu_top`, top-r22: SIGNOFF PASS with 29 groups
-  (`runs/bpu_top/signoff_top_r22.txt`) and its release run with 30
-  (`runs/bpu_top/release_top_r22.txt`); setup +30.3 ps at SS, hold +9.7 ps
-  at FF and +26.2 ps at SS, slew 0.308 ns at worst, clock slew 37.7 ps, IR
-  drop 1.538% on VDD and 2.390% on VSS, 206.8 mW. Its global-route stage
-  needed two mends on this netlist (`runs/bpu_top/top_back_end.rst`, "Run
-  top-r22"), and the pair balance placed no delay cell.
-- Flat timing of top-r22 with bank-r29, on both levels' sign-off netlists
+  40.2 mW, die 7,446.3 um2 against the 7,450 goal. Sign-off's drc with four
+  more draws of its windows (`--seed` 2 to 5) passes as well. Its views are
+  committed in `handoff/` (`fc40d5f`).
+- The top `bpu_top`, top-r23: SIGNOFF PASS with 29 groups
+  (`runs/bpu_top/signoff_top_r23.txt`) and its release run with 30
+  (`runs/bpu_top/release_top_r23.txt`); setup +22.0 ps at SS, hold +11.0
+  ps at FF and +25.9 ps at SS, slew 0.312 ns at worst, clock slew 38.5 ps,
+  IR drop 1.470% on VDD and 2.390% on VSS, 206.8 mW. Its first sign-off
+  run failed on slew alone (0.356 ns at the outputs of two scan flops in
+  `u_fetch_bus`), and the ECO's slew step now gives such a flop its SLVT
+  twin where the paths through its output keep 10 ps of hold at FF
+  (`af3d0c7`, `runs/bpu_top/top_back_end.rst`, "Run top-r23").
+- Flat timing of top-r23 with bank-r32, on both levels' sign-off netlists
   and extracted parasitics, meets setup and hold in both modes at both
-  corners (+12.4 ps slow, hold +6.6 ps fast); the clock report meets
-  insertion (405.7 ps), flat skew (80.5 ps), each instance's published
-  insertion (within 2.7 ps) and the hold-buffer areas (4.36% and 7.89%).
-  Scan shift passes through all 24 chains of the final databases; the
-  four-state run, the IR split (2.862% summed against 3%), hold buffers by
-  path group and the bad-input runs of the flat and own checks pass.
-- This build's flow changes: synthesis reads the RTL by a path relative to
-  the checkout, so that one commit gives the same netlist in any folder
-  (`9a5aad3`); the top's global route re-estimates parasitics after a
-  balance cell is taken out again, tries a cell only where the pairs differ
-  by more than 8 ps, and runs its second `repair_design` inside the
-  router's incremental round.
+  corners (+5.7 ps slow, hold +4.1 ps fast), the S2 loop (+112.2 ps at its
+  worst) and the plan's loop skew budget (+22.4 ps slow and +17.8 ps fast
+  after the offsets, against 30 ps). The clock report meets insertion
+  (408.5 ps), flat skew (80.1 ps), each instance's published insertion
+  (within 2.4 ps) and the hold-buffer areas (4.20% and 8.29%). Scan shift
+  passes through all 24 chains of the final databases; the four-state
+  run, the IR split, hold buffers by path group, the layout rules and the
+  bad-input runs of the flat and own checks pass.
+- The top's global route reads the parasitics from placement and then from
+  the routes after its pair balance keeps a delay cell (`6e70fad`). In a
+  trial on bank-r30's views the balance kept a BUFx6f, and the repair after
+  it stopped on EST-0104; top-r23 placed no cell (+0.9 ps).
 
 The top's place stage repeats run to run: its mirroring steps run at the
 start of the next stage on the database read afresh
@@ -95,9 +84,9 @@ start of the next stage on the database read afresh
 
 ## Targets and results
 
-The table gives the figures of the build of bank-r29 and top-r22
-(`runs/build_r29_r22.txt`, figures from commit `ae102fa`'s build, release
-1.2); release 1.1's are in `doc/release.rst`.
+The table gives the figures of the build of bank-r32 and top-r23
+(`runs/build_r32_r23.txt`, figures from the build of commit `af3d0c7`'s
+flow, release 1.3); releases 1.2 and 1.1 are in `doc/release.rst`.
 
 All timing is at SS, 0.63 V, 100 C with 5% OCV and 27 ps setup uncertainty
 (hold at FF with 8 ps) unless stated. Figures that rest on the SRAM's
@@ -110,29 +99,30 @@ placement or global route are estimates.
 | Both branches in one base-table bank | 0.5 block per cycle | 0.500 | sign-off `bench` (`bench_conflict_blocks_per_cycle`) |
 | Redirect to first prediction | at most 5 cycles | 5, in both loop phases | sign-off `bench` (`bench_redirect_latency_cycles`) |
 | Model match, cycle for cycle | every output, every cycle | 12 of 12 runs, no mismatch; the partition bench's 3 runs pass at its ports | `make bench`, `make bank-bench` |
-| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r29); top 100% lines, 99.3% branches (top-r22) | sign-off `coverage`, both levels |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r29); top 29/30 and 20/20 (top-r22), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
-| Partition setup at 900 MHz | slack >= 0 | +7.0 ps at SS in func (`lookup_pc[10]` into `u_way0`'s read address); +47.3 ps at TT, +69.2 ps at FF | sign-off, bank-r29 |
-| Partition hold | slack >= 0 | +6.6 ps at FF, both modes | sign-off, bank-r29 |
-| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.259 ns worst at SS; clock 33.1 ps at TT | sign-off `electrical`, `clocks`, bank-r29 |
-| Top setup at 900 MHz | slack >= 0 | +30.3 ps at SS in func (`u_next/bank[3]` into a clock gate's enable in `u_ras`), met at every corner and mode | sign-off, top-r22 |
-| Top hold | slack >= 0 | +9.7 ps at FF (`u_output.pred_type1[0]` into a scan input), +26.2 ps at SS, both modes | sign-off, top-r22 |
-| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.308 ns worst at SS, no pin over; clock slew 37.7 ps at TT | sign-off `electrical`, `clocks`, top-r22 |
-| Flat setup and hold, both modes | slack >= 0 | func: setup +12.4 ps (slow), +311.9 ps (fast); hold +20.8 ps (slow), +6.6 ps (fast); shift: setup met, hold +20.8 and +6.6 ps | `make flat-timing`, top-r22 and bank-r29 (both sign-off netlists and parasitics) |
-| S2 loop across the partitions | slack >= 0 | +111.5 ps worst (slow, into `u_bank1`), +472.7 ps (fast) | `make flat-timing`, top-r22 and bank-r29 |
-| Insertion delay | at most 595 ps | 405.7 ps | `make clock-report`, top-r22 and bank-r29 |
-| Flat flop skew | at most 100 ps | 80.5 ps | `make clock-report`, top-r22 and bank-r29 |
-| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | +21.1 ps after the offsets (slow), +19.9 ps (fast), one partition's results to another's `u_dir`; -2.9 and -3.1 ps on the negative side, into the way SRAMs | `make flat-timing`, `make clock-report`, top-r22 and bank-r29 |
-| Instance insertion against published | within 20 ps | within it at all four partitions (flops 213.4 to 214.1 ps, SRAMs 216.4 to 217.1 ps flat, at most 2.7 ps after the published figures) | `make clock-report`, top-r22 and bank-r29 |
-| Hold buffers | under 10% of cell area | partition 4.36% (1,370 buffers, 99.9 um2, bank-r29); top 7.89% (2,998 buffers, 306.0 of 3,879.7 um2, top-r22) | `make check-cells` |
-| SLVT share | at most 32% of cells | partition 11.2% (bank-r29), top 11.4% (top-r22) | `make check-cells` |
-| Partition utilization and shape | 52%, roughly square | 52.70%, aspect 1.003 (final, fill and decap left out) | `make check-cells`, bank-r29 |
-| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r22 |
-| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | partition 7,446.3 um2 (86.184 x 86.40 um), top 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r29 and top-r22 |
-| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r29 and top-r22 |
-| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.472% VDD, 0.359% VSS; top 1.538% VDD, 2.390% VSS with the bumps as sources; partition and top drop summed 2.862% against 3% | sign-off `ir`, bank-r29 and top-r22; `make check-ir` |
-| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,334 cells after synthesis, 15,696 placed and routed (of which 1,370 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,570 placed and routed (of which 2,998 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r29, top-r22) |
-| Sign-off | SIGNOFF PASS at both levels | met: partition SIGNOFF PASS (29 groups; release run 30); top SIGNOFF PASS (29 groups; release run 30) | bank-r29 and top-r22 (`runs/build_r29_r22.txt`) |
+| Coverage (sign-off) | 90% lines and branches | partition 100% lines and branches (bank-r32); top 100% lines, 99.3% branches (top-r23) | sign-off `coverage`, both levels |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 30/30 and 20/20 (bank-r32); top 29/30 and 20/20 (top-r23), the survivor equivalent at the ports (see below) | sign-off `mutants`, both levels |
+| Partition setup at 900 MHz | slack >= 0 | +4.3 ps at SS in func (`lookup_pc[9]` into `u_way1`'s read address); +45.3 ps at TT, +68.0 ps at FF | sign-off, bank-r32 |
+| Partition hold | slack >= 0 | +4.1 ps at FF, both modes (a scan input in `u_merge`) | sign-off, bank-r32 |
+| Partition slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.245 ns worst at SS; clock 35.6 ps at TT | sign-off `electrical`, `clocks`, bank-r32 |
+| Top setup at 900 MHz | slack >= 0 | +22.0 ps at SS in func (`u_next/bank[1]` into `u_bank3`'s `lookup_dir_tag[8]`), met at every corner and mode | sign-off, top-r23 |
+| Top hold | slack >= 0 | +11.0 ps at FF (`u_next/pc[36]` into a scan input), +25.9 ps at SS, both modes | sign-off, top-r23 |
+| Top slew and clock slew | at most 0.32 ns; clock at most 60 ps | 0.312 ns worst at SS, no pin over; clock slew 38.5 ps at TT | sign-off `electrical`, `clocks`, top-r23 |
+| Flat setup and hold, both modes | slack >= 0 | func: setup +5.7 ps (slow), +319.8 ps (fast); hold +21.1 ps (slow), +4.1 ps (fast); shift: setup met, hold +21.1 and +4.1 ps | `make flat-timing`, top-r23 and bank-r32 (both sign-off netlists and parasitics) |
+| S2 loop across the partitions | slack >= 0 | +112.2 ps worst (slow, from `u_bank0`'s results into `u_bank2`), +469.1 ps (fast) | `make flat-timing`, top-r23 and bank-r32 |
+| Insertion delay | at most 595 ps | 408.5 ps | `make clock-report`, top-r23 and bank-r32 |
+| Flat flop skew | at most 100 ps | 80.1 ps | `make clock-report`, top-r23 and bank-r32 |
+| Loop skew (plan's own budget) | at most 30 ps after each SRAM's intended offset (17 ps on the way SRAMs) | +22.4 ps after the offsets (slow), +17.8 ps (fast), one partition's results to another's `u_dir`; -16.9 and -7.3 ps on the negative side, into the way SRAMs | `make flat-timing`, `make clock-report`, top-r23 and bank-r32 |
+| Instance insertion against published | within 20 ps | within it at all four partitions (flops 213.1 to 213.6 ps, SRAMs 209.9 to 210.4 ps flat, at most 2.4 ps after the published figures) | `make clock-report`, top-r23 and bank-r32 |
+| Hold buffers | under 10% of cell area | partition 4.20% (1,318 buffers, 96.1 um2, bank-r32); top 8.29% (3,168 buffers, 323.3 of 3,898.3 um2, top-r23) | `make check-cells` |
+| SLVT share | at most 32% of cells | partition 11.3% (bank-r32), top 11.5% (top-r23) | `make check-cells` |
+| Partition utilization and shape | 52%, roughly square | 52.67%, aspect 1.003 (final, fill and decap left out) | `make check-cells`, bank-r32 |
+| Top shape and channels | 2:1, channels at most 12 um | 2.0000, channels 10.78 um between the partitions' outlines | `make check-cells`, top-r23 |
+| Die area (specification's goals at the RTL freeze) | partition at most 7,450 um2, top at most 68,120 um2 | partition 7,446.3 um2 (86.184 x 86.40 um), top 67,417.9 um2 (367.2 x 183.6 um) | sign-off `goals` and `placement`, bank-r32 and top-r23 |
+| Layers | partition M1-M5, top M1-M7, M8/M9 power | partition routed on M2-M5, top on M2-M7; both pass sign-off's `routing` | sign-off, bank-r32 and top-r23 |
+| Layout rules over the whole die | the kit's spacing of M2, M3, M8 and M9 by edge length; no bend on M4 to M7 | 0 gaps and 0 bends at both levels | `make check-layout-rules`, bank-r32 and top-r23 |
+| Static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.472% VDD, 0.359% VSS; top 1.470% VDD, 2.390% VSS with the bumps as sources; partition and top drop summed 2.862% against 3% | sign-off `ir`, bank-r32 and top-r23; `make check-ir` |
+| Cell count | estimates: 19,000 per partition, 15,000 top | partition 13,334 cells after synthesis, 15,650 placed and routed (of which 1,318 hold buffers), and 5 SRAMs (`MERGE_ENTRIES` = 20); top 16,413 after synthesis, 25,707 placed and routed (of which 3,168 hold buffers; fill and decap left out), and 4 SRAMs | synthesis, sign-off `placement`, `make check-cells` (bank-r32, top-r23) |
+| Sign-off | SIGNOFF PASS at both levels | met: partition SIGNOFF PASS (29 groups; release run 30); top SIGNOFF PASS (29 groups; release run 30) | bank-r32 and top-r23 (`runs/build_r32_r23.txt`) |
 
 The top's one surviving mutant (number 16 of the sign-off draw) changes
 nothing at the ports, so no test can catch it and it stays a miss in the
@@ -166,13 +156,24 @@ Closed:
   `a5099c1` and `eb5c029`), with tests that fail on the RTL before
   (`tb/bank_tb.sv`, `make bank-bench`, an extra bench of the partition's
   sign-off; eight rounds in the top's `test=update`).
+- The build of bank-r32 and top-r23 (`runs/build_r32_r23.txt`), on the
+  current RTL, release 1.3: both levels SIGNOFF PASS with 29 groups, both
+  release runs SIGNOFF PASS with 30, flat timing of both sign-off netlists
+  (setup, hold, S2 loop, loop skew) and the clock report pass, and the
+  project's own checks named in the record pass.
+- The layout faults of release 1.2's partition: its VDD straps over the
+  SRAM row are rectangles, and its rail stack pads keep the kit's spacing
+  to signal wires, at both levels (`make check-layout-rules` passes on
+  both GDS files of release 1.3).
 - The build of bank-r29 and top-r22 (`runs/build_r29_r22.txt`), on the
   current RTL, release 1.2: both levels SIGNOFF PASS with 29 groups, both
   release runs SIGNOFF PASS with 30, flat timing of both sign-off netlists
   (setup, hold, S2 loop) and the clock report pass, and the project's own
-  checks named in the record pass.
-- The plan's loop skew budget, met in flat timing of top-r22 with bank-r29
-  (+21.1 ps slow, +19.9 ps fast against 30 ps), after the partition runs
+  checks named in the record pass. Its partition layout breaks M5.AUX.3
+  and, on the same flow, M3.S.2 (above).
+- The plan's loop skew budget, met in flat timing of top-r23 with bank-r32
+  (+22.4 ps slow, +17.8 ps fast against 30 ps) as in top-r22 with bank-r29
+  (+21.1 and +19.9 ps), after the partition runs
   on the SRAM branches and the top's pair balance (`runs/bank_back_end.rst`;
   top-r21 with bank-r27 had met it at -25.4 and -14.5 ps with the
   partition open).
@@ -276,12 +277,23 @@ Closed:
 
 Open, with the figure and cause in `signoff/pending` and `runs/`:
 
-- The build of release 1.2 was made in the main checkout's build folder,
-  every stage from synthesis, and not repeated from an empty build folder
-  in a fresh clone.
-- The top's worst data slew at SS, 0.308 ns (top-r22), lies within 12 ps
-  of the 0.32 ns limit; three pins stay over the flow's own 280 ps limit
-  after the ECO's swaps (`runs/bpu_top/top_back_end.rst`, "Run top-r22").
+- Whole-die drc (`drc_coverage`, a tool item): sign-off's drc reads a
+  sample of a large die's windows, and the flow's deck that it runs does
+  not class gaps by edge length. `make check-layout-rules` stands in for
+  the rules that it measures; M1, corner-to-corner gaps and the deck's
+  other rules outside the sampled windows are not measured over the whole
+  die (for the partition, four more draws of the windows pass).
+- Release 1.3 was built in the main checkout's build folder, empty at the
+  start, with the partition's stages at three commits of its flow and the
+  top's ECO stages run again after a mend (`runs/build_r32_r23.txt`); a
+  make at the tagged commit finds nothing to rebuild, and the build was
+  not repeated from an empty build folder in a fresh clone.
+- The partition keeps less margin than in release 1.2: setup +4.3 ps at
+  SS (the read address into `u_way1`) and hold +4.1 ps at FF (a scan
+  input), against +7.0 and +6.6 ps in bank-r29.
+- The top's worst data slew at SS, 0.312 ns (top-r23), lies within 8 ps of the
+  0.32 ns limit; three pins stay over the flow's own 280 ps limit after
+  the ECO's swaps (`runs/bpu_top/top_back_end.rst`, "Run top-r23").
 - An ECO that reroutes only the touched nets (`eco_reroute`, a tool
   item): on top-r8's routed database a round of 134 slew buffers, 2
   resized cells and a hold buffer ended the router's first pass with
@@ -312,10 +324,11 @@ Open, with the figure and cause in `signoff/pending` and `runs/`:
   again. Tried again on 2026-12-25 on top-r21's round (962 touched nets)
   in a folder of its own: 1,540 then 351 violations, and a stop on
   DRT-1231 at two untouched flops in the third pass after 60 minutes
-  (`runs/bpu_top/eco_touched_top_r21.txt`).
+  (`runs/bpu_top/eco_touched_top_r21.txt`). It was not tried again on
+  top-r23.
 - Scan enable and scan chains: scan paths take the largest share of hold
-  buffers at both levels (1,132 of 1,370 in the partition, bank-r29;
-  1,820 of 2,998 at the top, top-r22); stitching chains along the clock
+  buffers at both levels (1,110 of 1,318 in the partition, bank-r32;
+  1,830 of 3,168 at the top, top-r23); stitching chains along the clock
   tree's leaves would cut that, and is not done.
 - The top's Liberty keeps `scan_en`'s four arcs to `pclk` without derates
   (integration notes, "Hand-off views").
@@ -349,7 +362,7 @@ The project needs these tools, all on the build machine:
   the engine of the project's own floorplan, placement, clock and routing
   stages.
 - Verilator 5 for the testbench, Icarus Verilog for the four-state and scan
-  checks, KLayout for the GDS.
+  checks, KLayout for the GDS and the layout rule check.
 - The ASAP7 kit as installed with the flow.
 
 ## Test command
@@ -361,11 +374,12 @@ bash .ci/run
 It runs `make ci`: the testbench (with the partition bench as an extra
 bench of the partition's sign-off), coverage and mutants at both levels,
 the partition through global placement with its floorplan check, and the
-constraints of both levels before routing (`signoff run --early`). In a
-fresh clone with an empty build folder and an empty HOME it passed in 6
-min 13 s at commit `248f3dd` on this machine, beside the top's detailed
-route (6 min 25 s at `9de5025`; 12 min 4 s at `07de00d` on a slower
-machine); it aims at 20. It
+constraints of both levels before routing (`signoff run --early`), and
+the bad-input runs of the timing-model and layout-rule checks. In a fresh
+clone with an empty build folder and an empty HOME it passed in 9 min 4 s
+at commit `af3d0c7` on this machine, beside the top's sign-off runs (6 min
+13 s at `248f3dd`; 12 min 4 s at `07de00d` on a slower machine); it aims
+at 20. It
 takes the tool paths (`FLOW_HOME` among them) from the machine's
 environment.
 
@@ -388,5 +402,5 @@ Build products go to `build/`, which is not part of the repository.
 - `doc/interface.rst`: ports, registers and behaviour, cycle by cycle.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
-- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their release runs and what is open.
+- `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their release runs and what is open.
 - `runs/`: the runs table and a record of each run that decided something.
